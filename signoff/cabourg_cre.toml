@@ -1,0 +1,32 @@
+include = "signoff/cabourg_cre.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cabourg_cre/results/1_2_yosys.v"
+odb = "build/cabourg_cre/results/6_final.odb"
+gds = "build/cabourg_cre/results/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cabourg_cre_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cabourg_cre_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches eight chains after global placement"
