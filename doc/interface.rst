@@ -535,6 +535,8 @@ Sender rules
 - Do not hold the luma stream or the depth return behind the node stream. The
   block can wait for either before it takes the next node.
 - Send a PARAM packet and then a CTU packet before the first node after reset.
+- Send the CTUs of the tile in raster order inside the tile, starting at its
+  first CTU (tile_x0, tile_y0).
 - Send every node of a CTU after that CTU's packet and before the next CTU's
   packet, and set ``last`` on exactly the last one.
 - Return the depths of each CTU after its last result.

@@ -34,8 +34,8 @@ crosses neither.
 Split legality
 --------------
 
-The rules are those of the standard's clauses 6.4.1 (allowed quad split),
-6.4.2 (allowed binary split) and 6.4.3 (allowed ternary split) for treeType
+The rules are those of the standard's clauses *Allowed quad split process*,
+*Allowed binary split process* and *Allowed ternary split process* for treeType
 DUAL_TREE_CHROMA, 4:2:0 and modeType MODE_TYPE_ALL, with MinQtSizeC,
 MaxBtSizeC, MaxTtSizeC and MaxMttDepthC from PARAM. Sizes below are in luma
 samples unless they are written w or h. Let maxMtt = MaxMttDepthC +
@@ -155,8 +155,8 @@ of the 15-bit probability of the value that is coded:
 T[i] = floor(0.5 - 256 log2((2i + 1) / 256)), so T[0] = 2048 and T[127] = 1.
 A bypass bin costs 256. Write C(c, v) for the cost of value v in context c.
 
-Which bins are coded follows the coding tree syntax of the standard's clause
-7.3.11.4. Let the allowed flags be the split legality above.
+Which bins are coded follows the standard's clause *Coding tree syntax*. Let
+the allowed flags be the split legality above.
 
 - split_cu_flag is coded when the node is inside the picture and at least one
   split is allowed.
@@ -196,7 +196,9 @@ The rate of an illegal candidate is 0xFFFF. No legal rate exceeds 8,192.
 Contexts
 ~~~~~~~~
 
-The context increments follow the standard's clauses 9.3.4.2.2 and 9.3.4.2.3.
+The context increments follow the standard's clauses *Derivation process of
+ctxInc using left and above syntax elements* and *Derivation process of ctxInc
+for the syntax element mtt_split_cu_vertical_flag*.
 Sizes and depths of neighbours are taken from depth bytes, and a ratio of two
 sizes is an integer division.
 
@@ -230,3 +232,725 @@ which stays below 2^25 with 24-bit distortions. An illegal candidate gets
 J = 0xFFFFFFFF, the 32-bit saturated value. The best candidate is the one of
 indices 1 to 13 with the lowest J, and the lowest index among equal costs.
 When all thirteen are illegal the best is 1 with J = 0xFFFFFFFF.
+
+Pipeline
+--------
+
+A node moves through the block on a fixed schedule, and no stage ever holds
+it. If its beat 0 is transferred in cycle a, its result is valid in cycle
+a + 11 + P, where P = ceil(14 / NUM_LANES) is the number of passes through
+the cost lanes.
+
+.. list-table:: Schedule of one node
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Cycle
+     - Stage
+     - Work
+   * - a
+     -
+     - Beat 0 is transferred at the node port.
+   * - a + 1
+     -
+     - Beat 0 is in the port register and is written to the node buffer.
+       Beat 1 is transferred.
+   * - a + 2
+     - RD
+     - The buffer read address goes to the SRAMs.
+   * - a + 3
+     - HDR
+     - Beat 0 comes out of the SRAMs and the header is decoded. The luma-map
+       and depth-line read addresses go to their SRAMs.
+   * - a + 4
+     - NBR
+     - The luma word and the depth byte come out of the SRAMs. DM, the border
+       neighbours, split legality, the context indices and the CCLM
+       restriction are formed.
+   * - a + 5
+     - CTX
+     - The bin-cost vector, the rate N of NO_SPLIT and the candidate legality
+       are registered, with copies toward the lanes.
+   * - a + 6 + p
+     - BIN
+     - Pass p. Each lane binarizes its candidate and sums R.
+   * - a + 7 + p
+     - MUL1
+     - lambda R, partial products.
+   * - a + 8 + p
+     - MUL2
+     - lambda R, final sum.
+   * - a + 9 + p
+     - COST
+     - J, or the illegal value.
+   * - a + 10 + p
+     - MIN
+     - The minimum over each group of four lanes.
+   * - a + 11 + p
+     - RES
+     - The minimum of the two group winners and the running minimum of the
+       earlier passes. The last pass (p = P - 1, cycle a + 10 + P) loads the
+       result register.
+   * - a + 11 + P
+     -
+     - ``result_valid`` is high.
+
+The latency is 13 cycles at seven and eight lanes and 14 cycles at five and
+six, which is within the limit of 16 cycles (17 below seven lanes).
+
+Passes
+~~~~~~
+
+Pass p enters BIN p cycles after pass 0, so the passes of a node follow each
+other through BIN to RES one cycle apart. Lane l of pass p costs candidate
+p NUM_LANES + l. A lane whose candidate number would be above 13 is idle in
+that pass and does not enter the minimum. Candidate 0 (NO_SPLIT) is priced in
+lane 0 of pass 0 and never enters the minimum. Its rate N is formed once at
+CTX, because the chroma-mode candidates of pass 0 need it in the same cycle as
+lane 0.
+
+.. list-table:: Candidates of each pass
+   :header-rows: 1
+
+   * - NUM_LANES
+     - P
+     - Pass 0
+     - Pass 1
+     - Pass 2
+     - Latency
+   * - 8
+     - 2
+     - 0 to 7
+     - 8 to 13
+     -
+     - 13
+   * - 7
+     - 2
+     - 0 to 6
+     - 7 to 13
+     -
+     - 13
+   * - 6
+     - 3
+     - 0 to 5
+     - 6 to 11
+     - 12, 13
+     - 14
+   * - 5
+     - 3
+     - 0 to 4
+     - 5 to 9
+     - 10 to 13
+     - 14
+
+A node holds the lanes for P cycles, so the next node can issue P cycles
+later at the earliest. At seven and eight lanes the two beats of a node
+already take two cycles, and the lanes never hold the stream back. At five
+and six lanes ``node_ready`` leaves a gap of one cycle after each node.
+
+Parameter and CTU packets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every value that a PARAM or CTU packet replaces is read by a node at HDR, NBR
+or CTX, and the node carries what it has read from there on. A packet is
+therefore applied as soon as the last node ahead of it has left CTX. A CTU
+packet first converts its 27 probabilities to bin-cost pairs, one context a
+cycle through the 128-entry table. The block keeps to the following bounds,
+counted from the cycle b in which the named beat is transferred, unless
+another admission condition holds ``node_ready`` longer.
+
+.. list-table:: Admission delays of the block
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event in cycle b
+     - ``node_ready`` is high again by cycle
+   * - The beat of a PARAM packet
+     - b + 8
+   * - The last beat of a CTU packet
+     - b + 33
+   * - The sixth beat of a depth return, for the first node of the CTU that
+       waits for it
+     - b + 4
+
+Throughput
+~~~~~~~~~~
+
+A 7680x4320 picture has 60 × 34 CTUs, and each tile instance codes 1,020 of
+them per picture, which is 61,200 CTUs a second at 60 pictures a second. At
+1.188 GHz that gives 19,412 cycles, so the budget is 19,400 cycles per CTU.
+The encoder sends at most 8,192 nodes per CTU when the block has seven or
+eight lanes and at most 6,400 below that.
+
+.. list-table:: Cycles per CTU
+   :header-rows: 1
+
+   * - NUM_LANES
+     - P
+     - Nodes per CTU
+     - Issue cycles
+     - Left for the CTU boundary
+   * - 8, 7
+     - 2
+     - 8,192
+     - 16,384
+     - 3,016
+   * - 6, 5
+     - 3
+     - 6,400
+     - 19,200
+     - 200
+
+At a CTU boundary the stream carries the CTU packet, and the first node of
+the new CTU also waits for the depth return of the previous CTU unless it
+starts a row of a tile at least two CTUs wide (see *Admission*). Let the last
+node of CTU n be transferred in cycle a, and let D be the encoder's
+depth-return delay, counted from the cycle in which ``result_valid`` is high
+for that node to the cycle in which the sixth beat of CTU n's return is
+transferred. The return is complete in cycle a + 11 + P + D, and the first
+node of CTU n + 1 can be transferred by cycle a + 15 + P + D. The CTU packet,
+sent right behind the last node, occupies cycles a + P to a + P + 2 and
+releases ``node_ready`` by a + P + 35. Against the P cycles that a node
+normally takes, the boundary therefore costs at most max(35, 15 + D) cycles.
+
+With 3,016 cycles left at seven and eight lanes, D may be up to 3,001 cycles.
+With 200 left at five and six lanes, D may be up to 185 cycles. The
+specification's limit on the depth-return delay is 3,000 cycles at seven or
+eight lanes and 180 cycles at five or six. A CTU that starts a row of a tile
+at least two CTUs wide costs at most 35 cycles at its boundary, and a PARAM
+packet at the start of a picture adds at most 8 more.
+
+Stage slack
+~~~~~~~~~~~
+
+The per-stage slack table covers the stages from HDR to RES. At the slow
+corner, the worst path of each stage must use between 60% and 100% of the
+841.7 ps period, so its worst setup slack lies between 0 and 336.7 ps. RD,
+the port register and the buffer write are not in the table, because RD
+holds only the issue flags, the read pointer and the SRAM address setup.
+Because the latency is part of the interface, the number of stages is fixed.
+A light stage takes logic over from its neighbour rather than staying short.
+COST, for example, can take the final adder of the product from MUL2. No stage
+is left empty. The stages are balanced at the first placed timing and then
+frozen.
+
+Admission
+---------
+
+The result stream has no ready, and the encoder aligns every result to the
+fixed latency, so an accepted node can never wait. Every wait is taken at
+``node_ready`` before beat 0 of a packet, under the conditions of *Cabourg-CRE
+interface*, section *Admission of a node*. A wait after acceptance would also
+never drain. At seven and eight lanes nodes arrive at the issue rate, so a
+node held for a few cycles delays every node behind it by the same amount
+until the sender pauses.
+
+Depth line and left column
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The depth line has 128 words of eight bytes. Byte 16 ctu_x + x4 holds chroma
+column x4 of CTU column ctu_x, so CTU column x owns words 2x and 2x + 1, and
+a picture 7680 samples wide uses 120 words. The return of CTU (x, y) writes
+those two words with its bottom row. The nodes of CTU (x, y + 1) with y2 = 0
+read them. The nodes of CTU (x, y) itself read the same words before that,
+while they still hold the bottom row of CTU (x, y - 1). The block writes a
+bottom-row beat to the depth line at most four cycles after it is
+transferred.
+
+A depth-line write never meets a border read of the same word, for three
+reasons.
+
+- A return is accepted only after the last node of its CTU has read its
+  neighbours, so the return of CTU (x, y) cannot overwrite words that CTU
+  (x, y) still reads.
+- Returns arrive in CTU order.
+- CTU (x, y + 1) reads the words that the return of CTU (x, y) writes. If it
+  does not start a row, its first node waits for the return of CTU
+  (x - 1, y + 1), which comes after that of CTU (x, y). If it starts a row of
+  a tile at least two CTUs wide, x is tile_x0 and the CTU ahead of it in the
+  stream is (tile_x1, y). That CTU does not start a row, so its first node
+  waited for the return of CTU (tile_x1 - 1, y), which is the return of CTU
+  (tile_x0, y) or a later one. The row start therefore reads words written by
+  a return that came before the previous CTU started.
+
+The left-column register is replaced by every return and is read only by a
+CTU with ctu_x above tile_x0. Such a CTU waited for the return of the CTU
+before it, and the next return, its own, is accepted only after its last node
+has read its neighbours.
+
+At most three CTU returns are outstanding. Three occur when a row start R
+follows CTU A = (tile_x1, y). R does not wait for the return of A, and the
+packet of the CTU B after R can be applied before the returns of A and R have
+arrived. The first node of B then waits for the return of R, which follows
+that of A, so the packet of a fourth CTU is applied only after the returns of
+A and R have both arrived. The block keeps the column of each
+outstanding CTU to address the depth-line writes of its return.
+
+In a tile one CTU wide, tile_x0 equals tile_x1 and every CTU starts a row. Its
+first node reads the words that the return of the CTU just ahead of it in the
+stream writes, so the row-start exception does not apply and every CTU but
+the first after reset waits for the return of the previous one. No CTU of
+such a tile reads the left-column register. At most two returns are
+outstanding, and every boundary costs max(35, 15 + D) cycles.
+
+Reset
+-----
+
+The block has one clock and one reset, so a reset always covers the whole
+block. ``rst_n`` is registered once next to its pin, and that registered copy,
+cloned where placement needs it, resets the control logic. The registers of
+``node_ready``, ``luma_ready``, ``depth_ready`` and ``result_valid`` also
+sample ``rst_n`` directly, so that they drop at the first edge at which
+``rst_n`` is sampled low. While the copy is active it forces the enable of
+every clock gate high, so the synchronous reset reaches every register behind
+a gate.
+
+.. list-table:: A reset of the minimum length
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Edge
+     - Effect
+   * - 1 (``rst_n`` low)
+     - The ready outputs and ``result_valid`` go low and the copy becomes
+       active. The control logic still sees the inactive copy, so whatever it
+       takes in at this edge is cleared at the next.
+   * - 2 (``rst_n`` low)
+     - Every control register is cleared, including those behind clock
+       gates, whose latches took the forced enable while the clock was low.
+   * - 3 (``rst_n`` high)
+     - The copy becomes inactive, and the control registers are cleared once
+       more. The ready outputs are loaded from the cleared state and can be
+       high in the next cycle.
+   * - 4
+     - A transfer in the cycle before this edge is accepted.
+
+The ready outputs are computed from the control state and can rise after the
+first edge that samples ``rst_n`` high. That state is clean only after edge
+2, so the first high edge must not come before edge 3, and ``rst_n`` must be
+low for at least two rising edges.
+
+.. list-table:: State after reset
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Reset
+     - Keeps a stale value
+   * - The valid bit of every stage, the node buffer pointers, the beat
+       counters of the three ports, the issue slot counter, the pending PARAM
+       and CTU flags, the CTU counter that selects the luma bank, the bank
+       states and fill counters, the depth-return tracking and its beat
+       counter, the first-CTU flag, the three ready outputs and
+       ``result_valid``
+     - The contents of the six SRAMs, the left-column register, lambda, the
+       tree limits, the CCLM enable, the picture size and tile position, the
+       bin-cost table, the data registers of every stage and ``result_data``
+
+No node reads a stale value. The first node after a reset comes after a PARAM
+packet and a CTU packet, and its luma bank is filled after the reset. It
+belongs to the tile's first CTU, which has no available neighbour outside
+itself. Every later read of the depth line or the left-column register
+follows a return received after the reset, as shown under *Admission*.
+
+Restart
+~~~~~~~
+
+The restart rule in *Cabourg-CRE interface*, section *Reset*, makes all three
+streams restart together at the tile's first CTU, with the PARAM and CTU
+packets ahead of any node and no depth return from before the reset. Any
+other restart point fails. Nodes restarted at CTU 5 would need the right
+column of CTU 4, which was returned before the reset. Waiting for it would
+stall the block for good, and not waiting would read whatever the left-column
+register last held. Luma restarted at CTU 6 while the nodes restart at CTU 5
+would fill the bank that CTU 5 reads, because the k-th CTU after a reset uses
+bank k mod 2, and DM would come from the wrong CTU. A PARAM or CTU packet
+that was accepted but not yet applied is dropped by the reset, so the nodes
+behind it would use stale values unless the packets are sent again.
+
+Floorplan
+---------
+
+The data flows from west to east, and the floorplan follows it. The node and
+luma pins are on the west edge. The node-buffer SRAMs and the luma and
+depth-line SRAMs form two columns in the west part, with the buffer, issue,
+header and context logic in the channel between them. The cost lanes fill the
+east part in two rows of four, and the selection and result registers sit
+along the east edge beside the result and depth pins.
+
+Area
+~~~~
+
+Every figure that rests on synthesis is an estimate and is replaced by the
+cell area of the first routed run. The outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Item
+     - Area
+     - Basis
+   * - Standard cells after synthesis
+     - 50,000 × 0.12 = 6,000 µm²
+     - estimate
+   * - Standard cells in the final layout
+     - 1.3 × 6,000 = 7,800 µm²
+     - estimate
+   * - Three fakeregfile_64x64
+     - 3 × 8.36 × 28.0 = 702.2 µm²
+     - LEF
+   * - One fakeregfile_128x64
+     - 8.36 × 33.6 = 280.9 µm²
+     - LEF
+   * - Two fakeram7_256x32
+     - 2 × 8.36 × 42.0 = 702.2 µm²
+     - LEF
+   * - Core at 53%
+     - (7,800 + 1,685.4) / 0.53 = 17,900 µm²
+     - estimate
+
+The factor 1.3 covers the scan flops, the clock tree, the hold buffers on the
+SRAM inputs (about five on each, because the SRAMs ask for 55 ps of hold
+after derating) and timing repair. The outline is W wide and 1.3 W tall, and
+the core is inset by 1.08 µm (four rows) on every side. Solving
+(W - 2.16)(1.3 W - 2.16) = 17,900 gives W = 119.2 µm and H = 155.0 µm, with a
+core of 117.1 × 152.9 µm (566 rows of 0.27 µm).
+
+Macros
+~~~~~~
+
+Every macro has all its signal pins on one long edge on M4 and blocks M1 to
+M4, so signals cross it on M5 to M7. The macros stand upright in two columns,
+2 µm apart within a column and with a halo of 2 µm.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 18 12 12
+
+   * - Column
+     - Macros, south to north
+     - Height
+     - Orientation
+     - Pins face
+   * - Node buffer, along the west side
+     - three fakeregfile_64x64
+     - 3 × 28.0 + 2 × 2 = 88.0 µm
+     - MY
+     - east
+   * - Luma and depth line
+     - fakeram7_256x32, fakeregfile_128x64, fakeram7_256x32
+     - 2 × 42.0 + 33.6 + 2 × 2 = 121.6 µm
+     - R0
+     - west
+
+Both columns are centred on the core's height. A strip 3 µm wide between the
+west edge and the node-buffer column holds the node and luma port registers,
+whose outputs cross the column on M5 and above.
+
+The channel between the columns is sized from the macros' pins. The register
+files have about 200 signal pins each (208 for the 64x64 and 210 for the
+128x64, while the 256x32 has 75). Each pin leaves on M4 and turns onto an M5
+track (0.048 µm pitch) to run along the channel, so two macros facing each
+other need about 2 × 200 × 0.048 = 19.2 µm of M5. The channel's own logic
+and the power straps take about 40% of M5, which makes the channel about
+32 µm wide. From the
+core's west edge, the strip, the first column with its halo, the channel and
+the second column with both halos end at about 3 + 10.4 + 32 + 12.4 = 57.7 µm.
+
+Lanes and selection
+~~~~~~~~~~~~~~~~~~~
+
+The eight lanes fill the 49 µm between the second column and a strip about
+10 µm wide along the east edge. They form a north row and a south row of four,
+each lane about 19 µm tall and running west to east from BIN to COST. The CTX
+register copies sit at the west ends of the rows. MIN sits at the east end of
+each row, and RES, the result register and the depth-return port registers
+sit in the east strip. The depth-line writes are pipelined westward to the
+second column, which adds no latency to any node.
+
+Pins
+~~~~
+
+Pins on the west and east edges are on M4, and pins on the south edge on M5.
+The north edge has none. The pin counts are exact, and the edge lengths follow
+the estimated outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 15 15
+
+   * - Edge
+     - Ports
+     - Pins
+     - Edge length
+     - Mean pitch
+   * - West
+     - ``node_valid``, ``node_data``, ``node_ready``, ``luma_valid``,
+       ``luma_data``, ``luma_ready``
+     - 228
+     - 155.0 µm
+     - 0.68 µm
+   * - East
+     - ``depth_valid``, ``depth_data``, ``depth_ready``, ``result_valid``,
+       ``result_data``
+     - 259
+     - 155.0 µm
+     - 0.60 µm
+   * - South
+     - ``clk`` at the west end, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 19
+     - 119.2 µm
+     - 6.3 µm
+
+The node pins are spread along the stretch opposite the node-buffer column
+(194 pins over 88 µm, 0.45 µm or nine M4 tracks apart), and the luma pins lie
+south of them. The result pins face RES in the middle of the east edge, and
+the depth pins lie south of them. Every pitch is many times the M4 pitch of
+0.048 µm, so the pins leave room for their buffers and for routing.
+
+Clocking
+--------
+
+``clk`` enters on the south edge at its west end, so the root is at the
+southwest corner, while most lanes and macros are 60 to 160 µm of wire
+away. At the slow corner the insertion delay must stay within 350 ps and the
+skew within 80 ps.
+
+A trunk of large LVT or SLVT buffers on M6 and M7, with double width and
+double spacing, runs from the root to two taps, one at the centre of the lane
+rows and one at the centre of the macro channel. The tree builder builds the
+leaves from the taps, and clock wires are estimated on M5 until the tree is
+routed. The SRAM clock pins are sinks of the register tree, with no separate
+macro tree, so an SRAM and the flops around it see the same leaf arrival.
+
+Clock gating is coarse, with one ``cre_clock_gate`` for each lane stage group
+and for each unit's enabled banks, placed near the trunk taps. The tree
+builder does not balance gated branches against free ones, so every gated net
+(each instance of ``cre_clock_gate``, found by query) is listed to it, and the
+gated branches are balanced afterwards. Skew is measured for each gate at the
+first clock-tree build, as the spread of its sinks and the offset of its
+branch from the ungated leaves. The test enable of every gate is ``scan_en``,
+and its enable is forced high during reset (see *Reset*).
+
+The insertion delay is estimated at about eight stages of 35 to 45 ps at the
+slow corner (three trunk buffers, the gate and three or four leaf levels),
+which is 280 to 360 ps. That is close to the limit, so the trunk uses the
+fastest buffers and the leaves are kept to three levels. The first
+clock-tree run replaces the estimate.
+
+Power grid
+----------
+
+Signals use M1 to M7, and M8 and M9 carry power only. The cells are fed by
+rails on M1 and M2 along every row. Straps run on M5 and M7 (vertical) and on
+M6 and M8 (horizontal), and the M9 straps are the block's supply pins. M5
+straps also run over every macro to reach its M4 supply pins.
+
+.. list-table:: Starting grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails
+     - 0.018 µm
+     - 0.54 µm
+   * - M5
+     - straps, macro straps
+     - 0.12 µm
+     - 5.4 µm
+   * - M6
+     - straps
+     - 0.288 µm
+     - 5.4 µm
+   * - M7
+     - straps
+     - 0.288 µm
+     - 10.8 µm
+   * - M8, M9
+     - straps, supply pins on M9
+     - 0.5 µm
+     - 10.8 µm
+
+.. list-table:: Power estimate
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Consumer
+     - Power
+     - Basis
+   * - Three fakeregfile_64x64 at 2.0 mW
+     - 6.0 mW
+     - specification
+   * - Two fakeram7_256x32 at 2.0 mW
+     - 4.0 mW
+     - specification
+   * - One fakeregfile_128x64
+     - 2.5 mW
+     - specification
+   * - Flops, clock tree and logic
+     - 17.5 mW
+     - estimate
+   * - Total
+     - about 30 mW
+     - estimate
+
+The logic figure assumes about 6,000 flops and a data activity of 15%, and
+the power report of the routed run, with the activity of the sustained
+workload, replaces it. About 30 mW on a core of 0.018 mm² is a high density for a small block, and
+the SRAMs are about eight times denser than the logic around them. The static
+drop must stay within 2% of the supply on each rail, which is 12.6 mV at
+0.63 V on VDD and on VSS, with the macros at the power above and the logic at
+the activity of the sustained workload. The first full pass starts from the
+starting grid. Static drop in the strap mesh grows about in proportion to the
+strap pitch, so the M5 and M6 pitch is then multiplied by 10 mV over the worst
+measured drop on either rail and rounded down to a multiple of 1.08 µm. The
+2.6 mV left covers the change from the first pass to the final layout. Where
+the drop concentrates over the macros, their straps are made denser before
+the core pitch changes.
+
+Test
+----
+
+Every flop is a scan flop (SDFHx1_ASAP7_75t_L), and the flow stitches them
+into eight chains from ``scan_in[i]`` to ``scan_out[i]`` on the south edge.
+The chains are of equal length, within one flop, and are ordered by location
+after global placement so that their wires stay short. The length of a chain
+is known after synthesis.
+
+SDFHx1 has only a QN output, so each flop inverts what it shifts, and a bit
+that passes a chain of L flops comes out inverted when L is odd. It has no
+asynchronous reset, which is one reason for the synchronous reset.
+
+``scan_en`` is held at 0 in function mode and at 1 in shift mode. Shift runs
+at 100 MHz, and every port has 4.0 ns in shift mode, 40% of the 10 ns period.
+Every clock gate is transparent in shift, because its test enable is
+``scan_en``, so every flop shifts in every cycle. The SRAM macros are not
+scanned. Their enables see whatever the chains shift, so their contents are
+lost in shift mode.
+
+Timing budget
+-------------
+
+A stage gets the 841.7 ps period less the margins below, at the slow corner
+(SS, 0.63 V, 100 C). The flop figures are read from the slow LVT Liberty view
+of SDFHx1_ASAP7_75t_L. Its clock to QN is 91 ps with a 20 ps clock slew into
+6 fF and 117 ps with a 40 ps clock slew into 10 fF. Its setup from D is 24 to
+30 ps at a 20 ps clock slew and 23 ps at 40 ps, for data slews of 20 to 40 ps.
+Clock to output and setup together are therefore 115 to 140 ps. The SRAMs
+have only a typical view (0.7 V, 25 C), with a flat clock to output of 218 ps
+and a setup and hold of 50 ps. They carry a 10% derate, which gives 240 ps and
+55 ps. The 5% OCV derate applies to the data path and to the leaf tree on both
+sides, about 550 ps and 2 × 270 ps, which is about 55 ps. Behind an SRAM it is
+about 45 ps, because the SRAM's own derate already covers its clock to
+output.
+
+.. list-table:: Logic and wire left in a stage, in ps
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * -
+     - Flop to flop
+     - Behind an SRAM read (NBR)
+     - Between two SRAMs (HDR)
+   * - Period
+     - 841.7
+     - 841.7
+     - 841.7
+   * - Setup uncertainty
+     - -25
+     - -25
+     - -25
+   * - Skew
+     - -80
+     - -80
+     - -80
+   * - Clock to output and setup
+     - -115 to -140
+     - -240 - 23
+     - -240 - 55
+   * - OCV
+     - -55
+     - -45
+     - -45
+   * - Left
+     - about 550
+     - about 430
+     - about 400
+
+Ports
+~~~~~
+
+Every port is registered next to its pin. The only other path from a pin is
+``rst_n`` to the four handshake registers (see *Reset*), which takes the
+``rst_n`` budget. Budgets count from the mean clock arrival at the registers,
+because the encoder balances its own tree to the insertion delay that this
+block publishes, and a port register's clock can be off the mean by half the
+skew (40 ps). Every port is driven by BUFx2_ASAP7_75t_L, whose slow LVT view
+gives about 45 ps into 10 fF, and loaded with 10 fF. Minimum delays are 0, so
+the input paths at the fast corner get hold buffers where they need them. The
+shift-mode budgets are under *Test*.
+
+.. list-table:: Port budgets in function mode
+   :header-rows: 1
+   :widths: 30 40 12 18
+
+   * - Interface
+     - Ports
+     - Budget
+     - Left inside
+   * - Node stream
+     - ``node_valid``, ``node_data`` in
+     - 340 ps
+     - 369 ps
+   * -
+     - ``node_ready`` out
+     - 340 ps
+     - 343 ps
+   * - Luma modes
+     - ``luma_valid``, ``luma_data`` in
+     - 420 ps
+     - 289 ps
+   * -
+     - ``luma_ready`` out
+     - 420 ps
+     - 263 ps
+   * - Depth return
+     - ``depth_valid``, ``depth_data`` in
+     - 380 ps
+     - 329 ps
+   * -
+     - ``depth_ready`` out
+     - 380 ps
+     - 303 ps
+   * - Results
+     - ``result_valid``, ``result_data`` out
+     - 340 ps
+     - 343 ps
+   * - Reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 340 ps
+     - 369 ps in, 343 ps out
+
+For an input, what is left is 841.7 - 25 - budget - 45 (driver) - 40 (clock
+early) - 23 (setup). For an output it is 841.7 - 25 - budget - 40 (clock
+late) - 94 (clock to QN). It covers the buffers and the wire between the pin
+and its register.
+
+Minimum
+~~~~~~~
+
+A minimum over eight lanes in one stage would take three compare-and-select
+levels in a row, about 880 ps of logic, which is more than the period. Two
+levels in a row take about 720 ps, which is still more than a stage. MIN
+therefore compares the four costs of a lane row all at once, with six
+comparators whose outcomes select the winner through a one-hot multiplexer,
+in about 500 ps. RES compares the two group winners and the running minimum
+in the same way with three comparators, in about 400 ps. The lower index wins
+every tie. The loop through the running-minimum register stays one compare
+and one multiplexer. These delays come from a trial synthesis of the compare
+trees alone, sized without placement on the slow LVT libraries, and are
+estimates until the per-stage slack table replaces them.

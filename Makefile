@@ -1,0 +1,3 @@
+# Cabourg-CRE
+
+include flow/flow.mk

@@ -1,0 +1,195 @@
+Design review
+=============
+
+The plan of Cabourg-CRE, with its pipeline, admission rules, reset,
+floorplan, clock tree and power grid, was reviewed before any design work by
+reviewers who had no part in it. They worked concrete cases through the plan
+and recomputed its budgets, and reported only faults that they could show.
+The plan and the specification were then fixed. A second review of the fixed
+plan found three more cases.
+
+Each row gives the failing case, the fix and the test or run that covers it.
+Tests are named by their testbench run (``+test=NAME``). No test or run had
+been executed when this table was written, so every status reads "not run
+yet" until the runs are recorded.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - An 8x8 node with every split legal, p(split_cu_flag = 1) = 0.8 and
+       lambda 58. DM (D = 10,000, 1 bit) scored 10,058 and beat QT at 10,077,
+       but a leaf also codes split_cu_flag = 0, about 2.3 bits or 135 in J,
+       so QT should have won by 116.
+     - serious
+     - The rate of NO_SPLIT is added to every chroma-mode candidate. NO_SPLIT
+       is priced but not ranked.
+     - ``+test=no_split_rate``
+     - not run yet
+   * - R2
+     - A picture 4,320 rows high ends 96 rows into the last CTU row, so the
+       lower 32x32 chroma roots there cross the edge, where the standard
+       forces a split. A cheap chroma mode made the block return a leaf that
+       cannot be coded.
+     - serious
+     - A node that crosses the right or bottom edge has NO_SPLIT and all
+       eight chroma modes illegal, and no split_cu_flag in its split rates.
+     - ``+test=edges``, with a picture size that is not a multiple of 128
+     - not run yet
+   * - R3
+     - At eight lanes nodes arrive as fast as they issue. Holding the first
+       node of a CTU for about 15 cycles for the right column left a backlog
+       that never drained, and the latency grew to 28 and then about 77
+       cycles. At five lanes the fourth node of a burst took 18 cycles,
+       over 17.
+     - serious
+     - Every wait happens before acceptance. ``node_ready`` admits beat 0
+       only when the node's issue slot is certain, and the beats of a packet
+       are consecutive.
+     - ``+test=workload`` and ``+test=random``, which check the latency of
+       every node against 11 + P at every lane count
+     - not run yet
+   * - R4
+     - A PARAM packet right behind a picture's last node loaded the new
+       lambda before that node reached MUL1 in either pass. With R = 3 bits
+       and lambda going from 58 to 73, its J came out 45 too high.
+     - serious
+     - A packet is applied only after the last node ahead of it has passed
+       every stage that reads the old value. Each node carries its lambda
+       and costs from CTX on.
+     - ``+test=param_behind`` at 8, 7 and 5 lanes
+     - not run yet
+   * - R5
+     - Reset in mid-traffic with the write pointer at 37 and the read pointer
+       at 20. The gates of the pointer registers stayed closed, so the clear
+       never clocked in, and 17 stale beats gave eight phantom results.
+     - serious
+     - The enable of every clock gate is forced high during reset.
+     - ``+test=reset`` (every output checked after a mid-traffic reset, and
+       an access in the first cycle after it), and the four-state Icarus run
+       ``tb/xcheck.sh``
+     - not run yet
+   * - R6
+     - A reset between the two beats of a NODE left beat 1 to be taken as a
+       new beat 0 and decoded as a PARAM. A reset inside a luma CTU shifted
+       every later bank. No beat carries a marker to resynchronize on.
+     - serious
+     - A reset drops every packet in progress, and the streams restart at a
+       packet boundary. The second review tightened this to the restart rule
+       of case S3.
+     - ``+test=reset``, with resets between NODE beats, inside a luma CTU
+       and inside a depth return
+     - not run yet
+   * - R7
+     - RD reached only about 36% of the period, RES about 50%, and a minimum
+       over eight lanes in one stage needed about 870 ps, over the 841.7 ps
+       period.
+     - serious
+     - The slack table starts at HDR. MIN works on groups of four lanes, RES
+       joins the two winners and the running minimum, and light stages take
+       logic from their neighbours.
+     - Placed timing and the per-stage slack table
+     - not run yet
+   * - R8
+     - A hand-built trunk with a gate on every bank, about 57 gates. The tree
+       builder does not balance gated branches, and this arrangement gave
+       84 ps of skew against a limit of 80 ps.
+     - serious
+     - Coarse gates near the trunk taps, every gated net listed to the tree
+       builder, gated branches balanced afterwards, and skew measured for
+       each gate.
+     - The clock insertion and skew script on the first clock-tree run and
+       on every routed run
+     - not run yet
+   * - R9
+     - Scan (11 to 13%), growth up to routing (8 to 24%) and about 2,300 hold
+       buffers on SRAM inputs take 6,000 µm² of synthesized cells to 7,300
+       to 8,300 µm², so a core of 14,500 µm² would end at 62 to 69%.
+     - serious
+     - The estimate takes 1.3 times the synthesized area, and the outline is
+       set from the first routed run.
+     - The floorplan check of utilization, in CI and on the routed run
+     - not run yet
+   * - R10
+     - TT_HOR of an 8x8 at the right edge of a CTU gives blocks 2, 4 and 2
+       rows high. A left column with one entry per four rows gave the next
+       CTU's border nodes the wrong condL and height ratio.
+     - minor
+     - The right column is returned per two rows (32 bytes), and the
+       left-column register has 32 entries.
+     - ``+test=borders``
+     - not run yet
+   * - R11
+     - The stage budget ignored the scan flop's 110 to 140 ps of clock to
+       output and setup and about 55 ps of OCV, so it was 60 to 90 ps too
+       generous.
+     - minor
+     - The timing budget of the specification counts these margins and gives
+       the logic left between flops, behind an SRAM read and between two
+       SRAMs.
+     - Placed timing at the slow corner and the per-stage slack table
+     - not run yet
+
+Two decisions were recorded with the first review. Latency is counted from
+the cycle in which a node's beat 0 is accepted, and it stays identical
+because a node is admitted only when its issue slot is certain. The split
+distortions give the cost of each split, so the five splits rank with the
+eight chroma modes, and the best candidate is the best of thirteen.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 14 12
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The block did not know where its tile starts. The first CTU of a
+       second tile (x = 30) waited for a right column that never came and
+       took the column of CTU 59 in the row above as its left neighbour. A
+       tile that starts at CTU row 17 read stale depth-line bytes.
+     - serious
+     - PARAM carries tile_x0, tile_x1 and tile_y0. Positions stay relative to
+       the picture, neighbours before the tile's first column or row are
+       unavailable, and the tile's first column decides which CTU starts a
+       row.
+     - ``+test=borders``
+     - not run yet
+   * - S2
+     - The header could not decide split legality. Two 4x8 nodes at (0, 4)
+       with the same position, size and depths, one the middle part of a
+       TT_HOR and one not, differ in whether BT_HOR is allowed. The header
+       also lacked the depth offset of binary splits forced at the picture
+       edge.
+     - serious
+     - The header carries tt_part and depth_offset.
+     - ``+test=tt_part``
+     - not run yet
+   * - S3
+     - The restart rule after a reset could stall for good (nodes restarted
+       at CTU 5 wait for the right column of CTU 4, returned before the
+       reset) or give wrong luma modes (luma restarted at CTU 6 fills the
+       bank that CTU 5 reads). A PARAM or CTU packet accepted but not yet
+       applied was lost.
+     - serious
+     - After any reset all three streams restart together at the tile's first
+       CTU, with a PARAM and a CTU packet before any node and no depth return
+       from before the reset.
+     - ``+test=reset``
+     - not run yet
