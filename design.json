@@ -22,12 +22,25 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "cabourg_cre_tb",
-    "files": ["tb/cabourg_cre_tb.sv"],
+    "files": ["tb/cre_tb_reference_pkg.sv", "tb/cre_tb_stimulus_pkg.sv", "tb/cabourg_cre_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=random +seed=2",
+      "+test=param_behind +seed=3",
+      "+test=edges +seed=4",
+      "+test=no_split_rate +seed=5",
+      "+test=cclm +seed=6",
+      "+test=borders +seed=7",
+      "+test=tt_part +seed=8",
+      "+test=vectors",
+      "+test=reset +seed=10",
+      "+test=reset_burst +seed=11",
+      "+test=random +seed=12"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cre_model.py",

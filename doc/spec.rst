@@ -366,9 +366,9 @@ another admission condition holds ``node_ready`` longer.
    * - Event in cycle b
      - ``node_ready`` is high again by cycle
    * - The beat of a PARAM packet
-     - b + 8
+     - b + 4
    * - The last beat of a CTU packet
-     - b + 33
+     - b + 29
    * - The sixth beat of a depth return, for the first node of the CTU that
        waits for it
      - b + 4

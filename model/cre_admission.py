@@ -16,8 +16,8 @@ class Timing:
     neighbour_read_offset: int = 4
 
     # Admission bounds of the specification, taken as exact
-    param_apply_cycles: int = 8
-    ctu_apply_cycles: int = 33
+    param_apply_cycles: int = 4
+    ctu_apply_cycles: int = 29
     depth_return_cycles: int = 4
 
     # Hand-off delays that the documents leave open, assumed

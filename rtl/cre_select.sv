@@ -275,10 +275,12 @@ module cre_select
 
   assign result_load = stage_valid[STAGE_RESULT] && last_pass;
 
+  // Keep this gate shut from the first reset edge, because nothing behind it is
+  // reset and result_data must hold. The pipeline's own reset comes an edge later.
   cre_clock_gate u_gate_output (
     .clk       (clk),
-    .enable    (result_load),
-    .reset     (reset),
+    .enable    (result_load && rst_n),
+    .reset     (1'b0),
     .scan_en   (scan_en),
     .gated_clk (clk_output)
   );
