@@ -368,7 +368,7 @@ another admission condition holds ``node_ready`` longer.
    * - The beat of a PARAM packet
      - b + 4
    * - The last beat of a CTU packet
-     - b + 29
+     - b + 30
    * - The sixth beat of a depth return, for the first node of the CTU that
        waits for it
      - b + 4

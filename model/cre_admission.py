@@ -17,7 +17,7 @@ class Timing:
 
     # Admission bounds of the specification, taken as exact
     param_apply_cycles: int = 4
-    ctu_apply_cycles: int = 29
+    ctu_apply_cycles: int = 30
     depth_return_cycles: int = 4
 
     # Hand-off delays that the documents leave open, assumed

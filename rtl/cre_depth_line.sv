@@ -33,11 +33,14 @@ module cre_depth_line (
   logic [1:0] queue_count_next;
   logic [2:0] beat;
   logic depth_transfer;
+  logic last_transfer;
   logic return_done;
   logic [1:0] unreturned;
 
+  // Pop the queue a cycle after the sixth beat, so that depth_valid drives only
+  // the beat counter, the port valid and depth_ready
   assign depth_transfer = depth_valid && depth_ready;
-  assign return_done = depth_transfer && beat == 3'd5;
+  assign last_transfer = depth_transfer && beat == 3'd5;
   assign queue_count_next = queue_count + 2'(neighbours_done) - 2'(return_done);
 
   always_ff @(posedge clk) begin
@@ -45,10 +48,12 @@ module cre_depth_line (
       queue_count <= '0;
       beat <= '0;
       unreturned <= '0;
+      return_done <= 1'b0;
     end else begin
       queue_count <= queue_count_next;
+      return_done <= last_transfer;
       if (depth_transfer) begin
-        beat <= return_done ? '0 : beat + 1'b1;
+        beat <= last_transfer ? '0 : beat + 1'b1;
       end
       unreturned <= unreturned + 2'(ctu_start) - 2'(return_done);
     end
@@ -72,7 +77,7 @@ module cre_depth_line (
     if (!rst_n) begin
       depth_ready <= 1'b0;
     end else begin
-      depth_ready <= queue_count_next != '0;
+      depth_ready <= queue_count_next - 2'(last_transfer) != '0;
     end
   end
 
@@ -87,11 +92,9 @@ module cre_depth_line (
   logic [5:0] line_ctu_x;
 
   always_ff @(posedge clk) begin
-    if (depth_transfer) begin
-      port_data <= depth_data;
-      port_beat <= beat;
-      port_ctu_x <= queue[0];
-    end
+    port_data <= depth_data;
+    port_beat <= beat;
+    port_ctu_x <= return_done ? queue[1] : queue[0];
     if (port_valid) begin
       line_data <= port_data;
       line_beat <= port_beat;

@@ -39,21 +39,27 @@ module cre_luma_map (
   logic port_bank;
   logic [8:0] port_beat;
 
+  logic at_last_beat;
+  logic [8:0] beat_next;
+
   assign luma_transfer = luma_valid && luma_ready;
 
+  // Capture every cycle, so that luma_valid drives only the few control flops
   always_ff @(posedge clk) begin
-    if (luma_transfer) begin
-      port_data <= luma_data;
-      port_bank <= fill_bank;
-      port_beat <= beat;
-    end
+    port_data <= luma_data;
+    port_bank <= fill_bank;
+    port_beat <= beat;
   end
+
+  // Form the next beat number from registers alone
+  assign at_last_beat = beat == LAST_BEAT;
+  assign beat_next = at_last_beat ? '0 : beat + 1'b1;
 
   // Fill and release the banks
   always_comb begin
     full_next = full;
     fill_bank_next = fill_bank;
-    if (luma_transfer && beat == LAST_BEAT) begin
+    if (luma_transfer && at_last_beat) begin
       full_next[fill_bank] = 1'b1;
       fill_bank_next = !fill_bank;
     end
@@ -74,7 +80,7 @@ module cre_luma_map (
       fill_bank <= fill_bank_next;
       full <= full_next;
       if (luma_transfer) begin
-        beat <= (beat == LAST_BEAT) ? '0 : beat + 1'b1;
+        beat <= beat_next;
       end
       if (ctu_start) begin
         node_bank <= !node_bank;

@@ -102,6 +102,9 @@ module cre_param
   logic [4:0] write_index;
   logic write_valid;
   logic [6:0] selected_probability;
+  logic [6:0] probability_read;
+  logic [4:0] read_index;
+  logic read_valid;
 
   assign conversion_busy = ctu_start || context_index != '0 || field_index != '0;
   assign context_now = ctu_start ? 5'd0 : context_index;
@@ -120,9 +123,11 @@ module cre_param
     if (reset) begin
       context_index <= '0;
       field_index <= '0;
+      read_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      write_valid <= conversion_busy;
+      read_valid <= conversion_busy;
+      write_valid <= read_valid;
       if (conversion_busy) begin
         context_index <= (context_now == 5'(NUM_CONTEXTS - 1)) ? '0 : context_now + 1'b1;
         field_index <= (field_index == 4'(CONTEXTS_PER_BEAT - 1)
@@ -131,9 +136,13 @@ module cre_param
     end
   end
 
+  // Register the probability twice, because synthesis folds the second register
+  // into the table and the buffer SRAM's output would otherwise reach the table
   always_ff @(posedge clk) begin
-    probability <= selected_probability;
-    write_index <= context_now;
+    probability_read <= selected_probability;
+    read_index <= context_now;
+    probability <= probability_read;
+    write_index <= read_index;
   end
 
   // Look up the cost of a 1 and the cost of a 0
