@@ -16,7 +16,7 @@ module cre_context
   output logic depth_read,
   output logic [6:0] depth_address,
 
-  // NBR: luma word, depth word, left column and beat 1
+  // NBR: luma word, depth word and beat 1
   input  logic [31:0] luma_word,
   input  logic [15:0] luma_regions,
   // verilator lint_off UNUSEDSIGNAL
@@ -94,6 +94,9 @@ module cre_context
   assign luma_address = {luma_y4, luma_x4[4:2]};
   assign luma_read = header_valid;
 
+  // Read the left column at HDR, off the NBR stage's critical context logic
+  assign left_index = y2;
+
   // Read the depth line only for a node on the CTU's top row
   assign depth_address = {ctu_x, x4[3]};
   assign depth_read = header_valid && y2 == '0;
@@ -134,8 +137,8 @@ module cre_context
     header_mtt_depth <= read_data[173:171];
     header_root_split <= read_data[170:168];
     header_level2_split <= read_data[167:165];
-    header_left_qt_depth <= read_data[163:162];
-    header_left_height_code <= read_data[159:157];
+    header_left_qt_depth <= (x4 != '0) ? read_data[163:162] : left_entry[4:3];
+    header_left_height_code <= (x4 != '0) ? read_data[159:157] : left_entry[2:0];
     header_above_qt_depth <= read_data[155:154];
     header_above_width_code <= read_data[153:152];
     header_last <= read_data[148];
@@ -267,9 +270,8 @@ module cre_context
   logic left_available;
   logic above_available;
 
-  assign left_index = header_y2;
-  assign left_qt_depth = (header_x4 != '0) ? header_left_qt_depth : left_entry[4:3];
-  assign left_height_code = (header_x4 != '0) ? header_left_height_code : left_entry[2:0];
+  assign left_qt_depth = header_left_qt_depth;
+  assign left_height_code = header_left_height_code;
   assign above_qt_depth = (header_y2 != '0) ? header_above_qt_depth : depth_word[8*header_x4[2:0] + 5 +: 2];
   assign above_width_code = (header_y2 != '0) ? header_above_width_code : depth_word[8*header_x4[2:0] + 3 +: 2];
   assign left_available = header_x4 != '0 || left_ctu_available;

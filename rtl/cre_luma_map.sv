@@ -40,7 +40,6 @@ module cre_luma_map (
   logic [8:0] port_beat;
 
   logic at_last_beat;
-  logic [8:0] beat_next;
 
   assign luma_transfer = luma_valid && luma_ready;
 
@@ -48,12 +47,13 @@ module cre_luma_map (
   always_ff @(posedge clk) begin
     port_data <= luma_data;
     port_bank <= fill_bank;
-    port_beat <= beat;
   end
 
-  // Form the next beat number from registers alone
-  assign at_last_beat = beat == LAST_BEAT;
-  assign beat_next = at_last_beat ? '0 : beat + 1'b1;
+  // Count the beats already in the port register, so that the counter never
+  // waits for luma_valid. The beat on the port is the last one of the CTU when
+  // 256 beats have come before it.
+  assign port_beat = beat;
+  assign at_last_beat = port_valid ? beat == LAST_BEAT - 1'b1 : beat == LAST_BEAT;
 
   // Fill and release the banks
   always_comb begin
@@ -79,8 +79,8 @@ module cre_luma_map (
       port_valid <= luma_transfer;
       fill_bank <= fill_bank_next;
       full <= full_next;
-      if (luma_transfer) begin
-        beat <= beat_next;
+      if (port_valid) begin
+        beat <= (beat == LAST_BEAT) ? '0 : beat + 1'b1;
       end
       if (ctu_start) begin
         node_bank <= !node_bank;
