@@ -254,7 +254,6 @@ module cabourg_cre
     logic clk_multiply_1;
     logic clk_multiply_2;
     logic clk_cost;
-    logic [LAMBDA_WIDTH-1:0] group_lambda;
 
     cre_clock_gate u_gate_bin (
       .clk       (clk),
@@ -287,11 +286,6 @@ module cabourg_cre
       .scan_en   (scan_en),
       .gated_clk (clk_cost)
     );
-
-    // Copy lambda for the group at every pass
-    always_ff @(posedge clk_bin) begin
-      group_lambda <= node_lambda;
-    end
 
     for (genvar i = 0; i < SIZE; i++) begin : g_lane
       localparam int LANE = FIRST + i;
@@ -339,7 +333,7 @@ module cabourg_cre
         .rate_terms     (rate_terms),
         .distortions    (distortions),
         .legal          (legal),
-        .lambda         (group_lambda),
+        .lambda         (node_lambda),
         .rate           (lane_rate[LANE]),
         .key            (lane_key[LANE])
       );

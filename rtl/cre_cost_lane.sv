@@ -29,8 +29,8 @@ module cre_cost_lane
   logic [DISTORTION_WIDTH-1:0] distortion_bin;
   logic legal_bin;
 
-  logic [LAMBDA_WIDTH+6:0] product_low;
-  logic [LAMBDA_WIDTH+6:0] product_high;
+  logic [LAMBDA_WIDTH-1:0] lambda_bin;
+  logic [3:0][LAMBDA_WIDTH+3:0] product;
   logic [DISTORTION_WIDTH-1:0] distortion_multiply_1;
   logic legal_multiply_1;
 
@@ -59,22 +59,28 @@ module cre_cost_lane
   assign rate_sum = RATE_WIDTH'(terms[0]) + RATE_WIDTH'(terms[1])
                   + RATE_WIDTH'(terms[2]) + RATE_WIDTH'(terms[3]);
 
+  // Copy lambda into every lane, because one register per group leaves no
+  // time for the fanout into the multipliers
   always_ff @(posedge clk_bin) begin
+    lambda_bin <= lambda;
     rate <= rate_sum;
     distortion_bin <= distortion_selected;
     legal_bin <= legal_selected;
   end
 
-  // Multiply lambda by each half of the rate
+  // Multiply lambda by each 4-bit digit of the rate, which never exceeds 14 bits
   always_ff @(posedge clk_multiply_1) begin
-    product_low <= lambda * rate[6:0];
-    product_high <= lambda * rate[13:7];
+    product[0] <= lambda_bin * rate[3:0];
+    product[1] <= lambda_bin * rate[7:4];
+    product[2] <= lambda_bin * rate[11:8];
+    product[3] <= lambda_bin * rate[13:12];
     distortion_multiply_1 <= distortion_bin;
     legal_multiply_1 <= legal_bin;
   end
 
-  // Join the halves and round to whole cost units
-  assign rate_cost_sum = 17'((33'(product_low) + {1'b0, product_high, 7'd0} + 33'h8000) >> 16);
+  // Join the digits and round to whole cost units
+  assign rate_cost_sum = 17'((34'(product[0]) + {8'd0, product[1], 4'd0} + {4'd0, product[2], 8'd0}
+                              + {product[3], 12'd0} + 34'h8000) >> 16);
 
   always_ff @(posedge clk_multiply_2) begin
     rate_cost <= rate_cost_sum;
