@@ -1,3 +1,42 @@
 # Cabourg-CRE
 
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/cabourg_cre.toml
+SIGNOFF_JOBS ?= 4
+
+.PHONY: ci ci-function ci-flow model cases bench mutants coverage xcheck
+
+# Run what CI runs: the function checks beside the flow through placement
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+ci-function: model bench mutants coverage xcheck
+
+ci-flow: flow-check
+
+# Check the reference model and the committed vectors
+model:
+	$(PYTHON) -m pytest -q model
+
+# Regenerate the vectors that the testbench reads
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Lock, design rules and every testbench run on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+# Four-state simulation of the reset
+xcheck:
+	bash tb/xcheck.sh
+
 include flow/flow.mk
+-include flow/backend.mk

@@ -1,0 +1,28 @@
+# Detailed placement
+
+source $::env(PROJECT_DIR)/flow/scripts/flow_utils.tcl
+
+read_stage 3_3_stitch
+read_constraints $::env(PROJECT_DIR)/constraints/cabourg_cre_flow.sdc
+set_parasitics_model
+set_excluded_cells
+check_constrained
+
+# Buffer the ports, then repair slew and capacitance
+estimate_parasitics -placement
+buffer_ports
+repair_design
+report_floating_nets -verbose
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_wns
+report_tns
+report_design_area
+
+global_connect
+write_stage 3_4_dplace

@@ -1,0 +1,35 @@
+# Cabourg-CRE physical settings
+
+# Floorplan
+# The outline is sized for the cell area expected after routing: synthesized area times the growth,
+# plus the macros, at the target utilization.
+export CORE_UTILIZATION = 53
+export CELL_AREA_GROWTH = 1.3
+export OUTLINE_ASPECT = 1.3
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 2.0
+export MACRO_CHANNEL = 24.0
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+
+# Power grid
+# First pitches, to be set from the measured static drop.
+export PDN_PITCH_M5_M6 = 5.4
+export PDN_PITCH_M7 = 10.8
+export PDN_PITCH_M8_M9 = 21.6
+export PDN_PITCH_MACRO = 2.16
+export SUPPLY_PIN_LAYER = M9
+
+# Scan
+export SCAN_CHAINS = 8
+export SCAN_FLOP = SDFHx1
+export SCAN_ENABLE_FANOUT = 24
+
+# Placement
+export PLACE_DENSITY = 0.60
+export WIRE_RC_CLOCK_LAYER = M5
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4

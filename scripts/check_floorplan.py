@@ -1,0 +1,287 @@
+"""Floorplan and scan check of the placed design.
+
+Run it with OpenROAD's Python:
+
+    openroad -python -exit scripts/check_floorplan.py --odb build/cabourg_cre/results/3_4_dplace.odb \
+        --settings flow/settings.mk
+"""
+
+import argparse
+import re
+import sys
+
+import odb
+
+# Target utilization of the final layout, and the band that the placed design must lie in. The tree,
+# hold buffers and timing repair still add about ten points after placement, so the placed design may
+# lie up to 10 points below the target, and at most 1 point above it.
+TARGET_UTILIZATION = 53.0
+UTILIZATION_BELOW = 10.0
+UTILIZATION_ABOVE = 1.0
+ASPECT = 1.3
+
+EDGES = {
+    "west": ["node_valid", "node_data*", "node_ready", "luma_valid", "luma_data*", "luma_ready"],
+    "east": ["depth_valid", "depth_data*", "depth_ready", "result_valid", "result_data*"],
+    "south": ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*"],
+}
+BUFFERS = re.compile(r"^(BUF|HB)")
+
+
+class Checker:
+    def __init__(self):
+        self.misses = 0
+
+    def check(self, passed, what, detail=""):
+        mark = "ok  " if passed else "MISS"
+        print(f"{mark} {what}" + (f": {detail}" if detail else ""))
+        if not passed:
+            self.misses += 1
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            found = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if found:
+                settings[found.group(1)] = found.group(2)
+    return settings
+
+
+def matches(name, patterns):
+    for pattern in patterns:
+        if pattern.endswith("*") and name.startswith(pattern[:-1]) or name == pattern:
+            return True
+    return False
+
+
+def rect(box):
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def overlaps(a, b):
+    return a.xMin() < b.xMax() and b.xMin() < a.xMax() and a.yMin() < b.yMax() and b.yMin() < a.yMax()
+
+
+def grown(box, margin):
+    return odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+
+
+def check_outline(checker, block, macros, dbu):
+    die = block.getDieArea()
+    ratio = die.dy() / die.dx()
+    checker.check(abs(ratio - ASPECT) < 1e-4, f"outline height over width is {ASPECT}",
+                  f"{die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, ratio {ratio:.5f}")
+
+    core = block.getCoreArea()
+    core_area = core.dx() / dbu * core.dy() / dbu
+    cell_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if not master.isBlock():
+            cell_area += master.getWidth() / dbu * master.getHeight() / dbu
+    macro_area = sum(m.getMaster().getWidth() / dbu * m.getMaster().getHeight() / dbu for m in macros)
+    utilization = 100.0 * (cell_area + macro_area) / core_area
+    low = TARGET_UTILIZATION - UTILIZATION_BELOW
+    high = TARGET_UTILIZATION + UTILIZATION_ABOVE
+    checker.check(low <= utilization <= high, f"placed utilization within {low:.0f} to {high:.0f}%",
+                  f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
+                  f"{core_area:.0f} um2 core)")
+
+
+def check_keepouts(checker, block, macros, halo):
+    blockages = [rect(b.getBBox()) for b in block.getBlockages() if not b.isSoft()]
+    for macro in macros:
+        name = macro.getName()
+        box = rect(macro.getBBox())
+        inst_halo = macro.getHalo()
+        has_halo = inst_halo is not None and min(inst_halo.xMin(), inst_halo.yMin(),
+                                                 inst_halo.xMax(), inst_halo.yMax()) >= halo
+        checker.check(has_halo, f"{name} has a halo of at least {halo / 1000:.2f} um")
+        kept = grown(box, halo)
+        covered = any(b.xMin() <= kept.xMin() and b.yMin() <= kept.yMin() and
+                      b.xMax() >= kept.xMax() and b.yMax() >= kept.yMax() for b in blockages)
+        checker.check(covered, f"{name} and its halo lie under a placement blockage")
+        intruders = [inst.getName() for inst in block.getInsts()
+                     if not inst.getMaster().isBlock() and overlaps(rect(inst.getBBox()), kept)]
+        checker.check(not intruders, f"no standard cell on {name} or its halo",
+                      f"{len(intruders)} found, first {intruders[:3]}" if intruders else "")
+
+
+def check_pins(checker, block):
+    die = block.getDieArea()
+    for edge, patterns in EDGES.items():
+        wrong = []
+        count = 0
+        for bterm in block.getBTerms():
+            if not matches(bterm.getName(), patterns):
+                continue
+            count += 1
+            for pin in bterm.getBPins():
+                box = pin.getBBox()
+                on_edge = {
+                    "west": box.xMin() == die.xMin(),
+                    "east": box.xMax() == die.xMax(),
+                    "south": box.yMin() == die.yMin(),
+                }[edge]
+                if not on_edge:
+                    wrong.append(bterm.getName())
+        checker.check(count > 0 and not wrong, f"{count} pins on the {edge} edge",
+                      f"off the edge: {wrong[:5]}" if wrong else "")
+
+    clock = block.findBTerm("clk")
+    box = clock.getBPins()[0].getBBox()
+    west_end = die.xMin() + die.dx() // 10
+    checker.check(box.xMax() <= west_end, "clk at the west end of the south edge",
+                  f"x = {box.xMin() / 1000:.3f} um")
+
+
+def check_macros(checker, macros, halo, channel):
+    pin_sides = {}
+    for macro in macros:
+        box = rect(macro.getBBox())
+        pin_x = [term.getBBox().xMin() for term in macro.getITerms()
+                 if term.getMTerm().getSigType() == "SIGNAL"]
+        centre = (box.xMin() + box.xMax()) / 2
+        pin_sides[macro.getName()] = ("east" if sum(pin_x) / len(pin_x) > centre else "west", box)
+
+    # Column A faces east and column B faces west, across a channel of at least the planned width
+    facing_east = [box for side, box in pin_sides.values() if side == "east"]
+    facing_west = [box for side, box in pin_sides.values() if side == "west"]
+    for name, (side, box) in sorted(pin_sides.items()):
+        print(f"     {name}: pins face {side}")
+    columns = bool(facing_east) and bool(facing_west)
+    checker.check(columns, "one macro column faces east and one faces west",
+                  f"{len(facing_east)} east, {len(facing_west)} west")
+    if not columns:
+        return
+    east_edge = max(box.xMax() for box in facing_east)
+    west_edge = min(box.xMin() for box in facing_west)
+    width = west_edge - east_edge - 2 * halo
+    checker.check(width >= channel, "the pin edges face each other across the logic channel",
+                  f"channel {width / 1000:.2f} um between halos, planned {channel / 1000:.2f} um")
+    node_buffer = [name for name, (side, _) in pin_sides.items() if side == "east"]
+    checker.check(len(node_buffer) == 3, "the east-facing column holds the three node-buffer SRAMs",
+                  ", ".join(node_buffer))
+
+
+def trace(net, seen):
+    """Scan inputs and output ports reached from a net through buffers only."""
+    inputs, ports = [], []
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm.getName() for bterm in current.getBTerms() if bterm.getIoType() == "OUTPUT"]
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if iterm.getMTerm().getName() == "SI":
+                inputs.append(inst)
+            elif BUFFERS.match(master):
+                output = [term for term in inst.getITerms() if term.isOutputSignal()][0]
+                pending.append(output.getNet())
+    return inputs, ports
+
+
+def check_chains(checker, block, chains, scan_flop):
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(scan_flop + "_")]
+    plain = [inst.getName() for inst in block.getInsts() if re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName())]
+    checker.check(not plain, "every register is a scan flop",
+                  f"{len(plain)} are not, first {plain[:3]}" if plain else f"{len(flops)} scan flops")
+
+    lengths = []
+    stitched = set()
+    for chain in range(chains):
+        port = block.findBTerm(f"scan_in[{chain}]")
+        length = 0
+        end = None
+        seen = set()
+        net = port.getNet() if port else None
+        while net is not None:
+            inputs, ports = trace(net, seen)
+            if ports and not inputs:
+                end = ports[0]
+                break
+            if len(inputs) != 1:
+                break
+            flop = inputs[0]
+            if flop.getId() in stitched:
+                break
+            stitched.add(flop.getId())
+            length += 1
+            net = flop.findITerm("QN").getNet()
+        ok = end == f"scan_out[{chain}]"
+        checker.check(ok, f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}]",
+                      f"{length} flops, ends at {end}")
+        lengths.append(length)
+    spread = max(lengths) - min(lengths)
+    checker.check(spread <= 1, f"{chains} chains balanced within one flop", f"lengths {lengths}")
+    checker.check(len(stitched) == len(flops), "every scan flop is on a chain",
+                  f"{len(stitched)} of {len(flops)}")
+
+
+def check_layers(checker, block, tech, settings):
+    lowest = settings.get("MIN_ROUTING_LAYER", "")
+    highest = settings.get("MAX_ROUTING_LAYER", "")
+    supply = settings.get("SUPPLY_PIN_LAYER", "")
+    checker.check(re.fullmatch(r"M[1-7]", lowest) is not None and highest == "M7",
+                  "signal routing on M1 to M7 in the settings", f"{lowest} to {highest}")
+    top = tech.findRoutingLayer(block.getMaxRoutingLayer())
+    checker.check(top is not None and top.getName() == "M7", "the database routes signals up to M7",
+                  top.getName() if top else "not set")
+
+    signal_layers = set()
+    supply_layers = set()
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                layer = box.getTechLayer().getName()
+                if bterm.getSigType() in ("POWER", "GROUND"):
+                    supply_layers.add(layer)
+                else:
+                    signal_layers.add(layer)
+    checker.check(all(re.fullmatch(r"M[1-7]", layer) for layer in signal_layers),
+                  "signal pins on M1 to M7", " ".join(sorted(signal_layers)))
+    checker.check(supply == "M9" and supply_layers == {"M9"}, "supply pins on M9",
+                  f"settings {supply}, database {' '.join(sorted(supply_layers)) or 'none'}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--settings", required=True)
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.odb)
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    dbu = block.getDbUnitsPerMicron()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    halo = round(float(settings["MACRO_HALO"]) * dbu)
+    channel = round(float(settings["MACRO_CHANNEL"]) * dbu)
+
+    checker = Checker()
+    print(f"Checking {args.odb} against {args.settings}")
+    check_outline(checker, block, macros, dbu)
+    check_keepouts(checker, block, macros, halo)
+    check_pins(checker, block)
+    check_macros(checker, macros, halo, channel)
+    check_chains(checker, block, int(settings["SCAN_CHAINS"]), settings["SCAN_FLOP"])
+    check_layers(checker, block, tech, settings)
+
+    if checker.misses:
+        print(f"FAIL: {checker.misses} misses")
+        sys.exit(1)
+    print("PASS: floorplan and scan targets met")
+
+
+if __name__ == "__main__":
+    main()
