@@ -250,18 +250,9 @@ module cabourg_cre
     localparam int FIRST = g * GROUP_SIZE;
     localparam int SIZE = (NUM_LANES - FIRST < GROUP_SIZE) ? NUM_LANES - FIRST : GROUP_SIZE;
 
-    logic clk_bin;
     logic clk_multiply_1;
     logic clk_multiply_2;
     logic clk_cost;
-
-    cre_clock_gate u_gate_bin (
-      .clk       (clk),
-      .enable    (bin_valid),
-      .reset     (reset),
-      .scan_en   (scan_en),
-      .gated_clk (clk_bin)
-    );
 
     cre_clock_gate u_gate_multiply_1 (
       .clk       (clk),
@@ -323,6 +314,18 @@ module cabourg_cre
           assign legal[p] = 1'b0;
         end
       end
+
+      // Gate BIN for each lane on its own. Lanes on one gated clock would have
+      // their lambda copies merged back into one register by synthesis.
+      logic clk_bin;
+
+      cre_clock_gate u_gate_bin (
+        .clk       (clk),
+        .enable    (bin_valid),
+        .reset     (reset),
+        .scan_en   (scan_en),
+        .gated_clk (clk_bin)
+      );
 
       cre_cost_lane u_lane (
         .clk_bin        (clk_bin),
