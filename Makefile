@@ -40,3 +40,20 @@ xcheck:
 
 include flow/flow.mk
 -include flow/backend.mk
+
+# Worst setup slack of each pipeline stage, HDR to RES
+STAGE_DB ?= 3_4_dplace
+.PHONY: stage-slack test-stage-slack
+stage-slack: export STAGE_DB := $(STAGE_DB)
+stage-slack: export STAGE_SDC := $(FLOW_SDC)
+stage-slack: $(RESULTS)/$(STAGE_DB).odb
+	$(call run_stage,stage_slack)
+
+# The stage check must fail when asked for more of the period than any stage can use
+test-stage-slack: export STAGE_DB := $(STAGE_DB)
+test-stage-slack: export STAGE_SDC := $(FLOW_SDC)
+test-stage-slack: export MIN_USE_PCT := 101
+test-stage-slack: $(RESULTS)/$(STAGE_DB).odb
+	@if $(MAKE) --no-print-directory stage-slack MIN_USE_PCT=101 >/dev/null 2>&1; then \
+	  echo "FAIL: the stage check passed a bound of 101% of the period"; exit 1; \
+	else echo "PASS: the stage check fails a bound of 101% of the period"; fi

@@ -14,6 +14,10 @@ buffer_ports
 repair_design
 report_floating_nets -verbose
 
+# Repair setup on the estimated wires
+# Weak drivers left by synthesis (x1 flops on seven loads) cost up to 80 ps on the lane multipliers.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
+
 # Legalize
 detailed_placement
 optimize_mirroring
