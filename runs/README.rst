@@ -1,0 +1,88 @@
+Cabourg-CRE runs
+================
+
+Every run that decided something has a record in this folder. Placed timing is
+read at the slow corner (SS, 0.63 V, 100 C) with the flow SDC (scan_en free),
+an ideal clock, 5% derates, 25 ps setup uncertainty and wires estimated from
+placement. No run has reached the clock tree or routing yet, so the columns
+for hold after the tree, overflow and DRC are empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 10 10 10 10 10 20
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - bench-1
+     - 205619f
+     - bench
+     -
+     -
+     -
+     -
+     -
+     - 3 of 15 bench runs failed, see `bench-1 <bench-1.rst>`_
+   * - place-1
+     - 30af504
+     - detailed placement
+     - -127.5
+     - -9,305.5
+     - 11.9
+     -
+     -
+     - 27,611 synthesized cells
+   * - place-2
+     - fe63d20
+     - detailed placement
+     - -332.4
+     - -368,710
+     -
+     -
+     -
+     - scan-enable buffering, see `place-2 <place-2.rst>`_
+   * - place-3
+     - 0a249c7
+     - detailed placement
+     - -128.3
+     - -19,472.5
+     - 11.1
+     -
+     -
+     - 29,586 placed cells, 49%
+   * - place-4
+     - 1bbf1b3
+     - detailed placement
+     - -80.6
+     - -7,280.3
+     - 9.0
+     -
+     -
+     - 31,010 placed cells
+   * - place-5
+     - 7250e12
+     - detailed placement
+     - -75.8
+     - -926.2
+     - 10.6
+     -
+     -
+     - 31,594 placed cells
+   * - place-6
+     - 7250e12
+     - detailed placement, setup repaired
+     - -4.3
+     - -11.1
+     - 10.6
+     -
+     -
+     - 31,622 placed cells, 6,331 um2 with macros, 47%
+
+The hold column is the worst hold slack with an ideal clock, so it says
+nothing yet about hold after the tree.
