@@ -9,9 +9,9 @@ The plan and the specification were then fixed. A second review of the fixed
 plan found three more cases.
 
 Each row gives the failing case, the fix and the test or run that covers it.
-Tests are named by their testbench run (``+test=NAME``). No test or run had
-been executed when this table was written, so every status reads "not run
-yet" until the runs are recorded.
+Tests are named by their testbench run (``+test=NAME``), and runs by their
+record in the runs folder. The status gives the latest result and the commit
+or run it comes from.
 
 First review
 ------------
@@ -35,7 +35,7 @@ First review
      - The rate of NO_SPLIT is added to every chroma-mode candidate. NO_SPLIT
        is priced but not ranked.
      - ``+test=no_split_rate``
-     - not run yet
+     - passes (commit 3a4ef56)
    * - R2
      - A picture 4,320 rows high ends 96 rows into the last CTU row, so the
        lower 32x32 chroma roots there cross the edge, where the standard
@@ -45,7 +45,7 @@ First review
      - A node that crosses the right or bottom edge has NO_SPLIT and all
        eight chroma modes illegal, and no split_cu_flag in its split rates.
      - ``+test=edges``, with a picture size that is not a multiple of 128
-     - not run yet
+     - passes (commit 3a4ef56)
    * - R3
      - At eight lanes nodes arrive as fast as they issue. Holding the first
        node of a CTU for about 15 cycles for the right column left a backlog
@@ -58,7 +58,7 @@ First review
        are consecutive.
      - ``+test=workload`` and ``+test=random``, which check the latency of
        every node against 11 + P at every lane count
-     - not run yet
+     - passes, latency 13 in every run (commit 3a4ef56)
    * - R4
      - A PARAM packet right behind a picture's last node loaded the new
        lambda before that node reached MUL1 in either pass. With R = 3 bits
@@ -68,7 +68,7 @@ First review
        every stage that reads the old value. Each node carries its lambda
        and costs from CTX on.
      - ``+test=param_behind`` at 8, 7 and 5 lanes
-     - not run yet
+     - passes at 8 lanes; 5 to 7 lanes not run
    * - R5
      - Reset in mid-traffic with the write pointer at 37 and the read pointer
        at 20. The gates of the pointer registers stayed closed, so the clear
@@ -78,7 +78,7 @@ First review
      - ``+test=reset`` (every output checked after a mid-traffic reset, and
        an access in the first cycle after it), and the four-state Icarus run
        ``tb/xcheck.sh``
-     - not run yet
+     - passes, with the four-state run (commit 3a4ef56)
    * - R6
      - A reset between the two beats of a NODE left beat 1 to be taken as a
        new beat 0 and decoded as a PARAM. A reset inside a luma CTU shifted
@@ -89,7 +89,7 @@ First review
        of case S3.
      - ``+test=reset``, with resets between NODE beats, inside a luma CTU
        and inside a depth return
-     - not run yet
+     - passes (commit 3a4ef56)
    * - R7
      - RD reached only about 36% of the period, RES about 50%, and a minimum
        over eight lanes in one stage needed about 870 ps, over the 841.7 ps
@@ -99,7 +99,7 @@ First review
        joins the two winners and the running minimum, and light stages take
        logic from their neighbours.
      - Placed timing and the per-stage slack table
-     - not run yet
+     - placed: every stage 86% to 100.5%, MUL1 and MUL2 miss by under 5 ps (place-6); routed not run
    * - R8
      - A hand-built trunk with a gate on every bank, about 57 gates. The tree
        builder does not balance gated branches, and this arrangement gave
@@ -119,7 +119,7 @@ First review
      - The estimate takes 1.3 times the synthesized area, and the outline is
        set from the first routed run.
      - The floorplan check of utilization, in CI and on the routed run
-     - not run yet
+     - placed at 47% by the floorplan check (place-6); routed not run
    * - R10
      - TT_HOR of an 8x8 at the right edge of a CTU gives blocks 2, 4 and 2
        rows high. A left column with one entry per four rows gave the next
@@ -128,7 +128,7 @@ First review
      - The right column is returned per two rows (32 bytes), and the
        left-column register has 32 entries.
      - ``+test=borders``
-     - not run yet
+     - passes (commit 3a4ef56)
    * - R11
      - The stage budget ignored the scan flop's 110 to 140 ps of clock to
        output and setup and about 55 ps of OCV, so it was 60 to 90 ps too
@@ -138,7 +138,7 @@ First review
        the logic left between flops, behind an SRAM read and between two
        SRAMs.
      - Placed timing at the slow corner and the per-stage slack table
-     - not run yet
+     - placed WNS -4.3 ps at SS (place-6); routed not run
 
 Two decisions were recorded with the first review. Latency is counted from
 the cycle in which a node's beat 0 is accepted, and it stays identical
@@ -170,7 +170,7 @@ Second review
        unavailable, and the tile's first column decides which CTU starts a
        row.
      - ``+test=borders``
-     - not run yet
+     - passes (commit 3a4ef56)
    * - S2
      - The header could not decide split legality. Two 4x8 nodes at (0, 4)
        with the same position, size and depths, one the middle part of a
@@ -180,7 +180,7 @@ Second review
      - serious
      - The header carries tt_part and depth_offset.
      - ``+test=tt_part``
-     - not run yet
+     - passes (commit 3a4ef56)
    * - S3
      - The restart rule after a reset could stall for good (nodes restarted
        at CTU 5 wait for the right column of CTU 4, returned before the
@@ -192,4 +192,4 @@ Second review
        CTU, with a PARAM and a CTU packet before any node and no depth return
        from before the reset.
      - ``+test=reset``
-     - not run yet
+     - passes (commit 3a4ef56)
