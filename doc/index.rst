@@ -12,10 +12,7 @@ plan. The interface gives what you see at the ports. The integration notes
 tell the encoder team what the block needs from its neighbours, and the
 design review keeps the faults found in the plan and what covers them.
 
-.. toctree::
-   :maxdepth: 2
-
-   spec
-   interface
-   integration
-   design_review
+- `Cabourg-CRE specification <spec.rst>`_
+- `Cabourg-CRE interface <interface.rst>`_
+- `Integration notes <integration.rst>`_
+- `Design review <design_review.rst>`_
