@@ -57,3 +57,14 @@ test-stage-slack: $(RESULTS)/$(STAGE_DB).odb
 	@if $(MAKE) --no-print-directory stage-slack MIN_USE_PCT=101 >/dev/null 2>&1; then \
 	  echo "FAIL: the stage check passed a bound of 101% of the period"; exit 1; \
 	else echo "PASS: the stage check fails a bound of 101% of the period"; fi
+
+# Scan shift simulation through every chain
+# The database is not made a prerequisite, so these targets never start a flow stage.
+SCAN_DB ?= $(RESULTS)/3_4_dplace.odb
+.PHONY: scan-shift test-scan-shift
+scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_DB)
+
+# The check must pass the real netlist and fail two broken copies
+test-scan-shift:
+	FLOW_HOME=$(FLOW_HOME) scripts/test_scan_shift.sh $(SCAN_DB)

@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches eight chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["result_data[175]", "result_data[176]", "result_data[177]", "result_data[178]", "result_data[179]", "result_data[180]", "result_data[181]", "result_data[182]", "result_data[183]", "result_data[184]", "result_data[185]", "result_data[186]", "result_data[187]", "result_data[188]", "result_data[189]", "result_data[190]", "result_data[191]"]
+reason = "reserved bits of the result beat, 0 by the interface"
