@@ -112,8 +112,9 @@ set chain_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set fanout $::env(SCAN_ENABLE_FANOUT)
 
+# The buffer and its output net need different names, because a Verilog netlist can't hold both
 proc add_buffer {master name input x y} {
-  set buffer [odb::dbInst_create [block] $master $name]
+  set buffer [odb::dbInst_create [block] $master ${name}_driver]
   set output [odb::dbNet_create [block] $name]
   [$buffer findITerm A] connect $input
   [$buffer findITerm Y] connect $output

@@ -1,0 +1,97 @@
+# Cabourg-CRE back end
+
+include $(FLOW_DIR)/backend_settings.mk
+
+BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
+BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
+CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
+
+.PHONY: cts route final gds clock-check vt-mix test-backend-checks
+
+cts: $(RESULTS)/4_2_repair.odb
+route: $(RESULTS)/5_3_fill.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+
+# Platform files for the corners, fill and stream-out
+# ORFS resolves the corner lists from the same configuration as synthesis.
+$(BACKEND_PLATFORM): $(STAMPS)/synth.hash
+	@mkdir -p $(OBJECTS)
+	$(ORFS) print-WC_NLDM_LIB_FILES print-BC_NLDM_LIB_FILES print-TC_NLDM_LIB_FILES print-ADDITIONAL_LIBS \
+		print-GDS_FILES print-KLAYOUT_TECH_FILE print-RCX_RULES print-GDS_ALLOW_EMPTY print-UTILS_DIR \
+		print-PYTHON_EXE print-KLAYOUT_CMD \
+		| sed -n 's/^\([A-Z_]*\): \(.*\)/set ::env(\1) {\2}/p' > $@.new
+	mv $@.new $@
+
+# Clock tree
+$(STAMPS)/cts.hash: $(RESULTS)/3_4_dplace.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,cts,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/4_1_cts.tcl $(CLOCK_CHECK),\
+		$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SINK_CLUSTER_SIZE) $(CTS_SINK_CLUSTER_DIAMETER) \
+		$(CTS_DELAY_BUFFER) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_PASSES))
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,4_1_cts)
+
+# Timing repair after the tree
+$(STAMPS)/repair.hash: $(RESULTS)/4_1_cts.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,repair,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/4_2_repair.tcl,\
+		$(SETUP_MARGIN) $(HOLD_MARGIN) $(CLONE_REGISTERS) $(CLONE_FANOUT))
+
+$(RESULTS)/4_2_repair.odb: $(STAMPS)/repair.hash
+	$(call run_stage,4_2_repair)
+
+# Global route
+$(STAMPS)/grt.hash: $(RESULTS)/4_2_repair.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,grt,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_1_grt.tcl,\
+		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(HOLD_MARGIN))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
+	$(call run_stage,5_1_grt)
+
+# Detailed route
+$(STAMPS)/route.hash: $(RESULTS)/5_1_grt.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,route,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_DIR)/scripts/5_2_route.tcl,\
+		$(DETAILED_ROUTE_ITERATIONS) $(ANTENNA_ITERATIONS))
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/route.hash
+	$(call run_stage,5_2_route)
+
+# Filler cells
+$(STAMPS)/fill.hash: $(RESULTS)/5_2_route.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,fill,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_DIR)/scripts/5_3_fill.tcl,$(FILLER_CELLS))
+
+$(RESULTS)/5_3_fill.odb: $(STAMPS)/fill.hash
+	$(call run_stage,5_3_fill)
+
+# Final database, views and timing
+$(STAMPS)/final.hash: $(RESULTS)/5_3_fill.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,final,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/6_final.tcl,)
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash
+	$(call run_stage,6_final)
+
+$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.odb
+
+# Stream-out
+$(STAMPS)/gds.hash: $(RESULTS)/6_final.def $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,gds,$< $(BACKEND_PLATFORM) $(FLOW_DIR)/scripts/6_gds.tcl,)
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
+	$(call run_stage,6_gds)
+
+# Checks of the clock tree and the Vt mix
+# Insertion and skew are judged at the slow corner and the clock-pin slew at the typical one.
+clock-check: $(RESULTS)/6_final.odb
+	@mkdir -p $(LOGS)
+	set -o pipefail; for corner in slow typical fast; do \
+		env PROJECT_DIR=$(PROJECT_DIR) OBJECTS=$(OBJECTS) PLATFORM_FILE=$(OBJECTS)/platform.tcl \
+			CLOCK_CHECK_ODB=$< CLOCK_CHECK_CORNER=$$corner $(OPENROAD) $(CLOCK_CHECK) \
+			2>&1 | tee $(LOGS)/clock_check_$$corner.log || exit 1; \
+	done
+
+vt-mix: $(RESULTS)/6_final.v
+	python3 $(PROJECT_DIR)/scripts/vt_mix.py $<
+
+test-backend-checks: $(RESULTS)/4_1_cts.odb
+	env OBJECTS=$(OBJECTS) $(PROJECT_DIR)/scripts/test_clock_check.sh $<
+	python3 $(PROJECT_DIR)/scripts/vt_mix.py --self-test

@@ -1,0 +1,44 @@
+# Slow and fast corners
+
+source $::env(PROJECT_DIR)/flow/scripts/flow_utils.tcl
+source $::env(OBJECTS)/backend_platform.tcl
+
+# Give both corners the SRAM views
+# The SRAMs have a typical view only, which the SDC derates by 10%.
+set ::env(SLOW_LIB_FILES) [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set ::env(FAST_LIB_FILES) [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  suppress_message STA 1111
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_stage_corners {name} {
+  read_db $::results/$name.odb
+  read_corner_libraries
+}
+
+# Read the SDC with the built tree
+# The port budgets then count from the registers' mean clock arrival at each corner.
+proc read_constraints_after_tree {} {
+  set ::clock_tree_built 1
+  read_constraints $::env(PROJECT_DIR)/constraints/cabourg_cre_flow.sdc
+  set_propagated_clock [all_clocks]
+}
+
+proc report_corner_slack {title} {
+  puts "\n==== $title"
+  foreach corner {slow fast} {
+    puts "Corner $corner"
+    report_checks -path_delay max -scenes $corner -format slack_only -digits 1
+    report_checks -path_delay min -scenes $corner -format slack_only -digits 1
+  }
+  report_tns -digits 1
+}
