@@ -4,8 +4,8 @@ Cabourg-CRE runs
 Every run that decided something has a record in this folder. Placed timing is
 read at the slow corner (SS, 0.63 V, 100 C) with the flow SDC (scan_en free),
 an ideal clock, 5% derates, 25 ps setup uncertainty and wires estimated from
-placement. No run has reached the clock tree or routing yet, so the columns
-for hold after the tree, overflow and DRC are empty.
+placement. Routed runs are read by the sign-off command itself, with extracted
+parasitics at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -84,5 +84,15 @@ for hold after the tree, overflow and DRC are empty.
      -
      - 31,622 placed cells, 6,331 um2 with macros, 47%
 
-The hold column is the worst hold slack with an ideal clock, so it says
-nothing yet about hold after the tree.
+   * - route-1
+     - 7250e12
+     - GDS, whole sign-off
+     - -13.2
+     - -21.4
+     - -10.2 (FF)
+     - 0
+     - 0
+     - 37,425 placed cells, 51.3%, see `route-1 <route-1.rst>`_
+
+For placement runs the hold column is the worst hold slack with an ideal
+clock, which says nothing about hold after the tree.
