@@ -8,14 +8,17 @@ one result per node at a fixed latency. It is hardened as one flat hard macro
 on ASAP7 at 1.188 GHz (841.7 ps) with six SRAM macros, and two instances serve
 the two tiles of an 8K60 10-bit 4:2:0 intra-only encoder.
 
-<img src="runs/img/placed.png" alt="Placed layout" width="260">
+<img src="runs/img/routed.png" alt="Routed layout, M3 to M7" width="260">
 
-Placed layout of run place-6 (commit 7250e12 RTL): node-buffer SRAMs on the
-west edge, luma banks and depth line in the second column, lanes to the east.
+Routed layout of run route-1 (RTL of commit 7250e12), signal layers M3 to M7:
+node-buffer SRAMs on the west edge, luma banks and depth line in the second
+column, lanes to the east.
 
-**Status: not signed off.** The design is placed; the clock tree, routing,
-GDS and the whole sign-off have not been run. CI runs the function checks and
-the flow through placement.
+**Status: not signed off.** The first routed pass reached GDS with no DRC or
+routing violation, and its whole sign-off run passed 19 checks. It failed on
+a naming fault of the flow that kept the final netlist from being read (now
+fixed, not rerun) and on small setup and hold misses. CI runs the function
+checks and the flow through placement.
 
 ## Targets against measured results
 
@@ -23,31 +26,34 @@ the flow through placement.
 |---|---|---|---|
 | Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, commit 3a4ef56 |
 | Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, commit 3a4ef56 |
-| Placed setup WNS at SS, ideal clock | within 5% of the period (-42 ps) | -4.3 ps (TNS -11.1 ps) | place-6, RTL 7250e12 |
-| Stages HDR to RES | 60% to 100% of the period | 86.0% to 100.5% | place-6, `make stage-slack` |
-| Outline | H = 1.3 W | 105.570 x 137.241 um die | place-6 |
-| Utilization | 53% | 47% at placement | place-6 |
-| Synthesized cells | about 50,000 | 31,664 (5,091 flops), NUM_LANES = 8 | place-6 |
-| SLVT share | at most 25% of cells | 15.4% at synthesis, 10.8% placed | place-6 |
-| Scan | eight chains | eight chains of 636 or 637 flops | place-6 |
-| Bench, coverage, mutants | pass | pass (lines and branches over 90%, 2 survivors) | commit 3a4ef56 |
-| Clock insertion, skew | 350 ps, 80 ps | not built yet | |
-| Setup and hold at SS and FF, both modes | no negative slack | not run yet | |
-| Static IR drop | at most 2% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Placed setup WNS at SS, ideal clock | within 5% of the period (-42 ps) | -4.3 ps (TNS -11.1 ps) | place-6 |
+| Stages HDR to RES, placed | 60% to 100% of the period | 86.0% to 100.5% | place-6, `make stage-slack` |
+| Routed setup slack, SS / TT / FF | at least 0 | -13.2 / +140.6 / +214.0 ps | route-1 |
+| Routed hold slack, SS / TT / FF | at least 0 | +3.2 / -1.9 / -10.2 ps | route-1 |
+| Clock insertion at SS | at most 350 ps | 262 to 330 ps (flow), 261 ps mean (sign-off) | route-1 |
+| Clock skew at SS | at most 80 ps | 67.5 ps (flow), 60 ps (sign-off) | route-1 |
+| Outline | H = 1.3 W | 105.570 x 137.241 um die | route-1 |
+| Utilization | 53% | 51.3% routed | route-1 |
+| Cells | about 50,000 | 31,664 synthesized, 37,425 routed, NUM_LANES = 8 | route-1 |
+| SLVT share | at most 25% of cells | 12.1% of the final netlist | route-1, `scripts/vt_mix.py` |
+| Scan | eight chains, every flop | 5,091 of 5,176 flops on eight chains (85 clones off chain) | route-1, `make scan-shift` |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | signoff-1 |
+| Static IR drop | at most 2% per rail | not measured (netlist unreadable) | signoff-1 |
+| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% mutants) | signoff-1 |
 
 NUM_LANES is 8, the top of the accepted range of 5 to 8 and the value that
-comes nearest the planned 50,000 cells. Utilization at placement is held
-below 53% because the clock tree, hold buffers and repair still add cells;
-the outline is to be fixed from the first routed run.
+comes nearest the planned 50,000 cells. The outline was sized from
+synthesis with 1.3 times the cell area for growth, and the first routed run
+ended at 51.3%.
 
 ## What is open
 
-- Clock tree, timing repair at SS and FF, routing, GDS and the hand-off views
-  (GDS, LEF, Liberty, netlist, SPEF, SDC).
-- The whole `signoff run` in both modes, the scan shift simulation through
-  the eight chains, the clock insertion and skew script and the Vt count on
-  the final layout. Each miss will be listed in `signoff/pending`.
+- A second routed run with the stitch and clone fixes, and the checks that
+  the first run could not read: gatesim, equiv, rtl, structure, crossings,
+  power, IR drop, parasitics. Every miss is listed in `signoff/pending`.
+- Setup and hold closure after routing (-13.2 ps setup at SS, -10.2 ps hold
+  at FF), to be closed by an ECO stage on the routed database.
+- The hand-off views (LEF, Liberty) and `runs/signoff.csv`.
 - Two mutant survivors, listed in `runs/bench-1.rst`.
 - RTL freeze has not been declared.
 
