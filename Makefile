@@ -46,6 +46,7 @@ STAGE_DB ?= 3_4_dplace
 .PHONY: stage-slack test-stage-slack
 stage-slack: export STAGE_DB := $(STAGE_DB)
 stage-slack: export STAGE_SDC := $(FLOW_SDC)
+stage-slack: export STAGE_SPEF := $(STAGE_SPEF)
 stage-slack: $(RESULTS)/$(STAGE_DB).odb
 	$(call run_stage,stage_slack)
 
@@ -68,3 +69,15 @@ scan-shift:
 # The check must pass the real netlist and fail two broken copies
 test-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) scripts/test_scan_shift.sh $(SCAN_DB)
+
+# Rebuild to GDS, run the whole sign-off, then the project's own checks on the final layout
+# Every step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory clock-check || status=1; \
+	$(MAKE) --no-print-directory vt-mix || status=1; \
+	$(MAKE) --no-print-directory stage-slack STAGE_DB=6_final STAGE_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	exit $$status

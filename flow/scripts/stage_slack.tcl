@@ -4,11 +4,16 @@ source $::env(PROJECT_DIR)/flow/scripts/flow_utils.tcl
 
 set stage_db $::env(STAGE_DB)
 read_stage $stage_db
-read_constraints $::env(STAGE_SDC)
-set_parasitics_model
+
+# Time a routed database with its tree and extracted wires, a placed one with an ideal clock
 if {[info exists ::env(STAGE_SPEF)] && $::env(STAGE_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_constraints $::env(STAGE_SDC)
+  set_propagated_clock [all_clocks]
   read_spef $::env(STAGE_SPEF)
 } else {
+  read_constraints $::env(STAGE_SDC)
+  set_parasitics_model
   estimate_parasitics -placement
 }
 
