@@ -1,10 +1,13 @@
 include = "signoff/cabourg_cre.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/cabourg_cre/results"
+
 [files]
-synth = "build/cabourg_cre/results/1_2_yosys.v"
-odb = "build/cabourg_cre/results/6_final.odb"
-gds = "build/cabourg_cre/results/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
