@@ -583,6 +583,35 @@ Area
 Every figure that rests on synthesis is an estimate and is replaced by the
 cell area of the first routed run. The outline is fixed at RTL freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 7250e12. From then on an RTL change needs a
+reason from a report, a review or a failing test. The first routed run of
+that RTL (route-1 in the runs folder) measured the areas below, and the
+outline that 53% utilization and H = 1.3 W give follows from them. The flow
+still sizes the outline from synthesis (1.3 times the synthesized cell area),
+which gave a die of 105.570 x 137.241 um and 51% utilization, so the next
+floorplan takes the outline of this table.
+
+.. list-table:: Outline at RTL freeze, from route-1
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard-cell area, routed (fill, taps and decap left out)
+     - 5,146.7 um2
+   * - Macro area
+     - 1,685.4 um2
+   * - Core at 53%
+     - (5,146.7 + 1,685.4) / 0.53 = 12,890.8 um2
+   * - Core, W x H with H = 1.3 W
+     - 99.58 x 129.45 um
+   * - Die with the 2.16 um core margin
+     - 103.90 x 133.77 um
+   * - Growth from synthesis to routing
+     - 5,146.7 / 4,180.1 = 1.23
+
 .. list-table::
    :header-rows: 1
    :widths: 40 36 24

@@ -6,10 +6,11 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route final gds clock-check vt-mix test-backend-checks
+.PHONY: cts route eco final gds clock-check vt-mix test-backend-checks
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # Platform files for the corners, fill and stream-out
@@ -62,8 +63,16 @@ $(STAMPS)/fill.hash: $(RESULTS)/5_2_route.odb $(BACKEND_PLATFORM) FORCE
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/fill.hash
 	$(call run_stage,5_3_fill)
 
+# Repair on the routed database
+$(STAMPS)/eco.hash: $(RESULTS)/5_3_fill.odb $(BACKEND_PLATFORM) FORCE
+	$(call hash_inputs,eco,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_4_eco.tcl,\
+		$(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILLER_CELLS) $(DETAILED_ROUTE_ITERATIONS))
+
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
+	$(call run_stage,5_4_eco)
+
 # Final database, views and timing
-$(STAMPS)/final.hash: $(RESULTS)/5_3_fill.odb $(BACKEND_PLATFORM) FORCE
+$(STAMPS)/final.hash: $(RESULTS)/5_4_eco.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,final,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/6_final.tcl,)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash

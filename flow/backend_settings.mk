@@ -15,6 +15,7 @@ export CLOCK_SLEW_LIMIT = 60
 # Timing repair
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
+export ECO_HOLD_MARGIN = 8
 export CLONE_REGISTERS = u_select.bin_pass* g_group*.u_lane.lambda_bin*
 export CLONE_FANOUT = 48
 

@@ -46,6 +46,14 @@ comes nearest the planned 50,000 cells. The outline was sized from
 synthesis with 1.3 times the cell area for growth, and the first routed run
 ended at 51.3%.
 
+## RTL freeze
+
+The RTL is frozen at commit 7250e12: every later RTL change needs a reason
+from a report, a review or a failing test. The specification's section *RTL
+freeze* gives the cell area (5,146.7 um2 routed), the macro area (1,685.4
+um2) and the outline that 53% utilization and H = 1.3 W give, derived from
+route-1.
+
 ## What is open
 
 - A second routed run with the stitch and clone fixes, and the checks that
@@ -55,7 +63,8 @@ ended at 51.3%.
   at FF), to be closed by an ECO stage on the routed database.
 - The hand-off views (LEF, Liberty) and `runs/signoff.csv`.
 - Two mutant survivors, listed in `runs/bench-1.rst`.
-- RTL freeze has not been declared.
+- The outline at 53% that RTL freeze gives (core 99.58 x 129.45 um, from
+  route-1) is not in the floorplan yet; the routed run sits at 51.3%.
 
 ## Using the repository
 
