@@ -94,5 +94,15 @@ parasitics at every corner.
      - 0
      - 37,425 placed cells, 51.3%, see `route-1 <route-1.rst>`_
 
+   * - route-3
+     - 7250e12
+     - GDS, whole sign-off
+     - -2.4
+     - -2.4
+     - -2.4 (FF)
+     - 0
+     - 0
+     - stitch and clone fixes; see `route-3 <route-3.rst>`_
+
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.

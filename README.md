@@ -14,11 +14,11 @@ Routed layout of run route-1 (RTL of commit 7250e12), signal layers M3 to M7:
 node-buffer SRAMs on the west edge, luma banks and depth line in the second
 column, lanes to the east.
 
-**Status: not signed off.** The first routed pass reached GDS with no DRC or
-routing violation, and its whole sign-off run passed 19 checks. It failed on
-a naming fault of the flow that kept the final netlist from being read (now
-fixed, not rerun) and on small setup and hold misses. CI runs the function
-checks and the flow through placement.
+**Status: not signed off.** The second routed pass (route-3) reached GDS with
+no DRC, LVS or routing violation, and its whole sign-off run passed every
+check except slack (setup -2.4 ps at SS, hold -2.4 ps at FF), static IR drop
+(2.61% against 2%) and the run record. Each miss is in `signoff/pending`. CI
+runs the function checks and the flow through placement.
 
 ## Targets against measured results
 
@@ -28,17 +28,17 @@ checks and the flow through placement.
 | Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, commit 3a4ef56 |
 | Placed setup WNS at SS, ideal clock | within 5% of the period (-42 ps) | -4.3 ps (TNS -11.1 ps) | place-6 |
 | Stages HDR to RES, placed | 60% to 100% of the period | 86.0% to 100.5% | place-6, `make stage-slack` |
-| Routed setup slack, SS / TT / FF | at least 0 | -13.2 / +140.6 / +214.0 ps | route-1 |
-| Routed hold slack, SS / TT / FF | at least 0 | +3.2 / -1.9 / -10.2 ps | route-1 |
+| Routed setup slack at SS | at least 0 | -2.4 ps (1 endpoint) | route-3, signoff-2 |
+| Routed hold slack at FF | at least 0 | -2.4 ps (15 endpoints) | route-3, signoff-2 |
 | Clock insertion at SS | at most 350 ps | 262 to 330 ps (flow), 261 ps mean (sign-off) | route-1 |
 | Clock skew at SS | at most 80 ps | 67.5 ps (flow), 60 ps (sign-off) | route-1 |
 | Outline | H = 1.3 W | 105.570 x 137.241 um die | route-1 |
 | Utilization | 53% | 51.3% routed | route-1 |
 | Cells | about 50,000 | 31,664 synthesized, 37,425 routed, NUM_LANES = 8 | route-1 |
-| SLVT share | at most 25% of cells | 12.1% of the final netlist | route-1, `scripts/vt_mix.py` |
-| Scan | eight chains, every flop | 5,091 of 5,176 flops on eight chains (85 clones off chain) | route-1, `make scan-shift` |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | signoff-1 |
-| Static IR drop | at most 2% per rail | not measured (netlist unreadable) | signoff-1 |
+| SLVT share | at most 25% of cells | 11.6% of the final netlist | route-3, `scripts/vt_mix.py` |
+| Scan | eight chains, every flop | every flop on eight chains, shift simulation passes | route-3, `make scan-shift` |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | signoff-2 |
+| Static IR drop | at most 2% per rail | 2.61% VDD, 2.48% VSS | signoff-2 |
 | Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% mutants) | signoff-1 |
 
 NUM_LANES is 8, the top of the accepted range of 5 to 8 and the value that
@@ -56,11 +56,10 @@ route-1.
 
 ## What is open
 
-- A second routed run with the stitch and clone fixes, and the checks that
-  the first run could not read: gatesim, equiv, rtl, structure, crossings,
-  power, IR drop, parasitics. Every miss is listed in `signoff/pending`.
-- Setup and hold closure after routing (-13.2 ps setup at SS, -10.2 ps hold
-  at FF), to be closed by an ECO stage on the routed database.
+- Setup and hold after routing (-2.4 ps each in route-3), to be closed by the
+  ECO stage on the routed database, whose first run did not route.
+- Static IR drop of 2.61%: the grid pitch is still the first guess.
+- Every miss is listed in `signoff/pending`.
 - The hand-off views (LEF, Liberty) and `runs/signoff.csv`.
 - Two mutant survivors, listed in `runs/bench-1.rst`.
 - The outline at 53% that RTL freeze gives (core 99.58 x 129.45 um, from
