@@ -43,7 +43,7 @@ $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair.hash
 # Global route
 $(STAMPS)/grt.hash: $(RESULTS)/4_2_repair.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,grt,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_1_grt.tcl,\
-		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(HOLD_MARGIN))
+		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,5_1_grt)

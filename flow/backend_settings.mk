@@ -13,8 +13,9 @@ export CLOCK_SKEW_LIMIT = 80
 export CLOCK_SLEW_LIMIT = 60
 
 # Timing repair
-export SETUP_MARGIN = 0
-export HOLD_MARGIN = 5
+# At margins of 0 and 5 ps the routed run missed sign-off by 2.4 ps in setup at SS and in hold at FF.
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 12
 export ECO_HOLD_MARGIN = 8
 export CLONE_REGISTERS = u_select.bin_pass* g_group*.u_lane.lambda_bin*
 export CLONE_FANOUT = 48

@@ -2,9 +2,10 @@
 
 # Floorplan
 # The outline is sized for the cell area expected after routing: synthesized area times the growth,
-# plus the macros, at the target utilization.
+# plus the macros, at the target utilization. The growth is the one measured from synthesis to the
+# first routed run of the frozen RTL.
 export CORE_UTILIZATION = 53
-export CELL_AREA_GROWTH = 1.3
+export CELL_AREA_GROWTH = 1.23
 export OUTLINE_ASPECT = 1.3
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
@@ -13,10 +14,12 @@ export PIN_LAYER_HORIZONTAL = M4
 export PIN_LAYER_VERTICAL = M5
 
 # Power grid
-# First pitches, to be set from the measured static drop.
+# The macros along the west edge drew their current through the M7 and M8 straps, which left 2.6%
+# of static drop at 21.6 um on M8 and M9. Halving the M7, M8 and M9 pitch gave 1.3% on the same
+# routed layout.
 export PDN_PITCH_M5_M6 = 5.4
-export PDN_PITCH_M7 = 10.8
-export PDN_PITCH_M8_M9 = 21.6
+export PDN_PITCH_M7 = 5.4
+export PDN_PITCH_M8_M9 = 10.8
 export PDN_PITCH_MACRO = 2.16
 export SUPPLY_PIN_LAYER = M9
 
