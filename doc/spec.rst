@@ -776,7 +776,7 @@ rails on M1 and M2 along every row. Straps run on M5 and M7 (vertical) and on
 M6 and M8 (horizontal), and the M9 straps are the block's supply pins. M5
 straps also run over every macro to reach its M4 supply pins.
 
-.. list-table:: Starting grid
+.. list-table:: Power grid
    :header-rows: 1
 
    * - Layer
@@ -788,20 +788,24 @@ straps also run over every macro to reach its M4 supply pins.
      - 0.018 µm
      - 0.54 µm
    * - M5
-     - straps, macro straps
+     - straps
      - 0.12 µm
      - 5.4 µm
+   * - M5 over the macros
+     - macro straps to the M4 supply pins
+     - 0.12 µm
+     - 2.16 µm
    * - M6
      - straps
      - 0.288 µm
      - 5.4 µm
    * - M7
      - straps
-     - 0.288 µm
-     - 10.8 µm
+     - 0.544 µm
+     - 5.4 µm
    * - M8, M9
      - straps, supply pins on M9
-     - 0.5 µm
+     - 1.6 µm
      - 10.8 µm
 
 .. list-table:: Power estimate
@@ -829,17 +833,22 @@ straps also run over every macro to reach its M4 supply pins.
 
 The logic figure assumes about 6,000 flops and a data activity of 15%, and
 the power report of the routed run, with the activity of the sustained
-workload, replaces it. About 30 mW on a core of 0.018 mm² is a high density for a small block, and
-the SRAMs are about eight times denser than the logic around them. The static
-drop must stay within 2% of the supply on each rail, which is 12.6 mV at
-0.63 V on VDD and on VSS, with the macros at the power above and the logic at
-the activity of the sustained workload. The first full pass starts from the
-starting grid. Static drop in the strap mesh grows about in proportion to the
-strap pitch, so the M5 and M6 pitch is then multiplied by 10 mV over the worst
-measured drop on either rail and rounded down to a multiple of 1.08 µm. The
-2.6 mV left covers the change from the first pass to the final layout. Where
-the drop concentrates over the macros, their straps are made denser before
-the core pitch changes.
+workload, replaces it. About 30 mW on a core of 0.018 mm² is a high density
+for a small block, and the SRAMs are about eight times denser than the logic
+around them. The static drop must stay within 2% of the supply on each rail,
+with the macros at the power above and the logic at the activity of the
+sustained workload. Sign-off feeds each rail at the M9 supply pins and judges
+the drop at the typical corner (0.7 V), where 2% is 14 mV.
+
+The first full pass used M7 straps at 10.8 µm and M8 and M9 straps at
+21.6 µm, and route-3 read 2.61% on VDD and 2.48% on VSS, both worst at the
+node-buffer SRAMs on the west edge. The currents of that analysis showed
+the macros' supply coming down through the few M8 and M7 straps near the west
+edge, while the standard cells saw at most 1.5%. The same routed layout,
+regridded with M7 at 5.4 µm and M8 and M9 at 10.8 µm, read 1.29% and 1.26%
+with the same solver and resistances, so that grid is the one built. M7
+carried only 1.4 mm of signal wire in route-3, so the denser straps cost
+little routing.
 
 Test
 ----
