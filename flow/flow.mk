@@ -60,7 +60,7 @@ endef
 COMMON_TCL := $(FLOW_DIR)/scripts/flow_utils.tcl $(FLOW_DIR)/settings.mk
 FLOW_SDC := $(PROJECT_DIR)/constraints/cabourg_cre_flow.sdc
 
-.PHONY: FORCE synth floorplan pdn place report image flow-check check-floorplan early clean-flow
+.PHONY: FORCE synth floorplan pdn place report image flow-check check-floorplan check-floorplan-final early clean-flow
 FORCE:
 
 synth: $(RESULTS)/1_2_yosys.v
@@ -148,6 +148,11 @@ $(BUILD)/$(DESIGN)_placed.png: $(RESULTS)/3_4_dplace.odb $(FLOW_DIR)/scripts/sav
 check-floorplan: $(RESULTS)/3_4_dplace.odb
 	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
 		--odb $< --settings $(FLOW_DIR)/settings.mk
+
+# The routed database is not made a prerequisite, so this target never starts a flow stage.
+check-floorplan-final:
+	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
+		--odb $(RESULTS)/6_final.odb --settings $(FLOW_DIR)/settings.mk --final
 
 early: $(RESULTS)/3_4_dplace.odb
 	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN).toml --early $< --out $(PROJECT_DIR)/build/signoff-early

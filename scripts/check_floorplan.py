@@ -1,4 +1,4 @@
-"""Floorplan and scan check of the placed design.
+"""Floorplan and scan check of the placed or routed design.
 
 Run it with OpenROAD's Python:
 
@@ -18,6 +18,8 @@ import odb
 TARGET_UTILIZATION = 53.0
 UTILIZATION_BELOW = 10.0
 UTILIZATION_ABOVE = 1.0
+FINAL_TOLERANCE = 1.0
+FILL = re.compile(r"^(FILLER|DECAP)")
 ASPECT = 1.3
 
 EDGES = {
@@ -68,7 +70,7 @@ def grown(box, margin):
     return odb.Rect(box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
 
 
-def check_outline(checker, block, macros, dbu):
+def check_outline(checker, block, macros, dbu, final):
     die = block.getDieArea()
     ratio = die.dy() / die.dx()
     checker.check(abs(ratio - ASPECT) < 1e-4, f"outline height over width is {ASPECT}",
@@ -79,13 +81,14 @@ def check_outline(checker, block, macros, dbu):
     cell_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if not master.isBlock():
+        if not master.isBlock() and not FILL.match(master.getName()):
             cell_area += master.getWidth() / dbu * master.getHeight() / dbu
     macro_area = sum(m.getMaster().getWidth() / dbu * m.getMaster().getHeight() / dbu for m in macros)
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    low = TARGET_UTILIZATION - UTILIZATION_BELOW
-    high = TARGET_UTILIZATION + UTILIZATION_ABOVE
-    checker.check(low <= utilization <= high, f"placed utilization within {low:.0f} to {high:.0f}%",
+    low = TARGET_UTILIZATION - (FINAL_TOLERANCE if final else UTILIZATION_BELOW)
+    high = TARGET_UTILIZATION + (FINAL_TOLERANCE if final else UTILIZATION_ABOVE)
+    stage = "final" if final else "placed"
+    checker.check(low <= utilization <= high, f"{stage} utilization within {low:.0f} to {high:.0f}%",
                   f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
                   f"{core_area:.0f} um2 core)")
 
@@ -256,6 +259,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--final", action="store_true",
+                        help="judge a routed database, whose utilization must lie within a point of the target")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -270,7 +275,7 @@ def main():
 
     checker = Checker()
     print(f"Checking {args.odb} against {args.settings}")
-    check_outline(checker, block, macros, dbu)
+    check_outline(checker, block, macros, dbu, args.final)
     check_keepouts(checker, block, macros, halo)
     check_pins(checker, block)
     check_macros(checker, macros, halo, channel)
