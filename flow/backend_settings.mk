@@ -13,9 +13,11 @@ export CLOCK_SKEW_LIMIT = 80
 export CLOCK_SLEW_LIMIT = 60
 
 # Timing repair
-# At margins of 0 and 5 ps the routed run missed sign-off by 2.4 ps in setup at SS and in hold at FF.
-export SETUP_MARGIN = 10
-export HOLD_MARGIN = 12
+# A setup margin of 10 ps stopped repair on the tree of route-3 at -15.8 ps, against -1.0 ps with
+# none, so the last picoseconds of setup are left to the ECO stage. Sign-off read hold 2.4 ps worse
+# than the flow at FF, hence the hold margin of 8 ps.
+export SETUP_MARGIN = 0
+export HOLD_MARGIN = 8
 export ECO_HOLD_MARGIN = 8
 export CLONE_REGISTERS = u_select.bin_pass* g_group*.u_lane.lambda_bin*
 export CLONE_FANOUT = 48

@@ -120,9 +120,9 @@ proc split_loads {loads limit} {
 # A listed register is cloned where it fans out widely and a path from it fails. Placement's
 # buffers behind it are removed, each group of loads gets its own copy, and repair_design buffers
 # the new nets again. A clone copies the register's D and scan enable, so it holds the same value in
-# function mode, and is stitched into the chain right after the register, so that every flop stays
-# on a chain. Its clock comes from the nearest leaf of the register's own branch of the tree.
+# function mode. Its clock comes from the nearest leaf of the register's own branch of the tree.
 set clone_report [open $reports/4_2_clones.txt w]
+set clone_insts {}
 puts $clone_report [format "%-56s %6s %6s  %s" register before after "clones (fanout)"]
 set clone_count 0
 foreach entry $registers {
@@ -163,16 +163,13 @@ foreach entry $registers {
   }
   set leaves [branch_leaves $inst]
   set clones {}
-  set previous $root
   foreach group [lrange $groups 1 end] {
     set clone [odb::dbInst_create [block] [$inst getMaster] [$inst getName]_clone[llength $clones]]
     foreach pin {D SE} {
       [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
     }
-    [$clone findITerm SI] connect $previous
     set net [odb::dbNet_create [block] [$clone getName]_qn]
     [$clone findITerm QN] connect $net
-    set previous $net
     set sum_x 0
     set sum_y 0
     foreach iterm $group {
@@ -188,6 +185,7 @@ foreach entry $registers {
     $clone setPlacementStatus PLACED
     [$clone findITerm CLK] connect [nearest_net $leaves $x $y]
     lappend clones "[$clone getName] ([llength $group])"
+    lappend clone_insts $clone
     incr clone_count
   }
   foreach buffer $buffers {
@@ -196,19 +194,90 @@ foreach entry $registers {
     odb::dbNet_destroy $net
   }
 
-  # Close the chain behind the last clone
+  # Give the chain back to the register
   if {[llength $successors] + [llength $ports] != 1} {
     error "[$inst getName] drives [llength $successors] scan inputs and [llength $ports] ports"
   }
   foreach iterm $successors {
-    $iterm connect $previous
+    $iterm connect $root
   }
   foreach bterm $ports {
-    $bterm connect $previous
+    $bterm connect $root
   }
   puts $clone_report [format "%-56s %6d %6d  %s" [$inst getName] $fanout [llength [lindex $groups 0]] [join $clones ", "]]
 }
 close $clone_report
+
+# Find the scan inputs and output ports that a net reaches through buffers
+proc chain_successors {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Stitch each clone into the shortest chain, after that chain's nearest flop
+# Stitched after their own registers, the clones made one chain 22 flops longer than the rest.
+set chains {}
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set flops {}
+  set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+  while {1} {
+    set next [chain_successors $net]
+    if {[llength $next] != 1} {
+      error "chain $chain splits or ends without scan_out after [llength $flops] flops"
+    }
+    if {[string match *dbBTerm [lindex $next 0]]} break
+    set flop [[lindex $next 0] getInst]
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  lappend chains $flops
+}
+foreach clone $clone_insts {
+  set shortest 0
+  for {set chain 1} {$chain < [llength $chains]} {incr chain} {
+    if {[llength [lindex $chains $chain]] < [llength [lindex $chains $shortest]]} {
+      set shortest $chain
+    }
+  }
+  lassign [$clone getLocation] x y
+  set nearest ""
+  foreach flop [lindex $chains $shortest] {
+    lassign [$flop getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $flop
+      set nearest_distance $distance
+    }
+  }
+  set successor [lindex [chain_successors [[$nearest findITerm QN] getNet]] 0]
+  set successor_net [$successor getNet]
+  $successor disconnect
+  $successor connect [[$clone findITerm QN] getNet]
+  [$clone findITerm SI] connect $successor_net
+  set flops [lindex $chains $shortest]
+  set position [lsearch -exact $flops $nearest]
+  lset chains $shortest [linsert $flops [expr {$position + 1}] $clone]
+}
+puts "Scan chain lengths after cloning: [lmap flops $chains {llength $flops}]"
 puts "Cloned registers: $clone_count clones, listed in $reports/4_2_clones.txt"
 if {$clone_count} {
   detailed_placement
