@@ -72,10 +72,12 @@ test-scan-shift:
 
 # Rebuild to GDS, run the whole sign-off, then the project's own checks on the final layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
