@@ -81,5 +81,6 @@ signoff: final
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
+	$(MAKE) --no-print-directory congestion-map || status=1; \
 	$(MAKE) --no-print-directory stage-slack STAGE_DB=6_final STAGE_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	exit $$status

@@ -6,7 +6,7 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route eco final gds clock-check vt-mix test-backend-checks
+.PHONY: cts route eco final gds clock-check congestion-map vt-mix test-backend-checks
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -98,6 +98,11 @@ clock-check: $(RESULTS)/6_final.odb
 			CLOCK_CHECK_ODB=$< CLOCK_CHECK_CORNER=$$corner $(OPENROAD) $(CLOCK_CHECK) \
 			2>&1 | tee $(LOGS)/clock_check_$$corner.log || exit 1; \
 	done
+
+# Demand of the global routes, drawn from the database without making it a prerequisite
+congestion-map:
+	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/congestion_map.py \
+		--odb $(RESULTS)/5_1_grt.odb --settings $(FLOW_DIR)/backend_settings.mk --png $(REPORTS)/5_1_congestion.png
 
 vt-mix: $(RESULTS)/6_final.v
 	python3 $(PROJECT_DIR)/scripts/vt_mix.py $<
