@@ -83,7 +83,6 @@ parasitics at every corner.
      -
      -
      - 31,622 placed cells, 6,331 um2 with macros, 47%
-
    * - route-1
      - 7250e12
      - GDS, whole sign-off
@@ -93,7 +92,6 @@ parasitics at every corner.
      - 0
      - 0
      - 37,425 placed cells, 51.3%, see `route-1 <route-1.rst>`_
-
    * - route-3
      - 7250e12
      - GDS, whole sign-off
@@ -103,6 +101,24 @@ parasitics at every corner.
      - 0
      - 0
      - stitch and clone fixes; see `route-3 <route-3.rst>`_
+   * - eco-1
+     - 7250e12
+     - ECO on a routed database, stopped in detailed routing
+     -
+     -
+     - -3.3 (FF, before)
+     - 0
+     - 496,608 at 60%
+     - 21 hold buffers, 3,866 nets rerouted; see `eco-1 <eco-1.rst>`_
+   * - grid-1
+     - 7250e12
+     - static drop of route-3 regridded
+     -
+     -
+     -
+     -
+     -
+     - 2.61% at M7 10.8 um and M8, M9 21.6 um; 1.29% at 5.4 and 10.8 um; see `grid-1 <grid-1.rst>`_
 
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
