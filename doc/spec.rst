@@ -589,10 +589,11 @@ RTL freeze
 The RTL is frozen at commit 7250e12. From then on an RTL change needs a
 reason from a report, a review or a failing test. The first routed run of
 that RTL (route-1 in the runs folder) measured the areas below, and the
-outline that 53% utilization and H = 1.3 W give follows from them. The flow
-still sizes the outline from synthesis (1.3 times the synthesized cell area),
-which gave a die of 105.570 x 137.241 um and 51% utilization, so the next
-floorplan takes the outline of this table.
+outline that 53% utilization and H = 1.3 W give follows from them. The
+floorplan now sizes the outline from the synthesized cell area times the
+measured growth of 1.23, with the die (not the core) at H = 1.3 W, which
+gives a die of 103.410 x 134.433 µm and a core of 99.09 x 130.11 µm
+(12,892 µm², against 12,891 µm² in the table).
 
 .. list-table:: Outline at RTL freeze, from route-1
    :header-rows: 1
@@ -600,17 +601,19 @@ floorplan takes the outline of this table.
    * - Item
      - Value
    * - Standard-cell area, routed (fill, taps and decap left out)
-     - 5,146.7 um2
+     - 5,146.7 µm²
    * - Macro area
-     - 1,685.4 um2
+     - 1,685.4 µm²
    * - Core at 53%
-     - (5,146.7 + 1,685.4) / 0.53 = 12,890.8 um2
-   * - Core, W x H with H = 1.3 W
-     - 99.58 x 129.45 um
-   * - Die with the 2.16 um core margin
-     - 103.90 x 133.77 um
+     - (5,146.7 + 1,685.4) / 0.53 = 12,890.8 µm²
+   * - Die, W x H with H = 1.3 W
+     - 103.41 x 134.43 µm (width rounded up to 0.27 µm)
+   * - Core, inset by 2.16 µm on every side
+     - 99.09 x 130.11 µm
    * - Growth from synthesis to routing
      - 5,146.7 / 4,180.1 = 1.23
+
+The estimate below is the one the plan started from, before synthesis.
 
 .. list-table::
    :header-rows: 1
