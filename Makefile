@@ -70,6 +70,17 @@ scan-shift:
 test-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) scripts/test_scan_shift.sh $(SCAN_DB)
 
+# Four-state reset check of the final netlist
+# The netlist is not made a prerequisite, so these targets never start a flow stage.
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+.PHONY: netlist-xcheck test-netlist-xcheck
+netlist-xcheck:
+	FLOW_HOME=$(FLOW_HOME) tb/xcheck.sh $(XCHECK_NETLIST)
+
+# The check must pass the real netlist and fail two broken copies
+test-netlist-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/test_netlist_xcheck.sh $(XCHECK_NETLIST)
+
 # Rebuild to GDS, run the whole sign-off, then the project's own checks on the final layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
@@ -80,4 +91,5 @@ signoff: final
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory stage-slack STAGE_DB=6_final STAGE_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory netlist-xcheck XCHECK_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	exit $$status

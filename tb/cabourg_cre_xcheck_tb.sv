@@ -49,6 +49,9 @@ module cabourg_cre_xcheck_tb;
   integer seed;
   integer cycle;
   reg reset_acted;
+  reg scan_out_data;
+  integer scan_out_unknown;
+  wire [7:0] scan_out_checked = scan_out_data ? 8'd0 : scan_out;
 
   initial begin
     clk = 1'b0;
@@ -56,15 +59,25 @@ module cabourg_cre_xcheck_tb;
   end
 
   // Control outputs must be known at every edge once reset has acted
+  // In a netlist scan_out carries the last flop of each chain, which holds data in function mode, so it is
+  // only counted there.
   always @(posedge clk) begin
     cycle = cycle + 1;
     if (reset_acted) begin
       edges_checked = edges_checked + 1;
-      if (^{node_ready, luma_ready, depth_ready, result_valid, scan_out} === 1'bx) begin
+      if (scan_out_data && ^scan_out === 1'bx) scan_out_unknown = scan_out_unknown + 1;
+      if (^{node_ready, luma_ready, depth_ready, result_valid, scan_out_checked} === 1'bx) begin
         errors = errors + 1;
         if (errors <= 5) begin
           $display("[%0d] unknown control output: node_ready %b luma_ready %b depth_ready %b result_valid %b scan_out %b",
                    cycle, node_ready, luma_ready, depth_ready, result_valid, scan_out);
+        end
+
+        // Stop early because traffic cannot flow once a ready stays unknown
+        if (errors == 100) begin
+          $display("stopped after %0d edges with an unknown control output", errors);
+          $display("XCHECK FAIL");
+          $finish;
         end
       end
       if (result_valid === 1'b1 && result_data[167] === 1'b1) last_results = last_results + 1;
@@ -212,6 +225,8 @@ module cabourg_cre_xcheck_tb;
     returns_sent = 0;
     reset_acted = 1'b0;
     seed = 7;
+    scan_out_unknown = 0;
+    scan_out_data = $test$plusargs("scan_out_data");
     if (!$value$plusargs("reset_cycles=%d", reset_cycles)) reset_cycles = 2;
 
     // Everything unknown, then the first reset
@@ -254,6 +269,7 @@ module cabourg_cre_xcheck_tb;
 
     $display("%0d edges checked, %0d with an unknown control output, %0d returns", edges_checked, errors,
              returns_sent);
+    if (scan_out_data) $display("scan_out not checked, unknown at %0d edges", scan_out_unknown);
     if (errors == 0 && edges_checked > 0) $display("XCHECK PASS");
     else $display("XCHECK FAIL");
     $finish;
@@ -261,8 +277,8 @@ module cabourg_cre_xcheck_tb;
 
   // Watchdog
   initial begin
-    #100000;
-    $display("watchdog: no end after 100 us");
+    #10000;
+    $display("watchdog: no end after 10 us");
     $display("XCHECK FAIL");
     $finish;
   end
