@@ -105,3 +105,46 @@ vt-mix: $(RESULTS)/6_final.v
 test-backend-checks: $(RESULTS)/4_1_cts.odb
 	env OBJECTS=$(OBJECTS) $(PROJECT_DIR)/scripts/test_clock_check.sh $<
 	python3 $(PROJECT_DIR)/scripts/vt_mix.py --self-test
+
+# Hand-off views
+# The database and the netlist, SPEF and GDS beside it are taken as files, so this target never starts a
+# flow stage. Each corner's timing model is written in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_DB ?= $(RESULTS)/6_final.odb
+VIEW_STEM = $(basename $(VIEW_DB))
+VIEW_SDC := $(OBJECTS)/$(DESIGN)_func_views.sdc
+VIEW_ENV = $(STAGE_ENV) VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_SDC) VIEWS=$(VIEWS)
+
+.PHONY: views test-views
+views:
+	@for file in $(VIEW_DB) $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM).gds $(OBJECTS)/platform.tcl $(BACKEND_PLATFORM); do \
+		[ -f $$file ] || { echo "views: FAIL $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS) $(LOGS)
+	@echo "== views: $(VIEW_DB)"
+	cp $(VIEW_STEM).gds $(VIEWS)/$(DESIGN).gds
+	cp $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc $(VIEWS)/
+# Rename the scan-enable buffers that share their names with their nets
+# Verilog readers reject such a netlist, and the SPEF reader takes the nets' nodes for the buffers' pins.
+	python3 $(PROJECT_DIR)/scripts/view_netlist.py $(VIEW_STEM).v $(VIEW_STEM).spef \
+		--netlist-out $(VIEWS)/$(DESIGN).v --spef-out $(VIEWS)/$(DESIGN).spef
+	grep -v -E '^\s*set_driving_cell\b' $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc > $(VIEW_SDC)
+	@start=$$(date +%s); \
+	$(VIEW_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/7_abstract.tcl > $(LOGS)/7_abstract.log 2>&1 \
+		|| { tail -20 $(LOGS)/7_abstract.log; echo "views: FAIL abstract LEF"; exit 1; }; \
+	grep '^Wrote' $(LOGS)/7_abstract.log; \
+	for corner in slow fast; do \
+		log=$(LOGS)/7_timing_model_$$corner.log; \
+		$(VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/scripts/7_timing_model.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; echo "views: FAIL $$corner timing model"; exit 1; }; \
+		grep -E '^(Read |Mean clock|Wrote)' $$log; \
+		if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "views: FAIL warnings in $$log"; exit 1; fi; \
+	done; \
+	echo "== views: openroad sessions took $$(( $$(date +%s) - start )) s"
+	python3 $(PROJECT_DIR)/scripts/check_views.py $(VIEWS)
+	@ls -l $(VIEWS)
+
+# The view check must fail a LEF without one port, a turned pin direction and a slow model as the fast one
+test-views:
+	$(PROJECT_DIR)/scripts/test_check_views.sh $(VIEWS)
