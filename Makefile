@@ -81,7 +81,7 @@ netlist-xcheck:
 test-netlist-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/test_netlist_xcheck.sh $(XCHECK_NETLIST)
 
-# Rebuild to GDS, run the whole sign-off, then the project's own checks on the final layout
+# Rebuild to GDS, run the whole sign-off, then the project's own checks and the views of the final layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff: final
@@ -92,4 +92,5 @@ signoff: final
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory stage-slack STAGE_DB=6_final STAGE_SPEF=$(RESULTS)/6_final.spef || status=1; \
 	$(MAKE) --no-print-directory netlist-xcheck XCHECK_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory views VIEW_DB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
