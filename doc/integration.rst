@@ -6,8 +6,8 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. Figures that need a routed run are marked "to be
-measured". No such run has been made yet.
+*Cabourg-CRE specification*. Figures that still need a routed run are marked
+"to be measured".
 
 Streams
 -------
@@ -152,31 +152,111 @@ specification, section *Power grid*, gives the estimate.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+You receive the views from ``make views``, which builds them from the final
+database (``VIEW_DB``, by default ``6_final.odb``) and the netlist, SPEF and
+GDS written beside it into ``build/cabourg_cre/views``. The target starts no
+flow stage, and ``make signoff`` runs it after its checks. It ends with a
+check that the LEF, both timing models and the SPEF hold every one of the 506
+port bits of the netlist with its direction, that every port named in the two
+SDC files exists, and that the fast model is faster than the slow one on
+every output.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 60 22
+   :widths: 20 36 14 30
 
-   * - View
+   * - File
      - Content
-     - Status
-   * - GDS
+     - Corner
+     - How it is made
+   * - ``cabourg_cre.gds``
      - Layout of the routed block
-     - not built yet
-   * - LEF
-     - Abstract with outline, pins and obstructions
-     - not built yet
-   * - Liberty
-     - Timing model of the block at the slow and fast corners, with its
-       published clock insertion delay
-     - not built yet
-   * - Netlist
-     - Verilog netlist with the scan chains stitched
-     - not built yet
-   * - SPEF
+     - none
+     - Copy of the GDS that ``make gds`` streams out
+   * - ``cabourg_cre.lef``
+     - Abstract of 105.57 x 137.241 um with the signal pins on M4 and M5,
+       VDD and VSS on the M9 straps, and an obstruction over the block on
+       every layer from M1 to M9
+     - none
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - ``cabourg_cre_slow.lib``
+     - Timing model in function mode: setup and hold at each input, clock to
+       output at each output, the clock tree path at ``clk``
+     - SS, 0.63 V, 100 C
+     - ``write_timing_model`` in a session that has read the slow Liberty
+       only
+   * - ``cabourg_cre_fast.lib``
+     - As above
+     - FF, 0.77 V, 0 C
+     - ``write_timing_model`` in a session that has read the fast Liberty
+       only
+   * - ``cabourg_cre.v``
+     - Netlist with the scan chains stitched, without filler, decap and tap
+       cells
+     - none
+     - The final netlist, with any instance that shares its name with a net
+       renamed
+   * - ``cabourg_cre.spef``
      - Parasitics of the routed block
-     - not built yet
-   * - SDC
-     - Constraints of the function and shift modes
-     - not built yet
+     - both, since ASAP7 has one set of extraction rules
+     - The final SPEF, with the same instances renamed in its name map
+   * - ``cabourg_cre_func.sdc``, ``cabourg_cre_shift.sdc``
+     - Constraints of function mode and of scan shift
+     - both
+     - Copies of the constraints of each mode
+
+Each timing model is written from the netlist and SPEF of this folder and
+from the function-mode constraints without ``set_driving_cell``, because
+``write_timing_model`` would count the clock port's driver into every arc.
+Each corner has an openroad session of its own, because with both corners
+loaded the fast model takes the slow corner's clock-to-output, which would
+hide hold misses at your level.
+
+Note the following when you time the block with these models:
+
+- The arcs already contain the derates of the function-mode constraints (5%
+  on cells and wires, 10% on the SRAMs), so a cell derate that you apply to
+  every instance counts twice on the block.
+- Arcs that end at an SRAM rest on the SRAMs' typical-only view and are
+  estimates.
+- ``scan_en`` has no arc, because function mode holds it at 0. The reserved
+  bits ``result_data[191:175]`` are tied low and have no arc either.
+- No model is written for scan shift. Time the shift paths with the netlist,
+  the SPEF and the shift-mode SDC.
+
+The database that the views were last built from predates the renaming of
+the scan-enable buffers in the stitch stage, and 224 of them shared their
+names with their nets. Yosys and Icarus rejected that netlist, and OpenSTA
+read the nets' SPEF nodes as pins of the buffers (STA-1652). The views name
+them apart (for example ``scan_enable_0_cell``), so the netlist and the SPEF
+agree with each other but not with that database for these instances. The
+timing models then read both files without a warning, and their arcs equal
+those written from the database itself, because the scan-enable nets are
+constant in function mode.
+
+.. list-table:: Timing models of that database (rising data, clock to output
+   at 1.44 fF)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Fast
+   * - Mean clock arrival at the registers
+     - 248.8 ps
+     - 160.0 ps
+   * - Clock tree path at ``clk``, min and max
+     - 214.4 and 297.2 ps
+     - 135.6 and 203.4 ps
+   * - Clock to output, 187 outputs
+     - 384.6 to 561.1 ps
+     - 227.4 to 332.4 ps
+   * - Setup at the inputs, 300 inputs
+     - -134.8 to 95.7 ps
+     - -98.7 to 19.6 ps
+   * - Hold at the inputs, 300 inputs
+     - 77.5 to 169.5 ps
+     - 79.5 to 117.5 ps
+
+The hold values are large because the clock reaches the registers about
+250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
+the mean arrival, as described under *Clock*.

@@ -125,8 +125,8 @@ views:
 	@echo "== views: $(VIEW_DB)"
 	cp $(VIEW_STEM).gds $(VIEWS)/$(DESIGN).gds
 	cp $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc $(VIEWS)/
-# Rename the scan-enable buffers that share their names with their nets
-# Verilog readers reject such a netlist, and the SPEF reader takes the nets' nodes for the buffers' pins.
+# Rename any instance that shares its name with a net, as the scan-enable buffers of older stitch runs do
+# Verilog readers reject such a netlist, and the SPEF reader takes the net's nodes for the instance's pins.
 	python3 $(PROJECT_DIR)/scripts/view_netlist.py $(VIEW_STEM).v $(VIEW_STEM).spef \
 		--netlist-out $(VIEWS)/$(DESIGN).v --spef-out $(VIEWS)/$(DESIGN).spef
 	grep -v -E '^\s*set_driving_cell\b' $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc > $(VIEW_SDC)
