@@ -70,7 +70,18 @@ scan-shift:
 test-scan-shift:
 	FLOW_HOME=$(FLOW_HOME) scripts/test_scan_shift.sh $(SCAN_DB)
 
-# Rebuild to GDS, run the whole sign-off, then the project's own checks on the final layout
+# Four-state reset check of the final netlist
+# The netlist is not made a prerequisite, so these targets never start a flow stage.
+XCHECK_NETLIST ?= $(RESULTS)/6_final.v
+.PHONY: netlist-xcheck test-netlist-xcheck
+netlist-xcheck:
+	FLOW_HOME=$(FLOW_HOME) tb/xcheck.sh $(XCHECK_NETLIST)
+
+# The check must pass the real netlist and fail two broken copies
+test-netlist-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/test_netlist_xcheck.sh $(XCHECK_NETLIST)
+
+# Rebuild to GDS, run the whole sign-off, then the project's own checks and the views of the final layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 .PHONY: signoff
@@ -83,4 +94,6 @@ signoff: final
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory congestion-map || status=1; \
 	$(MAKE) --no-print-directory stage-slack STAGE_DB=6_final STAGE_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory netlist-xcheck XCHECK_NETLIST=$(RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory views VIEW_DB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
