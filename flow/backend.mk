@@ -6,7 +6,7 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route eco final gds clock-check congestion-map vt-mix test-backend-checks
+.PHONY: cts route eco final gds clock-check routed-image congestion-map vt-mix test-backend-checks
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -98,6 +98,11 @@ clock-check: $(RESULTS)/6_final.odb
 			CLOCK_CHECK_ODB=$< CLOCK_CHECK_CORNER=$$corner $(OPENROAD) $(CLOCK_CHECK) \
 			2>&1 | tee $(LOGS)/clock_check_$$corner.log || exit 1; \
 	done
+
+# Routed layout picture, signal layers M3 to M7
+routed-image:
+	env GDS=$(RESULTS)/6_final.gds IMAGE=$(REPORTS)/6_final.png LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/gds_image.py
 
 # Demand of the global routes, drawn from the database without making it a prerequisite
 congestion-map:

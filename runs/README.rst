@@ -101,6 +101,15 @@ parasitics at every corner.
      - 0
      - 0
      - stitch and clone fixes; see `route-3 <route-3.rst>`_
+   * - route-4
+     - 7250e12
+     - GDS, whole sign-off, from a clean checkout
+     - +4.9
+     - 0
+     - -6.2 (FF)
+     - 0
+     - 0
+     - 38,525 placed cells, 54.1%, IR 1.30%; see `route-4 <route-4.rst>`_
    * - eco-1
      - 7250e12
      - ECO on a routed database, stopped in detailed routing
