@@ -99,7 +99,7 @@ First review
        joins the two winners and the running minimum, and light stages take
        logic from their neighbours.
      - Placed timing and the per-stage slack table
-     - placed: every stage 86% to 100.5%, MUL1 and MUL2 miss by under 5 ps (place-6); routed not run
+     - routed: every stage 93.7% to 99.4% of the period, none negative (route-4)
    * - R8
      - A hand-built trunk with a gate on every bank, about 57 gates. The tree
        builder does not balance gated branches, and this arrangement gave
@@ -110,7 +110,7 @@ First review
        each gate.
      - The clock insertion and skew script on the first clock-tree run and
        on every routed run
-     - not run yet
+     - passes: insertion 197.7 to 258.1 ps, skew 60.4 ps at SS (route-4)
    * - R9
      - Scan (11 to 13%), growth up to routing (8 to 24%) and about 2,300 hold
        buffers on SRAM inputs take 6,000 µm² of synthesized cells to 7,300
@@ -119,7 +119,8 @@ First review
      - The estimate takes 1.3 times the synthesized area, and the outline is
        set from the first routed run.
      - The floorplan check of utilization, in CI and on the routed run
-     - placed at 47% by the floorplan check (place-6); routed not run
+     - routed at 54.1% against 53% within a point, with the outline from
+       route-1 (route-4); open
    * - R10
      - TT_HOR of an 8x8 at the right edge of a CTU gives blocks 2, 4 and 2
        rows high. A left column with one entry per four rows gave the next
@@ -138,7 +139,7 @@ First review
        the logic left between flops, behind an SRAM read and between two
        SRAMs.
      - Placed timing at the slow corner and the per-stage slack table
-     - placed WNS -4.3 ps at SS (place-6); routed not run
+     - routed setup slack +4.9 ps at SS (route-4)
 
 Two decisions were recorded with the first review. Latency is counted from
 the cycle in which a node's beat 0 is accepted, and it stays identical
