@@ -63,17 +63,18 @@ $(STAMPS)/fill.hash: $(RESULTS)/5_2_route.odb $(BACKEND_PLATFORM) FORCE
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/fill.hash
 	$(call run_stage,5_3_fill)
 
-# Repair on the routed database
-# Not in the chain to the final views yet: its first run did not converge in detailed routing.
+# Hold repair on the routed database
+# The first session times the extracted layout and lists the Vt swaps, the second makes them.
 $(STAMPS)/eco.hash: $(RESULTS)/5_3_fill.odb $(BACKEND_PLATFORM) FORCE
-	$(call hash_inputs,eco,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_4_eco.tcl,\
-		$(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(FILLER_CELLS) $(DETAILED_ROUTE_ITERATIONS))
+	$(call hash_inputs,eco,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_4_eco.tcl \
+		$(FLOW_DIR)/scripts/5_4_eco_apply.tcl,$(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,5_4_eco)
+	$(call run_stage,5_4_eco_apply)
 
 # Final database, views and timing
-$(STAMPS)/final.hash: $(RESULTS)/5_3_fill.odb $(BACKEND_PLATFORM) FORCE
+$(STAMPS)/final.hash: $(RESULTS)/5_4_eco.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,final,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/6_final.tcl,)
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash

@@ -14,13 +14,17 @@ export CLOCK_SLEW_LIMIT = 60
 
 # Timing repair
 # A setup margin of 10 ps stopped repair on the tree of route-3 at -15.8 ps, against -1.0 ps with
-# none, so the last picoseconds of setup are left to the ECO stage. Sign-off read hold 2.4 ps worse
-# than the flow at FF, hence the hold margin of 8 ps.
+# none. Sign-off read hold 2.4 ps worse than the flow at FF in route-3, hence the hold margin of 8 ps.
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 8
-export ECO_HOLD_MARGIN = 8
 export CLONE_REGISTERS = u_select.bin_pass* g_group*.u_lane.lambda_bin*
 export CLONE_FANOUT = 48
+
+# Hold repair on the routed database
+# The ECO times the same extraction as sign-off, which agreed with it to 0.1 ps on route-4. A cell is
+# swapped to a slower Vt only while its worst setup slack stays above the guard.
+export ECO_HOLD_MARGIN = 2
+export ECO_SETUP_GUARD = 30
 
 # Global and detailed routing
 export ROUTE_ADJUST_M2 = 0.30

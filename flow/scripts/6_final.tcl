@@ -2,7 +2,7 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/4_corners.tcl
 
-read_stage_corners 5_3_fill
+read_stage_corners 5_4_eco
 
 # Give M8 and M9 their resistance
 # The platform's RC file leaves them out, and the power grid analysis stops on that (PSM-0021).
