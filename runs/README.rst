@@ -119,6 +119,15 @@ parasitics at every corner.
      - 0
      - 496,608 at 60%
      - 21 hold buffers, 3,866 nets rerouted; see `eco-1 <eco-1.rst>`_
+   * - eco-2
+     - 7250e12
+     - ECO on a routed database, whole sign-off
+     - -0.5
+     - -0.5
+     - -1.8 (FF)
+     -
+     - 2 (Min_Area M4)
+     - 366 hold buffers, clock trunk left open; see `eco-2 <eco-2.rst>`_
    * - grid-1
      - 7250e12
      - static drop of route-3 regridded
