@@ -110,6 +110,15 @@ parasitics at every corner.
      - 0
      - 0
      - 38,525 placed cells, 54.1%, IR 1.30%; see `route-4 <route-4.rst>`_
+   * - eco-3
+     - 7250e12
+     - Vt-swap ECO on route-4, GDS, whole sign-off
+     - +4.9
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - 39 flops LVT to RVT, SIGNOFF PASS, 54.1%; see `eco-3 <eco-3.rst>`_
    * - eco-1
      - 7250e12
      - ECO on a routed database, stopped in detailed routing
@@ -137,6 +146,10 @@ parasitics at every corner.
      -
      -
      - 2.61% at M7 10.8 um and M8, M9 21.6 um; 1.29% at 5.4 and 10.8 um; see `grid-1 <grid-1.rst>`_
+
+runs/signoff.csv holds the main figures of the last full sign-off run, as the
+sign-off command wrote them with ``--record`` (``make signoff
+SIGNOFF_FLAGS=--record``). Later runs are held within 2% of it.
 
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
