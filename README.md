@@ -10,60 +10,65 @@ the two tiles of an 8K60 10-bit 4:2:0 intra-only encoder.
 
 <img src="runs/img/routed.png" alt="Routed layout, M3 to M7" width="260">
 
-Routed layout of run route-1 (RTL of commit 7250e12), signal layers M3 to M7:
-node-buffer SRAMs on the west edge, luma banks and depth line in the second
-column, lanes to the east.
+Routed layout of run route-4 (RTL of commit 7250e12), signal layers M3 to M7
+with the power straps: node-buffer SRAMs on the west edge, luma banks and
+depth line in the second column, lanes to the east.
 
-**Status: not signed off.** The second routed pass (route-3) reached GDS with
-no DRC, LVS or routing violation, and its whole sign-off run passed every
-check except slack (setup -2.4 ps at SS, hold -2.4 ps at FF), static IR drop
-(2.61% against 2%) and the run record. Each miss is in `signoff/pending`. CI
-runs the function checks and the flow through placement.
+**Status: SIGNOFF PASS from the sign-off command, with one miss of the
+project's own floorplan check.** `make signoff` from a clean checkout built
+route-4 to GDS (commit 08d7e6e), and with the ECO stage added (commit
+631a5f9) the same build area reached `SIGNOFF PASS cabourg_cre: 28 passed`
+in run eco-3. The project's own checks on that final layout pass, except the
+routed utilization, which is 54.1% against 53% within a point
+(`signoff/pending`). The figures below come from eco-3 unless a run is named.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, commit 3a4ef56 |
-| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, commit 3a4ef56 |
-| Placed setup WNS at SS, ideal clock | within 5% of the period (-42 ps) | -4.3 ps (TNS -11.1 ps) | place-6 |
-| Stages HDR to RES, placed | 60% to 100% of the period | 86.0% to 100.5% | place-6, `make stage-slack` |
-| Routed setup slack at SS | at least 0 | -2.4 ps (1 endpoint) | route-3, signoff-2 |
-| Routed hold slack at FF | at least 0 | -2.4 ps (15 endpoints) | route-3, signoff-2 |
-| Clock insertion at SS | at most 350 ps | 262 to 330 ps (flow), 261 ps mean (sign-off) | route-1 |
-| Clock skew at SS | at most 80 ps | 67.5 ps (flow), 60 ps (sign-off) | route-1 |
-| Outline | H = 1.3 W | 105.570 x 137.241 um die | route-1 |
-| Utilization | 53% | 51.3% routed | route-1 |
-| Cells | about 50,000 | 31,664 synthesized, 37,425 routed, NUM_LANES = 8 | route-1 |
-| SLVT share | at most 25% of cells | 11.6% of the final netlist | route-3, `scripts/vt_mix.py` |
-| Scan | eight chains, every flop | every flop on eight chains, shift simulation passes | route-3, `make scan-shift` |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | signoff-2 |
-| Static IR drop | at most 2% per rail | 2.61% VDD, 2.48% VSS | signoff-2 |
-| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% mutants) | signoff-1 |
+| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, eco-3 |
+| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, eco-3 |
+| Setup slack, func and shift, SS/TT/FF | at least 0 | +4.9 ps at SS (func) | eco-3 |
+| Hold slack, func and shift, SS/TT/FF | at least 0 | +1.3 ps at FF, +3.2 at TT, +7.5 at SS | eco-3 |
+| Stages HDR to RES, routed | 60% to 100% of the period, none negative | 93.7% to 99.4% | eco-3, `make stage-slack` |
+| Clock insertion at SS | at most 350 ps | 197.7 to 258.1 ps (clock check) | eco-3, `make clock-check` |
+| Clock skew at SS | at most 80 ps | 60.4 ps (clock check), 51.1 ps (sign-off) | eco-3 |
+| Clock-pin slew | at most 60 ps | 36.1 ps at TT | eco-3, `make clock-check` |
+| Static IR drop | at most 2% per rail | 1.30% (9.1 mV) | eco-3 |
+| Outline | H = 1.3 W | 103.410 x 134.433 um die | eco-3 |
+| Utilization | 53% | 54.1% routed, **open** | eco-3, `make check-floorplan-final` |
+| Cells | about 50,000 | 31,664 synthesized, 38,525 placed, NUM_LANES = 8 | eco-3 |
+| SLVT share | at most 25% of cells | 10.9% | eco-3, `make vt-mix` |
+| Scan | eight chains, every flop | 640 and 639 flops, shift simulation passes | eco-3, `make scan-shift` |
+| Four-state reset check, final netlist | no unknown control output | passes | eco-3, `make netlist-xcheck` |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | eco-3 |
+| Power, sustained workload at TT | none | 66.0 mW, 45.4 mW of it in the macros | eco-3 |
+| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught) | eco-3 |
 
 NUM_LANES is 8, the top of the accepted range of 5 to 8 and the value that
-comes nearest the planned 50,000 cells. The outline was sized from
-synthesis with 1.3 times the cell area for growth, and the first routed run
-ended at 51.3%.
+comes nearest the planned 50,000 cells. The cell count stays below that plan
+without any logic added to reach it.
 
 ## RTL freeze
 
 The RTL is frozen at commit 7250e12: every later RTL change needs a reason
-from a report, a review or a failing test. The specification's section *RTL
-freeze* gives the cell area (5,146.7 um2 routed), the macro area (1,685.4
-um2) and the outline that 53% utilization and H = 1.3 W give, derived from
-route-1.
+from a report, a review or a failing test, and none has been made. The
+specification's section *RTL freeze* gives the cell area (5,146.7 um2
+routed), the macro area (1,685.4 um2) and the outline that 53% utilization
+and H = 1.3 W give, derived from route-1. The floorplan builds that outline.
 
 ## What is open
 
-- Setup and hold after routing (-2.4 ps each in route-3), to be closed by the
-  ECO stage on the routed database, whose first run did not route.
-- Static IR drop of 2.61%: the grid pitch is still the first guess.
-- Every miss is listed in `signoff/pending`.
-- The hand-off views (LEF, Liberty) and `runs/signoff.csv`.
+- Routed utilization is 54.1% against 53% within a point. The outline was
+  fixed at freeze from route-1's cell area, and route-4 came out 1.0% larger
+  after its hold repair.
+- `make signoff` has reached SIGNOFF PASS only as the rebuild of route-4 with
+  the ECO stage added; the run from a clean checkout of the final flow is
+  recorded in `runs/` when it has ended.
 - Two mutant survivors, listed in `runs/bench-1.rst`.
-- The outline at 53% that RTL freeze gives (core 99.58 x 129.45 um, from
-  route-1) is not in the floorplan yet; the routed run sits at 51.3%.
+- The hand-off timing models carry the function-mode derates and have no
+  shift-mode model (see *Cabourg-CRE integration notes*, section
+  *Hand-off views*).
 
 ## Using the repository
 
@@ -81,6 +86,15 @@ coverage, the four-state Icarus simulation, and in parallel `make
 flow-check`: synthesis, floorplan, power grid, scan, placement, the floorplan
 and scan check with its broken-input test, and `signoff run --early` on the
 placed database.
+
+`make signoff` rebuilds the block from synthesis to GDS, with the ECO stage
+on the routed database, runs `signoff run signoff/cabourg_cre.toml`, then the
+project's own checks on the final layout (floorplan and scan, scan shift,
+clock insertion, skew and slew, Vt mix, per-stage slack, four-state
+simulation of the final netlist), draws the routed layout and the
+global-route demand map, and writes the hand-off views with `make views`. It
+takes about 95 minutes on 8 threads and runs outside CI. `make signoff
+SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 Other targets: `make place`, `make report` (placed timing and the picture),
 `make stage-slack`, `make cases` (regenerates the vectors in tests/cases).
