@@ -6,8 +6,8 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. Figures that still need a routed run are marked
-"to be measured".
+*Cabourg-CRE specification*. The figures come from the routed run eco-3, which
+passed the whole sign-off.
 
 Streams
 -------
@@ -119,7 +119,8 @@ Clock
 
 ``clk`` enters on the south edge at the west end. The port budgets count from
 the mean clock arrival at the block's registers, so balance your tree to the
-insertion delay that the block publishes with its views (to be measured). The
+insertion delay that the block publishes with its views (249.7 ps at the slow
+corner and 160.6 ps at the fast corner). The
 specification, section *Clocking*, gives the limits on insertion delay and
 skew. Shift mode uses the same clock pin at 100 MHz.
 
@@ -128,7 +129,7 @@ Scan
 
 Drive ``scan_en`` from your test controller, at 0 in function mode and 1 in
 shift mode. The eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``
-on the south edge and have equal length (to be measured). Every flop inverts
+on the south edge and hold 640 flops (chain 0) or 639 flops. Every flop inverts
 what it shifts, so a chain of odd length delivers its bits inverted. The
 clock gates pass the clock in shift mode. The SRAMs are not scanned, and
 their contents are lost in shift mode.
@@ -137,8 +138,7 @@ Physical
 --------
 
 The outline is a rectangle whose west and east edges are 1.3 times its north
-and south edges (size to be measured, estimate in the specification, section
-*Floorplan*). The node and luma pins are on the west edge, the result and
+and south edges, 103.410 x 134.433 µm. The node and luma pins are on the west edge, the result and
 depth pins on the east edge, and the clock, reset and scan pins on the south
 edge. The north edge has no pins. The block uses M1 to M7 for signals and M8
 and M9 for power, so route nothing of your own across it.
@@ -146,8 +146,9 @@ and M9 for power, so route nothing of your own across it.
 VDD and VSS are pins on the block's M9 straps. Connect your grid to every
 strap. The static drop limit of the specification covers the block from its
 M9 pins down. The drop in your grid up to those pins adds to it, so budget
-your own share accordingly. The block's power is to be measured. The
-specification, section *Power grid*, gives the estimate.
+your own share accordingly. With the sustained workload at the typical
+corner the block draws 66.0 mW, of which the SRAMs take 45.4 mW at the
+powers that the specification assigns them, and its static drop is 1.30%.
 
 Hand-off views
 --------------
@@ -174,7 +175,7 @@ every output.
      - none
      - Copy of the GDS that ``make gds`` streams out
    * - ``cabourg_cre.lef``
-     - Abstract of 105.57 x 137.241 um with the signal pins on M4 and M5,
+     - Abstract of 103.41 x 134.433 um with the signal pins on M4 and M5,
        VDD and VSS on the M9 straps, and an obstruction over the block on
        every layer from M1 to M9
      - none
@@ -224,38 +225,33 @@ Note the following when you time the block with these models:
 - No model is written for scan shift. Time the shift paths with the netlist,
   the SPEF and the shift-mode SDC.
 
-The database that the views were last built from predates the renaming of
-the scan-enable buffers in the stitch stage, and 224 of them shared their
-names with their nets. Yosys and Icarus rejected that netlist, and OpenSTA
-read the nets' SPEF nodes as pins of the buffers (STA-1652). The views name
-them apart (for example ``scan_enable_0_cell``), so the netlist and the SPEF
-agree with each other but not with that database for these instances. The
-timing models then read both files without a warning, and their arcs equal
-those written from the database itself, because the scan-enable nets are
-constant in function mode.
+The views target renames any instance that shares its name with a net,
+because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
+SPEF. The final database of eco-3 has no such name, so its views are the
+netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of that database (rising data, clock to output
-   at 1.44 fF)
+.. list-table:: Timing models of eco-3 (rising data, clock to output at the
+   smallest load)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 248.8 ps
-     - 160.0 ps
+     - 249.7 ps
+     - 160.6 ps
    * - Clock tree path at ``clk``, min and max
-     - 214.4 and 297.2 ps
-     - 135.6 and 203.4 ps
+     - 219.6 and 286.9 ps
+     - 139.3 and 190.0 ps
    * - Clock to output, 187 outputs
-     - 384.6 to 561.1 ps
-     - 227.4 to 332.4 ps
+     - 391.7 to 526.9 ps
+     - 231.8 to 311.4 ps
    * - Setup at the inputs, 300 inputs
-     - -134.8 to 95.7 ps
-     - -98.7 to 19.6 ps
+     - -129.1 to 93.2 ps
+     - -97.1 to 11.8 ps
    * - Hold at the inputs, 300 inputs
-     - 77.5 to 169.5 ps
-     - 79.5 to 117.5 ps
+     - 72.6 to 165.1 ps
+     - 73.6 to 116.3 ps
 
 The hold values are large because the clock reaches the registers about
 250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
