@@ -79,3 +79,28 @@ point.
    * - Sign-off
      - FAIL (hold, a stale pending row)
      - PASS
+
+Worst paths
+-----------
+
+The worst setup path at SS runs through the MIN stage, from a lane's key to
+the group minimum, and is launched 55.8 ps later than it is captured, since
+the gated lane branch is the later one (from the final report, cells
+between the ends left out)::
+
+    Startpoint: g_group[1].g_lane[1].u_lane.key[0]$_SDFF_PN1_
+    Endpoint: u_select.g_group[1].minimum_key[9]$_DFF_P_
+                          290.8  290.8   clock network delay (propagated)
+       1    1.3   30.1   63.8  354.6 ^ g_group[1].g_lane[1].u_lane.key[0]$_SDFF_PN1_/QN (SDFHx1_ASAP7_75t_L)
+       ...  20 cells  ...
+                  58.4    1.4 1028.9 ^ u_select.g_group[1].minimum_key[9]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                          235.0 1076.7   clock network delay (propagated)
+                          -25.0 1051.7   clock uncertainty
+                           17.0 1068.7   clock reconvergence pessimism
+                          -34.8 1033.8   library setup time
+                                 4.9   slack (MET)
+
+The worst hold path at FF is the scan path of the first table, now launched
+by an RVT flop::
+
+    g_group[1].g_lane[2].u_lane.rate_cost[7]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)  197.8  199.1    1.3 (MET)
