@@ -84,9 +84,9 @@ Worst paths
 -----------
 
 The worst setup path at SS runs through the MIN stage, from a lane's key to
-the group minimum, and is launched 55.8 ps later than it is captured, since
-the gated lane branch is the later one (from the final report, cells
-between the ends left out)::
+the group minimum. Its capturing flop receives the clock 55.8 ps before the
+launching one, which costs that much of the period (from the final report,
+cells between the ends left out)::
 
     Startpoint: g_group[1].g_lane[1].u_lane.key[0]$_SDFF_PN1_
     Endpoint: u_select.g_group[1].minimum_key[9]$_DFF_P_
