@@ -927,6 +927,11 @@ output.
      - about 430
      - about 400
 
+The block is one level and its layout is flat, so sign-off times every path
+of it in one netlist with its own parasitics, and no timing across levels is
+needed. A parent that places the block times it with the hand-off views
+(see *Cabourg-CRE integration notes*, section *Hand-off views*).
+
 Ports
 ~~~~~
 
