@@ -7,23 +7,19 @@ near dense pins and over macros.
 """
 
 import argparse
-import re
 import struct
 import sys
 import zlib
 
 import odb
 
+from check_floorplan import read_settings
+
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
 
 def read_adjustments(path):
-    settings = {}
-    with open(path) as text:
-        for line in text:
-            found = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
-            if found:
-                settings[found.group(1)] = found.group(2)
+    settings = read_settings(path)
     upper = float(settings["ROUTE_ADJUST_UPPER"])
     return {"M2": float(settings["ROUTE_ADJUST_M2"]), "M3": float(settings["ROUTE_ADJUST_M3"]),
             "M4": upper, "M5": upper, "M6": upper, "M7": upper}

@@ -20,6 +20,8 @@ elapsed() {
   echo "$(( $(date +%s) - start )) s"
 }
 
+source "$root/scripts/liberty_models.sh"
+
 # Check the tools and inputs
 for tool in python3 yosys iverilog vvp timeout; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
@@ -65,18 +67,8 @@ python3 "$root/scripts/scan_chains.py" "$netlist" --chains 8 \
 [ $trace -eq 0 ] || [ $trace -eq 3 ] || fail "the chains could not be traced"
 
 # Build the cell models from the slow-corner Liberty
-liberty_dir=$flow_home/platforms/asap7/lib/NLDM
-script=""
-for family in AO INVBUF OA SEQ SIMPLE; do
-  for flavour in LVT RVT SLVT; do
-    matches=("$liberty_dir"/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*)
-    [ ${#matches[@]} -eq 1 ] && [ -f "${matches[0]}" ] || fail "no single $family $flavour slow-corner Liberty in $liberty_dir"
-    script+="read_liberty -ignore_miss_func ${matches[0]}; "
-  done
-done
 echo "scan_shift: building cell models from 15 Liberty files"
-timeout "$limit" yosys -q -l "$work/cells.log" -p "${script}write_verilog -noattr $work/cells.v" > /dev/null \
-  || fail "yosys could not build the cell models (see $work/cells.log)"
+build_liberty_models "$work" "$flow_home" "$limit"
 
 # Check the flop models for a clock edge
 flop_models=$(awk '/^module (SDFH|DFFH)/ {cell = $2} cell && /always @\(posedge CLK\)/ {print cell; cell = ""}' \

@@ -17,6 +17,8 @@ elapsed() {
   echo "$(( $(date +%s) - start )) s"
 }
 
+source "$root/scripts/liberty_models.sh"
+
 # Take a netlist or database as the first argument, and pass the rest as plusargs
 # With no netlist the RTL of design.json is simulated.
 input=""
@@ -91,18 +93,8 @@ else
   design=("$work/netlist.v")
 
   # Build the cell models from the slow-corner Liberty
-  liberty_dir=$flow_home/platforms/asap7/lib/NLDM
-  script=""
-  for family in AO INVBUF OA SEQ SIMPLE; do
-    for flavour in LVT RVT SLVT; do
-      matches=("$liberty_dir"/asap7sc7p5t_${family}_${flavour}_SS_nldm_*.lib*)
-      [ ${#matches[@]} -eq 1 ] && [ -f "${matches[0]}" ] || fail "no single $family $flavour slow-corner Liberty in $liberty_dir"
-      script+="read_liberty -ignore_miss_func ${matches[0]}; "
-    done
-  done
   echo "xcheck: building cell models from 15 Liberty files ($(elapsed))"
-  timeout "$limit" yosys -q -l "$work/cells.log" -p "${script}write_verilog -noattr $work/cells.v" > /dev/null \
-    || fail "yosys could not build the cell models (see $work/cells.log)"
+  build_liberty_models "$work" "$flow_home" "$limit"
   grep -q '^module SDFHx1_ASAP7_75t_L(' "$work/cells.v" || fail "Liberty gave no SDFHx1 model"
   models+=("$work/cells.v")
 
