@@ -20,7 +20,7 @@ elapsed() {
   echo "$(( $(date +%s) - start )) s"
 }
 
-source "$root/scripts/liberty_models.sh"
+source "$root/scripts/netlist_sim.sh"
 
 # Check the tools and inputs
 for tool in python3 yosys iverilog vvp timeout; do
@@ -40,14 +40,9 @@ echo "scan_shift: $input, work area $work"
 # Write the netlist of a database
 case $input in
   *.odb)
-    command -v openroad > /dev/null || fail "openroad is not installed"
     netlist=$root/build/scan/$name.v
-    printf 'read_db {%s}\nwrite_verilog {%s}\n' "$input" "$netlist" > "$work/write_netlist.tcl"
     echo "scan_shift: writing $netlist"
-    rm -f "$netlist"
-    timeout "$limit" openroad -no_init -no_splash -threads 2 -exit "$work/write_netlist.tcl" \
-      > "$work/write_netlist.log" 2>&1 || { tail -5 "$work/write_netlist.log"; fail "openroad could not write the netlist"; }
-    [ -s "$netlist" ] || fail "openroad wrote no netlist"
+    write_database_netlist "$input" "$netlist" "$work" "$limit"
     ;;
   *.v)
     netlist=$input

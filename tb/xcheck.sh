@@ -17,7 +17,7 @@ elapsed() {
   echo "$(( $(date +%s) - start )) s"
 }
 
-source "$root/scripts/liberty_models.sh"
+source "$root/scripts/netlist_sim.sh"
 
 # Take a netlist or database as the first argument, and pass the rest as plusargs
 # With no netlist the RTL of design.json is simulated.
@@ -72,12 +72,8 @@ else
   case $input in
     *.odb)
       netlist=$work/$name.v
-      printf 'read_db {%s}\nwrite_verilog -remove_cells {FILLER* DECAP* TAPCELL*} {%s}\n' "$input" "$netlist" \
-        > "$work/write_netlist.tcl"
       echo "xcheck: writing the netlist of the database"
-      timeout "$limit" openroad -no_init -no_splash -threads 2 -exit "$work/write_netlist.tcl" \
-        > "$work/write_netlist.log" 2>&1 || { tail -5 "$work/write_netlist.log"; fail "openroad could not write the netlist"; }
-      [ -s "$netlist" ] || fail "openroad wrote no netlist"
+      write_database_netlist "$input" "$netlist" "$work" "$limit"
       ;;
     *.v)
       netlist=$input
