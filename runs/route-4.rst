@@ -80,5 +80,6 @@ densest gcells in the channel east of the node-buffer SRAMs' pins, as in
 route-3. The router itself reported no overflow. The routed layout is in
 ``runs/img/routed.png``.
 
-Not run in this pass: the four-state simulation of the final netlist and the
-hand-off views, which joined make signoff after this clone was taken.
+The four-state simulation of the final netlist and the hand-off views joined
+make signoff after this clone was taken. Run afterwards in the same build
+area (``make netlist-xcheck`` and ``make views``), both passed.
