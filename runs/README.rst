@@ -119,6 +119,15 @@ parasitics at every corner.
      - 0
      - 0
      - 39 flops LVT to RVT, SIGNOFF PASS, 54.1%; see `eco-3 <eco-3.rst>`_
+   * - clean-1
+     - 7250e12
+     - make signoff from a clean checkout of 9859e98, GDS, whole sign-off
+     - +4.9
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - repeats eco-3 exactly, SIGNOFF PASS, 54.1%; see `clean-1 <clean-1.rst>`_
    * - eco-1
      - 7250e12
      - ECO on a routed database, stopped in detailed routing

@@ -68,7 +68,8 @@ are left to the ECO stage on the routed database.
 
 The project's own checks on the final database, run by the same ``make
 signoff``: the scan shift simulation passed all eight chains, the clock check
-passed at every corner (worst clock-pin slew 36.1 ps at TT against 60 ps),
+passed at every corner (clock-pin slew 25.4 ps at TT against 60 ps, and
+36.1 ps at SS),
 the Vt count gave 10.9% SLVT, and the per-stage table put every stage from
 HDR to RES at 93.7% to 99.4% of the period, with MIN the closest at 4.9 ps of
 slack. The floorplan check of the routed database was run separately,

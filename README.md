@@ -15,35 +15,37 @@ with the power straps: node-buffer SRAMs on the west edge, luma banks and
 depth line in the second column, lanes to the east.
 
 **Status: SIGNOFF PASS from the sign-off command, with one miss of the
-project's own floorplan check.** `make signoff` from a clean checkout built
-route-4 to GDS (commit 08d7e6e), and with the ECO stage added (commit
-631a5f9) the same build area reached `SIGNOFF PASS cabourg_cre: 28 passed`
-in run eco-3. The project's own checks on that final layout pass, except the
-routed utilization, which is 54.1% against 53% within a point
-(`signoff/pending`). The figures below come from eco-3 unless a run is named.
+project's own floorplan check.** `make signoff` on a clean checkout of commit
+9859e98 (run clean-1, 80 minutes on 8 threads) rebuilt the block from
+synthesis to GDS and ended with `SIGNOFF PASS cabourg_cre: 29 passed`. The
+project's own checks on that final layout pass, except the routed
+utilization, which is 54.1% against 53% within a point (`signoff/pending`),
+so the design is not signed off as a whole. The figures below come from
+clean-1, which repeated eco-3 in every figure compared. Later commits change
+no flow stage.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, eco-3 |
-| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, eco-3 |
-| Setup slack, func and shift, SS/TT/FF | at least 0 | +4.9 ps at SS (func) | eco-3 |
-| Hold slack, func and shift, SS/TT/FF | at least 0 | +1.3 ps at FF, +3.2 at TT, +7.5 at SS | eco-3 |
-| Stages HDR to RES, routed | 60% to 100% of the period, none negative | 93.7% to 99.4% | eco-3, `make stage-slack` |
-| Clock insertion at SS | at most 350 ps | 197.7 to 258.1 ps (clock check) | eco-3, `make clock-check` |
-| Clock skew at SS | at most 80 ps | 60.4 ps (clock check), 51.1 ps (sign-off) | eco-3 |
-| Clock-pin slew | at most 60 ps | 36.1 ps at TT | eco-3, `make clock-check` |
-| Static IR drop | at most 2% per rail | 1.30% (9.1 mV) | eco-3 |
-| Outline | H = 1.3 W | 103.410 x 134.433 um die | eco-3 |
-| Utilization | 53% | 54.1% routed, **open** | eco-3, `make check-floorplan-final` |
-| Cells | about 50,000 | 31,664 synthesized, 38,525 placed, NUM_LANES = 8 | eco-3 |
-| SLVT share | at most 25% of cells | 10.9% | eco-3, `make vt-mix` |
-| Scan | eight chains, every flop | 640 and 639 flops, shift simulation passes | eco-3, `make scan-shift` |
-| Four-state reset check, final netlist | no unknown control output | passes | eco-3, `make netlist-xcheck` |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | eco-3 |
-| Power, sustained workload at TT | none | 66.0 mW, 45.4 mW of it in the macros | eco-3 |
-| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught) | eco-3 |
+| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, clean-1 |
+| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, clean-1 |
+| Setup slack, func and shift, SS/TT/FF | at least 0 | +4.9 ps at SS (func) | clean-1 |
+| Hold slack, func and shift, SS/TT/FF | at least 0 | +1.3 ps at FF, +3.2 at TT, +7.5 at SS | clean-1 |
+| Stages HDR to RES, routed | 60% to 100% of the period, none negative | 93.7% to 99.4% | clean-1, `make stage-slack` |
+| Clock insertion at SS | at most 350 ps | 197.7 to 258.1 ps (clock check) | clean-1, `make clock-check` |
+| Clock skew at SS | at most 80 ps | 60.4 ps (clock check), 51.1 ps (sign-off) | clean-1 |
+| Clock-pin slew | at most 60 ps at TT | 25.4 ps at TT, 36.1 ps at SS | clean-1, `make clock-check` |
+| Static IR drop | at most 2% per rail | 1.30% (9.1 mV) | clean-1 |
+| Outline | H = 1.3 W | 103.410 x 134.433 um die | clean-1 |
+| Utilization | 53% | 54.1% routed, **open** | clean-1, `make check-floorplan-final` |
+| Cells | about 50,000 | 31,664 synthesized, 38,525 placed, NUM_LANES = 8 | clean-1 |
+| SLVT share | at most 25% of cells | 10.9% | clean-1, `make vt-mix` |
+| Scan | eight chains, every flop | 640 and 639 flops, shift simulation passes | clean-1, `make scan-shift` |
+| Four-state reset check, final netlist | no unknown control output | passes | clean-1, `make netlist-xcheck` |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass | clean-1 |
+| Power, sustained workload at TT | none | 66.0 mW, 45.4 mW of it in the macros | clean-1 |
+| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught) | clean-1 |
 
 NUM_LANES is 8, the top of the accepted range of 5 to 8 and the value that
 comes nearest the planned 50,000 cells. The cell count stays below that plan
@@ -62,13 +64,12 @@ and H = 1.3 W give, derived from route-1. The floorplan builds that outline.
 - Routed utilization is 54.1% against 53% within a point. The outline was
   fixed at freeze from route-1's cell area, and route-4 came out 1.0% larger
   after its hold repair.
-- `make signoff` has reached SIGNOFF PASS only as the rebuild of route-4 with
-  the ECO stage added; the run from a clean checkout of the final flow is
-  recorded in `runs/` when it has ended.
 - Two mutant survivors, listed in `runs/bench-1.rst`.
 - The hand-off timing models carry the function-mode derates and have no
   shift-mode model (see *Cabourg-CRE integration notes*, section
   *Hand-off views*).
+- Hold at FF is met by 1.3 ps on one scan path whose launching flop is
+  already RVT and which has no other cell (run eco-3).
 
 ## Using the repository
 
