@@ -14,7 +14,6 @@ write_database_netlist() {
 }
 
 # Write WORK/cells.v from the slow-corner Liberty
-
 build_liberty_models() {
   local work=$1 flow_home=$2 limit=$3
   local liberty_dir=$flow_home/platforms/asap7/lib/NLDM

@@ -164,25 +164,39 @@ class Netlist:
         return self.find(name)
 
 
+def new_names(netlist):
+    """A new name for each instance that shares its name with a net"""
+    taken = set(netlist.cells) | netlist.wires
+    renamed = {}
+    for name in sorted(set(netlist.cells) & netlist.wires):
+        new_name = f"{name}_cell"
+        while new_name in taken:
+            new_name += "_"
+        taken.add(new_name)
+        renamed[name] = new_name
+    return renamed
+
+
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
 def legalize(netlist, source, target):
-    """Copy the netlist with every instance that shares its name with a net renamed"""
-    clashes = {name for name in netlist.cells if name in netlist.wires}
+    """Copy the netlist with every instance that shares its name with a net renamed, and return the new names"""
+    renamed = new_names(netlist)
     instance = re.compile(r"^(\s*[A-Za-z_][\w$]*\s+)(\\\S+ |[A-Za-z_][\w$]*)(\s*\()")
-    renamed = 0
+    count = 0
     with open(source) as lines, open(target, "w") as output:
         for line in lines:
             match = instance.match(line)
-            if match and match.group(2).lstrip("\\").rstrip() in clashes:
+            if match and match.group(2).lstrip("\\").rstrip() in renamed:
                 name = match.group(2).lstrip("\\").rstrip()
-                new_name = f"{name}_cell"
-                while new_name in netlist.cells or new_name in netlist.wires:
-                    new_name += "_"
-                line = f"{match.group(1)}\\{new_name} {line[match.end(2):]}"
-                renamed += 1
+                line = match.group(1) + escaped(renamed[name]) + line[match.end(2):]
+                count += 1
             output.write(line)
-    if renamed != len(clashes):
-        fail(f"renamed {renamed} of {len(clashes)} instances that share a name with a net")
-    return sorted(clashes)
+    if count != len(renamed):
+        fail(f"renamed {count} of {len(renamed)} instances that share a name with a net")
+    return renamed
 
 
 def next_stages(netlist, net, port_nets, visited):
@@ -243,7 +257,7 @@ def main():
     clashes = legalize(netlist, arguments.netlist, arguments.legal)
     if clashes:
         print(f"scan_chains: WARNING {len(clashes)} instances share their name with a net "
-              f"(for example {clashes[0]}); the simulated copy renames them")
+              f"(for example {next(iter(clashes))}); the simulated copy renames them")
 
     # List the masters with a flag for cells without connections
     connected = defaultdict(bool)
