@@ -101,6 +101,15 @@ parasitics at every corner.
      - 0
      - 0
      - stitch and clone fixes; see `route-3 <route-3.rst>`_
+   * - repair-1
+     - 7250e12
+     - repair stage alone on route-3's tree, margins 10 and 12 ps
+     - -15.8
+     - -242.8
+     - +12.0 (flow)
+     -
+     -
+     - 6,251 hold buffers; margins rejected, see `route-4 <route-4.rst>`_
    * - route-4
      - 7250e12
      - GDS, whole sign-off, from a clean checkout

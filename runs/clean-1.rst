@@ -25,6 +25,24 @@ The project's own checks in the same target::
     xcheck: PASS in 35 s                (final netlist)
     check_views: PASS
 
+The per-stage table of the final database, from ``make stage-slack``::
+
+    stage endpoints   slack (ps)  used (ps)   used %  verdict
+    HDR         161         34.9      806.8     95.9  ok
+    NBR         383         19.4      822.3     97.7  ok
+    CTX         511         52.9      788.8     93.7  ok
+    BIN         456         15.2      826.5     98.2  ok
+    MUL1        856          9.1      832.6     98.9  ok
+    MUL2        336         12.5      829.2     98.5  ok
+    COST        208         17.0      824.7     98.0  ok
+    MIN          56          4.9      836.8     99.4  ok
+    RES         186         15.8      825.9     98.1  ok
+
+The worst paths are those of eco-3, and the demand map of the global routes
+(``runs/img/congestion.png``) is that of route-4: its 50th, 90th and 99th
+percentiles are 21%, 48% and 85% of the tracks, with the densest gcells east
+of the node-buffer SRAM pins. The router reported no overflow.
+
 .. list-table::
    :header-rows: 1
 

@@ -12,6 +12,20 @@ four ways:
   and 639 flops long,
 - hold repair works to 8 ps instead of 5 ps, and setup repair to 0 ps.
 
+The margins come from a trial of the repair stage alone on route-3's clock
+tree, with the new chain stitching and margins of 10 ps for setup and 12 ps
+for hold (repair-1 in the run table). Setup repair stopped short of its own
+margin and far worse than the -1.0 ps it reached with none, and hold repair
+needed 6,251 buffers against 4,458 at 5 ps::
+
+        final |       0 |    1862 |      183 |      5 |    46 |    +0.3% |  -15.810 |     -242.8 |      -68.6 |    162 | ...rate_cost[14]$_DFF_P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0032] Inserted 6251 hold buffers.
+    Scan chain lengths after cloning: 640 639 639 639 639 639 639 639
+
+So setup repair went back to no margin and hold repair to 8 ps, the 2.4 ps
+that sign-off read worse than the flow in route-3 plus a little.
+
 The flow took 62 minutes on 8 threads (detailed routing 29 minutes, global
 routing with its repair 18 minutes). Detailed routing ended with 0
 violations. The sign-off command passed every check but slack, the stale
