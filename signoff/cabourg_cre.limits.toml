@@ -70,5 +70,9 @@ figure = "bench_ctu_cycles"
 max = 19400
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 14300
