@@ -3,9 +3,10 @@
 # Floorplan
 # The outline is sized for the cell area expected after routing: synthesized area times the growth,
 # plus the macros, at the target utilization. The growth is the one measured from synthesis to the
-# first routed run of the frozen RTL.
+# routed and filled layout of the frozen RTL in clean-1 (5,283 um2 of cells, taps included, from
+# 4,180 um2 synthesized). route-1's 1.23 left clean-1 at 54.1%.
 export CORE_UTILIZATION = 53
-export CELL_AREA_GROWTH = 1.23
+export CELL_AREA_GROWTH = 1.264
 export OUTLINE_ASPECT = 1.3
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0

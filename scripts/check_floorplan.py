@@ -14,11 +14,12 @@ import odb
 
 # Target utilization of the final layout, and the band that the placed design must lie in. The tree,
 # hold buffers and timing repair still add about ten points after placement, so the placed design may
-# lie up to 10 points below the target, and at most 1 point above it.
+# lie up to 10 points below the target, and at most 1 point above it. The routed design must round to
+# the target: at least 52.5% and under 53.5%.
 TARGET_UTILIZATION = 53.0
 UTILIZATION_BELOW = 10.0
 UTILIZATION_ABOVE = 1.0
-FINAL_TOLERANCE = 1.0
+FINAL_TOLERANCE = 0.5
 FILL = re.compile(r"^(FILLER|DECAP)")
 ASPECT = 1.3
 
@@ -88,8 +89,10 @@ def check_outline(checker, block, macros, dbu, final):
     low = TARGET_UTILIZATION - (FINAL_TOLERANCE if final else UTILIZATION_BELOW)
     high = TARGET_UTILIZATION + (FINAL_TOLERANCE if final else UTILIZATION_ABOVE)
     stage = "final" if final else "placed"
-    checker.check(low <= utilization <= high, f"{stage} utilization within {low:.0f} to {high:.0f}%",
-                  f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
+    within = low <= utilization < high if final else low <= utilization <= high
+    bound = "under" if final else "to"
+    checker.check(within, f"{stage} utilization from {low:.1f} {bound} {high:.1f}%",
+                  f"{utilization:.2f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 macros, "
                   f"{core_area:.0f} um2 core)")
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Floorplan check test: the check passes on the placed design and fails on two broken copies.
+# Floorplan check test: the check passes on the placed design and fails on two broken copies. Judged as
+# a routed design, a copy grown to 53.0% utilization passes, and copies at 53.9%, 53.55% and 52.45% fail.
 set -u
 
 odb=${1:-build/cabourg_cre/results/3_4_dplace.odb}
@@ -11,12 +12,12 @@ trap 'rm -rf "$scratch"' EXIT
 failures=0
 
 run_check() {
-  openroad -python -no_init -no_splash -exit "$check" --odb "$1" --settings "$2" > "$scratch/log" 2>&1
+  openroad -python -no_init -no_splash -exit "$check" --odb "$1" --settings "$2" ${3:+"$3"} > "$scratch/log" 2>&1
 }
 
 expect() {
-  local want=$1 what=$2 odb_file=$3 settings_file=$4
-  run_check "$odb_file" "$settings_file"
+  local want=$1 what=$2 odb_file=$3 settings_file=$4 flag=${5:-}
+  run_check "$odb_file" "$settings_file" "$flag"
   local status=$?
   local expected=0
   if [ "$want" = fail ]; then
@@ -74,8 +75,58 @@ if ! openroad -python -no_init -no_splash -exit "$scratch/move_pin.py" "$odb" "$
 fi
 expect fail "pin on the wrong edge" "$scratch/moved.odb" "$settings"
 
+# Grow copies of the database to a chosen utilization and judge them as routed designs
+# The added cells stand on an existing cell, so that no other item of the check changes.
+cat > "$scratch/grow.py" <<'PY'
+import re
+import sys
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+target = float(sys.argv[3])
+block = database.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+core = block.getCoreArea()
+core_area = core.dx() / dbu * core.dy() / dbu
+used = 0.0
+anchor = None
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if re.match(r"^(FILLER|DECAP)", master.getName()):
+        continue
+    used += master.getWidth() / dbu * master.getHeight() / dbu
+    if anchor is None and not master.isBlock():
+        anchor = inst.getLocation()
+spare = database.findMaster("BUFx2_ASAP7_75t_R")
+area = spare.getWidth() / dbu * spare.getHeight() / dbu
+count = round((target / 100.0 * core_area - used) / area)
+if count < 0:
+    sys.exit(f"the database already lies above {target}%")
+for index in range(count):
+    inst = odb.dbInst.create(block, spare, f"utilization_probe_{index}")
+    inst.setLocation(*anchor)
+    inst.setPlacementStatus("PLACED")
+odb.write_db(database, sys.argv[2])
+print(f"added {count} cells for {target}%")
+PY
+for target in 53.0 53.9 53.55 52.45; do
+  echo "== database grown to $target% utilization, judged as routed"
+  if ! openroad -python -no_init -no_splash -exit "$scratch/grow.py" "$odb" "$scratch/grown.odb" "$target" \
+      > "$scratch/grow.log" 2>&1; then
+    echo "FAIL could not write the database grown to $target%"
+    tail -5 "$scratch/grow.log"
+    exit 1
+  fi
+  if [ "$target" = 53.0 ]; then
+    expect pass "routed at $target%" "$scratch/grown.odb" "$settings" --final
+  else
+    expect fail "routed at $target%" "$scratch/grown.odb" "$settings" --final
+  fi
+done
+
 if [ $failures -ne 0 ]; then
   echo "FAIL: $failures cases"
   exit 1
 fi
-echo "PASS: the floorplan check passes the placed design and fails both broken inputs"
+echo "PASS: the floorplan check passes the placed design and 53.0%, and fails the five broken inputs"

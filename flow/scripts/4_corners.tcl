@@ -3,20 +3,21 @@
 source $::env(PROJECT_DIR)/flow/scripts/flow_utils.tcl
 source $::env(OBJECTS)/backend_platform.tcl
 
-# Give both corners the SRAM views
+# Give every corner the SRAM views
 # The SRAMs have a typical view only, which the SDC derates by 10%.
 set ::env(SLOW_LIB_FILES) [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
+set ::env(TYPICAL_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
 set ::env(FAST_LIB_FILES) [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
 
-proc read_corner_libraries {} {
-  define_corners slow fast
+# Read the Liberty of the slow and fast corners, or of the corners named
+proc read_corner_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   suppress_message STA 1111
-  foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(FAST_LIB_FILES) {
-    read_liberty -corner fast $lib
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

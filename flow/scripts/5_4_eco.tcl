@@ -5,18 +5,7 @@ source $::env(PROJECT_DIR)/flow/scripts/4_corners.tcl
 # Read the filled database at three corners
 # Sign-off also judges hold at the typical corner, so the ECO times it too.
 read_db $results/5_3_fill.odb
-define_corners slow typical fast
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-suppress_message STA 1111
-set corner_libraries [list \
-  slow $::env(SLOW_LIB_FILES) \
-  typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] \
-  fast $::env(FAST_LIB_FILES)]
-foreach {corner libraries} $corner_libraries {
-  foreach library $libraries {
-    read_liberty -corner $corner $library
-  }
-}
+read_corner_libraries {slow typical fast}
 
 # Extract the routed wires
 # Extraction drops the router's patches from the database, so this session only chooses the swaps.
