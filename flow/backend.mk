@@ -6,7 +6,7 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route eco final gds clock-check routed-image congestion-map vt-mix test-backend-checks
+.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix test-backend-checks
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -104,6 +104,19 @@ clock-check: $(RESULTS)/6_final.odb
 routed-image:
 	env GDS=$(RESULTS)/6_final.gds IMAGE=$(REPORTS)/6_final.png LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		QT_QPA_PLATFORM=offscreen klayout -zz -r $(FLOW_DIR)/scripts/gds_image.py
+
+# Floorplan picture of the final database, cells coloured by unit
+# The database is not made a prerequisite, so this target never starts a flow stage.
+FLOORPLAN_DB ?= $(RESULTS)/6_final.odb
+floorplan-image:
+	@rm -f $(REPORTS)/6_final_floorplan.png
+	@[ -f $(FLOORPLAN_DB) ] || { echo "floorplan-image: FAIL $(FLOORPLAN_DB) is missing"; exit 1; }
+	@mkdir -p $(OBJECTS) $(REPORTS) $(LOGS)
+	@echo "== floorplan-image: $(FLOORPLAN_DB)"
+	env ODB=$(FLOORPLAN_DB) BOXES=$(OBJECTS)/6_final_boxes.txt $(OPENROAD) $(FLOW_DIR)/scripts/save_image.tcl \
+		2>&1 | tee $(LOGS)/floorplan_image.log
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/render_layout.py --floorplan $(OBJECTS)/6_final_boxes.txt \
+		$(REPORTS)/6_final_floorplan.png
 
 # Demand of the global routes, drawn from the database without making it a prerequisite
 congestion-map:

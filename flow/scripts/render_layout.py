@@ -1,11 +1,14 @@
-"""Placed layout picture."""
+"""Layout pictures."""
 
+import argparse
+import os
 import sys
+from collections import Counter, defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
 
-COLORS = {
+PLACED_COLORS = {
     "logic": 0x9fb4d8,
     "buffer": 0x7fc97f,
     "flop": 0x3f5fbf,
@@ -17,50 +20,302 @@ COLORS = {
     "supply_pin": 0xe8c060,
 }
 
+UNIT_COLORS = [0x4e79a7, 0xf28e2b, 0x59a14f, 0xe15759, 0x76b7b2, 0xedc948, 0xb07aa1, 0xff9da7, 0x9c755f, 0x86bcb6]
+ADDED_GROUPS = {
+    "clock_tree": (0x000000, "clock tree"),
+    "hold_buffer": (0xc8c8c8, "hold buffers"),
+    "added_cell": (0x8c8c8c, "other added cells"),
+}
+CORE_COLOR = 0xf2f2f2
+MACRO_COLOR = 0x3c4650
+MACRO_PIN_COLOR = 0xf0a030
+PIN_COLOR = 0xc0143c
+CLOCK_PIN_COLOR = 0x000000
+STRAP_COLOR = 0x6a6a6a
+INK = 0x000000
+TOP_STRAPS = ("M8", "M9")
+TEXT_HEIGHT = 2.4
+PIN_TICK = 1.6
+SANS_FONT = 2
 
-def main(boxes_path, image_path):
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("placed")
-    layers = {kind: layout.layer(number, 0) for number, kind in enumerate(COLORS, 1)}
-    die = None
-    with open(boxes_path) as boxes:
-        for line in boxes:
-            kind, *corners = line.split()
-            box = db.Box(*map(int, corners))
-            if kind == "die":
-                die = box
-                continue
-            top.shapes(layers[kind]).insert(box)
-    top.shapes(layout.layer(100, 0)).insert(db.Box(die.left, die.bottom, die.right, die.top))
 
-    # Draw each kind as a filled layer, the die as a frame
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    index = view.create_layout(True)
-    view.cellview(index).layout().assign(layout)
-    view.select_cell(view.cellview(index).layout().cell("placed").cell_index(), index)
-    for kind, color in COLORS.items():
-        node = lay.LayerPropertiesNode()
-        node.source = f"{list(COLORS).index(kind) + 1}/0"
-        node.fill_color = color
-        node.frame_color = color
-        node.dither_pattern = 0
-        node.name = kind
-        view.insert_layer(view.end_layers(), node)
-    frame = lay.LayerPropertiesNode()
-    frame.source = "100/0"
-    frame.frame_color = 0x000000
-    frame.dither_pattern = 1
-    frame.width = 2
-    view.insert_layer(view.end_layers(), frame)
-    view.max_hier()
-    view.zoom_fit()
-    width = 1000
-    height = int(width * die.height() / die.width())
-    view.save_image(image_path, width, height)
-    print(f"Wrote {image_path} ({width} x {height})")
+class Boxes:
+    """Records of save_image.tcl, in microns"""
+
+    def __init__(self, path):
+        self.design = None
+        self.database = None
+        self.die = None
+        self.core = None
+        self.cells = []
+        self.macros = []
+        self.macro_pins = []
+        self.pins = []
+        self.straps = []
+        with open(path) as boxes:
+            for line in boxes:
+                words = line.split()
+                if words[0] == "design":
+                    self.design, self.database = words[1:]
+                    continue
+                box = db.DBox(*(int(word) / 1000 for word in words[-4:]))
+                fields = words[1:-4]
+                if words[0] in ("die", "core"):
+                    setattr(self, words[0], box)
+                elif words[0] == "cell":
+                    self.cells.append((*fields, box))
+                elif words[0] == "macro":
+                    self.macros.append((*fields, box))
+                elif words[0] == "macro_pin":
+                    self.macro_pins.append(box)
+                elif words[0] == "pin":
+                    self.pins.append((*fields, box))
+                elif words[0] == "strap":
+                    self.straps.append((*fields, box))
+        if self.die is None or not self.cells:
+            sys.exit(f"render_layout: FAIL {path} holds no die or no cells")
+        print(f"render_layout: {len(self.cells)} cells, {len(self.macros)} macros, {len(self.pins)} pin shapes")
+
+
+class Canvas:
+    """Shapes on layers that are drawn in the order they were made, the last on top"""
+
+    def __init__(self):
+        self.layout = db.Layout()
+        self.layout.dbu = 0.001
+        self.top = self.layout.create_cell("picture")
+        self.styles = []
+
+    def layer(self, color, fill=True, width=0):
+        # Keep text layers at width 0, as KLayout marks the origin of every text with a dot otherwise
+        number = len(self.styles) + 1
+        self.styles.append((number, color, fill, width))
+        return self.top.shapes(self.layout.layer(number, 0))
+
+    def text(self, shapes, string, x, y, height=TEXT_HEIGHT, align="left", vertical=False):
+        turn = db.Trans.R90 if vertical else db.Trans.R0
+        text = db.Text(string, db.Trans(turn, db.Vector(round(x / self.layout.dbu), round(y / self.layout.dbu))))
+        text.size = round(height / self.layout.dbu)
+        text.font = SANS_FONT
+        text.halign = {"left": db.Text.HAlignLeft, "centre": db.Text.HAlignCenter, "right": db.Text.HAlignRight}[align]
+        text.valign = db.Text.VAlignCenter
+        shapes.insert(text)
+
+    def save(self, path, width, area):
+        view = lay.LayoutView()
+        view.set_config("background-color", "#ffffff")
+        view.set_config("grid-visible", "false")
+        view.set_config("text-font", str(SANS_FONT))
+        view.set_config("apply-text-trans", "true")
+        view.set_config("text-lazy-rendering", "false")
+        index = view.create_layout(True)
+        view.cellview(index).layout().assign(self.layout)
+        view.select_cell(view.cellview(index).layout().cell("picture").cell_index(), index)
+        for number, color, fill, line_width in self.styles:
+            node = lay.LayerPropertiesNode()
+            node.source = f"{number}/0"
+            node.frame_color = color
+            node.fill_color = color
+            node.dither_pattern = 0 if fill else 1
+            node.width = line_width
+            view.insert_layer(view.end_layers(), node)
+        view.max_hier()
+        height = round(width * area.height() / area.width())
+
+        # Write beside the target and rename, so that a failed run leaves no partial picture
+        partial = path + ".partial.png"
+        view.save_image_with_options(partial, width, height, 0, 1, 0, area, False)
+        with open(partial, "rb") as image:
+            if image.read(8) != b"\x89PNG\r\n\x1a\n":
+                sys.exit(f"render_layout: FAIL KLayout wrote no PNG to {partial}")
+        os.replace(partial, path)
+        print(f"render_layout: wrote {path} ({width} x {height}, {os.path.getsize(path) // 1024} kB)")
+
+
+def draw_placed(boxes, image_path):
+    canvas = Canvas()
+    layers = {kind: canvas.layer(color) for kind, color in PLACED_COLORS.items()}
+    for kind, _, box in boxes.cells:
+        layers[kind].insert(box)
+    for _, _, box in boxes.macros:
+        layers["macro"].insert(box)
+    for box in boxes.macro_pins:
+        layers["macro_pin"].insert(box)
+    for _, role, box in boxes.pins:
+        layers["supply_pin" if role == "supply" else "pin"].insert(box)
+    canvas.layer(INK, fill=False, width=2).insert(boxes.die)
+    canvas.save(image_path, 1000, boxes.die.enlarged(1.0, 1.0))
+
+
+def draw_cells(canvas, boxes):
+    # Order the units west to east by the mean place of their cells
+    counts = Counter(group for _, group, _ in boxes.cells)
+    places = defaultdict(float)
+    for _, group, box in boxes.cells:
+        places[group] += box.center().x
+    units = sorted((group for group in counts if group not in ADDED_GROUPS and group != "none"),
+                   key=lambda group: places[group] / counts[group])
+    if len(units) > len(UNIT_COLORS):
+        sys.exit(f"render_layout: FAIL {len(units)} units but only {len(UNIT_COLORS)} colours")
+    print(f"render_layout: units west to east: {' '.join(units)}")
+
+    # Draw the added cells over the units
+    styles = [(unit, color, unit) for unit, color in zip(units, UNIT_COLORS)]
+    styles += [(group, color, label) for group, (color, label) in ADDED_GROUPS.items()]
+    layers = {group: canvas.layer(color) for group, color, _ in styles}
+    for _, group, box in boxes.cells:
+        if group in layers:
+            layers[group].insert(box)
+    entries = [(color, f"{label} ({counts[group]:,})") for group, color, label in styles]
+    return entries[:len(units)], entries[len(units):]
+
+
+def draw_straps(canvas, boxes):
+    # Draw the top straps as centre lines, so that they hide no cells
+    layer = canvas.layer(STRAP_COLOR, fill=False, width=1)
+    for metal, _, box in boxes.straps:
+        if metal not in TOP_STRAPS:
+            continue
+        centre = box.center()
+        if box.width() > box.height():
+            layer.insert(db.DBox(box.left, centre.y, box.right, centre.y))
+        else:
+            layer.insert(db.DBox(centre.x, box.bottom, centre.x, box.top))
+
+
+def draw_macros(canvas, boxes):
+    macro_layer = canvas.layer(MACRO_COLOR)
+    pin_layer = canvas.layer(MACRO_PIN_COLOR)
+    text_layer = canvas.layer(0xffffff)
+    for name, master, box in boxes.macros:
+        macro_layer.insert(box)
+
+        # Name the macro by its unit, then its instance in the unit and its size in words and bits
+        # The sans font advances about 0.83 of its size a character.
+        lines = name.replace(".u_sram.u_macro", "").split(".") + [master.split("_")[-1]]
+        height = min(TEXT_HEIGHT, 0.9 * box.height() / (0.83 * max(len(line) for line in lines)),
+                     0.9 * box.width() / (1.3 * len(lines)))
+        first = box.center().x - 1.3 * height * (len(lines) - 1) / 2
+        for number, line in enumerate(lines):
+            canvas.text(text_layer, line, first + 1.3 * height * number, box.center().y, height, "centre", True)
+
+    # Widen the pin squares into a visible strip along each macro's pin edge
+    for box in boxes.macro_pins:
+        pin_layer.insert(box.enlarged(0.4, 0.4))
+
+
+def pin_edge(die, box):
+    centre = box.center()
+    gaps = {"west": centre.x - die.left, "east": die.right - centre.x,
+            "south": centre.y - die.bottom, "north": die.top - centre.y}
+    return min(gaps, key=gaps.get)
+
+
+def draw_pins(canvas, boxes):
+    die = boxes.die
+    pin_layer = canvas.layer(PIN_COLOR)
+    clock_layer = canvas.layer(CLOCK_PIN_COLOR)
+    label_layer = canvas.layer(INK)
+
+    # Draw each signal pin as a tick outside its edge and the clock pin as an arrow
+    groups = defaultdict(list)
+    for name, role, box in boxes.pins:
+        if role == "supply":
+            continue
+        edge = pin_edge(die, box)
+        centre = box.center()
+        if role == "clock":
+            arrow = [db.DPoint(centre.x, die.bottom), db.DPoint(centre.x - 1.5, die.bottom - 3.0),
+                     db.DPoint(centre.x + 1.5, die.bottom - 3.0)]
+            clock_layer.insert(db.DPolygon(arrow))
+            canvas.text(label_layer, name, centre.x - 2.0, die.bottom - 1.5, align="right")
+        elif edge in ("west", "east"):
+            outer = die.left - PIN_TICK if edge == "west" else die.right + PIN_TICK
+            pin_layer.insert(db.DBox(min(outer, centre.x), centre.y - 0.05, max(outer, centre.x), centre.y + 0.05))
+            groups[edge, name.split("_")[0]].append((centre.y, name))
+        else:
+            outer = die.bottom - PIN_TICK if edge == "south" else die.top + PIN_TICK
+            pin_layer.insert(db.DBox(centre.x - 0.1, min(outer, centre.y), centre.x + 0.1, max(outer, centre.y)))
+            groups[edge, name.split("_")[0]].append((centre.x, name))
+
+    # Label each port prefix once on its edge, at the middle of its pins
+    for (edge, prefix), pins in groups.items():
+        middle = (min(pins)[0] + max(pins)[0]) / 2
+        label = pins[0][1] if len(pins) == 1 else f"{prefix}_*"
+        if edge == "west":
+            canvas.text(label_layer, label, die.left - PIN_TICK - 1.6, middle, align="centre", vertical=True)
+        elif edge == "east":
+            canvas.text(label_layer, label, die.right + PIN_TICK + 1.6, middle, align="centre", vertical=True)
+        elif edge == "south":
+            canvas.text(label_layer, label, middle, die.bottom - 5.0, align="centre")
+        else:
+            canvas.text(label_layer, label, middle, die.top + PIN_TICK + 1.8, align="centre")
+
+
+def draw_floorplan(boxes, image_path):
+    canvas = Canvas()
+    die = boxes.die
+    margin = 12.0
+    legend_left = die.right + margin + 4.0
+    area = db.DBox(die.left - margin, die.bottom - 18.0, legend_left + 60.0, die.top + 10.0)
+
+    canvas.layer(CORE_COLOR).insert(boxes.core)
+    unit_entries, added_entries = draw_cells(canvas, boxes)
+    draw_straps(canvas, boxes)
+    draw_macros(canvas, boxes)
+    draw_pins(canvas, boxes)
+
+    # Frame the die and write the title and the scale
+    canvas.layer(INK, fill=False, width=2).insert(die)
+    ink = canvas.layer(INK)
+    canvas.text(ink, f"{boxes.design} from {boxes.database}, die {die.width():.3f} x {die.height():.3f} um",
+                die.left, die.top + 6.0, height=3.0)
+    scale = 20.0
+    scale_y = die.bottom - 13.0
+    ink.insert(db.DBox(die.right - scale, scale_y, die.right, scale_y + 0.5))
+    ink.insert(db.DBox(die.right - scale, scale_y - 1.0, die.right - scale + 0.4, scale_y + 1.5))
+    ink.insert(db.DBox(die.right - 0.4, scale_y - 1.0, die.right, scale_y + 1.5))
+    canvas.text(ink, f"{scale:.0f} um", die.right - scale - 2.0, scale_y, align="right")
+
+    # Write the legend in three sections
+    sections = [
+        ("Cells by unit", unit_entries),
+        ("Clock tree and added cells", added_entries),
+        ("Macros, pins and grid", [
+            (MACRO_COLOR, "SRAM macros, words x bits"),
+            (MACRO_PIN_COLOR, "macro signal pins"),
+            (PIN_COLOR, "signal pins"),
+            (CLOCK_PIN_COLOR, "clock pin"),
+            (STRAP_COLOR, "M8 and M9 straps"),
+        ]),
+    ]
+    row = TEXT_HEIGHT * 1.9
+    y = die.top - TEXT_HEIGHT
+    for heading, entries in sections:
+        canvas.text(ink, heading, legend_left, y)
+        for color, label in entries:
+            y -= row
+            swatch = db.DBox(legend_left, y - TEXT_HEIGHT / 2, legend_left + 3.0, y + TEXT_HEIGHT / 2)
+            canvas.layer(color).insert(swatch)
+            canvas.text(ink, label, legend_left + 4.5, y)
+        y -= row * 1.5
+    canvas.save(image_path, 1000, area)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("boxes")
+    parser.add_argument("image")
+    parser.add_argument("--floorplan", action="store_true", help="cells by unit, with legend and scale")
+    args = parser.parse_args()
+    if os.path.exists(args.image):
+        os.remove(args.image)
+    boxes = Boxes(args.boxes)
+    if args.floorplan:
+        draw_floorplan(boxes, args.image)
+    else:
+        draw_placed(boxes, args.image)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main()
