@@ -171,3 +171,8 @@ SIGNOFF_FLAGS=--record``). Later runs are held within 2% of it.
 
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
+
+runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
+it from the final database of clean-1 (``results/6_final.odb``), and every
+``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
+build area.
