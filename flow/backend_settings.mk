@@ -26,6 +26,11 @@ export CLONE_FANOUT = 48
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_GUARD = 30
 
+# The ECO then speeds the slowest cell of each setup path under the margin, one Vt faster, while the
+# hold paths through that cell keep the guard.
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_GUARD = 10
+
 # Global and detailed routing
 export ROUTE_ADJUST_M2 = 0.30
 export ROUTE_ADJUST_M3 = 0.25

@@ -1,4 +1,4 @@
-# Hold repair on the routed database
+# Hold and setup repair on the routed database
 
 source $::env(PROJECT_DIR)/flow/scripts/4_corners.tcl
 
@@ -28,24 +28,28 @@ proc report_eco_slack {title} {
 }
 report_eco_slack "Slack before the ECO"
 
-# Give the next slower Vt of the same cell, or nothing
+# Give the next slower or faster Vt of the same cell, or nothing
 # The three flavours share one footprint and pin layout, so a swap needs no new routing.
-proc slower_master {master} {
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> stem flavour]} {
+proc other_vt {master direction} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
     return ""
   }
-  set name [expr {$flavour eq "SL" ? "${stem}L" : "${stem}R"}]
-  set slower [[ord::get_db] findMaster $name]
-  if {$slower eq "NULL" || [$slower getWidth] != [$master getWidth]} {
+  set next [dict get {slower {SL L L R R ""} faster {R L L SL SL ""}} $direction]
+  set flavour [dict get $next $flavour]
+  if {$flavour eq ""} {
     return ""
   }
-  return $slower
+  set other [[ord::get_db] findMaster ${stem}$flavour]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} {
+    return ""
+  }
+  return $other
 }
 
-proc setup_slack_of {inst} {
+proc worst_slack_of {inst property} {
   set worst ""
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if {$slack eq "" || $slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -85,8 +89,8 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       lassign $path endpoint cells
       foreach inst $cells {
         if {$inst eq $endpoint || [dict exists $swaps [$inst getName]]} continue
-        set slower [slower_master [$inst getMaster]]
-        set setup [setup_slack_of $inst]
+        set slower [other_vt [$inst getMaster] slower]
+        set setup [worst_slack_of $inst slack_max]
         if {$slower eq "" || $setup eq "" || $setup < $guard} continue
         dict set swaps [$inst getName] [list [[$inst getMaster] getName] [$slower getName]]
         $inst swapMaster $slower
@@ -102,12 +106,83 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # Undo a swap that any late path cannot afford
 foreach name [dict keys $swaps] {
   set inst [[block] findInst $name]
-  set setup [setup_slack_of $inst]
+  set setup [worst_slack_of $inst slack_max]
   if {$setup ne "" && $setup < 0} {
     lassign [dict get $swaps $name] original slower
     $inst swapMaster [[ord::get_db] findMaster $original]
     dict unset swaps $name
     puts "Kept $name at $original: setup slack [format %.1f $setup] ps after the swap"
+  }
+}
+
+# Speed the slowest cell of each late path at the slow corner
+# A cell is swapped to a faster Vt only while the early paths through it keep the hold guard, and
+# it is never a cell that the hold passes slowed.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_guard $::env(ECO_HOLD_GUARD)
+set sped {}
+for {set pass 1} {$pass <= 10} {incr pass} {
+  set chosen 0
+  set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+                   -endpoint_path_count 1 -slack_max $setup_margin]
+
+  # Read the paths before asking for any slack, which leaves them stale
+  set paths {}
+  foreach path_end $path_ends {
+    set endpoint [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path_end endpoint]]] getName]
+    set points {}
+    foreach point [get_property $path_end points] {
+      lappend points [list [get_property $point pin] [get_property $point arrival]]
+    }
+    lappend paths [list $endpoint $points]
+  }
+
+  set choices {}
+  foreach path $paths {
+    lassign $path endpoint points
+    set best ""
+    set best_delay 0
+    set previous ""
+    foreach point $points {
+      lassign $point pin arrival
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set delay [expr {$arrival - $previous}]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$delay > $best_delay && [$inst getName] ne $endpoint && ![dict exists $swaps [$inst getName]]
+            && [other_vt [$inst getMaster] faster] ne ""} {
+          set hold [worst_slack_of $inst slack_min]
+          if {$hold ne "" && $hold >= $hold_guard} {
+            set best $inst
+            set best_delay $delay
+          }
+        }
+      }
+      set previous $arrival
+    }
+    if {$best ne ""} {
+      dict set choices [$best getName] $best
+    }
+  }
+  dict for {name inst} $choices {
+    set faster [other_vt [$inst getMaster] faster]
+    dict set swaps $name [list [[$inst getMaster] getName] [$faster getName]]
+    $inst swapMaster $faster
+    lappend sped $name
+    incr chosen
+  }
+  puts "Setup pass $pass: [llength $paths] late paths, $chosen cells swapped"
+  if {$chosen == 0} break
+}
+
+# Undo a faster swap that leaves an early path short
+foreach name $sped {
+  set inst [[block] findInst $name]
+  set hold [worst_slack_of $inst slack_min]
+  if {$hold ne "" && $hold < $margin} {
+    set original [lindex [dict get $swaps $name] 0]
+    $inst swapMaster [[ord::get_db] findMaster $original]
+    dict unset swaps $name
+    puts "Kept $name at $original: hold slack [format %.1f $hold] ps after the swap"
   }
 }
 report_eco_slack "Slack after the ECO"
@@ -120,9 +195,10 @@ dict for {name masters} $swaps {
   puts $list_file [list $name {*}$masters]
   puts [format "%-64s %-26s %s" $name {*}$masters]
 }
-puts "[dict size $swaps] cells swapped to a slower Vt"
+puts "[dict size $swaps] cells swapped"
 foreach corner {fast typical slow} {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -format end -digits 1
 }
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end -digits 1
 utl::teeFileEnd
 close $list_file

@@ -9,7 +9,7 @@ read_db $results/5_3_fill.odb
 set list_file [open $::env(OBJECTS)/5_4_eco_swaps.txt]
 set count 0
 while {[gets $list_file line] >= 0} {
-  lassign $line name original slower
+  lassign $line name original replacement
   set inst [[block] findInst $name]
   if {$inst eq "NULL"} {
     error "the swap list names $name, which the database does not hold"
@@ -17,9 +17,9 @@ while {[gets $list_file line] >= 0} {
   if {[[$inst getMaster] getName] ne $original} {
     error "$name is a [[$inst getMaster] getName], not the $original of the swap list"
   }
-  set master [[ord::get_db] findMaster $slower]
+  set master [[ord::get_db] findMaster $replacement]
   if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]} {
-    error "$slower does not fit in place of $original"
+    error "$replacement does not fit in place of $original"
   }
   $inst swapMaster $master
   incr count

@@ -160,7 +160,9 @@ def draw_cells(canvas, boxes):
     print(f"render_layout: units west to east: {' '.join(units)}")
 
     # Draw the added cells over the units
-    styles = [(unit, color, unit) for unit, color in zip(units, UNIT_COLORS)]
+    # Colours follow the names, so that a unit keeps its colour from one run to the next.
+    colors = dict(zip(sorted(units), UNIT_COLORS))
+    styles = [(unit, colors[unit], unit) for unit in units]
     styles += [(group, color, label) for group, (color, label) in ADDED_GROUPS.items()]
     layers = {group: canvas.layer(color) for group, color, _ in styles}
     for _, group, box in boxes.cells:
