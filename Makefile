@@ -6,13 +6,13 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cabourg_cre.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow model cases bench mutants coverage xcheck
+.PHONY: ci ci-function ci-flow model cases bench mutants coverage xcheck formal test-formal
 
 # Run what CI runs: the function checks beside the flow through placement
 ci:
 	$(MAKE) -j2 --output-sync=target ci-function ci-flow
 
-ci-function: model bench mutants coverage xcheck
+ci-function: model bench mutants coverage xcheck formal
 
 ci-flow: flow-check
 
@@ -37,6 +37,14 @@ coverage:
 # Four-state simulation of the reset
 xcheck:
 	bash tb/xcheck.sh
+
+# Proof that the neighbour stage never takes a held depth-line word
+formal:
+	scripts/depth_hold.sh
+
+# The proof must pass the real context stage and fail a broken copy
+test-formal:
+	scripts/test_depth_hold.sh
 
 include flow/flow.mk
 -include flow/backend.mk
