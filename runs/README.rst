@@ -29,6 +29,15 @@ parasitics at every corner.
      -
      -
      - 3 of 15 bench runs failed, see `bench-1 <bench-1.rst>`_
+   * - mutants-1
+     - 7250e12
+     - mutants, held depth-word proof
+     -
+     -
+     -
+     -
+     -
+     - 2 survivors, neither visible under the interface rules; see `mutants-1 <mutants-1.rst>`_
    * - place-1
      - 30af504
      - detailed placement

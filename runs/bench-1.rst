@@ -25,3 +25,5 @@ the same word again, and the beat comparison of one left-column entry stuck at
 1. If that entry is one of entries 24 to 31, the sixth beat rewrites it before
 any node can read it, and no test can tell the difference. This is an argument,
 not a proof, and the survivor stays listed.
+Both survivors are settled in `mutants-1 <mutants-1.rst>`_, the first by a
+proof and the second by a complete argument from the interface rules.

@@ -64,7 +64,9 @@ and H = 1.3 W give, derived from route-1. The floorplan builds that outline.
 - Routed utilization is 54.1% against 53% within a point. The outline was
   fixed at freeze from route-1's cell area, and route-4 came out 1.0% larger
   after its hold repair.
-- Two mutant survivors, listed in `runs/bench-1.rst`.
+- Two mutant survivors stay in the sign-off command's count. No port can show
+  either of them under the interface rules (run mutants-1), so no test can
+  kill them.
 - The hand-off timing models carry the function-mode derates and have no
   shift-mode model (see *Cabourg-CRE integration notes*, section
   *Hand-off views*).
@@ -75,18 +77,18 @@ and H = 1.3 W give, derived from route-1. The floorplan builds that outline.
 
 The project needs the installed tools: the sign-off command `signoff` (the
 project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts
-with its ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout and Python 3 with pytest.
+with its ASAP7 platform, OpenROAD, Yosys with read_slang, SBY with Yices,
+Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
 It runs the model's tests, `signoff run --only lock,design,bench`, mutants,
-coverage, the four-state Icarus simulation, and in parallel `make
-flow-check`: synthesis, floorplan, power grid, scan, placement, the floorplan
-and scan check with its broken-input test, and `signoff run --early` on the
-placed database.
+coverage, the four-state Icarus simulation, the SBY proof of the depth-line
+read path (`make formal`), and in parallel `make flow-check`: synthesis,
+floorplan, power grid, scan, placement, the floorplan and scan check with its
+broken-input test, and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds the block from synthesis to GDS, with the ECO stage
 on the routed database, runs `signoff run signoff/cabourg_cre.toml`, then the
@@ -98,13 +100,15 @@ takes about 95 minutes on 8 threads and runs outside CI. `make signoff
 SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 
 Other targets: `make place`, `make report` (placed timing and the picture),
-`make stage-slack`, `make cases` (regenerates the vectors in tests/cases).
-Results land in `build/`, which is not committed.
+`make stage-slack`, `make cases` (regenerates the vectors in tests/cases),
+`make test-formal` (the proof must fail on a broken copy of the context
+stage). Results land in `build/`, which is not committed.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, four-state simulation, register-file models |
+| `formal/` | SBY proof of the depth-line read path |
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC for the func and shift modes and for the flow |
