@@ -41,23 +41,34 @@ xcheck:
 include flow/flow.mk
 -include flow/backend.mk
 
-# Worst setup slack of each pipeline stage, HDR to RES
+# Worst setup slack of each pipeline stage, RD to RES
+# The database is not made a prerequisite, so these targets never start a flow stage.
 STAGE_DB ?= 3_4_dplace
 .PHONY: stage-slack test-stage-slack
-stage-slack: export STAGE_DB := $(STAGE_DB)
+stage-slack: export STAGE_ODB := $(RESULTS)/$(STAGE_DB).odb
 stage-slack: export STAGE_SDC := $(FLOW_SDC)
 stage-slack: export STAGE_SPEF := $(STAGE_SPEF)
-stage-slack: $(RESULTS)/$(STAGE_DB).odb
+stage-slack: export STAGE_TABLE := $(REPORTS)/stage_slack_$(STAGE_DB).txt
+stage-slack:
+	@[ -f $(STAGE_ODB) ] || { echo "stage-slack: FAIL $(STAGE_ODB) is missing"; exit 1; }
 	$(call run_stage,stage_slack)
 
-# The stage check must fail when asked for more of the period than any stage can use
-test-stage-slack: export STAGE_DB := $(STAGE_DB)
-test-stage-slack: export STAGE_SDC := $(FLOW_SDC)
-test-stage-slack: export MIN_USE_PCT := 101
-test-stage-slack: $(RESULTS)/$(STAGE_DB).odb
-	@if $(MAKE) --no-print-directory stage-slack MIN_USE_PCT=101 >/dev/null 2>&1; then \
-	  echo "FAIL: the stage check passed a bound of 101% of the period"; exit 1; \
-	else echo "PASS: the stage check fails a bound of 101% of the period"; fi
+# The stage check must fail a bound of 101% of the period on RD, and miss no stage for a reason other than the
+# bound or a negative slack
+test-stage-slack:
+	@mkdir -p $(LOGS)
+	@log=$(LOGS)/test_stage_slack.log; \
+	echo "test-stage-slack: $(STAGE_DB) with a bound of 101% of the period"; \
+	if $(MAKE) --no-print-directory stage-slack MIN_USE_PCT=101 STAGE_TABLE=$(REPORTS)/test_stage_slack.txt \
+		> $$log 2>&1; then \
+	  echo "FAIL: the stage check passed a bound of 101% of the period (see $$log)"; exit 1; \
+	fi; \
+	misses=$$(grep -c -E ' (under 101% of the period|negative slack)$$' $$log); \
+	if grep '^MISS' $$log || ! grep -E '^RD .* under 101% of the period$$' $$log \
+		|| ! grep "^FAIL: $$misses stages miss" $$log; then \
+	  echo "FAIL: the stage check failed for another reason (see $$log)"; exit 1; \
+	fi; \
+	echo "PASS: the stage check fails a bound of 101% of the period, on $$misses stages"
 
 # Scan shift simulation through every chain
 # The database is not made a prerequisite, so these targets never start a flow stage.
