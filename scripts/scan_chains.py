@@ -240,55 +240,20 @@ def explore(netlist, stage, out_nets):
     return ports, tree
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("--top", default="cabourg_cre")
-    parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--plusargs", required=True)
-    parser.add_argument("--masters", required=True)
-    parser.add_argument("--legal", required=True)
-    arguments = parser.parse_args()
-
-    netlist = Netlist(arguments.netlist, arguments.top)
-    print(f"scan_chains: {len(netlist.cells)} instances in {arguments.top}")
-
-    # Rename instances named like a net, which Verilog forbids in one scope
-    clashes = legalize(netlist, arguments.netlist, arguments.legal)
-    if clashes:
-        print(f"scan_chains: WARNING {len(clashes)} instances share their name with a net "
-              f"(for example {next(iter(clashes))}); the simulated copy renames them")
-
-    # List the masters with a flag for cells without connections
-    connected = defaultdict(bool)
-    for master, pins in netlist.cells.values():
-        connected[master] |= bool(pins)
-    with open(arguments.masters, "w") as output:
-        for master in sorted(connected):
-            output.write(f"{master} {'connected' if connected[master] else 'unconnected'}\n")
-
-    # Count the registers
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
-    others = sorted(name for name, (master, _) in netlist.cells.items()
-                    if OTHER_REGISTER.match(master) and name not in scan_flops)
-    if others:
-        fail(f"{len(others)} registers are not scan flops, for example {others[0]}")
-    print(f"scan_chains: {len(scan_flops)} scan flops")
-
+def trace(netlist, count):
+    """Flops, inverter count and polarity of each chain, and the flops that branch off a chain"""
     port_nets = {}
-    for chain in range(arguments.chains):
+    for chain in range(count):
         for port in (f"scan_in[{chain}]", f"scan_out[{chain}]"):
             if port not in netlist.ports:
                 fail(f"port {port} is missing")
             port_nets[port] = netlist.net(port)
     out_nets = {port: net for port, net in port_nets.items() if port.startswith("scan_out")}
 
-    # Follow each chain from scan_in to scan_out
     chained = {}
     branches = {}
-    lengths = []
-    inversions = []
-    for chain in range(arguments.chains):
+    chains = []
+    for chain in range(count):
         net = port_nets[f"scan_in[{chain}]"]
         flops = []
         parity = 0
@@ -329,6 +294,52 @@ def main():
             net = netlist.net(output)
         if not flops:
             fail(f"chain {chain}: no flops between scan_in[{chain}] and scan_out[{chain}]")
+        chains.append((flops, inverters, parity))
+    return chains, branches
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="cabourg_cre")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--masters", required=True)
+    parser.add_argument("--legal", required=True)
+    arguments = parser.parse_args()
+
+    netlist = Netlist(arguments.netlist, arguments.top)
+    print(f"scan_chains: {len(netlist.cells)} instances in {arguments.top}")
+
+    # Rename instances named like a net, which Verilog forbids in one scope
+    clashes = legalize(netlist, arguments.netlist, arguments.legal)
+    if clashes:
+        print(f"scan_chains: WARNING {len(clashes)} instances share their name with a net "
+              f"(for example {next(iter(clashes))}); the simulated copy renames them")
+
+    # List the masters with a flag for cells without connections
+    connected = defaultdict(bool)
+    for master, pins in netlist.cells.values():
+        connected[master] |= bool(pins)
+    with open(arguments.masters, "w") as output:
+        for master in sorted(connected):
+            output.write(f"{master} {'connected' if connected[master] else 'unconnected'}\n")
+
+    # Count the registers
+    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
+    others = sorted(name for name, (master, _) in netlist.cells.items()
+                    if OTHER_REGISTER.match(master) and name not in scan_flops)
+    if others:
+        fail(f"{len(others)} registers are not scan flops, for example {others[0]}")
+    print(f"scan_chains: {len(scan_flops)} scan flops")
+
+    # Follow each chain from scan_in to scan_out
+    chains, branches = trace(netlist, arguments.chains)
+    chained = {}
+    lengths = []
+    inversions = []
+    for chain, (flops, inverters, parity) in enumerate(chains):
+        chained.update(dict.fromkeys(flops, chain))
         lengths.append(len(flops))
         inversions.append(parity)
         polarity = "inverted" if parity else "not inverted"
