@@ -118,17 +118,19 @@ test-backend-checks: $(RESULTS)/4_1_cts.odb
 	python3 $(PROJECT_DIR)/scripts/vt_mix.py --self-test
 
 # Hand-off views
-# The database and the netlist, SPEF and GDS beside it are taken as files, so this target never starts a
-# flow stage. Each corner's timing model is written in a session of its own.
+# The database and the netlist, SPEF, GDS and clone list of its build are taken as files, so this target
+# never starts a flow stage. Each timing model is written in a session of its own. The stage table is
+# timed at the slow corner with the function-mode SDC and the SPEF beside the database.
 VIEWS := $(BUILD)/views
 VIEW_DB ?= $(RESULTS)/6_final.odb
 VIEW_STEM = $(basename $(VIEW_DB))
-VIEW_SDC := $(OBJECTS)/$(DESIGN)_func_views.sdc
-VIEW_ENV = $(STAGE_ENV) VIEW_DB=$(VIEW_DB) VIEW_SDC=$(VIEW_SDC) VIEWS=$(VIEWS)
+VIEW_CLONES := $(REPORTS)/4_2_clones.txt
+VIEW_ENV = $(STAGE_ENV) VIEW_DB=$(VIEW_DB) VIEWS=$(VIEWS)
 
 .PHONY: views test-views
 views:
-	@for file in $(VIEW_DB) $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM).gds $(OBJECTS)/platform.tcl $(BACKEND_PLATFORM); do \
+	@for file in $(VIEW_DB) $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM).gds $(VIEW_CLONES) $(OBJECTS)/platform.tcl \
+		$(BACKEND_PLATFORM); do \
 		[ -f $$file ] || { echo "views: FAIL $$file is missing"; exit 1; }; \
 	done
 	@rm -rf $(VIEWS)
@@ -140,22 +142,48 @@ views:
 # Verilog readers reject such a netlist, and the SPEF reader takes the net's nodes for the instance's pins.
 	python3 $(PROJECT_DIR)/scripts/view_netlist.py $(VIEW_STEM).v $(VIEW_STEM).spef \
 		--netlist-out $(VIEWS)/$(DESIGN).v --spef-out $(VIEWS)/$(DESIGN).spef
-	grep -v -E '^\s*set_driving_cell\b' $(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc > $(VIEW_SDC)
+	for mode in func shift; do \
+		grep -v -E '^\s*set_driving_cell\b' $(PROJECT_DIR)/constraints/$(DESIGN)_$$mode.sdc \
+			> $(OBJECTS)/$(DESIGN)_$${mode}_views.sdc; \
+	done
 	@start=$$(date +%s); \
 	$(VIEW_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/7_abstract.tcl > $(LOGS)/7_abstract.log 2>&1 \
 		|| { tail -20 $(LOGS)/7_abstract.log; echo "views: FAIL abstract LEF"; exit 1; }; \
 	grep '^Wrote' $(LOGS)/7_abstract.log; \
-	for corner in slow fast; do \
-		log=$(LOGS)/7_timing_model_$$corner.log; \
-		$(VIEW_ENV) VIEW_CORNER=$$corner $(OPENROAD) $(FLOW_DIR)/scripts/7_timing_model.tcl > $$log 2>&1 \
-			|| { tail -20 $$log; echo "views: FAIL $$corner timing model"; exit 1; }; \
-		grep -E '^(Read |Mean clock|Wrote)' $$log; \
-		if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "views: FAIL warnings in $$log"; exit 1; fi; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			log=$(LOGS)/7_timing_model_$${mode}_$$corner.log; \
+			begin=$$(date +%s); \
+			$(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(OBJECTS)/$(DESIGN)_$${mode}_views.sdc \
+				$(OPENROAD) $(FLOW_DIR)/scripts/7_timing_model.tcl > $$log 2>&1 \
+				|| { tail -20 $$log; echo "views: FAIL $$mode $$corner timing model"; exit 1; }; \
+			grep -E '^(Read |Mean clock|Wrote)' $$log; \
+			if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "views: FAIL warnings in $$log"; exit 1; fi; \
+			echo "== views: $$mode $$corner timing model took $$(( $$(date +%s) - begin )) s"; \
+		done; \
 	done; \
+	log=$(LOGS)/7_stage_slack.log; \
+	begin=$$(date +%s); \
+	$(VIEW_ENV) STAGE_ODB=$(VIEW_DB) STAGE_SDC=$(PROJECT_DIR)/constraints/$(DESIGN)_func.sdc \
+		STAGE_SPEF=$(VIEW_STEM).spef STAGE_TABLE=$(VIEWS)/$(DESIGN)_stage_slack.txt \
+		$(OPENROAD) $(FLOW_DIR)/scripts/stage_slack.tcl > $$log 2>&1 \
+		|| { tail -20 $$log; echo "views: FAIL stage table"; exit 1; }; \
+	if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "views: FAIL warnings in $$log"; exit 1; fi; \
+	grep -v '^\[INFO' $$log; \
+	echo "== views: stage table took $$(( $$(date +%s) - begin )) s"; \
+	log=$(LOGS)/7_clone_table.log; \
+	begin=$$(date +%s); \
+	openroad -python -no_init -no_splash -threads $(THREADS) -exit $(PROJECT_DIR)/scripts/clone_table.py \
+		--odb $(VIEW_DB) --clones $(VIEW_CLONES) --netlist $(OBJECTS)/$(DESIGN)_clone_table.v \
+		--out $(VIEWS)/$(DESIGN)_clones.txt > $$log 2>&1 \
+		|| { tail -20 $$log; echo "views: FAIL clone table"; exit 1; }; \
+	grep '^clone_table' $$log; \
+	echo "== views: clone table took $$(( $$(date +%s) - begin )) s"; \
 	echo "== views: openroad sessions took $$(( $$(date +%s) - start )) s"
 	python3 $(PROJECT_DIR)/scripts/check_views.py $(VIEWS)
 	@ls -l $(VIEWS)
 
-# The view check must fail a LEF without one port, a turned pin direction and a slow model as the fast one
+# The view check must fail a LEF without one port, a turned pin direction, a slow model as the fast one,
+# a shift model without the arcs of a scan port and a stage table without its RD row
 test-views:
 	$(PROJECT_DIR)/scripts/test_check_views.sh $(VIEWS)

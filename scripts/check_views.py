@@ -12,6 +12,7 @@ from scan_chains import Netlist  # noqa: E402
 
 CORNERS = ("slow", "fast")
 MODES = ("func", "shift")
+STAGES = ("RD", "HDR", "NBR", "CTX", "BIN", "MUL1", "MUL2", "COST", "MIN", "RES")
 SUPPLY_USES = {"POWER", "GROUND"}
 
 failures = []
@@ -154,16 +155,18 @@ def liberty_groups(text):
 
 
 def liberty_cell(text, top, view):
-    """Pin directions of the cell and the first clock-to-output delay of each output"""
+    """Library name, pins, clock pins, first clock-to-output delays and arcs of the cell"""
     libraries = liberty_groups(text)
     if len(libraries) != 1 or libraries[0][0] != "library":
         stop(f"{view}: not a single Liberty library")
+    name = libraries[0][1][0] if libraries[0][1] else ""
     cells = [child for child in libraries[0][3] if child[0] == "cell" and child[1] == [top]]
     if len(cells) != 1:
         stop(f"{view}: no single cell {top}")
     pins = {}
     delays = {}
     clocks = []
+    arcs = {}
 
     def visit(children):
         for kind, arguments, attributes, grandchildren in children:
@@ -171,18 +174,41 @@ def liberty_cell(text, top, view):
                 visit(grandchildren)
             if kind != "pin":
                 continue
-            name = arguments[0]
-            pins[name] = attributes.get("direction", "none")
+            pin = arguments[0]
+            pins[pin] = attributes.get("direction", "none")
+            arcs[pin] = set()
             if attributes.get("clock") == "true":
-                clocks.append(name)
+                clocks.append(pin)
             for timing in grandchildren:
-                if timing[0] == "timing" and timing[2].get("timing_type") == "rising_edge":
+                if timing[0] != "timing":
+                    continue
+                arcs[pin].add((timing[2].get("timing_type"), timing[2].get("related_pin")))
+                if timing[2].get("timing_type") == "rising_edge":
                     for table in timing[3]:
                         if table[0] == "cell_rise" and "values" in table[2]:
-                            delays[name] = float(table[2]["values"][0].split(",")[0])
+                            delays[pin] = float(table[2]["values"][0].split(",")[0])
 
     visit(cells[0][3])
-    return pins, delays, clocks
+    return name, pins, delays, clocks, arcs
+
+
+def scan_arcs(view, arcs, ports):
+    """Setup and hold at every scan_in bit and a clock-to-output arc at every scan_out bit"""
+    expected = {"input": {("setup_rising", "clk"), ("hold_rising", "clk")}, "output": {("rising_edge", "clk")}}
+    scan_ports = [port for port in ports if re.match(r"^scan_(in|out)\[\d+\]$", port)]
+    if not scan_ports:
+        fail(f"{view}: the netlist has no scan_in or scan_out port")
+        return
+    wrong = 0
+    for port in scan_ports:
+        missing = expected[ports[port]] - arcs.get(port, set())
+        if missing:
+            kinds = " and ".join(sorted(kind for kind, _ in missing))
+            fail(f"{view}: {port} has no {kinds} arc to clk")
+            wrong += 1
+    if not wrong:
+        print(f"check_views: {view}: setup and hold at every scan_in bit, clock to output at every scan_out bit "
+              f"({len(scan_ports)} ports)")
 
 
 def spef_ports(text, top):
@@ -206,6 +232,65 @@ def spef_ports(text, top):
             stop(f"SPEF: cannot read the port line {line!r}")
         ports[words[0]] = directions[words[1]]
     return ports
+
+
+def table_lines(path, view, header):
+    """Lines of a table after its comment lines, checked against the header"""
+    lines = [line for line in read(path).splitlines() if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split() != header:
+        stop(f"{view}: the header is not {' '.join(header)}")
+    return lines[1:]
+
+
+def stage_table(path, view):
+    """Every stage from RD to RES once and in order, each with the verdict ok"""
+    header = ["stage", "endpoints", "slack", "(ps)", "used", "(ps)", "used", "%", "verdict"]
+    row = re.compile(r"^(\w+)\s+(\d+)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(\S.*)$")
+    stages = []
+    wrong = 0
+    used = []
+    for line in table_lines(path, view, header):
+        match = row.match(line)
+        if not match:
+            fail(f"{view}: cannot read the line {line!r}")
+            wrong += 1
+            continue
+        stage, _, _, _, share, verdict = match.groups()
+        stages.append(stage)
+        used.append(float(share))
+        if verdict != "ok":
+            fail(f"{view}: {stage} is judged {verdict!r}")
+            wrong += 1
+    if stages != list(STAGES):
+        fail(f"{view}: the stages are {' '.join(stages) or 'none'}, expected {' '.join(STAGES)}")
+        wrong += 1
+    if not wrong:
+        print(f"check_views: {view}: {len(stages)} stages from RD to RES, each ok, "
+              f"{min(used):.1f}% to {max(used):.1f}% of the period used")
+
+
+def clone_table(path, view, chains):
+    """One original row per register ahead of its copies, each on one of the chains"""
+    row = re.compile(r"^(\S+)\s+(original|clone\d+)\s+(\d+|-)\s+(\d+)\s+(\d+)$")
+    registers = []
+    copies = 0
+    for line in table_lines(path, view, ["register", "copy", "before", "after", "chain"]):
+        match = row.match(line)
+        if not match:
+            fail(f"{view}: cannot read the line {line!r}")
+            continue
+        register, copy, before, _, chain = match.groups()
+        if int(chain) >= chains:
+            fail(f"{view}: {register} {copy} is on chain {chain}, beyond the {chains} chains")
+        if copy == "original":
+            if before == "-" or register in registers:
+                fail(f"{view}: {register} has no fanout before cloning or stands twice")
+            registers.append(register)
+        elif not registers or registers[-1] != register:
+            fail(f"{view}: {register} {copy} comes before the row of its original")
+        else:
+            copies += 1
+    print(f"check_views: {view}: {len(registers)} cloned registers with {copies} copies")
 
 
 def sdc_patterns(text):
@@ -263,28 +348,35 @@ def main():
         fail("LEF: no power or ground pin")
     compare("LEF", lef, ports, supplies)
 
-    # Compare the timing model of each corner
-    delays = {}
-    for corner in CORNERS:
-        view = f"{top}_{corner}.lib"
-        pins, delays[corner], clocks = liberty_cell(read(os.path.join(folder, view)), top, view)
-        compare(view, pins, ports, supplies)
-        if clocks != ["clk"]:
-            fail(f"{view}: the clock pins are {clocks}, expected clk alone")
-        outputs = [port for port, direction in ports.items() if direction == "output"]
-        missing = [port for port in outputs if port not in delays[corner] and port not in tied]
-        if missing:
-            fail(f"{view}: {len(missing)} outputs have no clock-to-output arc, for example {missing[0]}")
+    # Compare the timing model of each mode and corner
+    # Both modes hold scan_en constant, so it has no arc in either.
+    outputs = [port for port, direction in ports.items() if direction == "output"]
+    for mode in MODES:
+        delays = {}
+        for corner in CORNERS:
+            view = f"{top}_{mode}_{corner}.lib"
+            name, pins, delays[corner], clocks, arcs = liberty_cell(read(os.path.join(folder, view)), top, view)
+            if name != view[:-4]:
+                fail(f"{view}: the library is named {name}, expected {view[:-4]}")
+            compare(view, pins, ports, supplies)
+            if clocks != ["clk"]:
+                fail(f"{view}: the clock pins are {clocks}, expected clk alone")
+            missing = [port for port in outputs if port not in delays[corner] and port not in tied]
+            if missing:
+                fail(f"{view}: {len(missing)} outputs have no clock-to-output arc, for example {missing[0]}")
+            if mode == "shift":
+                scan_arcs(view, arcs, ports)
 
-    # Expect the fast corner ahead of the slow one on every output
-    # A fast model written with the slow Liberty loaded has the slow clock-to-output.
-    slower = [port for port in delays["fast"] if port in delays["slow"] and delays["fast"][port] >= delays["slow"][port]]
-    if slower:
-        fail(f"fast clock-to-output is not below slow on {len(slower)} outputs, for example {slower[0]}")
-    elif delays["fast"]:
-        port = min(delays["slow"], key=delays["slow"].get)
-        print(f"check_views: fast clock-to-output below slow on every output ({port}: "
-              f"{delays['fast'][port]:.1f} against {delays['slow'][port]:.1f} ps at the smallest load)")
+        # Expect the fast corner ahead of the slow one on every output
+        # A fast model written with the slow Liberty loaded has the slow clock-to-output.
+        slower = [port for port in delays["fast"]
+                  if port in delays["slow"] and delays["fast"][port] >= delays["slow"][port]]
+        if slower:
+            fail(f"{mode}: fast clock-to-output is not below slow on {len(slower)} outputs, for example {slower[0]}")
+        elif delays["fast"]:
+            port = min(delays["slow"], key=delays["slow"].get)
+            print(f"check_views: {mode}: fast clock-to-output below slow on every output ({port}: "
+                  f"{delays['fast'][port]:.1f} against {delays['slow'][port]:.1f} ps at the smallest load)")
 
     # Compare the SPEF ports
     compare("SPEF", spef_ports(read(os.path.join(folder, f"{top}.spef")), top), ports)
@@ -301,6 +393,11 @@ def main():
             fail(f"{view}: get_ports {name} matches no port")
         if not unmatched:
             print(f"check_views: {view}: all {len(patterns)} port names match")
+
+    # Read the stage and clone tables
+    stage_table(os.path.join(folder, f"{top}_stage_slack.txt"), f"{top}_stage_slack.txt")
+    chains = len([port for port in ports if re.match(r"^scan_in\[\d+\]$", port)])
+    clone_table(os.path.join(folder, f"{top}_clones.txt"), f"{top}_clones.txt", chains)
 
     # Find the block in the GDS
     gds = os.path.join(folder, f"{top}.gds")

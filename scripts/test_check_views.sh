@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# View check on the written views and three broken copies
+# View check on the written views and five broken copies
 set -uo pipefail
 
 if [ $# -ne 1 ]; then
@@ -60,20 +60,40 @@ open(sys.argv[2], "w").write(text)
 EOF
 expect_failure lef-pin "$folder" 'LEF: port scan_out\[7\] is missing'
 
-# Turn node_ready into an input in the fast timing model
-folder=$(broken_copy lib-direction "${design}_fast.lib")
-python3 - "$views/${design}_fast.lib" "$folder/${design}_fast.lib" <<'EOF' || exit 1
+# Turn node_ready into an input in the fast function-mode model
+folder=$(broken_copy lib-direction "${design}_func_fast.lib")
+python3 - "$views/${design}_func_fast.lib" "$folder/${design}_func_fast.lib" <<'EOF' || exit 1
 import re, sys
 text, count = re.subn(r'(pin\("node_ready"\) \{\s*direction : )output;', r"\1input;", open(sys.argv[1]).read())
 assert count == 1, "no output pin node_ready in the timing model"
 open(sys.argv[2], "w").write(text)
 EOF
-expect_failure lib-direction "$folder" 'cabourg_cre_fast.lib: port node_ready is input'
+expect_failure lib-direction "$folder" 'cabourg_cre_func_fast.lib: port node_ready is input'
 
-# Give the fast corner the slow timing model, as a session with both corners loaded would
-folder=$(broken_copy slow-as-fast "${design}_fast.lib")
-sed 's/^library (cabourg_cre_slow)/library (cabourg_cre_fast)/' "$views/${design}_slow.lib" > "$folder/${design}_fast.lib"
-expect_failure slow-as-fast "$folder" 'fast clock-to-output is not below slow'
+# Give the fast corner the slow function-mode model, as a session with both corners loaded would
+folder=$(broken_copy slow-as-fast "${design}_func_fast.lib")
+sed 's/^library (cabourg_cre_func_slow)/library (cabourg_cre_func_fast)/' "$views/${design}_func_slow.lib" \
+  > "$folder/${design}_func_fast.lib"
+expect_failure slow-as-fast "$folder" 'func: fast clock-to-output is not below slow'
+
+# Drop the setup arc of scan_in[3] from the slow shift-mode model
+folder=$(broken_copy shift-arc "${design}_shift_slow.lib")
+python3 - "$views/${design}_shift_slow.lib" "$folder/${design}_shift_slow.lib" <<'EOF' || exit 1
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("scan_in[3]") {')
+end = text.index("    pin(", start + 1)
+arc = re.compile(r'^      timing\(\) \{\n        related_pin : "clk";\n        timing_type : setup_rising;\n.*?^      \}\n', re.M | re.S)
+pin, count = arc.subn("", text[start:end])
+assert count == 1, "no setup arc at scan_in[3] in the shift-mode model"
+open(sys.argv[2], "w").write(text[:start] + pin + text[end:])
+EOF
+expect_failure shift-arc "$folder" 'cabourg_cre_shift_slow.lib: scan_in\[3\] has no setup_rising arc to clk'
+
+# Drop the RD row from the stage table
+folder=$(broken_copy stage-row "${design}_stage_slack.txt")
+grep -v '^RD ' "$views/${design}_stage_slack.txt" > "$folder/${design}_stage_slack.txt"
+expect_failure stage-row "$folder" 'the stages are HDR NBR CTX BIN MUL1 MUL2 COST MIN RES, expected RD'
 
 [ $status -eq 0 ] && echo "test_check_views: PASS"
 exit $status

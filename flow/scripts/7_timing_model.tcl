@@ -1,7 +1,11 @@
-# Timing model of one corner
+# Timing model of one mode and corner
 
 source $::env(PROJECT_DIR)/flow/scripts/4_corners.tcl
 
+set mode $::env(VIEW_MODE)
+if {$mode ni {func shift}} {
+  error "VIEW_MODE must be func or shift, not $mode"
+}
 set corner $::env(VIEW_CORNER)
 switch $corner {
   slow { set libraries $::env(SLOW_LIB_FILES) }
@@ -28,12 +32,23 @@ read_verilog $::env(VIEWS)/$design.v
 link_design $design
 read_spef $::env(VIEWS)/$design.spef
 
-# Read the function-mode SDC with the built tree
+# Read the mode's SDC with the built tree
 # The copy has no set_driving_cell, which write_timing_model would count into every arc.
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
-set_propagated_clock [all_clocks]
-puts "Mean clock arrival at the $corner corner: [format %.1f [mean_clock_arrival clk]] ps"
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS)/${design}_$corner.lib
-puts "Wrote $::env(VIEWS)/${design}_$corner.lib"
+# Hold the SE pins of the scan flops in shift mode, not scan_en
+# With scan_en held at 1, OpenSTA takes the rising clock arc of every ICG for a constant, and the flops
+# behind the gates drop out of the model. scan_en opens every gate in shift mode, so it is not timed.
+# The port delays, which the SDC computed from the clock arrival without those flops, do not enter the model.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  set_disable_timing [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+puts "Mean clock arrival in $mode mode at the $corner corner: [format %.1f [mean_clock_arrival clk]] ps"
+
+set model ${design}_${mode}_$corner
+write_timing_model -library_name $model -cell_name $design $::env(VIEWS)/$model.lib
+puts "Wrote $::env(VIEWS)/$model.lib"
