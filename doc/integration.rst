@@ -157,10 +157,11 @@ You receive the views from ``make views``, which builds them from the final
 database (``VIEW_DB``, by default ``6_final.odb``) and the netlist, SPEF and
 GDS written beside it into ``build/cabourg_cre/views``. The target starts no
 flow stage, and ``make signoff`` runs it after its checks. It ends with a
-check that the LEF, both timing models and the SPEF hold every one of the 506
-port bits of the netlist with its direction, that every port named in the two
-SDC files exists, and that the fast model is faster than the slow one on
-every output.
+check that the LEF, the four timing models and the SPEF hold every one of the
+506 port bits of the netlist with its direction, that every port named in the
+two SDC files exists, that the fast model of each mode is faster than the slow
+one on every output, that both shift-mode models time every scan port, and
+that both tables are complete.
 
 .. list-table::
    :header-rows: 1
@@ -180,17 +181,25 @@ every output.
        every layer from M1 to M9
      - none
      - ``write_abstract_lef -bloat_occupied_layers``
-   * - ``cabourg_cre_slow.lib``
+   * - ``cabourg_cre_func_slow.lib``
      - Timing model in function mode: setup and hold at each input, clock to
        output at each output, the clock tree path at ``clk``
      - SS, 0.63 V, 100 C
      - ``write_timing_model`` in a session that has read the slow Liberty
        only
-   * - ``cabourg_cre_fast.lib``
+   * - ``cabourg_cre_func_fast.lib``
      - As above
      - FF, 0.77 V, 0 C
      - ``write_timing_model`` in a session that has read the fast Liberty
        only
+   * - ``cabourg_cre_shift_slow.lib``
+     - Timing model in scan shift, described under *Shift-mode timing models*
+     - SS, 0.63 V, 100 C
+     - As the function-mode model, from the shift-mode constraints
+   * - ``cabourg_cre_shift_fast.lib``
+     - As above
+     - FF, 0.77 V, 0 C
+     - As the function-mode model, from the shift-mode constraints
    * - ``cabourg_cre.v``
      - Netlist with the scan chains stitched, without filler, decap and tap
        cells
@@ -205,13 +214,22 @@ every output.
      - Constraints of function mode and of scan shift
      - both
      - Copies of the constraints of each mode
+   * - ``cabourg_cre_stage_slack.txt``
+     - Worst setup slack of each pipeline stage, described under *Stage and
+       clone tables*
+     - SS
+     - ``stage_slack.tcl`` on the final database and its SPEF
+   * - ``cabourg_cre_clones.txt``
+     - Registers cloned from placed timing, with fanout and scan chain
+     - none
+     - ``clone_table.py`` on the final database
 
 Each timing model is written from the netlist and SPEF of this folder and
-from the function-mode constraints without ``set_driving_cell``, because
+from the constraints of its mode without ``set_driving_cell``, because
 ``write_timing_model`` would count the clock port's driver into every arc.
-Each corner has an openroad session of its own, because with both corners
-loaded the fast model takes the slow corner's clock-to-output, which would
-hide hold misses at your level.
+Each mode and corner has an openroad session of its own, because with both
+corners loaded the fast model takes the slow corner's clock-to-output, which
+would hide hold misses at your level.
 
 Note the following when you time the block with these models:
 
@@ -220,10 +238,9 @@ Note the following when you time the block with these models:
   every instance counts twice on the block.
 - Arcs that end at an SRAM rest on the SRAMs' typical-only view and are
   estimates.
-- ``scan_en`` has no arc, because function mode holds it at 0. The reserved
-  bits ``result_data[191:175]`` are tied low and have no arc either.
-- No model is written for scan shift. Time the shift paths with the netlist,
-  the SPEF and the shift-mode SDC.
+- ``scan_en`` has no arc in either mode, because each mode holds it
+  constant. The reserved bits ``result_data[191:175]`` are tied low and have
+  no arc either.
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
@@ -256,3 +273,117 @@ netlist and SPEF of the flow unchanged.
 The hold values are large because the clock reaches the registers about
 250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
 the mean arrival, as described under *Clock*.
+
+Shift-mode timing models
+------------------------
+
+``cabourg_cre_shift_slow.lib`` and ``cabourg_cre_shift_fast.lib`` model the
+block in scan shift at the SS and FF corners. Each is written in an openroad
+session of its own from the netlist and SPEF of the views and from the
+shift-mode constraints without ``set_driving_cell``. Use them to time the
+scan paths between your test controller and the block at the 100 MHz shift
+clock.
+
+Every ``scan_in`` bit has a setup and a hold arc to the rising edge of
+``clk``, and every ``scan_out`` bit has a clock-to-output arc from it. The
+arcs are taken at the block's pins and include its clock tree, as in function
+mode. The view check fails if either shift model lacks one of these arcs.
+``scan_en`` has no arc, so the switch between shift and capture is covered by
+neither model.
+
+Note that OpenSTA, given ``scan_en`` held at 1, takes the clock output of
+every ICG for a constant and leaves the flops behind the gates without a
+clock edge. The shift-mode sessions therefore hold the SE pin of every scan
+flop at 1 instead and do not time ``scan_en``. The gates pass the clock in
+shift mode either way. If you time shift mode in OpenSTA from the netlist and
+the shift-mode SDC, make the same change, or most of the block is left
+untimed.
+
+On the clean-1 database the shift models agree with the function-mode models
+to within 0.001 ps. The scan flop checks D and SI against the clock whatever
+SE holds, and every clock gate passes the clock in both modes, so the arcs are
+the same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in
+the SDC, not in the models.
+
+Stage and clone tables
+----------------------
+
+``make views`` writes both tables from the final database, and fails if
+either cannot be written or a stage misses its rule.
+
+``cabourg_cre_stage_slack.txt`` gives the worst setup slack of each pipeline
+stage from RD to RES, timed at the SS corner with the database's SPEF, the
+function-mode SDC and the propagated clock tree. ``make stage-slack`` runs the
+same script. A stage is judged at the pins that its logic loads, which are
+the read address (``raddr_in``) and read enable (``ren_in``) of the three
+node-buffer SRAMs for RD and the D pins of the stage's registers for the
+others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - stage
+     - RD to RES, as in *Cabourg-CRE specification*, section *Pipeline*
+   * - endpoints
+     - Number of pins at which the stage is judged
+   * - slack (ps)
+     - Worst setup slack over these pins
+   * - used (ps), used %
+     - The clock period minus that slack, in picoseconds and as a share of
+       the period
+   * - verdict
+     - ``ok`` when the stage meets the rule of *Cabourg-CRE specification*,
+       section *Stage slack*, otherwise the part of the rule that it misses
+
+A stage that matches no pin, or whose pins are all untimed, stands in the
+table as a line that starts with ``MISS``. On the clean-1 database RD uses
+68.9% of the period (262.1 ps of slack), and its worst path runs from the
+read data of one node-buffer SRAM to the read enable of another. The other
+nine stages use 93.7% to 99.4%.
+
+``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
+after the clock tree, with a row for the original and one for each copy.
+Instances carry their netlist names, without the escapes of the database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - register
+     - The cloned register
+   * - copy
+     - ``original``, or ``cloneN`` for the copy named after the register
+       with ``_cloneN`` appended
+   * - before
+     - Fanout of the register before cloning, from the list that the repair
+       stage writes (original only)
+   * - after
+     - Loads of the instance in the final database, counted through buffers,
+       with the SI pin of the next flop in its chain
+   * - chain
+     - Scan chain of the instance, traced on the netlist of the final
+       database
+
+.. list-table:: Cloned registers of the clean-1 database
+   :header-rows: 1
+
+   * - Register
+     - Fanout before
+     - Instances after
+     - Fanout after, each
+     - Chains
+   * - ``u_select.bin_pass[0]$_SDFF_PP0_``
+     - 407
+     - 16
+     - 26 or 27
+     - all eight
+   * - ``u_select.bin_pass[1]$_SDFF_PP0_``
+     - 207
+     - 8
+     - 26 or 27
+     - 0 and 2 to 7
