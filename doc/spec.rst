@@ -856,6 +856,19 @@ little routing. The full pass with that grid (route-4, and eco-3 after
 the ECO) read 1.30% (9.1 mV) at a total power of 66.0 mW, of which the
 macros take 45.4 mW.
 
+The macro figure is well above the 12.5 mW of the estimate table. Sign-off
+adds the power that the table assigns to each SRAM to what the SRAM's
+Liberty states, and the platform's SRAM views, which exist for the typical
+corner only, charge 1.345 pJ on each edge of every clock pin in every cycle,
+whether the SRAM is accessed or not. At 1.188 GHz that is 3.2 mW a clock
+pin, or 32.0 mW over the ten clock pins of the six SRAMs. Their leakage
+(0.8 mW) and the switching of their input pins (0.2 mW) make up the rest.
+The drop is therefore computed with about 33 mW more SRAM current than the
+table assigns, drawn at the SRAMs' own supply pins near the west edge, where
+the worst drop lies. The power and the drop both rest on the SRAMs'
+typical-only views, so they are estimates, and for the SRAMs most likely
+high ones.
+
 Test
 ----
 
