@@ -27,9 +27,10 @@ export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_GUARD = 30
 
 # The ECO then speeds the slowest cell of each setup path under the margin, one Vt faster, while the
-# hold paths through that cell keep the guard.
+# hold paths through that cell keep the guard. The launching flop is usually the slowest cell, and
+# hold repair leaves its scan path about 8 ps above zero at FF, hence a guard below that.
 export ECO_SETUP_MARGIN = 2
-export ECO_HOLD_GUARD = 10
+export ECO_HOLD_GUARD = 5
 
 # Global and detailed routing
 export ROUTE_ADJUST_M2 = 0.30

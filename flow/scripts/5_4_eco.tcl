@@ -117,7 +117,7 @@ foreach name [dict keys $swaps] {
 
 # Speed the slowest cell of each late path at the slow corner
 # A cell is swapped to a faster Vt only while the early paths through it keep the hold guard, and
-# it is never a cell that the hold passes slowed.
+# it is never a cell that the hold passes slowed. A cell can be sped twice, RVT to LVT to SLVT.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_guard $::env(ECO_HOLD_GUARD)
 set sped {}
@@ -148,7 +148,8 @@ for {set pass 1} {$pass <= 10} {incr pass} {
       if {$previous ne "" && [get_property $pin direction] eq "output"} {
         set delay [expr {$arrival - $previous}]
         set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        if {$delay > $best_delay && [$inst getName] ne $endpoint && ![dict exists $swaps [$inst getName]]
+        set slowed [expr {[dict exists $swaps [$inst getName]] && [$inst getName] ni $sped}]
+        if {$delay > $best_delay && [$inst getName] ne $endpoint && !$slowed
             && [other_vt [$inst getMaster] faster] ne ""} {
           set hold [worst_slack_of $inst slack_min]
           if {$hold ne "" && $hold >= $hold_guard} {
@@ -165,9 +166,14 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   }
   dict for {name inst} $choices {
     set faster [other_vt [$inst getMaster] faster]
-    dict set swaps $name [list [[$inst getMaster] getName] [$faster getName]]
+    if {[dict exists $swaps $name]} {
+      set original [lindex [dict get $swaps $name] 0]
+    } else {
+      set original [[$inst getMaster] getName]
+      lappend sped $name
+    }
+    dict set swaps $name [list $original [$faster getName]]
     $inst swapMaster $faster
-    lappend sped $name
     incr chosen
   }
   puts "Setup pass $pass: [llength $paths] late paths, $chosen cells swapped"
