@@ -46,9 +46,10 @@ proc other_vt {master direction} {
   return $other
 }
 
-proc worst_slack_of {inst property} {
+proc worst_slack_of {inst property {direction output}} {
   set worst ""
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+  set filter [expr {$direction eq "any" ? "" : "-filter {direction == $direction}"}]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] {*}$filter] {
     set slack [get_property $pin $property]
     if {$slack eq "" || $slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} {
@@ -140,25 +141,33 @@ for {set pass 1} {$pass <= 10} {incr pass} {
   set choices {}
   foreach path $paths {
     lassign $path endpoint points
-    set best ""
-    set best_delay 0
+
+    # Rank the cells by their delay on the path
+    # The launching flop has no earlier point, so its clock-to-output ranks first. The capturing flop
+    # ranks last: a faster one needs less setup time, and its hold is judged at every pin.
+    set ranked {}
     set previous ""
     foreach point $points {
       lassign $point pin arrival
-      if {$previous ne "" && [get_property $pin direction] eq "output"} {
-        set delay [expr {$arrival - $previous}]
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set slowed [expr {[dict exists $swaps [$inst getName]] && [$inst getName] ni $sped}]
-        if {$delay > $best_delay && [$inst getName] ne $endpoint && !$slowed
-            && [other_vt [$inst getMaster] faster] ne ""} {
-          set hold [worst_slack_of $inst slack_min]
-          if {$hold ne "" && $hold >= $hold_guard} {
-            set best $inst
-            set best_delay $delay
-          }
-        }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[get_property $pin direction] eq "output"} {
+        set delay [expr {$previous eq "" ? 1e6 : $arrival - $previous}]
+        lappend ranked [list $inst $delay]
+      } elseif {[$inst getName] eq $endpoint} {
+        lappend ranked [list $inst 0]
       }
       set previous $arrival
+    }
+    set best ""
+    foreach candidate [lsort -real -decreasing -index 1 $ranked] {
+      set inst [lindex $candidate 0]
+      set slowed [expr {[dict exists $swaps [$inst getName]] && [$inst getName] ni $sped}]
+      if {$slowed || [other_vt [$inst getMaster] faster] eq ""} continue
+      set hold [worst_slack_of $inst slack_min any]
+      if {$hold ne "" && $hold >= $hold_guard} {
+        set best $inst
+        break
+      }
     }
     if {$best ne ""} {
       dict set choices [$best getName] $best
@@ -183,7 +192,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
 # Undo a faster swap that leaves an early path short
 foreach name $sped {
   set inst [[block] findInst $name]
-  set hold [worst_slack_of $inst slack_min]
+  set hold [worst_slack_of $inst slack_min any]
   if {$hold ne "" && $hold < $margin} {
     set original [lindex [dict get $swaps $name] 0]
     $inst swapMaster [[ord::get_db] findMaster $original]
