@@ -423,11 +423,12 @@ packet at the start of a picture adds at most 8 more.
 Stage slack
 ~~~~~~~~~~~
 
-The per-stage slack table covers the stages from HDR to RES. At the slow
+The per-stage slack table covers the stages from RD to RES. At the slow
 corner, the worst path of each stage must use between 60% and 100% of the
-841.7 ps period, so its worst setup slack lies between 0 and 336.7 ps. RD,
-the port register and the buffer write are not in the table, because RD
-holds only the issue flags, the read pointer and the SRAM address setup.
+841.7 ps period, so its worst setup slack lies between 0 and 336.7 ps. RD is
+judged at the read address and read enable pins of the three node-buffer
+SRAMs, and every later stage at the D pins of the registers that its logic
+loads. The port register and the buffer write are not in the table.
 Because the latency is part of the interface, the number of stages is fixed.
 A light stage takes logic over from its neighbour rather than staying short.
 COST, for example, can take the final adder of the product from MUL2. No stage
@@ -580,8 +581,11 @@ along the east edge beside the result and depth pins.
 Area
 ~~~~
 
-Every figure that rests on synthesis is an estimate and is replaced by the
-cell area of the first routed run. The outline is fixed at RTL freeze.
+The routed layout must lie at 53% utilization, at least 52.5% and under
+53.5%, in a die whose west and east edges are 1.3 times its north and south
+edges and whose area is at most 14,300 µm². Every figure that rests on
+synthesis is an estimate and is replaced by the cell area of a routed run.
+The outline is fixed at RTL freeze.
 
 RTL freeze
 ~~~~~~~~~~
@@ -589,29 +593,38 @@ RTL freeze
 The RTL is frozen at commit 7250e12. From then on an RTL change needs a
 reason from a report, a review or a failing test. The first routed run of
 that RTL (route-1 in the runs folder) measured the areas below, and the
-outline that 53% utilization and H = 1.3 W give follows from them. The
-floorplan now sizes the outline from the synthesized cell area times the
-measured growth of 1.23, with the die (not the core) at H = 1.3 W, which
-gives a die of 103.410 x 134.433 µm and a core of 99.09 x 130.11 µm
-(12,892 µm², against 12,891 µm² in the table).
+outline that 53% utilization and H = 1.3 W give follows from them. Hold
+repair then grew the cells further than route-1 had, and clean-1 ended at
+54.1%. The floorplan therefore sizes the outline from the synthesized cell
+area times the growth that clean-1 measured from synthesis to the filled
+layout, with the die (not the core) at H = 1.3 W.
 
-.. list-table:: Outline at RTL freeze, from route-1
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Standard-cell area, routed (fill, taps and decap left out)
-     - 5,146.7 µm²
+     - route-1, first outline
+     - clean-1, outline built
+   * - Standard-cell area, routed (fill and decap left out)
+     - 5,146.7 µm² (taps left out)
+     - 5,283 µm² (taps included)
+   * - Growth from synthesis (4,180.1 µm²) to routing
+     - 1.23
+     - 1.264
    * - Macro area
      - 1,685.4 µm²
+     - 1,685.4 µm²
    * - Core at 53%
-     - (5,146.7 + 1,685.4) / 0.53 = 12,890.8 µm²
-   * - Die, W x H with H = 1.3 W
-     - 103.41 x 134.43 µm (width rounded up to 0.27 µm)
-   * - Core, inset by 2.16 µm on every side
-     - 99.09 x 130.11 µm
-   * - Growth from synthesis to routing
-     - 5,146.7 / 4,180.1 = 1.23
+     - 12,890.8 µm²
+     - 13,149.2 µm²
+   * - Die, W x H with H = 1.3 W (width rounded up to 0.27 µm)
+     - 103.410 x 134.433 µm
+     - 104.490 x 135.837 µm, 14,194 µm²
+   * - Core, inset by 2.16 µm and cut to whole rows
+     - 99.09 x 129.87 µm
+     - 100.17 x 131.49 µm, 13,171 µm²
+
+The die area stays within the limit of 14,300 µm² given under *Area*.
 
 The estimate below is the one the plan started from, before synthesis.
 
