@@ -6,8 +6,8 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. The figures come from the routed run eco-3, which
-passed the whole sign-off.
+*Cabourg-CRE specification*. The figures come from release-1.0, the run of
+``make signoff`` that passed the whole sign-off for release 1.0.
 
 Streams
 -------
@@ -99,10 +99,32 @@ not break the results, but the CTUs then take more cycles than the budget.
 Reset and restart
 -----------------
 
-Hold ``rst_n`` low for at least the minimum length given in *Cabourg-CRE
-interface*, section *Reset*. The block drops every packet in progress, every
-node in flight (no result is sent for them) and both luma banks. Then restart
-all three streams together at the first CTU of the tile.
+``rst_n`` is synchronous and active low. Hold it low for at least two rising
+edges of ``clk``, as *Cabourg-CRE interface*, section *Reset*, requires.
+``node_ready``, ``luma_ready``, ``depth_ready`` and ``result_valid`` fall at
+the first edge that samples ``rst_n`` low, and the ready outputs can rise in
+the cycle after the first edge that samples it high. While ``rst_n`` is low
+the block forces every clock gate open, so the reset reaches the registers
+behind the gates too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cleared by reset
+     - Kept
+   * - The valid bit of every pipeline stage, the node-buffer pointers, the
+       beat counters of the three input ports, the issue and CTU counters, the
+       luma bank states, the depth-return tracking, the ready outputs and
+       ``result_valid``
+     - The contents of the six SRAMs, the left-column register, every PARAM
+       field (lambda, tree limits, CCLM enable, picture size, tile position,
+       bin costs), the
+       data registers of the pipeline and ``result_data``
+
+The block drops every packet in progress, every node in flight (no result is
+sent for them) and both luma banks. Then restart all three streams together
+at the first CTU of the tile.
 
 #. Clear your own senders of everything from before the reset.
 #. On the node stream, send a PARAM packet, the CTU packet of the tile's
@@ -112,43 +134,182 @@ all three streams together at the first CTU of the tile.
    is that of the tile's first CTU.
 
 Do this after every reset of the block, even when only one of your senders
-was reset.
+was reset. ``rst_n`` is timed like the node stream (340 ps of input budget), so
+drive it from a register of your clock domain.
+
+Pins
+----
+
+The block is a rectangle of 104.490 x 135.837 µm whose west and east edges are 1.3
+times its north and south edges. Signal pins are on M4 along the west and
+east edges and on M5 along the south edge, and the north edge has none. Each
+bus runs in order of its bit index, from south to north on the west and east
+edges and from west to east on the south edge, with the pins 0.096 µm apart.
+The LEF of the views gives every pin's shape.
+
+.. list-table:: Signal pins of release-1.0
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - Centres (µm from the die's south-west corner)
+   * - West
+     - M4
+     - ``luma_ready``, ``luma_valid``, ``luma_data[0]`` to ``luma_data[31]``
+     - y = 16.716 to 19.884
+   * - West
+     - M4
+     - ``node_valid``, ``node_ready``, ``node_data[0]`` to ``node_data[191]``
+     - y = 56.940 to 75.468
+   * - East
+     - M4
+     - ``result_data[0]`` to ``result_data[191]``, ``result_valid``
+     - y = 59.820 to 78.252
+   * - East
+     - M4
+     - ``depth_data[0]`` to ``depth_data[63]``, ``depth_valid``,
+       ``depth_ready``
+     - y = 97.068 to 103.308
+   * - South
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``
+     - x = 3.084, 6.060, 6.156
+   * - South
+     - M5
+     - ``scan_in[i]`` and then ``scan_out[i]`` for i = 0 to 7, one pair about
+       every 12 µm
+     - x = 7.404 (``scan_in[0]``) to 97.548 (``scan_out[7]``)
+
+Each signal pin is 0.024 µm wide and reaches 0.084 µm into the block.
+
+The block uses M1 to M7 for signals and M8 and M9 for its power grid, and
+its LEF covers the whole outline with an obstruction on every layer from M1
+to M9, so route nothing of your own across it.
 
 Clock
 -----
 
-``clk`` enters on the south edge at the west end. The port budgets count from
-the mean clock arrival at the block's registers, so balance your tree to the
-insertion delay that the block publishes with its views (249.7 ps at the slow
-corner and 160.6 ps at the fast corner). The
-specification, section *Clocking*, gives the limits on insertion delay and
-skew. Shift mode uses the same clock pin at 100 MHz.
+``clk`` enters on the south edge at the west end. Next to the pin it drives
+one trunk buffer (``clkbuf_trunk``, routed at double width and spacing),
+which feeds the block's own tree: a root buffer, 25 clock gates for the
+pipeline's register groups, and leaf buffers. Each SRAM clock pin has a leaf
+buffer of its own, fed at the same depth as the registers. Shift mode uses the
+same pin at 100 MHz, with every gate open.
+
+The port budgets of the constraints count from the mean clock arrival at the
+block's registers, not from ``clk``. Balance your tree so that your registers
+that talk to the block are clocked at the same time as the block's registers,
+which means that ``clk`` must reach the block's pin earlier than your
+registers by the mean arrival below. If your tool balances on a macro's clock
+pin, give it that figure as the pin's insertion delay.
+
+.. list-table:: Clock arrival of release-1.0
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Mean arrival at the registers, from which sign-off counts the port
+       budgets
+     - 280.2 ps
+     - 177.4 ps
+   * - Mean arrival in the timing-model sessions (no driving cell at
+       ``clk``)
+     - 269.0 ps
+     - 171.6 ps
+   * - Arrival at the register and SRAM clock pins, clock check
+     - 198.3 to 262.2 ps
+     - 116.2 to 154.2 ps
+
+The specification, section *Clocking*, gives the limits on insertion delay
+and skew.
 
 Scan
 ----
 
 Drive ``scan_en`` from your test controller, at 0 in function mode and 1 in
-shift mode. The eight chains run from ``scan_in[7:0]`` to ``scan_out[7:0]``
-on the south edge and hold 640 flops (chain 0) or 639 flops. Every flop inverts
-what it shifts, so a chain of odd length delivers its bits inverted. The
-clock gates pass the clock in shift mode. The SRAMs are not scanned, and
-their contents are lost in shift mode.
+shift mode, and shift at up to 100 MHz. Every flop is a scan flop, and the
+eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south edge.
+The flow orders each chain by placement, so the order of the flops in a chain
+is that of the views' netlist, and a chain's first flop is the one whose SI
+pin ``scan_in[i]`` drives. Every flop inverts what it shifts (SDFHx1 has only
+a QN output), so a chain of odd length delivers its bits inverted. The SRAMs
+are not scanned, and their contents are lost in shift mode.
 
-Physical
---------
+.. list-table:: Scan chains of release-1.0
+   :header-rows: 1
+   :widths: 8 10 36 36 10
 
-The outline is a rectangle whose west and east edges are 1.3 times its north
-and south edges, 103.410 x 134.433 µm. The node and luma pins are on the west edge, the result and
-depth pins on the east edge, and the clock, reset and scan pins on the south
-edge. The north edge has no pins. The block uses M1 to M7 for signals and M8
-and M9 for power, so route nothing of your own across it.
+   * - Chain
+     - Flops
+     - First flop, driven by ``scan_in[i]``
+     - Last flop, driving ``scan_out[i]``
+     - At ``scan_out[i]``
+   * - 0
+     - 640
+     - ``u_luma_map.port_data[1]``
+     - ``g_group[1].g_lane[2].u_lane.product[28]``
+     - true
+   * - 1
+     - 639
+     - ``g_group[1].g_lane[2].u_lane.product[47]``
+     - ``g_group[1].g_lane[2].u_lane.product[49]``
+     - inverted
+   * - 2
+     - 639
+     - ``g_group[1].g_lane[2].u_lane.rate[11]``
+     - ``g_group[1].g_lane[2].u_lane.product[51]``
+     - inverted
+   * - 3
+     - 639
+     - ``g_group[1].g_lane[2].u_lane.rate[8]``
+     - ``g_group[1].g_lane[2].u_lane.rate[5]``
+     - inverted
+   * - 4
+     - 639
+     - ``g_group[1].g_lane[3].u_lane.rate[11]``
+     - ``g_group[1].g_lane[3].u_lane.rate[6]``
+     - inverted
+   * - 5
+     - 639
+     - ``g_group[1].g_lane[3].u_lane.product[29]``
+     - ``g_group[0].g_lane[0].u_lane.product[19]``
+     - inverted
+   * - 6
+     - 639
+     - ``g_group[0].g_lane[0].u_lane.product[13]``
+     - ``g_group[0].g_lane[0].u_lane.product[6]``
+     - inverted
+   * - 7
+     - 639
+     - ``g_group[0].g_lane[2].u_lane.product[37]``
+     - ``g_group[0].g_lane[2].u_lane.product[52]``
+     - inverted
 
-VDD and VSS are pins on the block's M9 straps. Connect your grid to every
-strap. The static drop limit of the specification covers the block from its
-M9 pins down. The drop in your grid up to those pins adds to it, so budget
-your own share accordingly. With the sustained workload at the typical
-corner the block draws 66.0 mW, of which the SRAMs take 45.4 mW at the
-powers that the specification assigns them, and its static drop is 1.30%.
+The flop names are those of the netlist without the ``$_DFF_P_`` suffix.
+``make scan-shift`` traces the chains on the final netlist and shifts a
+pattern through each of them in Icarus at a 10 ns period.
+
+Power
+-----
+
+VDD and VSS are pins on the block's nine VDD and nine VSS straps on M9, which
+run north to south over the whole outline, 1.6 µm wide, a VDD and a VSS strap
+every 10.8 µm. Connect your grid to every strap. The block's sign-off feeds
+each rail at these pin shapes as ideal supplies and judges the static drop
+from there down to the cells and SRAMs.
+
+With the sustained workload at the typical corner the block draws 66.3 mW,
+of which the SRAMs take 45.4 mW: 12.5 mW that the specification assigns to
+them, 32.0 mW that their Liberty charges to their clock pins, and about
+0.9 mW of leakage and pin switching. Sign-off reads a static drop of 1.30%
+(9.07 mV) on VDD and 1.26% on VSS, worst at the node-buffer SRAMs near the
+west edge. The specification's limit of 2% covers the block from its M9 pins
+down. If your chip holds the same 2% from its supply to the cells, 0.70%
+(4.9 mV at 0.7 V) is left for your grid up to these pins. Both figures are
+estimates, as described under *Estimates*.
 
 Hand-off views
 --------------
@@ -176,7 +337,7 @@ that both tables are complete.
      - none
      - Copy of the GDS that ``make gds`` streams out
    * - ``cabourg_cre.lef``
-     - Abstract of 103.41 x 134.433 um with the signal pins on M4 and M5,
+     - Abstract of 104.49 x 135.837 µm with the signal pins on M4 and M5,
        VDD and VSS on the M9 straps, and an obstruction over the block on
        every layer from M1 to M9
      - none
@@ -244,10 +405,10 @@ Note the following when you time the block with these models:
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
-SPEF. The final database of eco-3 has no such name, so its views are the
+SPEF. The final database of release-1.0 has no such name, so its views are the
 netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of eco-3 (rising data, clock to output at the
+.. list-table:: Timing models of release-1.0 (rising data, clock to output at the
    smallest load)
    :header-rows: 1
 
@@ -255,23 +416,23 @@ netlist and SPEF of the flow unchanged.
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 249.7 ps
-     - 160.6 ps
+     - 269.0 ps
+     - 171.6 ps
    * - Clock tree path at ``clk``, min and max
-     - 219.6 and 286.9 ps
-     - 139.3 and 190.0 ps
+     - 239.6 and 314.6 ps
+     - 150.6 and 211.6 ps
    * - Clock to output, 187 outputs
-     - 391.7 to 526.9 ps
-     - 231.8 to 311.4 ps
+     - 412.1 to 474.9 ps
+     - 240.1 to 291.9 ps
    * - Setup at the inputs, 300 inputs
-     - -129.1 to 93.2 ps
-     - -97.1 to 11.8 ps
+     - -151.2 to 77.9 ps
+     - -109.7 to 1.2 ps
    * - Hold at the inputs, 300 inputs
-     - 72.6 to 165.1 ps
-     - 73.6 to 116.3 ps
+     - 70.7 to 187.8 ps
+     - 74.5 to 129.0 ps
 
 The hold values are large because the clock reaches the registers about
-250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
+270 ps (slow) or 170 ps (fast) after it enters ``clk``. Balance your tree to
 the mean arrival, as described under *Clock*.
 
 Shift-mode timing models
@@ -299,8 +460,8 @@ shift mode either way. If you time shift mode in OpenSTA from the netlist and
 the shift-mode SDC, make the same change, or most of the block is left
 untimed.
 
-On the clean-1 database the shift models agree with the function-mode models
-to within 0.001 ps. The scan flop checks D and SI against the clock whatever
+On the release-1.0 database the shift models agree with the function-mode
+models to within 0.001 ps. The scan flop checks D and SI against the clock whatever
 SE holds, and every clock gate passes the clock in both modes, so the arcs are
 the same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in
 the SDC, not in the models.
@@ -339,10 +500,25 @@ others.
        section *Stage slack*, otherwise the part of the rule that it misses
 
 A stage that matches no pin, or whose pins are all untimed, stands in the
-table as a line that starts with ``MISS``. On the clean-1 database RD uses
-68.9% of the period (262.1 ps of slack), and its worst path runs from the
-read data of one node-buffer SRAM to the read enable of another. The other
-nine stages use 93.7% to 99.4%.
+table as a line that starts with ``MISS``. On the release-1.0 database RD uses
+73.8% of the period (220.4 ps of slack). Its worst path runs from the PARAM
+field counter (``u_param.field_index[2]``) to the read enable of
+``u_node_buffer.g_sram[1]``, because RD counts every path into its pins, as
+the other stages do. The other nine stages use 95.5% to 99.7%.
+
+.. code-block:: text
+
+   stage endpoints   slack (ps)  used (ps)   used %  verdict
+   RD           21        220.4      621.3     73.8  ok
+   HDR         161         23.6      818.1     97.2  ok
+   NBR         383         12.3      829.4     98.5  ok
+   CTX         511         37.9      803.8     95.5  ok
+   BIN         456          8.0      833.7     99.0  ok
+   MUL1        856          8.4      833.3     99.0  ok
+   MUL2        336          2.4      839.3     99.7  ok
+   COST        208         16.2      825.5     98.1  ok
+   MIN          56          4.8      836.9     99.4  ok
+   RES         186         24.8      816.9     97.1  ok
 
 ``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
 after the clock tree, with a row for the original and one for each copy.
@@ -369,7 +545,7 @@ Instances carry their netlist names, without the escapes of the database.
      - Scan chain of the instance, traced on the netlist of the final
        database
 
-.. list-table:: Cloned registers of the clean-1 database
+.. list-table:: Cloned registers of the release-1.0 database
    :header-rows: 1
 
    * - Register
@@ -387,3 +563,22 @@ Instances carry their netlist names, without the escapes of the database.
      - 8
      - 26 or 27
      - 0 and 2 to 7
+
+Estimates
+---------
+
+Some figures rest on models that are abstract or typical-only, and you
+should treat them as estimates:
+
+- The SRAMs have a Liberty view at the typical corner only. The constraints
+  derate it by 10% at every corner, and every arc of the timing models that
+  starts or ends at an SRAM rests on that view.
+- The SRAMs' power is the sum of what their Liberty states (1.345 pJ on each
+  edge of every clock pin in every cycle, 32.0 mW over the ten clock pins at
+  1.188 GHz, whether the SRAM is accessed or not) and the power that the
+  specification assigns to each macro (12.5 mW in all). The static drop is
+  computed with that current, so it is an estimate too, most likely a high one.
+- The activity of the power figure comes from a simulation of the sustained
+  workload without cell delays, so glitch power is left out.
+- The SPEF and the timing models come from one set of extraction rules, the
+  only one that the ASAP7 kit has, for every corner.

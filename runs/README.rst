@@ -146,6 +146,42 @@ parasitics at every corner.
      - 0
      - 0
      - repeats eco-3 exactly, SIGNOFF PASS, 54.1%; see `clean-1 <clean-1.rst>`_
+   * - route-5
+     - 7250e12
+     - make signoff from a clean checkout of 9078b9f, stopped at global route
+     - -42.2 (grt)
+     - -10,625.6 (grt)
+     -
+     - 0
+     -
+     - outline 104.490 x 135.837 um, GRT-0228 in buffer removal; see `route-5 <route-5.rst>`_
+   * - route-6
+     - 7250e12
+     - make signoff from a clean checkout of b4b039b, GDS, whole sign-off
+     - -7.1
+     - -7.1
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 39,006 placed cells, 53.2%, setup missed on one path; see `route-6 <route-6.rst>`_
+   * - route-6b
+     - 7250e12
+     - ECO stage of e3ce6dd on the routed database of route-6, whole sign-off
+     - +2.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - four launching flops LVT to SLVT; see `route-6 <route-6.rst>`_
+   * - release-1.0
+     - 7250e12
+     - make signoff from a clean checkout of e3ce6dd, GDS, whole sign-off and --release
+     - +2.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 39,006 placed cells, 53.21%, SIGNOFF PASS and --release PASS; see `release-1.0 <release-1.0.rst>`_
    * - eco-1
      - 7250e12
      - ECO on a routed database, stopped in detailed routing
@@ -182,6 +218,6 @@ For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of clean-1 (``results/6_final.odb``), and every
+it from the final database of release-1.0 (``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.
