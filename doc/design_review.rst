@@ -95,11 +95,12 @@ First review
        over eight lanes in one stage needed about 870 ps, over the 841.7 ps
        period.
      - serious
-     - The slack table starts at HDR. MIN works on groups of four lanes, RES
+     - The slack table starts at RD. MIN works on groups of four lanes, RES
        joins the two winners and the running minimum, and light stages take
        logic from their neighbours.
      - Placed timing and the per-stage slack table
-     - routed: every stage 93.7% to 99.4% of the period, none negative (route-4)
+     - routed: RD 73.8%, HDR to RES 95.5% to 99.7% of the period, none
+       negative (release-1.0)
    * - R8
      - A hand-built trunk with a gate on every bank, about 57 gates. The tree
        builder does not balance gated branches, and this arrangement gave
@@ -110,7 +111,8 @@ First review
        each gate.
      - The clock insertion and skew script on the first clock-tree run and
        on every routed run
-     - passes: insertion 197.7 to 258.1 ps, skew 60.4 ps at SS (route-4)
+     - passes: insertion 198.3 to 262.2 ps, skew 64.0 ps at SS
+       (release-1.0)
    * - R9
      - Scan (11 to 13%), growth up to routing (8 to 24%) and about 2,300 hold
        buffers on SRAM inputs take 6,000 µm² of synthesized cells to 7,300
@@ -119,8 +121,8 @@ First review
      - The estimate takes 1.3 times the synthesized area, and the outline is
        set from the first routed run.
      - The floorplan check of utilization, in CI and on the routed run
-     - routed at 54.1% against 53% within a point, with the outline from
-       route-1 (route-4); open
+     - routed at 53.21% against 52.5% to under 53.5%, with the outline from
+       clean-1's growth (release-1.0); route-4 had ended at 54.1%
    * - R10
      - TT_HOR of an 8x8 at the right edge of a CTU gives blocks 2, 4 and 2
        rows high. A left column with one entry per four rows gave the next
@@ -139,7 +141,7 @@ First review
        the logic left between flops, behind an SRAM read and between two
        SRAMs.
      - Placed timing at the slow corner and the per-stage slack table
-     - routed setup slack +4.9 ps at SS (route-4)
+     - routed setup slack +2.4 ps at SS (release-1.0)
 
 Two decisions were recorded with the first review. Latency is counted from
 the cycle in which a node's beat 0 is accepted, and it stays identical

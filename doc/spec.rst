@@ -782,8 +782,8 @@ The insertion delay is estimated at about eight stages of 35 to 45 ps at the
 slow corner (three trunk buffers, the gate and three or four leaf levels),
 which is 280 to 360 ps. That is close to the limit, so the trunk uses the
 fastest buffers and the leaves are kept to three levels. The routed run
-eco-3 measured 197.7 to 258.1 ps of insertion and 60.4 ps of skew at the slow
-corner, from ``clk`` to every register and SRAM clock pin.
+release-1.0 measured 198.3 to 262.2 ps of insertion and 64.0 ps of skew at the
+slow corner, from ``clk`` to every register and SRAM clock pin.
 
 Power grid
 ----------
@@ -867,7 +867,8 @@ with the same solver and resistances, so that grid is the one built. M7
 carried only 1.4 mm of signal wire in route-3, so the denser straps cost
 little routing. The full pass with that grid (route-4, and eco-3 after
 the ECO) read 1.30% (9.1 mV) at a total power of 66.0 mW, of which the
-macros take 45.4 mW.
+macros take 45.4 mW. On the outline of release-1.0 the drop is 1.30%
+(9.07 mV) at 66.3 mW, with the same 45.4 mW in the macros.
 
 The macro figure is well above the 12.5 mW of the estimate table. Sign-off
 adds the power that the table assigns to each SRAM to what the SRAM's
@@ -886,12 +887,12 @@ Test
 ----
 
 Every flop is a scan flop (SDFHx1_ASAP7_75t_L, or its RVT flavour where the
-ECO slowed a flop for hold), and the flow stitches them into eight chains
+ECO slowed a flop for hold, or its SLVT flavour where it sped one for setup), and the flow stitches them into eight chains
 from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. The chains are of
 equal length, within one flop, and are ordered by location after global
 placement so that their wires stay short. The registers cloned after the
 clock tree join the shortest chains, after each chain's nearest flop, so the
-chains end at 640 and 639 flops (eco-3).
+chains end at 640 and 639 flops (release-1.0).
 
 SDFHx1 has only a QN output, so each flop inverts what it shifts, and a bit
 that passes a chain of L flops comes out inverted when L is odd. It has no
