@@ -26,9 +26,9 @@ export CLONE_FANOUT = 48
 export ECO_HOLD_MARGIN = 2
 export ECO_SETUP_GUARD = 30
 
-# The ECO then speeds the slowest cell of each setup path under the margin, one Vt faster, while the
-# hold paths through that cell keep the guard. The launching flop is usually the slowest cell, and
-# hold repair leaves its scan path about 8 ps above zero at FF, hence a guard below that.
+# The ECO then speeds one cell of each setup path under the margin by one Vt, the launching flop first
+# and then the slowest gate, while the hold paths through that cell keep the guard. Hold repair leaves
+# a flop's scan path about 8 ps above zero at FF, hence a guard below that.
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_GUARD = 5
 

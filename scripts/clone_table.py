@@ -8,9 +8,8 @@ import sys
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from scan_chains import Netlist, trace  # noqa: E402
+from scan_chains import BUFFER, Netlist, trace  # noqa: E402
 
-BUFFER = re.compile(r"^(BUF|HB)")
 COPY = re.compile(r"_clone(\d+)$")
 
 
