@@ -155,6 +155,24 @@ parasitics at every corner.
      - 0
      -
      - outline 104.490 x 135.837 um, GRT-0228 in buffer removal; see `route-5 <route-5.rst>`_
+   * - grt-B
+     - 7250e12
+     - global-route stage alone on route-5's repaired database, buffer removal left out
+     - -30.3
+     - -359.6
+     - +8.0 (FF, flow)
+     - 0
+     -
+     - ran through where grt-C (unchanged) stopped with GRT-0228; see `route-5 <route-5.rst>`_
+   * - cts-E1
+     - 7250e12
+     - tree stage alone on route-5's placement, BUFx2 balancing step, 5 ps tolerance
+     -
+     -
+     -
+     -
+     -
+     - skew 70.5 ps against 61.4 ps, not taken; see `route-5 <route-5.rst>`_
    * - route-6
      - 7250e12
      - make signoff from a clean checkout of b4b039b, GDS, whole sign-off

@@ -125,7 +125,14 @@ function-mode SDC::
 The floorplan picture (``runs/img/floorplan.png``), the routed plot
 (``runs/img/routed.png``) and the demand map of the global routes
 (``runs/img/congestion.png``) are those of this run. Global routing reported
-no overflow, and detailed routing ended with 0 violations.
+no overflow, and detailed routing ended with 0 violations. The demand map
+counts route guides per gcell, so it reads high over dense pins and macros::
+
+    congestion_map: 183 x 238 gcells
+    congestion_map: 50th percentile 20% of the tracks
+    congestion_map: 90th percentile 48% of the tracks
+    congestion_map: 99th percentile 89% of the tracks
+    congestion_map: worst gcell 142%, 397 gcells above 90%, 196 above 100%
 
 Before and after
 ----------------
