@@ -6,7 +6,7 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix test-backend-checks
+.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix hold-causes test-backend-checks
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -27,7 +27,9 @@ $(BACKEND_PLATFORM): $(STAMPS)/synth.hash
 $(STAMPS)/cts.hash: $(RESULTS)/3_4_dplace.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,cts,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/4_1_cts.tcl $(CLOCK_CHECK),\
 		$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SINK_CLUSTER_SIZE) $(CTS_SINK_CLUSTER_DIAMETER) \
-		$(CTS_DELAY_BUFFER) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_PASSES))
+		$(CTS_DELAY_BUFFER) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_PASSES) $(SRAM_HOLD_TARGET) $(SRAM_SETUP_GUARD) \
+		$(SRAM_OUTPUT_HOLD_GUARD) $(SRAM_SKEW_GUARD) $(CLOCK_SKEW_LIMIT) $(SCAN_CHAINS) $(SCAN_LINK_BUFFER_DISTANCE) \
+		$(SCAN_LINK_BUFFER))
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.hash
 	$(call run_stage,4_1_cts)
@@ -35,7 +37,7 @@ $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.hash
 # Timing repair after the tree
 $(STAMPS)/repair.hash: $(RESULTS)/4_1_cts.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,repair,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/4_2_repair.tcl,\
-		$(SETUP_MARGIN) $(HOLD_MARGIN) $(CLONE_REGISTERS) $(CLONE_FANOUT))
+		$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_CELLS) $(CLONE_REGISTERS) $(CLONE_FANOUT))
 
 $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair.hash
 	$(call run_stage,4_2_repair)
@@ -43,7 +45,8 @@ $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair.hash
 # Global route
 $(STAMPS)/grt.hash: $(RESULTS)/4_2_repair.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,grt,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_1_grt.tcl,\
-		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+		$(HOLD_BUFFER_CELLS))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash
 	$(call run_stage,5_1_grt)
@@ -122,6 +125,22 @@ floorplan-image:
 congestion-map:
 	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/congestion_map.py \
 		--odb $(RESULTS)/5_1_grt.odb --settings $(FLOW_DIR)/backend_settings.mk --png $(REPORTS)/5_1_congestion.png
+
+# Hold buffers of the final database by the cause of their paths at the fast corner
+# The database and its SPEF are taken as files, so this target never starts a flow stage.
+HOLD_DB ?= $(RESULTS)/6_final.odb
+HOLD_TITLE ?= Hold buffers of $(notdir $(HOLD_DB)) by cause
+hold-causes:
+	@for file in $(HOLD_DB) $(basename $(HOLD_DB)).spef; do \
+		[ -f $$file ] || { echo "hold-causes: FAIL $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(OBJECTS)/hold_causes $(REPORTS) $(LOGS)
+	$(STAGE_ENV) HOLD_ODB=$(HOLD_DB) HOLD_SPEF=$(basename $(HOLD_DB)).spef HOLD_OUT=$(OBJECTS)/hold_causes \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/hold_causes.tcl > $(LOGS)/hold_causes.log 2>&1 \
+		|| { tail -20 $(LOGS)/hold_causes.log; echo "hold-causes: FAIL"; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/hold_causes.py --buffers $(OBJECTS)/hold_causes/buffers.txt \
+		--paths $(OBJECTS)/hold_causes/paths.json --margin $(HOLD_MARGIN) --title "$(HOLD_TITLE)" \
+		--out $(REPORTS)/hold_causes.txt
 
 vt-mix: $(RESULTS)/6_final.v
 	python3 $(PROJECT_DIR)/scripts/vt_mix.py $<

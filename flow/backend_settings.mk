@@ -8,15 +8,36 @@ export CTS_SINK_CLUSTER_DIAMETER = 40
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE = 10
 export CTS_BALANCE_PASSES = 12
+
+# SRAM clocks
+# Each SRAM is clocked from a level of the register tree that gives its inputs this hold slack at the
+# fast corner, while its inputs keep the setup guard at the slow corner, its outputs the hold guard,
+# and the sinks this much room under the skew limit.
+export SRAM_HOLD_TARGET = 10
+export SRAM_SETUP_GUARD = 60
+export SRAM_OUTPUT_HOLD_GUARD = 20
+export SRAM_SKEW_GUARD = 8
+
+# Scan order after the tree
+# A scan link longer than this gets its own buffer, so that its wire does not load a function path.
+export SCAN_LINK_BUFFER_DISTANCE = 20
+export SCAN_LINK_BUFFER = BUFx2_ASAP7_75t_R
+
 export CLOCK_INSERTION_LIMIT = 350
 export CLOCK_SKEW_LIMIT = 80
 export CLOCK_SLEW_LIMIT = 60
 
 # Timing repair
 # A setup margin of 10 ps stopped repair on the tree of route-3 at -15.8 ps, against -1.0 ps with
-# none. Sign-off read hold 2.4 ps worse than the flow at FF in route-3, hence the hold margin of 8 ps.
+# none. On release-1.0 the routed hold slack at FF of 1,569 endpoints under 15 ps at global route was
+# 0.3 ps worse at the median and 4.9 ps worse at the 5th percentile, so a margin of 5 ps covers 95%
+# of them and the ECO on the routed database mends the rest.
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 8
+export HOLD_MARGIN = 5
+
+# Hold repair may use the kit's delay cells, which the platform bars with its other weak cells. At
+# the fast corner HB4xp67 gives about 38 ps in 0.102 um2, twice the delay per area of BUFx2.
+export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export CLONE_REGISTERS = u_select.bin_pass* g_group*.u_lane.lambda_bin*
 export CLONE_FANOUT = 48
 

@@ -2,11 +2,12 @@
 
 # Floorplan
 # The outline is sized for the cell area expected after routing: synthesized area times the growth,
-# plus the macros, at the target utilization. The growth is the one measured from synthesis to the
-# routed and filled layout of the frozen RTL in clean-1 (5,283 um2 of cells, taps included, from
-# 4,180 um2 synthesized). route-1's 1.23 left clean-1 at 54.1%.
+# plus the macros, at the target utilization. The growth is the one measured from synthesis to global
+# route of the frozen RTL in hold-1, with the scan order and SRAM clocks of this flow and delay cells
+# for hold (5,035 um2 of cells, taps included, from 4,180 um2 synthesized). Release 1.0 was sized
+# from clean-1's 1.264, with the chains ordered by place and buffers for hold.
 export CORE_UTILIZATION = 53
-export CELL_AREA_GROWTH = 1.264
+export CELL_AREA_GROWTH = 1.203
 export OUTLINE_ASPECT = 1.3
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0

@@ -13,7 +13,7 @@ set_wire_rc -clock -layer $::env(WIRE_RC_CLOCK_LAYER)
 
 # Take the SRAM clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked well before the registers.
-# They are hung on the nearest leaf of the register tree once it is built.
+# Each gets a buffer of its own on the register tree once that is built.
 set clock_net [[[block] findBTerm clk] getNet]
 set sram_clock_pins {}
 foreach iterm [$clock_net getITerms] {
@@ -67,48 +67,6 @@ proc driver {net} {
     }
   }
   return NULL
-}
-
-# Give each SRAM a leaf buffer of its own
-# A SRAM clock pin loads 25 fF, so on a shared leaf it would slow the leaf's registers and break
-# the clock slew limit. The copy of the nearest leaf buffer is fed from the same net as that leaf,
-# so the SRAM is clocked at the registers' depth.
-lassign [clock_check::tree] free branches
-set leaves {}
-foreach iterm [dict get $free registers] {
-  lappend leaves [$iterm getNet]
-}
-set leaves [lsort -unique $leaves]
-puts "Ungated tree: [llength $leaves] leaf nets"
-foreach iterm $sram_clock_pins {
-  lappend sram_pins([[$iterm getInst] getName]) $iterm
-}
-set sram_index 0
-foreach sram [lsort [array names sram_pins]] {
-  lassign [center [lindex $sram_pins($sram) 0]] pin_x pin_y
-  set best ""
-  foreach net $leaves {
-    lassign [center [driver $net]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set leaf_buffer [[driver $best] getInst]
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
-  set net [odb::dbNet_create [block] clknet_sram_$sram_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $sram_pins($sram) {
-    $iterm connect $net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts [format "Clocked %s from %s, a copy of %s fed by %s" $sram [$buffer getName] [$leaf_buffer getName] [$parent getName]]
-  incr sram_index
 }
 
 # Balance the gated branches against the free registers
@@ -170,6 +128,302 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
     break
   }
 }
+
+# Clock each SRAM ahead of the registers by what its inputs' hold needs
+# Each SRAM gets a buffer of its own, since a 25 fF pin on a shared leaf would slow the leaf's
+# registers. The buffer is first fed from the parent of the nearest free leaf, which clocks the
+# SRAM at about the registers' depth. While the inputs' hold slack at the fast corner is under the
+# target, it is fed from one level higher, first through two delay buffers and then through one. A step
+# is taken only while the inputs keep the setup guard at the slow corner, the outputs keep the hold
+# guard, and the SRAM's clock stays within the skew limit, less its guard, of the latest register.
+read_constraints_after_tree
+lassign [clock_check::tree] free branches
+set leaves {}
+foreach iterm [dict get $free registers] {
+  lappend leaves [$iterm getNet]
+}
+set leaves [lsort -unique $leaves]
+puts "Ungated tree: [llength $leaves] leaf nets"
+foreach iterm $sram_clock_pins {
+  lappend sram_pins([[$iterm getInst] getName]) $iterm
+}
+
+proc sram_slack {sram property direction} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $sram] -filter "direction == $direction"] {
+    if {[regexp {clk$} [get_property $pin lib_pin_name]]} continue
+    set slack [get_property $pin $property]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Latest register clock arrival at the slow corner
+proc latest_register {} {
+  lassign [clock_check::tree] free branches
+  set registers [dict get $free registers]
+  dict for {gate branch} $branches {
+    lappend registers {*}[dict get $branch registers]
+  }
+  return [lindex [clock_check::statistics [clock_check::arrivals $registers]] 2]
+}
+
+# Hook an SRAM's buffer on a step, a feed net with a number of delay buffers ahead of it
+# The delay buffers stand beside the feed net's driver, so that the long wire to the macro hangs on
+# them and leaves the register tree's timing alone. The SRAM's own buffer stays at its clock pin.
+proc hook_sram {sram step} {
+  global sram_input sram_delays
+  lassign $step feed count
+  lassign [[[driver $feed] getInst] getLocation] x y
+  foreach delay $sram_delays($sram) {
+    $delay setLocation $x $y
+  }
+  foreach pin [concat [list $sram_input($sram)] [lmap delay $sram_delays($sram) {$delay findITerm A}]] {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+  }
+  set net $feed
+  foreach delay [lrange $sram_delays($sram) 0 [expr {$count - 1}]] {
+    [$delay findITerm A] connect $net
+    set net [[$delay findITerm Y] getNet]
+  }
+  $sram_input($sram) connect $net
+}
+
+# Give each SRAM its buffer, two spare delay buffers and its steps
+# The steps run from the leaf's parent upward, with two and then one delay buffer from each level above.
+set sram_index 0
+foreach sram [lsort [array names sram_pins]] {
+  lassign [center [lindex $sram_pins($sram) 0]] pin_x pin_y
+  set best ""
+  foreach net $leaves {
+    lassign [center [driver $net]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[driver $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create [block] clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $sram_pins($sram) {
+    $iterm connect $net
+  }
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  set sram_input($sram) [$buffer findITerm A]
+  set sram_delays($sram) {}
+  for {set index 0} {$index < 2} {incr index} {
+    set delay [odb::dbInst_create [block] $delay_master clkbuf_sram_${sram_index}_delay_$index]
+    set delay_net [odb::dbNet_create [block] clknet_sram_${sram_index}_delay_$index]
+    $delay_net setSigType CLOCK
+    [$delay findITerm Y] connect $delay_net
+    $delay setLocation $pin_x $pin_y
+    $delay setPlacementStatus PLACED
+    lappend sram_delays($sram) $delay
+  }
+  set steps [list [list $feed 0]]
+  set net $feed
+  while {1} {
+    set upper [[driver $net] getInst]
+    if {![clock_check::is_repeater $upper] || [$upper getName] eq "clkbuf_trunk"} break
+    set net [[$upper findITerm A] getNet]
+    lappend steps [list $net 2] [list $net 1]
+  }
+  set sram_steps($sram) $steps
+  set sram_step($sram) 0
+  hook_sram $sram [lindex $steps 0]
+  incr sram_index
+}
+
+# Step the SRAMs earlier, the one with the least input hold slack first, until each one meets the
+# target, runs out of steps or would break a guard
+estimate_parasitics -placement
+set sram_settled {}
+set pass 0
+while {1} {
+  incr pass
+  set ranked {}
+  foreach sram [array names sram_pins] {
+    if {$sram in $sram_settled} continue
+    set hold [sram_slack $sram slack_min input]
+    if {$hold >= $::env(SRAM_HOLD_TARGET) || $sram_step($sram) + 1 >= [llength $sram_steps($sram)]} {
+      lappend sram_settled $sram
+      continue
+    }
+    lappend ranked [list $sram $hold]
+  }
+  if {![llength $ranked]} break
+  set sram [lindex [lsort -real -index 1 $ranked] 0 0]
+  set step [lindex $sram_steps($sram) [expr {$sram_step($sram) + 1}]]
+  hook_sram $sram $step
+  estimate_parasitics -placement
+  set hold [sram_slack $sram slack_min input]
+  set setup [sram_slack $sram slack_max input]
+  set output_hold [sram_slack $sram slack_min output]
+  set lead [expr {[latest_register] - [tcl::mathfunc::min {*}[clock_check::arrivals $sram_pins($sram)]]}]
+  set line [format "Pass %d: %s from %s through %d delay buffers: input hold %.1f ps, input setup %.1f ps, output hold %.1f ps, %.1f ps before the latest register" \
+    $pass $sram [[lindex $step 0] getName] [lindex $step 1] $hold $setup $output_hold $lead]
+  if {$setup < $::env(SRAM_SETUP_GUARD) || $output_hold < $::env(SRAM_OUTPUT_HOLD_GUARD) ||
+      $lead > $::env(CLOCK_SKEW_LIMIT) - $::env(SRAM_SKEW_GUARD)} {
+    puts "$line, not taken"
+    hook_sram $sram [lindex $sram_steps($sram) $sram_step($sram)]
+    lappend sram_settled $sram
+    continue
+  }
+  puts $line
+  incr sram_step($sram)
+}
+
+# Remove the delay buffers that no SRAM uses
+foreach sram [lsort [array names sram_pins]] {
+  lassign [lindex $sram_steps($sram) $sram_step($sram)] feed count
+  foreach delay [lrange $sram_delays($sram) $count end] {
+    set delay_net [[$delay findITerm Y] getNet]
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  }
+  puts [format "Clocked %s from %s through %d delay buffers" $sram [$feed getName] $count]
+}
+
+# Order each chain by clock branch
+# The stitch orders a chain by place, so neighbours often hang on different clock gates, and each such
+# link needs hold delay for the offset and the OCV of the two clock paths. Each chain keeps its flops,
+# ports and scan enable buffers. Its flops are taken branch by branch, the latest branch at the fast
+# corner first, so that a link between branches runs to an earlier clock. Inside a branch the chain
+# goes on to the nearest flop.
+estimate_parasitics -placement
+set order_report [open $reports/4_1_scan_order.txt w]
+set link_master [[ord::get_db] findMaster $::env(SCAN_LINK_BUFFER)]
+set link_count 0
+set chain_index 0
+foreach flops [scan_chains] {
+  set branch_flops [dict create]
+  set branch_sum [dict create]
+  set old_wire 0
+  set last ""
+  foreach flop $flops {
+    set branch [clock_branch $flop]
+    dict lappend branch_flops $branch $flop
+    if {![dict exists $branch_sum $branch]} {
+      dict set branch_sum $branch 0.0
+    }
+    set arrival [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]
+    dict set branch_sum $branch [expr {[dict get $branch_sum $branch] + $arrival}]
+    lassign [$flop getLocation] x y
+    if {$last ne ""} {
+      incr old_wire [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+    }
+    set last [list $x $y]
+  }
+  set ranked {}
+  dict for {branch members} $branch_flops {
+    lappend ranked [list $branch [expr {[dict get $branch_sum $branch] / [llength $members]}]]
+  }
+  set ranked [lsort -real -decreasing -index 1 $ranked]
+
+  # Walk each branch from the flop nearest to where the chain stands
+  set scan_in [[block] findBTerm "scan_in\[$chain_index\]"]
+  set pin_box [$scan_in getBBox]
+  set x [$pin_box xMin]
+  set y [$pin_box yMin]
+  set order {}
+  set new_wire 0
+  foreach entry $ranked {
+    set remaining [dict get $branch_flops [lindex $entry 0]]
+    while {[llength $remaining]} {
+      set nearest 0
+      set nearest_distance ""
+      set index 0
+      foreach flop $remaining {
+        lassign [$flop getLocation] flop_x flop_y
+        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+          set nearest $index
+          set nearest_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $remaining $nearest]
+      set remaining [lreplace $remaining $nearest $nearest]
+      if {[llength $order]} {
+        incr new_wire $nearest_distance
+      }
+      lappend order $flop
+      lassign [$flop getLocation] x y
+    }
+  }
+
+  # Stitch the chain again in the new order, behind the ports' own buffers
+  # A link longer than the limit gets a buffer beside its launching flop, so that the long scan wire
+  # does not load the flop's function path.
+  set previous [[[lindex $flops 0] findITerm SI] getNet]
+  set scan_out [[block] findBTerm "scan_out\[$chain_index\]"]
+  set port_buffer [[driver [$scan_out getNet]] getInst]
+  set last ""
+  foreach flop $order {
+    lassign [$flop getLocation] x y
+    if {$last ne "" && [microns [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]] > $::env(SCAN_LINK_BUFFER_DISTANCE)} {
+      set link_buffer [odb::dbInst_create [block] $link_master scan_link_$link_count]
+      set link_net [odb::dbNet_create [block] scan_link_${link_count}_net]
+      [$link_buffer findITerm A] connect $previous
+      [$link_buffer findITerm Y] connect $link_net
+      $link_buffer setLocation {*}[lrange $last 0 1]
+      $link_buffer setPlacementStatus PLACED
+      set previous $link_net
+      incr link_count
+    }
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    set last [list $x $y]
+  }
+  if {![clock_check::is_repeater $port_buffer]} {
+    error "scan_out\[$chain_index\] has no port buffer"
+  }
+  [$port_buffer findITerm A] disconnect
+  [$port_buffer findITerm A] connect $previous
+  set line [format "chain %d: %d flops on %d clock branches, %.0f um between flops (%.0f um by place)" \
+    $chain_index [llength $order] [llength $ranked] [microns $new_wire] [microns $old_wire]]
+  puts $line
+  puts $order_report $line
+  foreach entry $ranked {
+    puts $order_report [format "  %-44s %4d flops  %6.1f ps" [lindex $entry 0] \
+      [llength [dict get $branch_flops [lindex $entry 0]]] [lindex $entry 1]]
+  }
+  incr chain_index
+}
+close $order_report
+
+# Remove the buffers that only fed scan inputs of the old order
+set removed 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [[block] getInsts] {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set changed 1
+    }
+  }
+}
+puts "Removed $removed buffers left without loads, buffered $link_count links longer than $::env(SCAN_LINK_BUFFER_DISTANCE) um"
+set chain_lengths [lmap flops [scan_chains] {llength $flops}]
+puts "Scan chain lengths after ordering: $chain_lengths"
 
 # Legalize the tree buffers
 set_placement_padding -global -left 0 -right 0

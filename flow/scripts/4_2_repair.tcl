@@ -208,49 +208,10 @@ foreach entry $registers {
 }
 close $clone_report
 
-# Find the scan inputs and output ports that a net reaches through buffers
-proc chain_successors {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found $bterm
-      }
-    }
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
-        lappend pending [[$load findITerm Y] getNet]
-      }
-    }
-  }
-  return $found
-}
-
-# Stitch each clone into the shortest chain, after that chain's nearest flop
-# Stitched after their own registers, the clones made one chain 22 flops longer than the rest.
-set chains {}
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set flops {}
-  set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
-  while {1} {
-    set next [chain_successors $net]
-    if {[llength $next] != 1} {
-      error "chain $chain splits or ends without scan_out after [llength $flops] flops"
-    }
-    if {[string match *dbBTerm [lindex $next 0]]} break
-    set flop [[lindex $next 0] getInst]
-    lappend flops $flop
-    set net [[$flop findITerm QN] getNet]
-  }
-  lappend chains $flops
-}
+# Stitch each clone into the shortest chain, after that chain's nearest flop on the same clock branch
+# Stitched after their own registers, the clones made one chain 22 flops longer than the rest. A link
+# inside one branch needs no hold delay for an offset between gates.
+set chains [scan_chains]
 foreach clone $clone_insts {
   set shortest 0
   for {set chain 1} {$chain < [llength $chains]} {incr chain} {
@@ -259,8 +220,19 @@ foreach clone $clone_insts {
     }
   }
   lassign [$clone getLocation] x y
-  set nearest ""
+  set branch [clock_branch $clone]
+  set candidates {}
   foreach flop [lindex $chains $shortest] {
+    if {[clock_branch $flop] eq $branch} {
+      lappend candidates $flop
+    }
+  }
+  if {![llength $candidates]} {
+    puts "Chain $shortest has no flop on the branch of [$clone getName] ($branch), so the clone joins its nearest flop"
+    set candidates [lindex $chains $shortest]
+  }
+  set nearest ""
+  foreach flop $candidates {
     lassign [$flop getLocation] flop_x flop_y
     set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {
@@ -293,7 +265,7 @@ report_corner_slack "Slack after setup repair"
 
 # Repair hold at both corners
 # The SRAM inputs need about 50 ps of hold, and get their buffers here too.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 
 # Legalize
 detailed_placement

@@ -43,3 +43,12 @@ proc report_corner_slack {title} {
   }
   report_tns -digits 1
 }
+
+# Repair hold with the delay cells freed
+# They stay barred for every other repair.
+proc repair_hold {} {
+  set cells [get_lib_cells $::env(HOLD_BUFFER_CELLS)]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use $cells
+}

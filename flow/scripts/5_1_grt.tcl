@@ -47,7 +47,7 @@ estimate_parasitics -global_routing
 # Buffer removal in the incremental route stopped the router with GRT-0228 (an edge usage of 65535)
 # on the outline of 104.49 x 135.837 um, at 8 threads and again at 4. Without it the repair ran through.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 
@@ -56,7 +56,7 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_re
 # about 12 ps short of the repair's own figure.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
 check_placement -verbose

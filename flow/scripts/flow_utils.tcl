@@ -97,3 +97,71 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
 }
+
+# Find the scan inputs and output ports that a net reaches through buffers
+proc chain_successors {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found $bterm
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Trace every chain from its scan input to its scan output
+# Returns one list of flops for each chain.
+proc scan_chains {} {
+  set chains {}
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set flops {}
+    set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
+    while {1} {
+      set next [chain_successors $net]
+      if {[llength $next] != 1} {
+        error "chain $chain splits or ends without scan_out after [llength $flops] flops"
+      }
+      if {[string match *dbBTerm [lindex $next 0]]} break
+      set flop [[lindex $next 0] getInst]
+      lappend flops $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    lappend chains $flops
+  }
+  return $chains
+}
+
+# Name the clock gate above a register, or "free" for the ungated tree
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set upper ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq ""} {
+      return free
+    }
+    if {[string match ICG* [[$upper getMaster] getName]]} {
+      return [$upper getName]
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+  return free
+}
