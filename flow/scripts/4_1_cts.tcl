@@ -304,6 +304,24 @@ estimate_parasitics -placement
 set order_report [open $reports/4_1_scan_order.txt w]
 set link_master [[ord::get_db] findMaster $::env(SCAN_LINK_BUFFER)]
 set link_count 0
+
+proc link_length {from to} {
+  return [microns [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]]
+}
+
+# Put a buffer on a scan link beside its launching flop, and return the net that it drives
+proc buffer_link {net location} {
+  global link_master link_count
+  set buffer [odb::dbInst_create [block] $link_master scan_link_$link_count]
+  set output [odb::dbNet_create [block] scan_link_${link_count}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[lrange $location 0 1]
+  $buffer setPlacementStatus PLACED
+  incr link_count
+  return $output
+}
+
 set chain_index 0
 foreach flops [scan_chains] {
   set branch_flops [dict create]
@@ -371,15 +389,8 @@ foreach flops [scan_chains] {
   set last ""
   foreach flop $order {
     lassign [$flop getLocation] x y
-    if {$last ne "" && [microns [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]] > $::env(SCAN_LINK_BUFFER_DISTANCE)} {
-      set link_buffer [odb::dbInst_create [block] $link_master scan_link_$link_count]
-      set link_net [odb::dbNet_create [block] scan_link_${link_count}_net]
-      [$link_buffer findITerm A] connect $previous
-      [$link_buffer findITerm Y] connect $link_net
-      $link_buffer setLocation {*}[lrange $last 0 1]
-      $link_buffer setPlacementStatus PLACED
-      set previous $link_net
-      incr link_count
+    if {$last ne "" && [link_length $last [list $x $y]] > $::env(SCAN_LINK_BUFFER_DISTANCE)} {
+      set previous [buffer_link $previous $last]
     }
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
@@ -389,6 +400,10 @@ foreach flops [scan_chains] {
   }
   if {![clock_check::is_repeater $port_buffer]} {
     error "scan_out\[$chain_index\] has no port buffer"
+  }
+  lassign [$port_buffer getLocation] x y
+  if {[link_length $last [list $x $y]] > $::env(SCAN_LINK_BUFFER_DISTANCE)} {
+    set previous [buffer_link $previous $last]
   }
   [$port_buffer findITerm A] disconnect
   [$port_buffer findITerm A] connect $previous
