@@ -194,9 +194,10 @@ Clock
 ``clk`` enters on the south edge at the west end. Next to the pin it drives
 one trunk buffer (``clkbuf_trunk``, routed at double width and spacing),
 which feeds the block's own tree: a root buffer, 25 clock gates for the
-pipeline's register groups, and leaf buffers. Each SRAM clock pin has a leaf
-buffer of its own, fed at the same depth as the registers. Shift mode uses the
-same pin at 100 MHz, with every gate open.
+pipeline's register groups, and leaf buffers. Each SRAM has a clock buffer of
+its own, fed from a level of the tree that clocks it ahead of the registers
+that write it, by what its inputs' hold needs (specification, section
+*Clocking*). Shift mode uses the same pin at 100 MHz, with every gate open.
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from ``clk``. Balance your tree so that your registers
@@ -232,9 +233,9 @@ Scan
 Drive ``scan_en`` from your test controller, at 0 in function mode and 1 in
 shift mode, and shift at up to 100 MHz. Every flop is a scan flop, and the
 eight chains run from ``scan_in[i]`` to ``scan_out[i]`` on the south edge.
-The flow orders each chain by placement, so the order of the flops in a chain
-is that of the views' netlist, and a chain's first flop is the one whose SI
-pin ``scan_in[i]`` drives. Every flop inverts what it shifts (SDFHx1 has only
+The flow orders each chain by clock branch and then by place, so the order
+of the flops in a chain is that of the views' netlist, and a chain's first
+flop is the one whose SI pin ``scan_in[i]`` drives. Every flop inverts what it shifts (SDFHx1 has only
 a QN output), so a chain of odd length delivers its bits inverted. The SRAMs
 are not scanned, and their contents are lost in shift mode.
 

@@ -766,8 +766,19 @@ A trunk of large LVT or SLVT buffers on M6 and M7, with double width and
 double spacing, runs from the root to two taps, one at the centre of the lane
 rows and one at the centre of the macro channel. The tree builder builds the
 leaves from the taps, and clock wires are estimated on M5 until the tree is
-routed. The SRAM clock pins are sinks of the register tree, with no separate
-macro tree, so an SRAM and the flops around it see the same leaf arrival.
+routed. The SRAM clock pins hang on the register tree, with no separate
+macro tree. Each SRAM has a buffer of its own at its clock pin, and it is
+clocked ahead of the registers that write it by what its inputs' hold needs,
+because its 50 ps of hold time would otherwise take about five hold cells on
+every input. The flow first feeds the buffer from the parent of the nearest
+free leaf, which clocks the SRAM at about the registers' depth, and then moves
+it up the tree in steps of two, one or no delay buffers while its inputs have
+less than 10 ps of hold slack at FF. A step is kept only while the SRAM's
+inputs keep 60 ps of setup slack at SS, its outputs keep 20 ps of hold slack
+at FF, and its clock stays within 72 ps of the latest register, so that the
+skew limit, which counts the SRAM clock pins, keeps 8 ps in hand. The earlier
+clock also gives the paths that the SRAMs launch (HDR and NBR) the same
+amount of time.
 
 Clock gating is coarse, with one ``cre_clock_gate`` for each lane stage group
 and for each unit's enabled banks, placed near the trunk taps. The tree
@@ -889,10 +900,16 @@ Test
 Every flop is a scan flop (SDFHx1_ASAP7_75t_L, or its RVT flavour where the
 ECO slowed a flop for hold, or its SLVT flavour where it sped one for setup), and the flow stitches them into eight chains
 from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. The chains are of
-equal length, within one flop, and are ordered by location after global
-placement so that their wires stay short. The registers cloned after the
-clock tree join the shortest chains, after each chain's nearest flop, so the
-chains end at 640 and 639 flops (release-1.0).
+equal length, within one flop. After global placement each chain takes the
+flops of one vertical stripe of the core, which keeps its wires short. Once
+the clock tree is built, each chain is ordered again, clock branch by clock
+branch, the branch with the latest mean arrival first, and within a branch
+from each flop to the nearest one. A link between two flops of one branch
+then has little clock offset, and a link between branches runs to an earlier
+clock, so that scan links need few hold cells. A link longer than 20 µm gets
+a buffer beside its launching flop, so that the scan wire does not load a
+function path. The registers cloned after the clock tree join the shortest
+chains, after the nearest flop of their own clock branch.
 
 SDFHx1 has only a QN output, so each flop inverts what it shifts, and a bit
 that passes a chain of L flops comes out inverted when L is odd. It has no
@@ -1017,6 +1034,17 @@ For an input, what is left is 841.7 - 25 - budget - 45 (driver) - 40 (clock
 early) - 23 (setup). For an output it is 841.7 - 25 - budget - 40 (clock
 late) - 94 (clock to QN). It covers the buffers and the wire between the pin
 and its register.
+
+Hold
+~~~~
+
+Hold is judged at SS, TT and FF with the 8 ps hold uncertainty. Its repair
+after the clock tree and at global route works to 5 ps beyond that, which
+covers 95% of the difference between the global-route estimate and the
+extracted layout, and the ECO on the routed database mends the rest by
+swapping Vt flavours. The repair may use the kit's delay cells HB1xp67 to
+HB4xp67 in RVT, which the platform otherwise bars with its weak cells,
+because HB4xp67 gives twice the delay per area of BUFx2 at FF.
 
 Minimum
 ~~~~~~~

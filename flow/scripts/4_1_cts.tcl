@@ -69,6 +69,41 @@ proc driver {net} {
   return NULL
 }
 
+# Move each leaf buffer to the centre of its registers
+# The tree builder leaves some leaf buffers at the taps of its H-tree, up to 50 um from the registers
+# that they drive. In release-1.1a one such leaf, 28 um from its 21 registers, gave 61 ps of
+# clock slew at TT against the limit of 60 ps.
+set moved 0
+foreach inst [[block] getInsts] {
+  if {![clock_check::is_repeater $inst]} continue
+  set output [clock_check::output_net $inst]
+  if {$output eq "NULL"} continue
+  set loads 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![clock_check::is_register [$iterm getInst]]} {
+      set loads 0
+      break
+    }
+    lassign [center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr loads
+  }
+  if {!$loads} continue
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  lassign [center [$inst findITerm Y]] buffer_x buffer_y
+  if {[microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]] > $::env(CTS_LEAF_DISTANCE)} {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - $buffer_x}] [expr {$origin_y + $y - $buffer_y}]
+    incr moved
+  }
+}
+puts "Moved $moved leaf buffers to the centre of their registers"
+
 # Balance the gated branches against the free registers
 # The tree builder balances each gated branch on its own, so a branch can end well before or after
 # the free registers. An early branch gets a delay buffer ahead of its gate on each pass, and a late
