@@ -83,7 +83,7 @@ foreach inst [[block] getInsts] {
   set sum_y 0
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
-    if {![clock_check::is_register [$iterm getInst]]} {
+    if {![clock_check::is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
       set loads 0
       break
     }
