@@ -13,13 +13,12 @@ export CTS_BALANCE_PASSES = 12
 # SRAM clocks
 # Each SRAM is clocked from a level of the register tree that gives its inputs this hold slack at the
 # fast corner, while its inputs keep the setup guard at the slow corner, its outputs the hold guard,
-# and the sinks this much room under the skew limit. release-1.1a kept 8 ps at the tree and
-# measured 81.5 ps of skew routed, because the gated branches ended up to 29 ps later than the
-# free registers once routed.
+# and the sinks this much room under the skew limit. release-1.1a kept 8 ps at the tree and read
+# 92.5 ps of skew once routed, where an SRAM stood 72 ps before the latest register at the tree.
 export SRAM_HOLD_TARGET = 10
 export SRAM_SETUP_GUARD = 60
 export SRAM_OUTPUT_HOLD_GUARD = 20
-export SRAM_SKEW_GUARD = 20
+export SRAM_SKEW_GUARD = 30
 
 # Scan order after the tree
 # A scan link longer than this gets its own buffer, so that its wire does not load a function path.

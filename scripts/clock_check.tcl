@@ -218,6 +218,12 @@ proc clock_check::main {} {
     puts "Parasitics: extracted from the routed wires"
     define_process_corner -ext_model_index 0 typical
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+    # Annotate the timer through a SPEF
+    # Extraction alone leaves the timer without the wires' parasitics.
+    set spef $::env(OBJECTS)/clock_check_$corner.spef
+    write_spef $spef
+    read_spef $spef
   } else {
     puts "Parasitics: estimated from placement, clock wires on M5"
     set_wire_rc -clock -layer M5
