@@ -99,8 +99,8 @@ First review
        joins the two winners and the running minimum, and light stages take
        logic from their neighbours.
      - Placed timing and the per-stage slack table
-     - routed: RD 73.8%, HDR to RES 95.5% to 99.7% of the period, none
-       negative (release-1.0)
+     - routed: RD 70.3%, HDR to RES 90.3% to 99.3% of the period, none
+       negative (release-1.1)
    * - R8
      - A hand-built trunk with a gate on every bank, about 57 gates. The tree
        builder does not balance gated branches, and this arrangement gave
@@ -111,8 +111,10 @@ First review
        each gate.
      - The clock insertion and skew script on the first clock-tree run and
        on every routed run
-     - passes: insertion 198.3 to 262.2 ps, skew 64.0 ps at SS
-       (release-1.0)
+     - passes: insertion 255.2 to 307.9 ps, skew 52.8 ps at SS
+       (release-1.1). The script read the routed design without the wires'
+       parasitics until release 1.1; with them, release-1.0 reads 277.6 to
+       344.5 ps and 66.9 ps.
    * - R9
      - Scan (11 to 13%), growth up to routing (8 to 24%) and about 2,300 hold
        buffers on SRAM inputs take 6,000 µm² of synthesized cells to 7,300
@@ -121,8 +123,10 @@ First review
      - The estimate takes 1.3 times the synthesized area, and the outline is
        set from the first routed run.
      - The floorplan check of utilization, in CI and on the routed run
-     - routed at 53.21% against 52.5% to under 53.5%, with the outline from
-       clean-1's growth (release-1.0); route-4 had ended at 54.1%
+     - routed at 52.74% against 52.5% to under 53.5%, with the outline from
+       hold-1's growth (release-1.1); release-1.0 ended at 53.21% and
+       route-4 at 54.1%. Hold repair takes 1,194 delay cells (121.9 µm²) in
+       release-1.1, against 6,164 buffers (449.4 µm²) in release-1.0
    * - R10
      - TT_HOR of an 8x8 at the right edge of a CTU gives blocks 2, 4 and 2
        rows high. A left column with one entry per four rows gave the next
@@ -141,7 +145,7 @@ First review
        the logic left between flops, behind an SRAM read and between two
        SRAMs.
      - Placed timing at the slow corner and the per-stage slack table
-     - routed setup slack +2.4 ps at SS (release-1.0)
+     - routed setup slack +5.9 ps at SS (release-1.1)
 
 Two decisions were recorded with the first review. Latency is counted from
 the cycle in which a node's beat 0 is accepted, and it stays identical

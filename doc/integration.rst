@@ -6,8 +6,9 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. The figures come from release-1.0, the run of
-``make signoff`` that passed the whole sign-off for release 1.0.
+*Cabourg-CRE specification*. The figures come from release-1.1, the run of
+``make signoff`` that passed the whole sign-off for release 1.1. What changed
+since release 1.0 is listed under *Changes since release 1.0*.
 
 Streams
 -------
@@ -140,14 +141,14 @@ drive it from a register of your clock domain.
 Pins
 ----
 
-The block is a rectangle of 104.490 x 135.837 µm whose west and east edges are 1.3
+The block is a rectangle of 102.600 x 133.380 µm whose west and east edges are 1.3
 times its north and south edges. Signal pins are on M4 along the west and
 east edges and on M5 along the south edge, and the north edge has none. Each
 bus runs in order of its bit index, from south to north on the west and east
 edges and from west to east on the south edge, with the pins 0.096 µm apart.
 The LEF of the views gives every pin's shape.
 
-.. list-table:: Signal pins of release-1.0
+.. list-table:: Signal pins of release-1.1
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -158,11 +159,11 @@ The LEF of the views gives every pin's shape.
    * - West
      - M4
      - ``luma_ready``, ``luma_valid``, ``luma_data[0]`` to ``luma_data[31]``
-     - y = 16.716 to 19.884
+     - y = 15.468 to 18.636
    * - West
      - M4
      - ``node_valid``, ``node_ready``, ``node_data[0]`` to ``node_data[191]``
-     - y = 56.940 to 75.468
+     - y = 55.692 to 74.220
    * - East
      - M4
      - ``result_data[0]`` to ``result_data[191]``, ``result_valid``
@@ -171,7 +172,7 @@ The LEF of the views gives every pin's shape.
      - M4
      - ``depth_data[0]`` to ``depth_data[63]``, ``depth_valid``,
        ``depth_ready``
-     - y = 97.068 to 103.308
+     - y = 95.628 to 101.868
    * - South
      - M5
      - ``clk``, ``rst_n``, ``scan_en``
@@ -180,7 +181,7 @@ The LEF of the views gives every pin's shape.
      - M5
      - ``scan_in[i]`` and then ``scan_out[i]`` for i = 0 to 7, one pair about
        every 12 µm
-     - x = 7.404 (``scan_in[0]``) to 97.548 (``scan_out[7]``)
+     - x = 7.404 (``scan_in[0]``) to 95.820 (``scan_out[7]``)
 
 Each signal pin is 0.024 µm wide and reaches 0.084 µm into the block.
 
@@ -206,7 +207,7 @@ which means that ``clk`` must reach the block's pin earlier than your
 registers by the mean arrival below. If your tool balances on a macro's clock
 pin, give it that figure as the pin's insertion delay.
 
-.. list-table:: Clock arrival of release-1.0
+.. list-table:: Clock arrival of release-1.1
    :header-rows: 1
 
    * - Figure
@@ -214,15 +215,15 @@ pin, give it that figure as the pin's insertion delay.
      - FF
    * - Mean arrival at the registers, from which sign-off counts the port
        budgets
-     - 280.2 ps
-     - 177.4 ps
+     - 258.5 ps
+     - 165.9 ps
    * - Mean arrival in the timing-model sessions (no driving cell at
        ``clk``)
-     - 269.0 ps
-     - 171.6 ps
+     - 247.3 ps
+     - 160.1 ps
    * - Arrival at the register and SRAM clock pins, clock check
-     - 198.3 to 262.2 ps
-     - 116.2 to 154.2 ps
+     - 255.2 to 307.9 ps
+     - 156.5 to 205.9 ps
 
 The specification, section *Clocking*, gives the limits on insertion delay
 and skew.
@@ -239,7 +240,7 @@ flop is the one whose SI pin ``scan_in[i]`` drives. Every flop inverts what it s
 a QN output), so a chain of odd length delivers its bits inverted. The SRAMs
 are not scanned, and their contents are lost in shift mode.
 
-.. list-table:: Scan chains of release-1.0
+.. list-table:: Scan chains of release-1.1
    :header-rows: 1
    :widths: 8 10 36 36 10
 
@@ -250,46 +251,47 @@ are not scanned, and their contents are lost in shift mode.
      - At ``scan_out[i]``
    * - 0
      - 640
-     - ``u_luma_map.port_data[1]``
      - ``g_group[1].g_lane[2].u_lane.product[28]``
+     - ``u_param.context_costs[80]``
      - true
    * - 1
      - 639
-     - ``g_group[1].g_lane[2].u_lane.product[47]``
-     - ``g_group[1].g_lane[2].u_lane.product[49]``
+     - ``g_group[0].g_lane[3].u_lane.distortion_bin[22]``
+     - ``u_param.context_costs[271]``
      - inverted
    * - 2
      - 639
-     - ``g_group[1].g_lane[2].u_lane.rate[11]``
-     - ``g_group[1].g_lane[2].u_lane.product[51]``
+     - ``g_group[0].g_lane[3].u_lane.distortion_bin[19]``
+     - ``u_param.context_costs[192]``
      - inverted
    * - 3
      - 639
-     - ``g_group[1].g_lane[2].u_lane.rate[8]``
-     - ``g_group[1].g_lane[2].u_lane.rate[5]``
+     - ``u_luma_map.port_data[5]``
+     - ``u_param.context_costs[389]``
      - inverted
    * - 4
      - 639
-     - ``g_group[1].g_lane[3].u_lane.rate[11]``
-     - ``g_group[1].g_lane[3].u_lane.rate[6]``
+     - ``g_group[0].g_lane[0].u_lane.legal_bin``
+     - ``g_group[0].g_lane[2].u_lane.distortion_multiply_1[9]``
      - inverted
    * - 5
      - 639
-     - ``g_group[1].g_lane[3].u_lane.product[29]``
-     - ``g_group[0].g_lane[0].u_lane.product[19]``
+     - ``g_group[0].g_lane[0].u_lane.lambda_bin[12]``
+     - ``g_group[0].g_lane[1].u_lane.rate[6]``
      - inverted
    * - 6
      - 639
-     - ``g_group[0].g_lane[0].u_lane.product[13]``
-     - ``g_group[0].g_lane[0].u_lane.product[6]``
+     - ``g_group[0].g_lane[0].u_lane.lambda_bin[11]``
+     - ``u_select.result_fields[1]``
      - inverted
    * - 7
      - 639
-     - ``g_group[0].g_lane[2].u_lane.product[37]``
-     - ``g_group[0].g_lane[2].u_lane.product[52]``
+     - ``u_select.slot_split_rate[1][39]``
+     - ``u_select.result_fields[22]``
      - inverted
 
-The flop names are those of the netlist without the ``$_DFF_P_`` suffix.
+The flop names are those of the netlist without the suffix that synthesis
+gives a register (``$_DFF_P_`` and the like).
 ``make scan-shift`` traces the chains on the final netlist and shifts a
 pattern through each of them in Icarus at a 10 ns period.
 
@@ -302,14 +304,14 @@ every 10.8 µm. Connect your grid to every strap. The block's sign-off feeds
 each rail at these pin shapes as ideal supplies and judges the static drop
 from there down to the cells and SRAMs.
 
-With the sustained workload at the typical corner the block draws 66.3 mW,
+With the sustained workload at the typical corner the block draws 65.2 mW,
 of which the SRAMs take 45.4 mW: 12.5 mW that the specification assigns to
 them, 32.0 mW that their Liberty charges to their clock pins, and about
-0.9 mW of leakage and pin switching. Sign-off reads a static drop of 1.30%
-(9.07 mV) on VDD and 1.26% on VSS, worst at the node-buffer SRAMs near the
+0.9 mW of leakage and pin switching. Sign-off reads a static drop of 1.31%
+(9.15 mV) on VDD and 1.25% on VSS, worst at the node-buffer SRAMs near the
 west edge. The specification's limit of 2% covers the block from its M9 pins
-down. If your chip holds the same 2% from its supply to the cells, 0.70%
-(4.9 mV at 0.7 V) is left for your grid up to these pins. Both figures are
+down. If your chip holds the same 2% from its supply to the cells, 0.69%
+(4.8 mV at 0.7 V) is left for your grid up to these pins. Both figures are
 estimates, as described under *Estimates*.
 
 Hand-off views
@@ -338,7 +340,7 @@ that both tables are complete.
      - none
      - Copy of the GDS that ``make gds`` streams out
    * - ``cabourg_cre.lef``
-     - Abstract of 104.49 x 135.837 µm with the signal pins on M4 and M5,
+     - Abstract of 102.6 x 133.38 µm with the signal pins on M4 and M5,
        VDD and VSS on the M9 straps, and an obstruction over the block on
        every layer from M1 to M9
      - none
@@ -406,10 +408,10 @@ Note the following when you time the block with these models:
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
-SPEF. The final database of release-1.0 has no such name, so its views are the
+SPEF. The final database of release-1.1 has no such name, so its views are the
 netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of release-1.0 (rising data, clock to output at the
+.. list-table:: Timing models of release-1.1 (rising data, clock to output at the
    smallest load)
    :header-rows: 1
 
@@ -417,23 +419,23 @@ netlist and SPEF of the flow unchanged.
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 269.0 ps
-     - 171.6 ps
+     - 247.3 ps
+     - 160.1 ps
    * - Clock tree path at ``clk``, min and max
-     - 239.6 and 314.6 ps
-     - 150.6 and 211.6 ps
+     - 220.4 and 280.7 ps
+     - 139.5 and 189.6 ps
    * - Clock to output, 187 outputs
-     - 412.1 to 474.9 ps
-     - 240.1 to 291.9 ps
+     - 381.6 to 502.3 ps
+     - 222.1 to 294.7 ps
    * - Setup at the inputs, 300 inputs
-     - -151.2 to 77.9 ps
-     - -109.7 to 1.2 ps
+     - -137.5 to 83.0 ps
+     - -103.9 to 17.4 ps
    * - Hold at the inputs, 300 inputs
-     - 70.7 to 187.8 ps
-     - 74.5 to 129.0 ps
+     - 50.5 to 176.2 ps
+     - 74.6 to 124.9 ps
 
 The hold values are large because the clock reaches the registers about
-270 ps (slow) or 170 ps (fast) after it enters ``clk``. Balance your tree to
+250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
 the mean arrival, as described under *Clock*.
 
 Shift-mode timing models
@@ -461,7 +463,7 @@ shift mode either way. If you time shift mode in OpenSTA from the netlist and
 the shift-mode SDC, make the same change, or most of the block is left
 untimed.
 
-On the release-1.0 database the shift models agree with the function-mode
+On the release-1.1 database the shift models agree with the function-mode
 models to within 0.001 ps. The scan flop checks D and SI against the clock whatever
 SE holds, and every clock gate passes the clock in both modes, so the arcs are
 the same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in
@@ -501,25 +503,25 @@ others.
        section *Stage slack*, otherwise the part of the rule that it misses
 
 A stage that matches no pin, or whose pins are all untimed, stands in the
-table as a line that starts with ``MISS``. On the release-1.0 database RD uses
-73.8% of the period (220.4 ps of slack). Its worst path runs from the PARAM
+table as a line that starts with ``MISS``. On the release-1.1 database RD uses
+70.3% of the period (250.0 ps of slack). Its worst path runs from the PARAM
 field counter (``u_param.field_index[2]``) to the read enable of
-``u_node_buffer.g_sram[1]``, because RD counts every path into its pins, as
-the other stages do. The other nine stages use 95.5% to 99.7%.
+``u_node_buffer.g_sram[2]``, because RD counts every path into its pins, as
+the other stages do. The other nine stages use 90.3% to 99.3%.
 
 .. code-block:: text
 
    stage endpoints   slack (ps)  used (ps)   used %  verdict
-   RD           21        220.4      621.3     73.8  ok
-   HDR         161         23.6      818.1     97.2  ok
-   NBR         383         12.3      829.4     98.5  ok
-   CTX         511         37.9      803.8     95.5  ok
-   BIN         456          8.0      833.7     99.0  ok
-   MUL1        856          8.4      833.3     99.0  ok
-   MUL2        336          2.4      839.3     99.7  ok
-   COST        208         16.2      825.5     98.1  ok
-   MIN          56          4.8      836.9     99.4  ok
-   RES         186         24.8      816.9     97.1  ok
+   RD           21        250.0      591.7     70.3  ok
+   HDR         161         73.8      767.9     91.2  ok
+   NBR         383          6.1      835.6     99.3  ok
+   CTX         511         82.0      759.7     90.3  ok
+   BIN         456         16.3      825.4     98.1  ok
+   MUL1        856          5.9      835.8     99.3  ok
+   MUL2        336         15.2      826.5     98.2  ok
+   COST        208         16.8      824.9     98.0  ok
+   MIN          56          9.9      831.8     98.8  ok
+   RES         186         20.3      821.4     97.6  ok
 
 ``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
 after the clock tree, with a row for the original and one for each copy.
@@ -546,7 +548,7 @@ Instances carry their netlist names, without the escapes of the database.
      - Scan chain of the instance, traced on the netlist of the final
        database
 
-.. list-table:: Cloned registers of the release-1.0 database
+.. list-table:: Cloned registers of the release-1.1 database
    :header-rows: 1
 
    * - Register
@@ -557,13 +559,72 @@ Instances carry their netlist names, without the escapes of the database.
    * - ``u_select.bin_pass[0]$_SDFF_PP0_``
      - 407
      - 16
-     - 26 or 27
+     - 26 to 28
      - all eight
    * - ``u_select.bin_pass[1]$_SDFF_PP0_``
      - 207
      - 8
      - 26 or 27
      - 0 and 2 to 7
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 has the function, the ports, the latency and the constraints of
+release 1.0. Its flow recovers most of the area that hold repair took, so
+the block is smaller, and its pins, clock and scan chains moved with it.
+Take the views of release 1.1 as a whole, and check the following where your
+design rests on release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Outline
+     - 104.490 x 135.837 µm, 14,194 µm²
+     - 102.600 x 133.380 µm, 13,685 µm²
+   * - West pins (luma, node)
+     - y = 16.716 to 19.884 and 56.940 to 75.468 µm
+     - y = 15.468 to 18.636 and 55.692 to 74.220 µm
+   * - East pins (result, depth)
+     - x = 104.448, y = 59.820 to 78.252 and 97.068 to 103.308 µm
+     - x = 102.558, y = 59.820 to 78.252 and 95.628 to 101.868 µm
+   * - South pins
+     - ``clk`` to ``scan_en`` at x = 3.084 to 6.156 µm, scan pins from
+       x = 7.404 to 97.548 µm
+     - ``clk`` to ``scan_en`` unchanged, scan pins from x = 7.404 to
+       95.820 µm
+   * - Mean clock arrival, sign-off (SS, FF)
+     - 280.2 ps, 177.4 ps
+     - 258.5 ps, 165.9 ps
+   * - Mean clock arrival in the timing models (SS, FF)
+     - 269.0 ps, 171.6 ps
+     - 247.3 ps, 160.1 ps
+   * - SRAM clocks
+     - at the registers' depth
+     - ahead of the registers that write them, and within 50 ps of the
+       latest register at the tree
+   * - Scan order
+     - by place after global placement
+     - by clock branch and then by place after the clock tree; first and
+       last flops in the table under *Scan*
+   * - Timing models, clock to output (SS)
+     - 412.1 to 474.9 ps
+     - 381.6 to 502.3 ps
+   * - Timing models, hold at the inputs (SS)
+     - 70.7 to 187.8 ps
+     - 50.5 to 176.2 ps
+   * - Power at TT, static drop on VDD
+     - 66.3 mW, 1.30%
+     - 65.2 mW, 1.31%
+
+Rebalance your tree to the new mean arrival, and rerun your scan pattern
+generation on the new netlist, since the chains hold the same flops in
+another order. The chains keep their lengths (640 and 639 flops) and their
+polarity at ``scan_out``.
 
 Estimates
 ---------

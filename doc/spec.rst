@@ -591,38 +591,49 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 7250e12. From then on an RTL change needs a
-reason from a report, a review or a failing test. The first routed run of
-that RTL (route-1 in the runs folder) measured the areas below, and the
-outline that 53% utilization and H = 1.3 W give follows from them. Hold
-repair then grew the cells further than route-1 had, and clean-1 ended at
-54.1%. The floorplan therefore sizes the outline from the synthesized cell
-area times the growth that clean-1 measured from synthesis to the filled
-layout, with the die (not the core) at H = 1.3 W.
+reason from a report, a review or a failing test, and release 1.1 made none.
+The first routed run of that RTL (route-1 in the runs folder) measured the
+areas below, and the outline that 53% utilization and H = 1.3 W give follows
+from them. Hold repair then grew the cells further than route-1 had, and
+clean-1 ended at 54.1%. The floorplan therefore sizes the outline from the
+synthesized cell area times a measured growth, with the die (not the core)
+at H = 1.3 W. Release 1.0 used the growth that clean-1 measured from
+synthesis to the filled layout. Release 1.1 orders the scan chains by clock
+branch, clocks the SRAMs ahead of their registers and repairs hold with
+delay cells, and uses the growth that hold-1 measured with that flow from
+synthesis to global route.
 
-.. list-table:: Outline at RTL freeze
+.. list-table:: Outline at RTL freeze and in each release
    :header-rows: 1
 
    * - Item
      - route-1, first outline
-     - clean-1, outline built
+     - clean-1, outline of release 1.0
+     - hold-1, outline of release 1.1
    * - Standard-cell area, routed (fill and decap left out)
      - 5,146.7 µm² (taps left out)
      - 5,283 µm² (taps included)
+     - 5,035 µm² at global route (taps included)
    * - Growth from synthesis (4,180.1 µm²) to routing
      - 1.23
      - 1.264
+     - 1.203
    * - Macro area
+     - 1,685.4 µm²
      - 1,685.4 µm²
      - 1,685.4 µm²
    * - Core at 53%
      - 12,890.8 µm²
      - 13,149.2 µm²
+     - 12,668.1 µm²
    * - Die, W x H with H = 1.3 W (width rounded up to 0.27 µm)
      - 103.410 x 134.433 µm
      - 104.490 x 135.837 µm, 14,194 µm²
+     - 102.600 x 133.380 µm, 13,685 µm²
    * - Core, inset by 2.16 µm and cut to whole rows
      - 99.09 x 129.87 µm
      - 100.17 x 131.49 µm, 13,171 µm²
+     - 98.28 x 129.06 µm, 12,684 µm²
 
 The die area stays within the limit of 14,300 µm² given under *Area*.
 
@@ -775,8 +786,8 @@ free leaf, which clocks the SRAM at about the registers' depth, and then moves
 it up the tree in steps of two, one or no delay buffers while its inputs have
 less than 10 ps of hold slack at FF. A step is kept only while the SRAM's
 inputs keep 60 ps of setup slack at SS, its outputs keep 20 ps of hold slack
-at FF, and its clock stays within 72 ps of the latest register, so that the
-skew limit, which counts the SRAM clock pins, keeps 8 ps in hand. The earlier
+at FF, and its clock stays within 50 ps of the latest register, so that the
+skew limit, which counts the SRAM clock pins, keeps 30 ps in hand. The earlier
 clock also gives the paths that the SRAMs launch (HDR and NBR) the same
 amount of time.
 
@@ -792,9 +803,14 @@ and its enable is forced high during reset (see *Reset*).
 The insertion delay is estimated at about eight stages of 35 to 45 ps at the
 slow corner (three trunk buffers, the gate and three or four leaf levels),
 which is 280 to 360 ps. That is close to the limit, so the trunk uses the
-fastest buffers and the leaves are kept to three levels. The routed run
-release-1.0 measured 198.3 to 262.2 ps of insertion and 64.0 ps of skew at the
-slow corner, from ``clk`` to every register and SRAM clock pin.
+fastest buffers and the leaves are kept to three levels. The tree builder
+leaves some leaf buffers at the taps of its H-tree, far from their
+registers, so the flow moves every leaf buffer that stands more than 10 µm
+from the centre of its registers' clock pins to that centre. The routed run
+release-1.1 measured 255.2 to 307.9 ps of insertion and 52.8 ps of skew at
+the slow corner, from ``clk`` to every register and SRAM clock pin, with the
+SRAMs clocked 255.2 to 281.7 ps after ``clk`` and the free registers 259.0 to
+300.5 ps.
 
 Power grid
 ----------
@@ -879,7 +895,8 @@ carried only 1.4 mm of signal wire in route-3, so the denser straps cost
 little routing. The full pass with that grid (route-4, and eco-3 after
 the ECO) read 1.30% (9.1 mV) at a total power of 66.0 mW, of which the
 macros take 45.4 mW. On the outline of release-1.0 the drop is 1.30%
-(9.07 mV) at 66.3 mW, with the same 45.4 mW in the macros.
+(9.07 mV) at 66.3 mW, and on the smaller outline of release-1.1 it is 1.31%
+(9.15 mV) at 65.2 mW, with the same 45.4 mW in the macros.
 
 The macro figure is well above the 12.5 mW of the estimate table. Sign-off
 adds the power that the table assigns to each SRAM to what the SRAM's

@@ -200,6 +200,42 @@ parasitics at every corner.
      - 0
      - 0
      - 39,006 placed cells, 53.21%, SIGNOFF PASS and --release PASS; see `release-1.0 <release-1.0.rst>`_
+   * - hold-1
+     - 7250e12
+     - global route on the outline of release 1.0, scan order by clock branch, SRAM clock steps, delay cells for hold
+     - -28.8
+     - -497.7
+     - +5.1 (FF)
+     - 0
+     -
+     - 1,531 hold cells (156.2 µm²), 5,035 µm² of cells, growth 1.203; see `hold-causes <hold-causes.rst>`_
+   * - hold-2
+     - 7250e12
+     - repair after the tree on hold-1's placement, SRAMs stepping in turn
+     - -20.4
+     - -46.9
+     - +5.0 (FF)
+     -
+     -
+     - 1,118 hold cells (114.0 µm²); found the long link to scan_out; see `hold-causes <hold-causes.rst>`_
+   * - release-1.1a
+     - 7250e12
+     - make signoff from a clean checkout of 427c451, whole sign-off
+     - +7.2
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 34,079 placed cells, 52.70%, clock slew 61.3 ps at TT and skew over the limit; see `release-1.1 <release-1.1.rst>`_
+   * - release-1.1
+     - 7250e12
+     - make signoff from a clean checkout of d2b39a0, GDS, whole sign-off and --release
+     - +5.9
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 34,143 placed cells, 52.74%, 1,194 hold cells (121.9 µm²), SIGNOFF PASS and --release PASS; see `release-1.1 <release-1.1.rst>`_
    * - eco-1
      - 7250e12
      - ECO on a routed database, stopped in detailed routing
@@ -236,6 +272,6 @@ For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of release-1.0 (``results/6_final.odb``), and every
+it from the final database of release-1.1 (``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.

@@ -186,3 +186,16 @@ Before and after
 Not run or not judged here: the mutants' two survivors stay in the
 command's count (mutants-1 gives the proof and the argument), and the power
 and drop rest on the SRAMs' typical-only views.
+
+Correction
+----------
+
+The clock check of this record read the routed database without the wires'
+parasitics: it extracted them but never annotated the timer, so its
+insertion, skew and slew figures above are those of the cells and pins
+alone. The check now annotates the timer through a SPEF of its own
+extraction. Run again on the final database of release-1.0, it reads
+277.6 to 344.5 ps of insertion and 66.9 ps of skew at SS, 171.9 to 229.8 ps
+and 57.9 ps at FF, and 35.8 ps of clock-pin slew at TT, the figure that
+sign-off reads. Release 1.0 meets its limits on these figures too, with
+5.5 ps of insertion to spare at SS.

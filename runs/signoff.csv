@@ -1,15 +1,15 @@
 name,figure,value
 cabourg_cre,bench_ctu_cycles,16704
 cabourg_cre,bench_latency_cycles,13
-cabourg_cre,cell_area_um2,5249.86
-cabourg_cre,core_area_um2,13171.4
-cabourg_cre,die_area_um2,14193.6
+cabourg_cre,cell_area_um2,4932.6
+cabourg_cre,core_area_um2,12684
+cabourg_cre,die_area_um2,13684.8
 cabourg_cre,excepted_endpoints,0
 cabourg_cre,exceptions,2
-cabourg_cre,hold_slack_ns,0.002027
+cabourg_cre,hold_slack_ns,0.002399
 cabourg_cre,period_ns,0.8417
-cabourg_cre,power_mw,66.2882
-cabourg_cre,setup_slack_ns,0.002404
+cabourg_cre,power_mw,65.1852
+cabourg_cre,setup_slack_ns,0.00595
 cabourg_cre,synth_cells,31664
 cabourg_cre,timed_endpoints,21672
-cabourg_cre,wire_length_um,179867
+cabourg_cre,wire_length_um,163737
