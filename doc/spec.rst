@@ -782,9 +782,9 @@ macro tree. Each SRAM has a buffer of its own at its clock pin, and it is
 clocked ahead of the registers that write it by what its inputs' hold needs,
 because its 50 ps of hold time would otherwise take about five hold cells on
 every input. The flow first feeds the buffer from the parent of the nearest
-free leaf, which clocks the SRAM at about the registers' depth, and then moves
-it up the tree in steps of two, one or no delay buffers while its inputs have
-less than 10 ps of hold slack at FF. A step is kept only while the SRAM's
+free leaf, which clocks the SRAM at about the registers' depth. While its
+inputs have less than 10 ps of hold slack at FF, it moves the feed one level
+up the tree at a time, first through two delay buffers and then through one. A step is kept only while the SRAM's
 inputs keep 60 ps of setup slack at SS, its outputs keep 20 ps of hold slack
 at FF, and its clock stays within 50 ps of the latest register, so that the
 skew limit, which counts the SRAM clock pins, keeps 30 ps in hand. The earlier
