@@ -115,6 +115,7 @@ module cre_depth_line (
   // Write the bottom row to the depth line
   cre_sram_2p_128x64 u_sram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .read_enable   (read),
     .read_address  (read_address),
     .read_data     (read_word),

@@ -134,6 +134,7 @@ module cre_luma_map (
 
     cre_sram_1p_256x32 u_sram (
       .clk          (clk),
+      .scan_en      (scan_en),
       .enable       (bank_write || bank_read),
       .write_enable (bank_write),
       .address      (bank_write ? write_address : read_address),

@@ -59,6 +59,7 @@ module cre_node_buffer (
   for (genvar i = 0; i < 3; i++) begin : g_sram
     cre_sram_2p_64x64 u_sram (
       .clk           (clk),
+      .scan_en       (scan_en),
       .read_enable   (read_enable),
       .read_address  (read_pointer),
       .read_data     (read_data[64*i +: 64]),
