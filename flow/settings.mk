@@ -30,6 +30,9 @@ export SCAN_CHAINS = 8
 export SCAN_FLOP = SDFHx1
 export SCAN_ENABLE_FANOUT = 24
 
+# SRAM port gates
+export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
+
 # Placement
 export PLACE_DENSITY = 0.60
 export WIRE_RC_CLOCK_LAYER = M5

@@ -147,9 +147,14 @@ proc clock_check::report {} {
     $minimum $maximum $mean $insertion_limit]
   puts [format "Skew: %.1f ps (limit %.1f ps)" $skew $skew_limit]
 
-  lassign [statistics [arrivals [dict get $free srams]]] count sram_minimum sram_maximum sram_mean
+  # SRAM clock pins, on the free tree or behind their port gates
+  set srams [dict get $free srams]
+  dict for {gate branch} $branches {
+    lappend srams {*}[dict get $branch srams]
+  }
+  lassign [statistics [arrivals $srams]] count sram_minimum sram_maximum sram_mean
   puts [format "SRAM clock pins: %d, min %.1f ps, max %.1f ps, mean %.1f ps" $count $sram_minimum $sram_maximum $sram_mean]
-  foreach iterm [dict get $free srams] {
+  foreach iterm $srams {
     puts [format "  %-60s %.1f ps" [pin_name $iterm] [arrival $iterm]]
   }
 
@@ -158,6 +163,7 @@ proc clock_check::report {} {
   puts [format "Free registers: %d, min %.1f ps, max %.1f ps, mean %.1f ps" $count $free_minimum $free_maximum $free_mean]
   puts [format "%-44s %6s %8s %8s %8s %8s %8s" gate sinks "CLK" min max skew offset]
   dict for {gate branch} $branches {
+    if {![llength [dict get $branch registers]]} continue
     lassign [statistics [arrivals [dict get $branch registers]]] count branch_minimum branch_maximum branch_mean
     set clock_pin [$gate findITerm CLK]
     puts [format "%-44s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" [$gate getName] $count [arrival $clock_pin] \

@@ -37,6 +37,40 @@ foreach inst [[block] getInsts] {
 }
 puts "Swapped $swapped flops for $::env(SCAN_FLOP)"
 
+# Size the SRAM port gates
+# Each gate drives one macro clock pin of about 25 fF, where the project's ICGx1 would give 200 ps
+# of clock slew at the typical corner. ICGx8DC gives 28 ps, and 43 ps at the slow corner.
+set gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+set sized 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      $inst swapMaster $gate_master
+      incr sized
+      break
+    }
+  }
+}
+puts "Sized $sized SRAM port gates to $::env(SRAM_GATE_CELL)"
+
+# Stop on any SRAM clock pin that is not behind its own port gate
+foreach inst [[block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {clk$} [[$iterm getMTerm] getName]]} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[$other getInst] getMaster]
+      }
+    }
+    if {$driver eq "" || [$driver getName] ne $::env(SRAM_GATE_CELL) || [llength [[$iterm getNet] getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not clocked by a port gate of its own"
+    }
+  }
+}
+
 # Keep the resizer off the tie net, which stitching removes
 $tie_net setDoNotTouch 1
 

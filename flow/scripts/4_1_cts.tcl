@@ -11,19 +11,32 @@ set_excluded_cells
 source $::env(SET_RC_TCL)
 set_wire_rc -clock -layer $::env(WIRE_RC_CLOCK_LAYER)
 
-# Take the SRAM clock pins off the clock net
-# The tree builder would give the macros a tree of their own, clocked well before the registers.
-# Each gets a buffer of its own on the register tree once that is built.
+# Take the SRAM port gates off the clock net
+# The tree builder would give the gates and their macros a tree of their own, clocked well before
+# the registers. The gates of each SRAM get a buffer of their own on the register tree once that
+# is built.
 set clock_net [[[block] findBTerm clk] getNet]
-set sram_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] isBlock]} {
-    lappend sram_clock_pins $iterm
+  set gate [$iterm getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gated_net [[$gate findITerm GCLK] getNet]
+  foreach load [$gated_net getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set sram [[$load getInst] getName]
+      lappend sram_pins($sram) $iterm
+      lappend sram_sinks($sram) $load
+      $gated_net setSigType CLOCK
+    }
   }
 }
-foreach iterm $sram_clock_pins {
-  $iterm disconnect
-  puts "Disconnected [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+foreach sram [lsort [array names sram_pins]] {
+  foreach iterm $sram_pins($sram) {
+    $iterm disconnect
+    puts "Disconnected [[$iterm getInst] getName]/CLK, the port gate of $sram"
+  }
+}
+if {[array size sram_pins] != 6} {
+  error "expected six SRAMs behind port gates, found [array size sram_pins]"
 }
 
 # Build the tree from the root at the southwest corner
@@ -179,13 +192,18 @@ foreach iterm [dict get $free registers] {
 }
 set leaves [lsort -unique $leaves]
 puts "Ungated tree: [llength $leaves] leaf nets"
-foreach iterm $sram_clock_pins {
-  lappend sram_pins([[$iterm getInst] getName]) $iterm
-}
 
+# Worst slack at an SRAM's pins, with its gates' enables among the inputs
 proc sram_slack {sram property direction} {
+  global sram_pins
+  set pins [get_pins -of_objects [get_cells $sram] -filter "direction == $direction"]
+  if {$direction eq "input"} {
+    foreach iterm $sram_pins($sram) {
+      lappend pins [clock_check::sta_pin [[$iterm getInst] findITerm ENA]]
+    }
+  }
   set worst ""
-  foreach pin [get_pins -of_objects [get_cells $sram] -filter "direction == $direction"] {
+  foreach pin $pins {
     if {[regexp {clk$} [get_property $pin lib_pin_name]]} continue
     set slack [get_property $pin $property]
     if {$slack eq "" || $slack eq "INF"} continue
@@ -230,10 +248,19 @@ proc hook_sram {sram step} {
 }
 
 # Give each SRAM its buffer, two spare delay buffers and its steps
-# The steps run from the leaf's parent upward, with two and then one delay buffer from each level above.
+# Each port gate stands at the clock pin that it drives, and the buffer at the first of them. The steps
+# run from the leaf's parent upward, with two and then one delay buffer from each level above.
 set sram_index 0
 foreach sram [lsort [array names sram_pins]] {
-  lassign [center [lindex $sram_pins($sram) 0]] pin_x pin_y
+  foreach iterm $sram_pins($sram) sink $sram_sinks($sram) {
+    set gate [$iterm getInst]
+    lassign [center $sink] x y
+    lassign [$gate getLocation] origin_x origin_y
+    lassign [center [$gate findITerm GCLK]] output_x output_y
+    $gate setLocation [expr {$origin_x + $x - $output_x}] [expr {$origin_y + $y - $output_y}]
+    $gate setPlacementStatus PLACED
+  }
+  lassign [center [lindex $sram_sinks($sram) 0]] pin_x pin_y
   set best ""
   foreach net $leaves {
     lassign [center [driver $net]] x y
@@ -304,7 +331,7 @@ while {1} {
   set hold [sram_slack $sram slack_min input]
   set setup [sram_slack $sram slack_max input]
   set output_hold [sram_slack $sram slack_min output]
-  set lead [expr {[latest_register] - [tcl::mathfunc::min {*}[clock_check::arrivals $sram_pins($sram)]]}]
+  set lead [expr {[latest_register] - [tcl::mathfunc::min {*}[clock_check::arrivals $sram_sinks($sram)]]}]
   set line [format "Pass %d: %s from %s through %d delay buffers: input hold %.1f ps, input setup %.1f ps, output hold %.1f ps, %.1f ps before the latest register" \
     $pass $sram [[lindex $step 0] getName] [lindex $step 1] $hold $setup $output_hold $lead]
   if {$setup < $::env(SRAM_SETUP_GUARD) || $output_hold < $::env(SRAM_OUTPUT_HOLD_GUARD) ||
