@@ -118,5 +118,6 @@ signoff: final
 	$(MAKE) --no-print-directory netlist-xcheck XCHECK_NETLIST=$(RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory views VIEW_DB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory hold-causes || status=1; \
+	$(MAKE) --no-print-directory power-causes || status=1; \
 	$(MAKE) --no-print-directory formal || status=1; \
 	exit $$status

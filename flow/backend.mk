@@ -6,7 +6,8 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix hold-causes test-backend-checks
+.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix hold-causes power-causes \
+	test-power-causes test-backend-checks
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -141,6 +142,27 @@ hold-causes:
 	python3 $(PROJECT_DIR)/scripts/hold_causes.py --buffers $(OBJECTS)/hold_causes/buffers.txt \
 		--paths $(OBJECTS)/hold_causes/paths.json --margin $(HOLD_MARGIN) --title "$(HOLD_TITLE)" \
 		--out $(REPORTS)/hold_causes.txt
+
+# Power by class, unit, clock gate and SRAM port, from the power run of a sign-off and the database it read
+# The total is held to the release's power target at TT on the sustained workload.
+POWER_RUN ?= $(PROJECT_DIR)/build/signoff/full
+POWER_LIMIT_MW ?= 58.6
+POWER_TITLE ?= $(notdir $(POWER_RUN))
+power-causes:
+	@for file in $(POWER_RUN)/power/instances.tsv $(POWER_RUN)/layout/final.odb; do \
+		[ -f $$file ] || { echo "power-causes: FAIL $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(OBJECTS) $(REPORTS) $(LOGS)
+	$(STAGE_ENV) POWER_ODB=$(POWER_RUN)/layout/final.odb POWER_LABELS=$(OBJECTS)/power_labels.tsv \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/power_units.tcl > $(LOGS)/power_units.log 2>&1 \
+		|| { tail -20 $(LOGS)/power_units.log; echo "power-causes: FAIL"; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/power_causes.py --power $(POWER_RUN)/power --labels $(OBJECTS)/power_labels.tsv \
+		--limits $(PROJECT_DIR)/signoff/cabourg_cre.limits.toml --title "$(POWER_TITLE)" \
+		--json $(REPORTS)/power_causes.json --max-mw $(POWER_LIMIT_MW) | tee $(REPORTS)/power_causes.txt
+
+# The power split must fail a limit that the run is over, and a power table cut short
+test-power-causes:
+	POWER_RUN=$(POWER_RUN) OBJECTS=$(OBJECTS) $(PROJECT_DIR)/scripts/test_power_causes.sh
 
 vt-mix: $(RESULTS)/6_final.v
 	python3 $(PROJECT_DIR)/scripts/vt_mix.py $<
