@@ -2,12 +2,11 @@
 
 # Floorplan
 # The outline is sized for the cell area expected after routing: synthesized area times the growth,
-# plus the macros, at the target utilization. The growth is the one measured from synthesis to global
-# route of the frozen RTL in hold-1, with the scan order and SRAM clocks of this flow and delay cells
-# for hold (5,035 um2 of cells, taps included, from 4,180 um2 synthesized). Release 1.0 was sized
-# from clean-1's 1.264, with the chains ordered by place and buffers for hold.
+# plus the macros, at the target utilization. The growth is the one that release-1.1 measured from
+# synthesis to global route (5,004.2 um2 of cells, taps included, from 4,180.1 um2 synthesized).
+# Release 1.1 was sized from hold-1's 1.203 and release 1.0 from clean-1's 1.264.
 export CORE_UTILIZATION = 53
-export CELL_AREA_GROWTH = 1.203
+export CELL_AREA_GROWTH = 1.197
 export OUTLINE_ASPECT = 1.3
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
