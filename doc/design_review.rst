@@ -200,3 +200,75 @@ Second review
        from before the reset.
      - ``+test=reset``
      - passes (commit 3a4ef56)
+
+SRAM port gates
+---------------
+
+Release 1.2 clocks each SRAM port through a clock gate of its own, which
+changes the clock structure, so the change was worked through the same way
+before its first run. The cases below were found in it, and each has a fix
+and a cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The project's ICGx1 driving a macro clock pin of about 25 fF gives
+       202 ps of slew at TT, against the limit of 60 ps.
+     - serious
+     - The scan stage sizes the ten port gates to ICGx8DC (28 ps at TT,
+       43 ps at SS into 27 fF) and the tree stage places each at its clock
+       pin.
+     - clock check and sign-off ``clocks`` in release-1.2
+     - open until release-1.2
+   * - G2
+     - The gate's delay (36 ps at SS) sits in the SRAM clock path, so an
+       SRAM hung where release 1.1 hung it is clocked later and its inputs
+       need more hold delay.
+     - moderate
+     - The gates of an SRAM hang on that SRAM's buffer, so the clock steps
+       move them, and the skew guard still counts the macro pins.
+     - ``make hold-causes`` in release-1.2
+     - open until release-1.2
+   * - G3
+     - The gate's enable is timed against the gate's clock, one gate delay
+       ahead of the macro's, so a step that keeps the macro's input setup
+       can break the enable's.
+     - moderate
+     - The steps' setup guard counts the gates' enable pins with the macro's
+       inputs.
+     - sign-off ``slack`` (setup and gating) in release-1.2
+     - open until release-1.2
+   * - G4
+     - A port whose clock stops must hold its read data as it did with its
+       enable low. The kit's model of fakeram7_256x32 drives the read data
+       unknown at an idle edge, unlike the register-file models.
+     - minor
+     - None needed. The register-file models hold with the enable low, and
+       the luma word that was unknown after an idle edge now holds.
+     - every bench run, netlist simulation and ``make xcheck``
+     - passes (commit 8ec0fb1)
+   * - G5
+     - The gates add 11 µm² to the synthesized cells, and the outline sized
+       with hold-1's growth (1.203) would have widened the die by one step to
+       13,757 µm², above release 1.1's 13,685 µm².
+     - moderate
+     - The outline uses the growth that release-1.1 measured, 1.197.
+     - floorplan check in release-1.2
+     - open until release-1.2
+   * - G6
+     - A mutant that holds a gate's enable at 1 runs a clock that could stop,
+       which no port can show.
+     - minor
+     - None for the design. Mutant 10 of the draw now sits on the depth-line
+       read gate's enable at the macro's ``ren_in`` and is covered by the
+       depth-line proof (mutants-1 in the runs folder).
+     - ``make mutants`` and ``make formal``
+     - passes (commit 8ec0fb1)

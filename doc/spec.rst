@@ -591,7 +591,13 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 7250e12. From then on an RTL change needs a
-reason from a report, a review or a failing test, and release 1.1 made none.
+reason from a report, a review or a failing test. Release 1.1 made none.
+Release 1.2 puts a clock gate on each SRAM port (commit 8ec0fb1). The reason
+is the power of release 1.1 split by cause (power-causes in the runs
+folder): the SRAM views charge 32.0 mW of the 65.2 mW to the ten clock pins
+in every cycle, while the depth line is accessed in 6.4% and 0.01% of the
+workload's cycles and each luma bank in 25.2%, so the gates were predicted to
+save 11.4 mW. The gates add 11 µm² to the synthesized cells (4,191.1 µm²).
 The first routed run of that RTL (route-1 in the runs folder) measured the
 areas below, and the outline that 53% utilization and H = 1.3 W give follows
 from them. Hold repair then grew the cells further than route-1 had, and
@@ -790,6 +796,28 @@ at FF, and its clock stays within 50 ps of the latest register, so that the
 skew limit, which counts the SRAM clock pins, keeps 30 ps in hand. The earlier
 clock also gives the paths that the SRAMs launch (HDR and NBR) the same
 amount of time.
+
+Each SRAM port is clocked through a ``cre_clock_gate`` of its own inside its
+wrapper, enabled by that port's access: the read enable for ``rclk``, the
+write enable for ``wclk`` and the chip enable for ``clk`` of a luma bank. Its
+test enable is ``scan_en``, and it stays closed in reset, since the arrays
+hold no reset state. A port whose clock stops must behave as it did with its
+enable low at a running clock. The register-file models (``tb/models``) read
+and write only at an edge with ``ren_in`` or ``wen_in`` high and otherwise
+hold ``rdata_out`` and the array, so a stopped clock is the same to them, and
+the enables still reach the macros' pins. The kit's model of
+fakeram7_256x32 drives ``rd_out`` unknown at an edge with ``ce_in`` low, so
+the luma word after an idle edge was unknown in release 1.1, and with the
+clock stopped it now holds the last word read. The Liberty views state no
+function for the read data, only its timing, and charge the clock-pin energy
+at every edge whatever the enables, which is the power that the gates save.
+Each gate drives a clock pin of about 25 fF, where ICGx1 would give 202 ps of
+slew at TT, so the flow sizes the ten port gates to ICGx8DC (28 ps at TT and
+43 ps at SS into 27 fF, 36 ps of delay at SS). It places each gate at the
+clock pin that it drives and hangs the gates of one SRAM on that SRAM's
+buffer, so the SRAM clock steps above move the gates. The step's setup guard
+also counts the gates' enable pins, which are timed against the gate's
+clock, one gate delay ahead of the macro's.
 
 Clock gating is coarse, with one ``cre_clock_gate`` for each lane stage group
 and for each unit's enabled banks, placed near the trunk taps. The tree

@@ -179,3 +179,23 @@ The command still counts both survivors, so its score does not move. The
 proof covers ``cre_context`` alone, with the SRAM content left free. The
 stages after it (the table above) and the whole of mutant 93 rest on written
 arguments, which no tool has checked.
+
+After the SRAM port gates
+-------------------------
+
+``make mutants`` on the RTL with the SRAM port gates (commit 8ec0fb1) drew
+the same two survivors, with mutant 10 now on the net of the depth line's
+read gate::
+
+    PASS  mutants      2 of 2 items passed, 107 s
+            note: survivor 10 (all): rtl/cre_sram_2p_128x64.sv:36: u_depth_line.u_sram.u_gate_read.enable stuck at 1 at pin ren_in of u_depth_line.u_sram.u_macro
+            note: survivor 93 (control): rtl/cre_depth_line.sv:145: '3'(line_beat - 3'd2) == 3'(e / 8)' stuck at 1, in the logic of u_depth_line.left_column
+
+The mutant holds the macro's ``ren_in`` high while its gate still follows the
+real read enable, so the register file sees a clock edge only in cycles in
+which it reads anyway, and its output register changes exactly as without
+the mutant. The proof above covers a stronger case, a register that loads at
+every edge, and ``make formal`` still passes (9 s). A mutant that holds a
+gate's own enable at 1 was not drawn. It would run that port's clock in every
+cycle as release 1.1 did, which no port can show either, and the depth-line
+proof covers it for the read port of the depth line only.
