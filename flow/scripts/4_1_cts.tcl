@@ -82,6 +82,61 @@ proc driver {net} {
   return NULL
 }
 
+# Move registers off the upper levels of the tree
+# The tree builder can hang a register on a net that also drives leaf buffers. In the trial run of
+# the SRAM port gates one such register was clocked 24 ps before every other one and alone set the
+# skew at 79.6 ps. Each such register moves to the nearest leaf net below that net.
+set lifted 0
+foreach inst [[block] getInsts] {
+  if {![clock_check::is_repeater $inst]} continue
+  set output [clock_check::output_net $inst]
+  if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+  set registers {}
+  set repeaters 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[clock_check::is_register $load] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    } elseif {[clock_check::is_repeater $load]} {
+      incr repeaters
+    }
+  }
+  if {!$repeaters || ![llength $registers]} continue
+  set leaf_nets {}
+  foreach net [dict get [clock_check::walk $output] nets] {
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && (![clock_check::is_register [$iterm getInst]] ||
+                                      [[$iterm getMTerm] getName] ne "CLK")} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf && $net ne $output} {
+      lappend leaf_nets $net
+    }
+  }
+  if {![llength $leaf_nets]} continue
+  foreach iterm $registers {
+    lassign [center $iterm] x y
+    set best ""
+    foreach net $leaf_nets {
+      lassign [center [driver $net]] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    puts "Moved [clock_check::pin_name $iterm] from [$output getName] to the leaf net [$best getName]"
+    incr lifted
+  }
+}
+puts "Moved $lifted registers from upper tree nets to leaf nets"
+
 # Move each leaf buffer to the centre of its registers
 # The tree builder leaves some leaf buffers at the taps of its H-tree, up to 50 um from the registers
 # that they drive. In release-1.1a one such leaf, 28 um from its 21 registers, gave 61 ps of
