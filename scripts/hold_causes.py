@@ -75,6 +75,8 @@ def classify(check, flow_margin):
     # Name the kind of path
     if end_point["cell"].startswith("fake"):
         kind = "SRAM input"
+    elif end_point["cell"].startswith("ICG"):
+        kind = "gate enable"
     elif "/" not in endpoint:
         kind = "output port"
     elif not source:
