@@ -186,6 +186,32 @@ set ::env(MACRO_ROWS_HALO_X) $halo
 set ::env(MACRO_ROWS_HALO_Y) $halo
 source $::env(PLATFORM_DIR)/openRoad/tapcell.tcl
 
+# Thin out the cells at the read ports of the node buffer
+# The 64 read-data pins of each 64x64 register file lie within 6.1 um of its east face, and their
+# nets fan out to the context and parameter units. Filled to the placement density, the strip beside
+# them left 38 gcells above 90% of the tracks at global route, so it is held to half that density.
+set read_keepout_depth 6.0
+set read_keepout_density 30
+foreach inst $node_rams {
+  set read_low {}
+  set read_high {}
+  foreach iterm [$inst getITerms] {
+    if {[string match rdata_out* [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend read_low [$box yMin]
+      lappend read_high [$box yMax]
+    }
+  }
+  set face [expr {[microns [[$inst getBBox] xMax]] + $halo}]
+  set bottom [expr {[microns [tcl::mathfunc::min {*}$read_low]] - $halo}]
+  set top [expr {[microns [tcl::mathfunc::max {*}$read_high]] + $halo}]
+  create_blockage -region [list $face $bottom [expr {$face + $read_keepout_depth}] $top] \
+    -max_density $read_keepout_density
+  puts [format "Read-port keep-out of %s: x %.2f-%.2f, y %.2f-%.2f at %d%%" [$inst getName] $face \
+    [expr {$face + $read_keepout_depth}] $bottom $top $read_keepout_density]
+  set read_port_top([$inst getName]) $top
+}
+
 # Constrain the pins by interface
 proc ports_matching {patterns} {
   set names {}
@@ -210,8 +236,23 @@ set depth_box [[lindex $depth_rams 0] getBBox]
 set depth_bottom [microns [$depth_box yMin]]
 
 # Node stream opposite column A, luma modes south of it
-set_io_pin_constraint -pin_names [ports_matching {node_valid node_data* node_ready}] \
-  -region [edge_region left $column_a_y $column_a_top]
+# Each 64-bit slice of node_data goes opposite the register file that it writes, clear of that
+# macro's read-data pins. As one group the 192 bits stood in 18.5 um opposite g_sram[1], and their
+# wires crossed the column into the read-data pins of that macro.
+foreach inst $node_rams {
+  regexp {g_sram\D*(\d+)} [$inst getName] -> slice_index
+  set slice_bottom $read_port_top([$inst getName])
+  set slice_top [microns [[$inst getBBox] yMax]]
+  set slice_pins {}
+  for {set bit [expr {64 * $slice_index}]} {$bit < 64 * ($slice_index + 1)} {incr bit} {
+    lappend slice_pins "node_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $slice_pins -region [edge_region left $slice_bottom $slice_top]
+  set_io_pin_constraint -group -order -pin_names $slice_pins
+  if {$slice_index == 1} {
+    set_io_pin_constraint -pin_names {node_valid node_ready} -region [edge_region left $slice_bottom $slice_top]
+  }
+}
 set_io_pin_constraint -pin_names [ports_matching {luma_valid luma_data* luma_ready}] \
   -region [edge_region left $core_bottom [expr {$column_a_y - $halo}]]
 
@@ -235,7 +276,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 
 # Keep every bus in bit order along its edge
-foreach bus {node_data luma_data depth_data result_data} {
+foreach bus {luma_data depth_data result_data} {
   set_io_pin_constraint -group -order -pin_names [ports_matching $bus*]
 }
 

@@ -18,6 +18,15 @@ report_floating_nets -verbose
 # Weak drivers left by synthesis (x1 flops on seven loads) cost up to 80 ps on the lane multipliers.
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,clone"
 
+# Turn the read-port keep-outs soft
+# The legalizer takes a partial blockage as a full one and fails the end cells inside it. Global
+# placement has already spread the cells, and repair buffers may still go there.
+foreach blockage [[block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0.0 && [$blockage getMaxDensity] < 100.0} {
+    $blockage setSoft
+  }
+}
+
 # Legalize
 detailed_placement
 optimize_mirroring
