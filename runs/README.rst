@@ -263,6 +263,15 @@ parasitics at every corner.
      -
      -
      - 2.61% at M7 10.8 um and M8, M9 21.6 um; 1.29% at 5.4 and 10.8 um; see `grid-1 <grid-1.rst>`_
+   * - grt-D
+     - 7250e12
+     - flow from the floorplan of release-1.1 to global route, node pins by slice, read-port keep-outs
+     - -39.9 (grt)
+     - -441.2 (grt)
+     - +5.1 (FF, flow)
+     - 0
+     -
+     - worst gcell 93% against 125%, 1 gcell above 90% against 38; see `grt-D <grt-D.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff
