@@ -71,7 +71,8 @@ $(RESULTS)/5_3_fill.odb: $(STAMPS)/fill.hash
 # The first session times the extracted layout and lists the Vt swaps, the second makes them.
 $(STAMPS)/eco.hash: $(RESULTS)/5_3_fill.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,eco,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_4_eco.tcl \
-		$(FLOW_DIR)/scripts/5_4_eco_apply.tcl,$(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_GUARD))
+		$(FLOW_DIR)/scripts/5_4_eco_apply.tcl,$(ECO_HOLD_MARGIN) $(ECO_SETUP_GUARD) $(ECO_SETUP_MARGIN) $(ECO_HOLD_GUARD) \
+		$(ECO_SETUP_PASSES))
 
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash
 	$(call run_stage,5_4_eco)

@@ -55,6 +55,11 @@ export ECO_SETUP_GUARD = 30
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_GUARD = 5
 
+# Each setup pass speeds one cell of each late path, so a stage whose endpoint has many launching
+# flops needs a pass for each. In the trial of the SRAM port gates all ten passes still swapped a
+# product flop of the COST stage, and setup at SS ended at -1.1 ps.
+export ECO_SETUP_PASSES = 40
+
 # Global and detailed routing
 export ROUTE_ADJUST_M2 = 0.30
 export ROUTE_ADJUST_M3 = 0.25

@@ -122,7 +122,7 @@ foreach name [dict keys $swaps] {
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_guard $::env(ECO_HOLD_GUARD)
 set sped {}
-for {set pass 1} {$pass <= 10} {incr pass} {
+for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
   set chosen 0
   set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
                    -endpoint_path_count 1 -slack_max $setup_margin]
