@@ -272,6 +272,15 @@ parasitics at every corner.
      - 0
      -
      - worst gcell 93% against 125%, 1 gcell above 90% against 38; see `grt-D <grt-D.rst>`_
+   * - gates-1
+     - 8ec0fb1
+     - flow from synthesis to GDS with the SRAM port gates, in a clone, ECO run again with 40 setup passes
+     - +3.2
+     - 0
+     - +3.3 (FF, flow)
+     - 0
+     - 0
+     - skew 79.6 ps at the tree, 51.0 ps with one register moved; 0 route violations in 5 iterations; 53.89 mW; see `gates-1 <gates-1.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff

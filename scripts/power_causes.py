@@ -123,6 +123,8 @@ def main():
     labels = read_labels(args.labels)
     activity_path = os.path.join(os.path.dirname(os.path.normpath(power_dir)), "activity", "activity.tcl")
     activity = read_activity(activity_path)
+    if "clk" not in activity:
+        fail(f"{activity_path} has no activity for clk")
     libraries = sorted(glob.glob(os.path.join(power_dir, "macro*.lib")))
     if not libraries:
         fail(f"no macro views in {power_dir}")
@@ -153,9 +155,10 @@ def main():
                 if enable_key not in activity:
                     fail(f"no activity for SRAM enable {enable_key}")
                 mw = energy * 1e-12 * activity[key][0] * 1e3
+                free_mw = energy * 1e-12 * activity["clk"][0] * 1e3
                 pin_power += mw
                 access = activity[enable_key][1]
-                ports.append((name, pin, port, mw, access, mw * (1.0 - access)))
+                ports.append((name, pin, port, mw, access, free_mw * (1.0 - access), free_mw - mw))
             if master not in assigned:
                 fail(f"the limits give no power for {master}")
             sram_assigned += assigned[master]
@@ -233,14 +236,20 @@ def main():
         print(f"{clock:52s} {enable:>8s} {count:9d} {mw:8.3f}")
 
     print(f"\nSRAM ports{title}: clock-pin power, share of cycles accessed, saving of a gated clock (mW)")
-    print(f"{'macro':44s} {'pin':5s} {'port':15s} {'clock pin':>9s} {'accessed':>9s} {'saving':>8s}")
-    saving = 0.0
-    for name, pin, port, mw, access, save in ports:
-        saving += save
-        figures["ports"].append({"macro": name, "pin": pin, "mw": mw, "accessed": access, "saving_mw": save})
-        print(f"{name:44s} {pin:5s} {port:15s} {mw:9.3f} {100 * access:8.2f}% {save:8.3f}")
-    print(f"{'all ports':66s} {sum(port[3] for port in ports):9.3f} {'':9s} {saving:8.3f}")
-    figures["port_saving_mw"] = saving
+    print("Predicted is the ungated pin's power in the cycles without access, measured is the ungated pin's")
+    print("power less the pin's power in this run.")
+    print(f"{'macro':44s} {'pin':5s} {'port':15s} {'clock pin':>9s} {'accessed':>9s} {'predicted':>9s} {'measured':>9s}")
+    predicted = 0.0
+    measured = 0.0
+    for name, pin, port, mw, access, predict, saved in ports:
+        predicted += predict
+        measured += saved
+        figures["ports"].append({"macro": name, "pin": pin, "mw": mw, "accessed": access,
+                                 "predicted_saving_mw": predict, "measured_saving_mw": saved})
+        print(f"{name:44s} {pin:5s} {port:15s} {mw:9.3f} {100 * access:8.2f}% {predict:9.3f} {saved:9.3f}")
+    print(f"{'all ports':66s} {sum(port[3] for port in ports):9.3f} {'':9s} {predicted:9.3f} {measured:9.3f}")
+    figures["port_predicted_saving_mw"] = predicted
+    figures["port_measured_saving_mw"] = measured
     if args.json:
         with open(args.json, "w") as handle:
             json.dump(figures, handle, indent=1)
