@@ -37,6 +37,11 @@ export CLOCK_SLEW_LIMIT = 60
 export SETUP_MARGIN = 0
 export HOLD_MARGIN = 5
 
+# Setup repair may swap the scan flop between its Vt flavours, of one footprint. In gates-1 the worst
+# paths at global route (-38.8 ps) started at LVT product flops of the COST stage, which only the
+# routed ECO could speed.
+export SETUP_FLOP_CELLS = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL
+
 # Hold repair may use the kit's delay cells, which the platform bars with its other weak cells. At
 # the fast corner HB4xp67 gives about 38 ps in 0.102 um2, twice the delay per area of BUFx2.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R

@@ -260,7 +260,7 @@ if {$clone_count} {
 # Repair slew and capacitance, then setup at the slow corner
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_setup
 report_corner_slack "Slack after setup repair"
 
 # Repair hold at both corners

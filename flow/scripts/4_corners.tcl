@@ -44,6 +44,16 @@ proc report_corner_slack {title} {
   report_tns -digits 1
 }
 
+# Repair setup with the scan flop's Vt flavours freed
+# The platform bars every scan flop, so the repair could not speed a launching flop, and the
+# lanes' COST stage, which starts at 80 ps of clock-to-output in LVT, stayed for the routed ECO.
+proc repair_setup {args} {
+  set flops [get_lib_cells $::env(SETUP_FLOP_CELLS)]
+  unset_dont_use $flops
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 {*}$args
+  set_dont_use $flops
+}
+
 # Repair hold with the delay cells freed
 # They stay barred for every other repair.
 proc repair_hold {} {

@@ -46,7 +46,7 @@ repair_design
 estimate_parasitics -global_routing
 # Buffer removal in the incremental route stopped the router with GRT-0228 (an edge usage of 65535)
 # on the outline of 104.49 x 135.837 um, at 8 threads and again at 4. Without it the repair ran through.
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_setup -skip_buffer_removal
 repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
