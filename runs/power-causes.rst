@@ -222,5 +222,7 @@ cells draw 0.21 mW and are not a cause of power.
 Measured
 --------
 
-The column of measured savings is filled from the release-1.2 run; see the
-release record.
+The first layout with the port gates, gates-1, read 53.89 mW on the same
+workload and method. Its SRAM clock pins drew 20.535 mW, 11.413 mW less, as
+predicted, and its ten ICGx8DC gates added 0.131 mW. The release record of
+release 1.2 gives the table of the released layout beside this one.
