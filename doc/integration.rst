@@ -148,7 +148,7 @@ bus runs in order of its bit index, from south to north on the west and east
 edges and from west to east on the south edge, with the pins 0.096 µm apart.
 The LEF of the views gives every pin's shape.
 
-.. list-table:: Signal pins of release-1.1
+.. list-table:: Signal pins of release-1.2
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -162,8 +162,17 @@ The LEF of the views gives every pin's shape.
      - y = 15.468 to 18.636
    * - West
      - M4
-     - ``node_valid``, ``node_ready``, ``node_data[0]`` to ``node_data[191]``
-     - y = 55.692 to 74.220
+     - ``node_data[0]`` to ``node_data[63]``
+     - y = 42.540 to 48.588
+   * - West
+     - M4
+     - ``node_data[64]`` to ``node_data[127]``, ``node_valid``,
+       ``node_ready``
+     - y = 62.316 to 68.556
+   * - West
+     - M4
+     - ``node_data[128]`` to ``node_data[191]``
+     - y = 94.284 to 100.332
    * - East
      - M4
      - ``result_data[0]`` to ``result_data[191]``, ``result_valid``

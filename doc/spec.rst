@@ -765,9 +765,15 @@ the estimated outline.
      - 119.2 µm
      - 6.3 µm
 
-The node pins are spread along the stretch opposite the node-buffer column
-(194 pins over 88 µm, 0.45 µm or nine M4 tracks apart), and the luma pins lie
-south of them. The result pins face RES in the middle of the east edge, and
+Each 64-bit slice of ``node_data`` stands opposite the register file that it
+writes, above that macro's read-data pins, in bit order and two M4 tracks
+(0.096 µm) apart, and ``node_valid`` and ``node_ready`` follow the middle
+slice. The floorplan also holds the strip of 6 µm beside each of those
+read-data pins to 30% density during global placement. In release 1.1 all
+node pins stood in 18.5 µm opposite the middle register file, and their wires
+and port buffers crowded the strip beside its read-data pins, which read 125%
+of the tracks at global route (grt-D in the runs folder). The luma pins lie
+south of the node pins. The result pins face RES in the middle of the east edge, and
 the depth pins lie south of them. Every pitch is many times the M4 pitch of
 0.048 µm, so the pins leave room for their buffers and for routing.
 
