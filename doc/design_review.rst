@@ -227,7 +227,7 @@ and a cover.
        43 ps at SS into 27 fF) and the tree stage places each at its clock
        pin.
      - clock check and sign-off ``clocks`` in release-1.2
-     - open until release-1.2
+     - passes (release-1.2: 26.6 ps at TT, 33.4 ps at SS)
    * - G2
      - The gate's delay (36 ps at SS) sits in the SRAM clock path, so an
        SRAM hung where release 1.1 hung it is clocked later and its inputs
@@ -236,7 +236,7 @@ and a cover.
      - The gates of an SRAM hang on that SRAM's buffer, so the clock steps
        move them, and the skew guard still counts the macro pins.
      - ``make hold-causes`` in release-1.2
-     - open until release-1.2
+     - passes (release-1.2: 244 hold cells on SRAM inputs against 219)
    * - G3
      - The gate's enable is timed against the gate's clock, one gate delay
        ahead of the macro's, so a step that keeps the macro's input setup
@@ -245,7 +245,7 @@ and a cover.
      - The steps' setup guard counts the gates' enable pins with the macro's
        inputs.
      - sign-off ``slack`` (setup and gating) in release-1.2
-     - open until release-1.2
+     - passes (release-1.2)
    * - G4
      - A port whose clock stops must hold its read data as it did with its
        enable low. The kit's model of fakeram7_256x32 drives the read data
@@ -262,7 +262,7 @@ and a cover.
      - moderate
      - The outline uses the growth that release-1.1 measured, 1.197.
      - floorplan check in release-1.2
-     - open until release-1.2
+     - passes (release-1.2: 13,685 µm², 52.69%)
    * - G6
      - A mutant that holds a gate's enable at 1 runs a clock that could stop,
        which no port can show.

@@ -6,9 +6,10 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. The figures come from release-1.1, the run of
-``make signoff`` that passed the whole sign-off for release 1.1. What changed
-since release 1.0 is listed under *Changes since release 1.0*.
+*Cabourg-CRE specification*. The figures come from release-1.2, the run of
+``make signoff`` that passed the whole sign-off for release 1.2. What changed
+since release 1.1 is listed under *Changes since release 1.1*, and what
+changed before that under *Changes since release 1.0*.
 
 Streams
 -------
@@ -206,8 +207,9 @@ one trunk buffer (``clkbuf_trunk``, routed at double width and spacing),
 which feeds the block's own tree: a root buffer, 25 clock gates for the
 pipeline's register groups, and leaf buffers. Each SRAM has a clock buffer of
 its own, fed from a level of the tree that clocks it ahead of the registers
-that write it, by what its inputs' hold needs (specification, section
-*Clocking*). Shift mode uses the same pin at 100 MHz, with every gate open.
+that write it, by what its inputs' hold needs, and the buffer drives a clock
+gate for each of the SRAM's ports, which passes the clock only in cycles in
+which that port is accessed (specification, section *Clocking*). Shift mode uses the same pin at 100 MHz, with every gate open.
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from ``clk``. Balance your tree so that your registers
@@ -216,7 +218,7 @@ which means that ``clk`` must reach the block's pin earlier than your
 registers by the mean arrival below. If your tool balances on a macro's clock
 pin, give it that figure as the pin's insertion delay.
 
-.. list-table:: Clock arrival of release-1.1
+.. list-table:: Clock arrival of release-1.2
    :header-rows: 1
 
    * - Figure
@@ -224,15 +226,15 @@ pin, give it that figure as the pin's insertion delay.
      - FF
    * - Mean arrival at the registers, from which sign-off counts the port
        budgets
-     - 258.5 ps
-     - 165.9 ps
+     - 265.4 ps
+     - 169.3 ps
    * - Mean arrival in the timing-model sessions (no driving cell at
        ``clk``)
-     - 247.3 ps
-     - 160.1 ps
+     - 254.2 ps
+     - 163.5 ps
    * - Arrival at the register and SRAM clock pins, clock check
-     - 255.2 to 307.9 ps
-     - 156.5 to 205.9 ps
+     - 253.9 to 316.2 ps
+     - 152.3 to 203.3 ps
 
 The specification, section *Clocking*, gives the limits on insertion delay
 and skew.
@@ -249,7 +251,7 @@ flop is the one whose SI pin ``scan_in[i]`` drives. Every flop inverts what it s
 a QN output), so a chain of odd length delivers its bits inverted. The SRAMs
 are not scanned, and their contents are lost in shift mode.
 
-.. list-table:: Scan chains of release-1.1
+.. list-table:: Scan chains of release-1.2
    :header-rows: 1
    :widths: 8 10 36 36 10
 
@@ -260,43 +262,43 @@ are not scanned, and their contents are lost in shift mode.
      - At ``scan_out[i]``
    * - 0
      - 640
-     - ``g_group[1].g_lane[2].u_lane.product[28]``
-     - ``u_param.context_costs[80]``
+     - ``u_luma_map.port_data[3]``
+     - ``u_context.header_distortion[24]``
      - true
    * - 1
      - 639
-     - ``g_group[0].g_lane[3].u_lane.distortion_bin[22]``
-     - ``u_param.context_costs[271]``
+     - ``u_param.ctu_y[3]``
+     - ``g_group[1].g_lane[0].u_lane.distortion_bin[20]``
      - inverted
    * - 2
      - 639
-     - ``g_group[0].g_lane[3].u_lane.distortion_bin[19]``
-     - ``u_param.context_costs[192]``
+     - ``u_param.room_y[6]``
+     - ``g_group[1].g_lane[0].u_lane.distortion_bin[9]``
      - inverted
    * - 3
      - 639
-     - ``u_luma_map.port_data[5]``
-     - ``u_param.context_costs[389]``
+     - ``u_luma_map.port_data[9]``
+     - ``g_group[1].g_lane[0].u_lane.distortion_bin[19]``
      - inverted
    * - 4
      - 639
-     - ``g_group[0].g_lane[0].u_lane.legal_bin``
-     - ``g_group[0].g_lane[2].u_lane.distortion_multiply_1[9]``
+     - ``g_group[0].g_lane[0].u_lane.key[12]``
+     - ``g_group[1].g_lane[1].u_lane.legal_multiply_1``
      - inverted
    * - 5
      - 639
-     - ``g_group[0].g_lane[0].u_lane.lambda_bin[12]``
-     - ``g_group[0].g_lane[1].u_lane.rate[6]``
+     - ``g_group[0].g_lane[0].u_lane.key[1]``
+     - ``g_group[1].g_lane[3].u_lane.product[15]``
      - inverted
    * - 6
      - 639
-     - ``g_group[0].g_lane[0].u_lane.lambda_bin[11]``
-     - ``u_select.result_fields[1]``
+     - ``u_select.running_key[2]``
+     - ``g_group[1].g_lane[0].u_lane.lambda_bin[14]``
      - inverted
    * - 7
      - 639
-     - ``u_select.slot_split_rate[1][39]``
-     - ``u_select.result_fields[22]``
+     - ``u_select.slot_split_rate[2][13]``
+     - ``g_group[1].g_lane[1].u_lane.product[13]``
      - inverted
 
 The flop names are those of the netlist without the suffix that synthesis
@@ -313,14 +315,19 @@ every 10.8 µm. Connect your grid to every strap. The block's sign-off feeds
 each rail at these pin shapes as ideal supplies and judges the static drop
 from there down to the cells and SRAMs.
 
-With the sustained workload at the typical corner the block draws 65.2 mW,
-of which the SRAMs take 45.4 mW: 12.5 mW that the specification assigns to
-them, 32.0 mW that their Liberty charges to their clock pins, and about
-0.9 mW of leakage and pin switching. Sign-off reads a static drop of 1.31%
-(9.15 mV) on VDD and 1.25% on VSS, worst at the node-buffer SRAMs near the
-west edge. The specification's limit of 2% covers the block from its M9 pins
-down. If your chip holds the same 2% from its supply to the cells, 0.69%
-(4.8 mV at 0.7 V) is left for your grid up to these pins. Both figures are
+With the sustained workload at the typical corner the block draws 53.9 mW,
+of which the SRAMs take 34.0 mW: 12.5 mW that the specification assigns to
+them, 20.5 mW that their Liberty charges to their clock pins in the cycles in
+which the port gates let the clock through, and about 0.9 mW of leakage and
+pin switching. The registers draw 7.5 mW, the clock tree and its gates
+5.9 mW, the logic 4.4 mW and the buffers that the flow added 1.8 mW. The
+SRAM share follows the accesses, so a workload that reads the depth line or
+the luma banks more often than the sustained one draws more. Sign-off reads a
+static drop of 1.28% (8.98 mV) on VDD and 1.23% on VSS, worst at the
+node-buffer SRAMs near the west edge. The specification's limit of 2% covers
+the block from its M9 pins down. If your chip holds the same 2% from its
+supply to the cells, 0.72% (5.0 mV at 0.7 V) is left for your grid up to
+these pins. Both figures are
 estimates, as described under *Estimates*.
 
 Hand-off views
@@ -417,10 +424,10 @@ Note the following when you time the block with these models:
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
-SPEF. The final database of release-1.1 has no such name, so its views are the
+SPEF. The final database of release-1.2 has no such name, so its views are the
 netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of release-1.1 (rising data, clock to output at the
+.. list-table:: Timing models of release-1.2 (rising data, clock to output at the
    smallest load)
    :header-rows: 1
 
@@ -428,20 +435,20 @@ netlist and SPEF of the flow unchanged.
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 247.3 ps
-     - 160.1 ps
+     - 254.2 ps
+     - 163.5 ps
    * - Clock tree path at ``clk``, min and max
-     - 220.4 and 280.7 ps
-     - 139.5 and 189.6 ps
+     - 217.6 and 288.7 ps
+     - 134.0 and 187.2 ps
    * - Clock to output, 187 outputs
-     - 381.6 to 502.3 ps
-     - 222.1 to 294.7 ps
+     - 386.6 to 502.6 ps
+     - 230.4 to 299.2 ps
    * - Setup at the inputs, 300 inputs
-     - -137.5 to 83.0 ps
-     - -103.9 to 17.4 ps
+     - -138.0 to 85.1 ps
+     - -104.0 to 31.3 ps
    * - Hold at the inputs, 300 inputs
-     - 50.5 to 176.2 ps
-     - 74.6 to 124.9 ps
+     - 13.6 to 177.7 ps
+     - 60.4 to 125.2 ps
 
 The hold values are large because the clock reaches the registers about
 250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
@@ -472,7 +479,7 @@ shift mode either way. If you time shift mode in OpenSTA from the netlist and
 the shift-mode SDC, make the same change, or most of the block is left
 untimed.
 
-On the release-1.1 database the shift models agree with the function-mode
+On the release-1.2 database the shift models agree with the function-mode
 models to within 0.001 ps. The scan flop checks D and SI against the clock whatever
 SE holds, and every clock gate passes the clock in both modes, so the arcs are
 the same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in
@@ -512,25 +519,26 @@ others.
        section *Stage slack*, otherwise the part of the rule that it misses
 
 A stage that matches no pin, or whose pins are all untimed, stands in the
-table as a line that starts with ``MISS``. On the release-1.1 database RD uses
-70.3% of the period (250.0 ps of slack). Its worst path runs from the PARAM
-field counter (``u_param.field_index[2]``) to the read enable of
-``u_node_buffer.g_sram[2]``, because RD counts every path into its pins, as
-the other stages do. The other nine stages use 90.3% to 99.3%.
+table as a line that starts with ``MISS``. On the release-1.2 database RD uses
+70.3% of the period (250.0 ps of slack), as on release-1.1, where its worst
+path ran from the PARAM field counter (``u_param.field_index[2]``) to the
+read enable of ``u_node_buffer.g_sram[2]``, because RD counts every path
+into its pins, as the other stages do. The other nine stages use 90.9% to
+99.7%.
 
 .. code-block:: text
 
    stage endpoints   slack (ps)  used (ps)   used %  verdict
    RD           21        250.0      591.7     70.3  ok
-   HDR         161         73.8      767.9     91.2  ok
-   NBR         383          6.1      835.6     99.3  ok
-   CTX         511         82.0      759.7     90.3  ok
-   BIN         456         16.3      825.4     98.1  ok
-   MUL1        856          5.9      835.8     99.3  ok
-   MUL2        336         15.2      826.5     98.2  ok
-   COST        208         16.8      824.9     98.0  ok
-   MIN          56          9.9      831.8     98.8  ok
-   RES         186         20.3      821.4     97.6  ok
+   HDR         161         76.4      765.3     90.9  ok
+   NBR         383         42.4      799.3     95.0  ok
+   CTX         511         23.1      818.6     97.3  ok
+   BIN         456         13.4      828.3     98.4  ok
+   MUL1        856         10.5      831.2     98.8  ok
+   MUL2        336          2.3      839.4     99.7  ok
+   COST        208         22.1      819.6     97.4  ok
+   MIN          56          8.1      833.6     99.0  ok
+   RES         186         21.8      819.9     97.4  ok
 
 ``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
 after the clock tree, with a row for the original and one for each copy.
@@ -557,7 +565,7 @@ Instances carry their netlist names, without the escapes of the database.
      - Scan chain of the instance, traced on the netlist of the final
        database
 
-.. list-table:: Cloned registers of the release-1.1 database
+.. list-table:: Cloned registers of the release-1.2 database
    :header-rows: 1
 
    * - Register
@@ -566,15 +574,74 @@ Instances carry their netlist names, without the escapes of the database.
      - Fanout after, each
      - Chains
    * - ``u_select.bin_pass[0]$_SDFF_PP0_``
-     - 407
+     - 397
      - 16
-     - 26 to 28
+     - 25 or 26
      - all eight
    * - ``u_select.bin_pass[1]$_SDFF_PP0_``
-     - 207
+     - 202
      - 8
      - 26 or 27
      - 0 and 2 to 7
+
+Changes since release 1.1
+-------------------------
+
+Release 1.2 has the function, the latency, the outline and the constraints
+of release 1.1, and draws less power. Each SRAM port is now clocked through
+a clock gate of its own, so the SRAMs' clock pins draw power only in the
+cycles in which their ports are accessed. Take the views of release 1.2 as a
+whole, and check the following where your design rests on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - Power at TT, sustained workload
+     - 65.2 mW, 45.4 mW of it in the SRAMs
+     - 53.9 mW, 34.0 mW of it in the SRAMs
+   * - SRAM clock pins
+     - 32.0 mW, every pin clocked in every cycle
+     - 20.5 mW, each pin clocked in the cycles in which its port is
+       accessed
+   * - Static drop on VDD
+     - 1.31% (9.15 mV)
+     - 1.28% (8.98 mV)
+   * - SRAM clocks
+     - one buffer for each SRAM on the register tree
+     - the same buffer, driving one ICGx8DC for each port, enabled by the
+       port's read, write or chip enable and opened by ``scan_en``
+   * - Node pins on the west edge
+     - ``node_valid``, ``node_ready`` and ``node_data[191:0]`` at
+       y = 55.692 to 74.220 µm
+     - three slices of ``node_data`` at y = 42.540 to 48.588, 62.316 to
+       68.556 (with ``node_valid`` and ``node_ready``) and 94.284 to
+       100.332 µm
+   * - Mean clock arrival, sign-off (SS, FF)
+     - 258.5 ps, 165.9 ps
+     - 265.4 ps, 169.3 ps
+   * - Mean clock arrival in the timing models (SS, FF)
+     - 247.3 ps, 160.1 ps
+     - 254.2 ps, 163.5 ps
+   * - Timing models, clock to output (SS)
+     - 381.6 to 502.3 ps
+     - 386.6 to 502.6 ps
+   * - Timing models, hold at the inputs (SS)
+     - 50.5 to 176.2 ps
+     - 13.6 to 177.7 ps
+   * - Scan chains
+     - 640 and 639 flops
+     - the same lengths and polarity, with other first and last flops
+       (table under *Scan*)
+
+Move your node stream's pins to the three slices, rebalance your tree to the
+new mean arrival, and rerun your scan pattern generation on the new netlist.
+The ports, their directions and the interface rules are unchanged. If your
+power budget counts on the sustained workload, note that the SRAMs' share
+now follows their accesses.
 
 Changes since release 1.0
 -------------------------
@@ -645,8 +712,8 @@ should treat them as estimates:
   derate it by 10% at every corner, and every arc of the timing models that
   starts or ends at an SRAM rests on that view.
 - The SRAMs' power is the sum of what their Liberty states (1.345 pJ on each
-  edge of every clock pin in every cycle, 32.0 mW over the ten clock pins at
-  1.188 GHz, whether the SRAM is accessed or not) and the power that the
+  edge of a clock pin, whatever the enables, 20.5 mW over the ten gated
+  clock pins on the sustained workload at 1.188 GHz) and the power that the
   specification assigns to each macro (12.5 mW in all). The static drop is
   computed with that current, so it is an estimate too, most likely a high one.
 - The activity of the power figure comes from a simulation of the sustained

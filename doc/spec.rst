@@ -607,7 +607,9 @@ at H = 1.3 W. Release 1.0 used the growth that clean-1 measured from
 synthesis to the filled layout. Release 1.1 orders the scan chains by clock
 branch, clocks the SRAMs ahead of their registers and repairs hold with
 delay cells, and uses the growth that hold-1 measured with that flow from
-synthesis to global route.
+synthesis to global route. Release 1.2 uses the growth that release-1.1
+measured from synthesis to global route, which keeps release 1.1's die with
+the port gates' cells added.
 
 .. list-table:: Outline at RTL freeze and in each release
    :header-rows: 1
@@ -616,15 +618,19 @@ synthesis to global route.
      - route-1, first outline
      - clean-1, outline of release 1.0
      - hold-1, outline of release 1.1
+     - release-1.1, outline of release 1.2
    * - Standard-cell area, routed (fill and decap left out)
      - 5,146.7 µm² (taps left out)
      - 5,283 µm² (taps included)
      - 5,035 µm² at global route (taps included)
+     - 5,004.2 µm² at global route (taps included)
    * - Growth from synthesis (4,180.1 µm²) to routing
      - 1.23
      - 1.264
      - 1.203
+     - 1.197, applied to 4,191.1 µm²
    * - Macro area
+     - 1,685.4 µm²
      - 1,685.4 µm²
      - 1,685.4 µm²
      - 1,685.4 µm²
@@ -632,13 +638,16 @@ synthesis to global route.
      - 12,890.8 µm²
      - 13,149.2 µm²
      - 12,668.1 µm²
+     - 12,645.4 µm²
    * - Die, W x H with H = 1.3 W (width rounded up to 0.27 µm)
      - 103.410 x 134.433 µm
      - 104.490 x 135.837 µm, 14,194 µm²
      - 102.600 x 133.380 µm, 13,685 µm²
+     - 102.600 x 133.380 µm, 13,685 µm²
    * - Core, inset by 2.16 µm and cut to whole rows
      - 99.09 x 129.87 µm
      - 100.17 x 131.49 µm, 13,171 µm²
+     - 98.28 x 129.06 µm, 12,684 µm²
      - 98.28 x 129.06 µm, 12,684 µm²
 
 The die area stays within the limit of 14,300 µm² given under *Area*.
@@ -840,11 +849,13 @@ which is 280 to 360 ps. That is close to the limit, so the trunk uses the
 fastest buffers and the leaves are kept to three levels. The tree builder
 leaves some leaf buffers at the taps of its H-tree, far from their
 registers, so the flow moves every leaf buffer that stands more than 10 µm
-from the centre of its registers' clock pins to that centre. The routed run
-release-1.1 measured 255.2 to 307.9 ps of insertion and 52.8 ps of skew at
-the slow corner, from ``clk`` to every register and SRAM clock pin, with the
-SRAMs clocked 255.2 to 281.7 ps after ``clk`` and the free registers 259.0 to
-300.5 ps.
+from the centre of its registers' clock pins to that centre. It also moves
+every register that the tree builder hangs on a net that drives tree buffers
+to the nearest leaf net below it, since one such register alone set the skew
+at 79.6 ps in the trial gates-1. The routed run release-1.2 measured 253.9 to
+316.2 ps of insertion and 62.3 ps of skew at the slow corner, from ``clk`` to
+every register and SRAM clock pin, with the SRAM clock pins at 253.9 to
+294.4 ps after ``clk`` and the free registers at 261.9 to 301.9 ps.
 
 Power grid
 ----------
@@ -935,21 +946,24 @@ macros take 45.4 mW. On the outline of release-1.0 the drop is 1.30%
 The macro figure is well above the 12.5 mW of the estimate table. Sign-off
 adds the power that the table assigns to each SRAM to what the SRAM's
 Liberty states, and the platform's SRAM views, which exist for the typical
-corner only, charge 1.345 pJ on each edge of every clock pin in every cycle,
-whether the SRAM is accessed or not. At 1.188 GHz that is 3.2 mW a clock
-pin, or 32.0 mW over the ten clock pins of the six SRAMs. Their leakage
-(0.8 mW) and the switching of their input pins (0.2 mW) make up the rest.
-The drop is therefore computed with about 33 mW more SRAM current than the
-table assigns, drawn at the SRAMs' own supply pins near the west edge, where
-the worst drop lies. The power and the drop both rest on the SRAMs'
-typical-only views, so they are estimates, and for the SRAMs most likely
-high ones.
+corner only, charge 1.345 pJ on each edge of a clock pin, whatever the
+enables. At 1.188 GHz that is 3.2 mW for a clock pin that runs in every
+cycle, or 32.0 mW over the ten clock pins of release 1.1. With the port gates
+of release 1.2 a pin's clock runs only in the cycles in which its port is
+accessed, and the ten pins draw 20.5 mW on the sustained workload, of which
+18.7 mW are the node buffer's six pins, accessed in 97.7% of the cycles.
+Their leakage (0.8 mW) and the switching of their input pins (0.1 mW) make up
+the rest. The drop is therefore computed with about 21 mW more SRAM current
+than the table assigns, drawn at the SRAMs' own supply pins near the west
+edge, where the worst drop lies. Release 1.2 reads 1.28% (8.98 mV) at
+53.9 mW. The power and the drop both rest on the SRAMs' typical-only views,
+so they are estimates, and for the SRAMs most likely high ones.
 
 Test
 ----
 
 Every flop is a scan flop (SDFHx1_ASAP7_75t_L, or its RVT flavour where the
-ECO slowed a flop for hold, or its SLVT flavour where it sped one for setup), and the flow stitches them into eight chains
+ECO slowed a flop for hold, or its SLVT flavour where setup repair or the ECO sped one), and the flow stitches them into eight chains
 from ``scan_in[i]`` to ``scan_out[i]`` on the south edge. The chains are of
 equal length, within one flop. After global placement each chain takes the
 flops of one vertical stripe of the core, which keeps its wires short. Once
@@ -1096,6 +1110,18 @@ extracted layout, and the ECO on the routed database mends the rest by
 swapping Vt flavours. The repair may use the kit's delay cells HB1xp67 to
 HB4xp67 in RVT, which the platform otherwise bars with its weak cells,
 because HB4xp67 gives twice the delay per area of BUFx2 at FF.
+
+Setup repair
+~~~~~~~~~~~~
+
+Setup is repaired after the clock tree and at global route with the scan
+flop's three Vt flavours freed, which the platform bars with every scan
+flop. The lanes' MUL2 and COST stages start at LVT product and rate
+registers with 80 ps of clock to output at SS, so without the flops the
+repair stopped at -14.9 ps on gates-1, and with them it reached +0.3 ps on
+the same placement. Release 1.2 made 341 flops SLVT. The ECO then takes up
+to 40 passes, each of which speeds one cell of each path that is still late,
+because such an endpoint has dozens of launching flops.
 
 Minimum
 ~~~~~~~

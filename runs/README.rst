@@ -281,6 +281,33 @@ parasitics at every corner.
      - 0
      - 0
      - skew 79.6 ps at the tree, 51.0 ps with one register moved; 0 route violations in 5 iterations; 53.89 mW; see `gates-1 <gates-1.rst>`_
+   * - release-1.2a
+     - 8ec0fb1
+     - make signoff from a clean checkout of e205c10, stopped in detailed routing
+     - -46.0 (grt)
+     - -1,065.3 (grt)
+     - +4.0 (FF, flow)
+     - 0
+     -
+     - stages identical to release-1.2b up to routing; see `release-1.2 <release-1.2.rst>`_
+   * - release-1.2b
+     - 8ec0fb1
+     - make signoff from a clean checkout of d213964, whole sign-off, stopped in the own checks
+     - +2.1
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 53.86 mW; failed electrical, slew 327.3 ps at SS on one clone net; see `release-1.2 <release-1.2.rst>`_
+   * - release-1.2
+     - 8ec0fb1
+     - make signoff from a clean checkout of 774b693, GDS, whole sign-off and --release
+     - +2.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 34,077 placed cells, 52.69%, 1,121 hold cells (114.4 µm²), 53.86 mW, SIGNOFF PASS and --release PASS; see `release-1.2 <release-1.2.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff
@@ -289,7 +316,12 @@ SIGNOFF_FLAGS=--record``). Later runs are held within 2% of it.
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
 
+Two records read a finished run rather than make one: hold-causes.rst counts
+the hold cells of release-1.0 and release-1.1 by cause, and power-causes.rst
+splits the power of release-1.1 by cause, with the saving predicted for each
+SRAM port before the port gates were built.
+
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of release-1.1 (``results/6_final.odb``), and every
+it from the final database of release-1.2 (``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.
