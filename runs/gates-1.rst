@@ -59,6 +59,13 @@ at global route (release-1.1: -4.0 and -15.6 ps). The worst paths run from the
 ``product`` registers of the lanes' MUL2 stage to their ``rate_cost``
 registers.
 
+The platform bars every scan flop, so these repairs could not speed a
+launching flop. An openroad session on gates-1's repaired placement
+(``4_2_repair.odb``) ran the setup repair again with the three Vt flavours of
+SDFHx1 freed. It resized 45 cells, 34 of them flops, and took setup at SS
+from -14.9 to +0.3 ps with hold at FF at +2.9 ps, so the setup repair of
+both stages now frees them (commit 774b693).
+
 Detailed routing reached 0 violations in its fifth iteration (2,065 s),
 where release-1.1 needed 49 iterations (3,042 s)::
 

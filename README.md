@@ -96,7 +96,7 @@ The RTL was frozen at commit 7250e12: every later RTL change needs a reason
 from a report, a review or a failing test. Releases 1.0 and 1.1 made none.
 Release 1.2 makes one, a clock gate on each SRAM port (commit 8ec0fb1), whose
 reason is the power of release 1.1 split by cause: 32.0 mW of its 65.2 mW
-went to SRAM clock pins in cycles without access. The specification's section
+went to SRAM clock pins, 11.4 mW of that in cycles without access. The specification's section
 *RTL freeze* records it with the areas and the outline. Release 1.2 sizes the
 outline from the growth that release-1.1 measured from synthesis to global
 route (1.197), which keeps the die at 102.600 x 133.380 um with the gates'
