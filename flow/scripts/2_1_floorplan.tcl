@@ -240,7 +240,9 @@ set depth_bottom [microns [$depth_box yMin]]
 # macro's read-data pins. As one group the 192 bits stood in 18.5 um opposite g_sram[1], and their
 # wires crossed the column into the read-data pins of that macro.
 foreach inst $node_rams {
-  regexp {g_sram\D*(\d+)} [$inst getName] -> slice_index
+  if {![regexp {g_sram\D*(\d+)} [$inst getName] -> slice_index]} {
+    error "no slice index in the node-buffer SRAM [$inst getName]"
+  }
   set slice_bottom $read_port_top([$inst getName])
   set slice_top [microns [[$inst getBBox] yMax]]
   set slice_pins {}

@@ -82,6 +82,20 @@ proc driver {net} {
   return NULL
 }
 
+# Net whose driver's output pin is nearest a point, the first of equals
+proc nearest_net {nets x y} {
+  set best ""
+  foreach net $nets {
+    lassign [center [driver $net]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Move registers off the upper levels of the tree
 # The tree builder can hang a register on a net that also drives leaf buffers. In the trial run of
 # the SRAM port gates one such register was clocked 24 ps before every other one and alone set the
@@ -120,15 +134,7 @@ foreach inst [[block] getInsts] {
   if {![llength $leaf_nets]} continue
   foreach iterm $registers {
     lassign [center $iterm] x y
-    set best ""
-    foreach net $leaf_nets {
-      lassign [center [driver $net]] driver_x driver_y
-      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
+    set best [nearest_net $leaf_nets $x $y]
     $iterm disconnect
     $iterm connect $best
     puts "Moved [clock_check::pin_name $iterm] from [$output getName] to the leaf net [$best getName]"
@@ -316,15 +322,7 @@ foreach sram [lsort [array names sram_pins]] {
     $gate setPlacementStatus PLACED
   }
   lassign [center [lindex $sram_sinks($sram) 0]] pin_x pin_y
-  set best ""
-  foreach net $leaves {
-    lassign [center [driver $net]] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  set best [nearest_net $leaves $pin_x $pin_y]
   set leaf_buffer [[driver $best] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
   set buffer [odb::dbInst_create [block] [$leaf_buffer getMaster] clkbuf_sram_$sram_index]

@@ -25,8 +25,10 @@ ended with `SIGNOFF PASS cabourg_cre: 28 passed`.
 `signoff run signoff/cabourg_cre.toml --release` on the same build ended with
 `SIGNOFF PASS cabourg_cre: 29 passed`. Every own check of the project passed
 on that layout, and `signoff/pending` is empty. The design is signed off. The
-figures below come from release-1.2, and later commits change only records
-and documents.
+figures below come from release-1.2. Later commits change records and
+documents, and one shares the tree stage's nearest-leaf search and checks
+the floorplan's slice names; rerun on the release's databases, that commit
+wrote the floorplan and tree-stage databases byte for byte as before.
 
 Release 1.2 draws 53.9 mW on the sustained workload at TT, where release 1.1
 drew 65.2 mW, with the function, latency, outline and every target of
