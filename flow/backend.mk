@@ -38,7 +38,8 @@ $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.hash
 # Timing repair after the tree
 $(STAMPS)/repair.hash: $(RESULTS)/4_1_cts.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,repair,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/4_2_repair.tcl,\
-		$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_CELLS) $(CLONE_REGISTERS) $(CLONE_FANOUT) $(SETUP_FLOP_CELLS))
+		$(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFER_CELLS) $(CLONE_REGISTERS) $(CLONE_FANOUT) $(CLONE_LOADS) $(SLEW_MARGIN) \
+		$(SETUP_FLOP_CELLS))
 
 $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair.hash
 	$(call run_stage,4_2_repair)
@@ -46,7 +47,7 @@ $(RESULTS)/4_2_repair.odb: $(STAMPS)/repair.hash
 # Global route
 $(STAMPS)/grt.hash: $(RESULTS)/4_2_repair.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,grt,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/5_1_grt.tcl,\
-		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) \
+		$(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) $(ROUTE_ADJUST_UPPER) $(ANTENNA_ITERATIONS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(SLEW_MARGIN) \
 		$(HOLD_BUFFER_CELLS) $(SETUP_FLOP_CELLS))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.hash

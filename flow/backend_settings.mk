@@ -45,8 +45,17 @@ export SETUP_FLOP_CELLS = SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t
 # Hold repair may use the kit's delay cells, which the platform bars with its other weak cells. At
 # the fast corner HB4xp67 gives about 38 ps in 0.102 um2, twice the delay per area of BUFx2.
 export HOLD_BUFFER_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# A listed register with at least CLONE_FANOUT loads and a failing path is cloned so that no copy
+# drives more than CLONE_LOADS. At 25 or 26 loads over up to 31 x 27 um, an SDFHx1 copy was
+# estimated at 289 to 301 ps of slew at SS after placement and read up to 317.9 ps once routed.
 export CLONE_REGISTERS = u_select.bin_pass* g_group*.u_lane.lambda_bin*
 export CLONE_FANOUT = 48
+export CLONE_LOADS = 20
+
+# Slew and capacitance repair aims this many percent under the limit (320 ps at SS, so 272 ps)
+# Routed slews of release 1.2 came out up to 6% above the placement estimates on the same nets, and
+# repair had left every one of them under the limit alone.
+export SLEW_MARGIN = 15
 
 # Hold repair on the routed database
 # The ECO times the same extraction as sign-off, which agreed with it to 0.1 ps on route-4. A cell is

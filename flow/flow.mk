@@ -124,7 +124,7 @@ $(RESULTS)/3_3_stitch.odb: $(STAMPS)/stitch.hash
 
 # Detailed placement
 $(STAMPS)/dplace.hash: $(RESULTS)/3_3_stitch.odb FORCE
-	$(call hash_inputs,dplace,$< $(COMMON_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/3_4_dplace.tcl,)
+	$(call hash_inputs,dplace,$< $(COMMON_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/3_4_dplace.tcl $(FLOW_DIR)/scripts/unit_labels.tcl,)
 
 $(RESULTS)/3_4_dplace.odb: $(STAMPS)/dplace.hash
 	$(call run_stage,3_4_dplace)
@@ -152,7 +152,8 @@ check-floorplan: $(RESULTS)/3_4_dplace.odb
 # The routed database is not made a prerequisite, so this target never starts a flow stage.
 check-floorplan-final:
 	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-		--odb $(RESULTS)/6_final.odb --settings $(FLOW_DIR)/settings.mk --final
+		--odb $(RESULTS)/6_final.odb --settings $(FLOW_DIR)/settings.mk --final \
+		--spares-from $(RESULTS)/3_4_dplace.odb
 
 early: $(RESULTS)/3_4_dplace.odb
 	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN).toml --early $< --out $(PROJECT_DIR)/build/signoff-early

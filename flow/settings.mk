@@ -32,6 +32,20 @@ export SCAN_ENABLE_FANOUT = 24
 # SRAM port gates
 export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 
+# Spare cells
+# Each cluster holds one cell of each kind, in LVT, with a tie cell of its own. The dense pattern
+# serves the lanes, select and context, the sparse one the rest, and a cluster is added wherever a
+# cell would lie beyond the sparse reach. The outline reserves their area as a share of the cell area.
+export SPARE_PREFIX = spare
+export SPARE_VT = L
+export SPARE_CELLS = inv INVx1 nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 oai21 OAI21x1 xor2 XOR2x2 \
+                     ao22 AO22x1 bufx2 BUFx2 bufx6f BUFx6f sdfh SDFHx1 icg ICGx2
+export SPARE_DENSE_UNITS = g_group u_select u_context
+export SPARE_REACH_DENSE = 10.8
+export SPARE_REACH_SPARSE = 12.42
+export SPARE_BIN = 4.32
+export SPARE_AREA_SHARE = 2.5
+
 # Placement
 export PLACE_DENSITY = 0.60
 export WIRE_RC_CLOCK_LAYER = M5

@@ -1,4 +1,4 @@
-"""Floorplan and scan check of the placed or routed design.
+"""Floorplan, spare-cell and scan check of the placed or routed design.
 
 Run it with OpenROAD's Python:
 
@@ -10,6 +10,7 @@ import argparse
 import re
 import sys
 
+import numpy
 import odb
 
 # Target utilization of the final layout, and the band that the placed design must lie in. The tree,
@@ -29,6 +30,11 @@ EDGES = {
     "south": ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*"],
 }
 BUFFERS = re.compile(r"^(BUF|HB)")
+
+# Spare cells: their share of the standard-cell area, and the reach within which every cell must
+# find a cluster that holds every kind
+SPARE_SHARE = (1.5, 3.0)
+SPARE_REACH = 15.0
 
 
 class Checker:
@@ -195,7 +201,122 @@ def trace(net, seen):
     return inputs, ports
 
 
-def check_chains(checker, block, chains, scan_flop):
+def spare_clusters(block, prefix):
+    """Spare instances by cluster and kind."""
+    clusters = {}
+    for inst in block.getInsts():
+        found = re.fullmatch(rf"{prefix}_(c\d+)_(\w+)", inst.getName())
+        if found:
+            clusters.setdefault(found.group(1), {})[found.group(2)] = inst
+    return clusters
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def check_spares(checker, block, settings, dbu, reference):
+    prefix = settings["SPARE_PREFIX"]
+    words = settings["SPARE_CELLS"].split()
+    kinds = dict(zip(words[0::2], words[1::2]))
+    kinds["tie_low"] = "TIELOx1"
+    flavour = settings["SPARE_VT"]
+    clusters = spare_clusters(block, prefix)
+    checker.check(len(clusters) > 0, "the layout holds spare clusters", f"{len(clusters)} clusters")
+    if not clusters:
+        return set()
+
+    # Kinds, masters, ties and hold of every cluster
+    incomplete, wrong_master, loose, driven, movable = [], [], [], [], []
+    counts = {}
+    spare_area = 0.0
+    for name, members in sorted(clusters.items()):
+        if set(members) != set(kinds):
+            incomplete.append(name)
+        tie = members.get("tie_low")
+        tie_net = tie.findITerm("L").getNet() if tie else None
+        for kind, inst in members.items():
+            master = inst.getMaster()
+            counts[master.getName()] = counts.get(master.getName(), 0) + 1
+            spare_area += master.getWidth() / dbu * master.getHeight() / dbu
+            if kind in kinds and master.getName() != f"{kinds[kind]}_ASAP7_75t_{flavour}":
+                wrong_master.append(inst.getName())
+            if not inst.isDoNotTouch() or inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
+                movable.append(inst.getName())
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                if iterm.isInputSignal() and (net is None or tie_net is None or net.getId() != tie_net.getId()):
+                    loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                if iterm.isOutputSignal() and kind != "tie_low" and net is not None and len(net.getITerms()) > 1:
+                    driven.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    checker.check(not incomplete, f"every spare cluster holds every kind ({len(kinds)} cells)",
+                  f"incomplete: {incomplete[:5]}" if incomplete else "")
+    checker.check(not wrong_master, f"every spare has its planned cell in flavour {flavour}",
+                  f"{len(wrong_master)} changed, first {wrong_master[:3]}" if wrong_master else "")
+    checker.check(not movable, "every spare is don't-touch and held in place",
+                  f"{len(movable)} are not, first {movable[:3]}" if movable else "")
+    checker.check(not loose, "every spare input is on its cluster's tie cell",
+                  f"{len(loose)} are not, first {loose[:3]}" if loose else "")
+    checker.check(not driven, "every spare output is open",
+                  f"{len(driven)} drive loads, first {driven[:3]}" if driven else "")
+    print("     spare cells by kind: " + ", ".join(f"{cell} {count}" for cell, count in sorted(counts.items())))
+
+    # Share of the standard-cell area
+    cell_area = 0.0
+    cells = []
+    spares = {inst.getId() for members in clusters.values() for inst in members.values()}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or FILL.match(master.getName()) or inst.getId() in spares:
+            continue
+        cell_area += master.getWidth() / dbu * master.getHeight() / dbu
+        cells.append(centre(inst))
+    share = 100.0 * spare_area / (cell_area + spare_area)
+    low, high = SPARE_SHARE
+    checker.check(low <= share <= high, f"spare cells take {low} to {high}% of the standard-cell area",
+                  f"{spare_area:.1f} um2 in {sum(counts.values())} cells, {share:.2f}% of "
+                  f"{cell_area + spare_area:.1f} um2")
+
+    # Reach from every cell to the farthest kind of its nearest complete cluster
+    points = numpy.array(cells) / dbu
+    best = numpy.full(len(points), numpy.inf)
+    for name, members in clusters.items():
+        if name in incomplete:
+            continue
+        farthest = numpy.zeros(len(points))
+        for inst in members.values():
+            x, y = centre(inst)
+            farthest = numpy.maximum(farthest, numpy.abs(points[:, 0] - x / dbu) + numpy.abs(points[:, 1] - y / dbu))
+        best = numpy.minimum(best, farthest)
+    worst = float(best.max()) if len(best) else numpy.inf
+    outside = int((best > SPARE_REACH).sum())
+    checker.check(outside == 0, f"every standard cell within {SPARE_REACH:.0f} um of a cluster of every kind",
+                  f"worst {worst:.2f} um, {outside} of {len(points)} cells farther")
+
+    # Kind and place unchanged since the placed database
+    if reference:
+        database = odb.dbDatabase.create()
+        odb.read_db(database, reference)
+        before = spare_clusters(database.getChip().getBlock(), prefix)
+        changed = []
+        for name, members in before.items():
+            for kind, old in members.items():
+                new = clusters.get(name, {}).get(kind)
+                if new is None or new.getMaster().getName() != old.getMaster().getName() or \
+                        new.getLocation() != old.getLocation() or new.getOrient() != old.getOrient():
+                    changed.append(old.getName())
+        total = sum(len(members) for members in before.values())
+        checker.check(not changed and total == len(spares), "no stage changed, moved or removed a spare",
+                      f"{len(changed)} of {total} changed since {reference}, first {changed[:3]}" if changed
+                      else f"{total} spares as in {reference}")
+    return {inst.getId() for members in clusters.values() for inst in members.values()
+            if inst.getMaster().getName().startswith(settings["SCAN_FLOP"] + "_")}
+
+
+def check_chains(checker, block, chains, scan_flop, spare_flops):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith(scan_flop + "_")]
     plain = [inst.getName() for inst in block.getInsts() if re.match(r"^(DFF|DHL|DLL)", inst.getMaster().getName())]
     checker.check(not plain, "every register is a scan flop",
@@ -228,8 +349,14 @@ def check_chains(checker, block, chains, scan_flop):
         lengths.append(length)
     spread = max(lengths) - min(lengths)
     checker.check(spread <= 1, f"{chains} chains balanced within one flop", f"lengths {lengths}")
-    checker.check(len(stitched) == len(flops), "every scan flop is on a chain",
-                  f"{len(stitched)} of {len(flops)}")
+    outside = [inst for inst in flops if inst.getId() not in stitched]
+    others = sorted(inst.getName() for inst in outside if inst.getId() not in spare_flops)
+    spare_names = sorted(inst.getName() for inst in outside if inst.getId() in spare_flops)
+    checker.check(not others and len(spare_names) == len(spare_flops),
+                  "the spare flops are the only scan flops outside the chains",
+                  f"{len(stitched)} of {len(flops)} on chains, {len(others)} others outside, first {others[:3]}"
+                  if others else f"{len(stitched)} of {len(flops)} on chains, {len(spare_names)} spares outside")
+    print(f"     spare flops outside the chains: {' '.join(spare_names)}")
 
 
 def check_layers(checker, block, tech, settings):
@@ -264,6 +391,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--final", action="store_true",
                         help="judge a routed database, whose utilization must lie within a point of the target")
+    parser.add_argument("--spares-from", help="placed database whose spare cells must be unchanged")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -282,13 +410,14 @@ def main():
     check_keepouts(checker, block, macros, halo)
     check_pins(checker, block)
     check_macros(checker, macros, halo, channel)
-    check_chains(checker, block, int(settings["SCAN_CHAINS"]), settings["SCAN_FLOP"])
+    spare_flops = check_spares(checker, block, settings, dbu, args.spares_from)
+    check_chains(checker, block, int(settings["SCAN_CHAINS"]), settings["SCAN_FLOP"], spare_flops)
     check_layers(checker, block, tech, settings)
 
     if checker.misses:
         print(f"FAIL: {checker.misses} misses")
         sys.exit(1)
-    print("PASS: floorplan and scan targets met")
+    print("PASS: floorplan, spare-cell and scan targets met")
 
 
 if __name__ == "__main__":

@@ -91,6 +91,8 @@ def read_clock_energy(paths):
 
 
 def classify(master, group):
+    if group == "spare_cell":
+        return "spare cells"
     if group == "clock_tree":
         return "clock gates" if master.startswith("ICG") else "clock buffers"
     if group == "hold_buffer":

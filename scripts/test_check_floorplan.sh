@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Floorplan check test: the check passes on the placed design and fails on two broken copies. Judged as
+# Floorplan check test: the check passes on the placed design and fails on four broken copies. Judged as
 # a routed design, a copy grown to 53.0% utilization passes, and copies at 53.9%, 53.55% and 52.45% fail.
 set -u
 
@@ -75,6 +75,42 @@ if ! openroad -python -no_init -no_splash -exit "$scratch/move_pin.py" "$odb" "$
 fi
 expect fail "pin on the wrong edge" "$scratch/moved.odb" "$settings"
 
+# Take one spare out of its cluster, and move another by one site, in copies of the database
+echo "== database with a cluster short of its XOR spare, and one with a spare moved"
+cat > "$scratch/spares.py" <<'PY'
+import sys
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+if sys.argv[3] == "remove":
+    odb.dbInst.destroy(block.findInst("spare_c00_xor2"))
+else:
+    inst = block.findInst("spare_c00_nand2")
+    x, y = inst.getLocation()
+    inst.setLocation(x + 54, y)
+odb.write_db(database, sys.argv[2])
+PY
+for change in remove move; do
+  if ! openroad -python -no_init -no_splash -exit "$scratch/spares.py" "$odb" "$scratch/spares_$change.odb" $change \
+      > "$scratch/spares.log" 2>&1; then
+    echo "FAIL could not write the database with a spare changed ($change)"
+    tail -5 "$scratch/spares.log"
+    exit 1
+  fi
+done
+expect fail "cluster without its XOR spare" "$scratch/spares_remove.odb" "$settings"
+run_check "$scratch/spares_move.odb" "$settings" "--spares-from=$odb"
+if [ $? -eq 1 ] && grep -q '^MISS no stage changed, moved or removed a spare' "$scratch/log"; then
+  echo "ok   spare moved by one site: check exits 1"
+  grep '^MISS' "$scratch/log" | sed 's/^/       /'
+else
+  echo "FAIL spare moved by one site: the check did not miss the moved spare"
+  tail -5 "$scratch/log" | sed 's/^/       /'
+  failures=$((failures + 1))
+fi
+
 # Grow copies of the database to a chosen utilization and judge them as routed designs
 # The added cells stand on an existing cell, so that no other item of the check changes.
 cat > "$scratch/grow.py" <<'PY'
@@ -129,4 +165,4 @@ if [ $failures -ne 0 ]; then
   echo "FAIL: $failures cases"
   exit 1
 fi
-echo "PASS: the floorplan check passes the placed design and 53.0%, and fails the five broken inputs"
+echo "PASS: the floorplan check passes the placed design and 53.0%, and fails the seven broken inputs"

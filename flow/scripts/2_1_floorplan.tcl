@@ -48,18 +48,21 @@ foreach {label value} [list \
 close $summary
 
 # Size the outline
-# The core holds the cell area expected after routing plus the macros at the target utilization.
+# The core holds the cell area expected after routing, the spare cells' share of it and the macros
+# at the target utilization.
 # The die keeps its west and east edges exactly OUTLINE_ASPECT times its north and south edges.
 set growth $::env(CELL_AREA_GROWTH)
 set aspect $::env(OUTLINE_ASPECT)
 set margin $::env(CORE_MARGIN)
-set core_target [expr {($growth * $cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set spare_area [expr {$::env(SPARE_AREA_SHARE) / 100.0 * $growth * $cell_area}]
+set core_target [expr {($growth * $cell_area + $spare_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set b [expr {2.0 * $margin * (1.0 + $aspect)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_width [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set die_width [expr {ceil($die_width / 0.27) * 0.27}]
 set die_height [expr {$aspect * $die_width}]
-puts [format "Core target %.1f um2, die %.3f x %.3f um" $core_target $die_width $die_height]
+puts [format "Spare reserve %.1f um2, core target %.1f um2, die %.3f x %.3f um" $spare_area $core_target \
+  $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -39,10 +39,24 @@ if {[array size sram_pins] != 6} {
   error "expected six SRAMs behind port gates, found [array size sram_pins]"
 }
 
+# Free the spare flops and gates for the tree builder
+# It stops on a don't-touch register (ODB-0370), although their clock pins sit on a tie net.
+set spare_registers {}
+foreach inst [[block] getInsts] {
+  if {[string match $::env(SPARE_PREFIX)_c* [$inst getName]] && [regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_registers $inst
+  }
+}
+
 # Build the tree from the root at the southwest corner
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+foreach inst $spare_registers {
+  $inst setDoNotTouch 1
+}
 
 # Drive the trunk from a buffer at the clock pin
 # The tree builder puts its root buffer at the centre of the sinks, so the port's driver would

@@ -39,7 +39,7 @@ proc slack_of {inst} {
 # List the registers that fan out widest
 set registers {}
 foreach inst [[block] getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
     set fanout [llength [lindex [register_loads $inst] 0]]
     if {$fanout >= $::env(CLONE_FANOUT)} {
       lappend registers [list $inst $fanout]
@@ -95,9 +95,11 @@ proc nearest_net {nets x y} {
 }
 
 # Split a register's loads into groups near each other
-# The loads are halved along the wider side of their bounding box until every group is small enough.
-proc split_loads {loads limit} {
-  if {[llength $loads] <= $limit} {
+# The loads are cut along the wider side of their bounding box into as many groups as the limit
+# needs, of equal size. Halving until a group was under the limit left 25 or 26 loads on each copy,
+# about half the limit, and one such SDFHx1 reached 317.9 ps of slew at SS in release 1.2.
+proc split_loads {loads groups} {
+  if {$groups <= 1} {
     return [list $loads]
   }
   set points {}
@@ -111,9 +113,10 @@ proc split_loads {loads limit} {
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 0}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_loads [lrange $sorted $half end] $limit]]
+  set first_groups [expr {$groups / 2}]
+  set cut [expr {([llength $sorted] * $first_groups) / $groups}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$cut - 1}]] $first_groups] \
+    [split_loads [lrange $sorted $cut end] [expr {$groups - $first_groups}]]]
 }
 
 # Clone the registers that placed timing calls for
@@ -156,7 +159,8 @@ foreach entry $registers {
       lappend ports $bterm
     }
   }
-  set groups [split_loads $functional $::env(CLONE_FANOUT)]
+  set group_count [expr {([llength $functional] + $::env(CLONE_LOADS) - 1) / $::env(CLONE_LOADS)}]
+  set groups [split_loads $functional $group_count]
   foreach iterm [lindex $groups 0] {
     $iterm disconnect
     $iterm connect $root
@@ -258,7 +262,7 @@ if {$clone_count} {
 }
 
 # Repair slew and capacitance, then setup at the slow corner
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 estimate_parasitics -placement
 repair_setup
 report_corner_slack "Slack after setup repair"

@@ -42,7 +42,7 @@ report_corner_slack "Slack at global route"
 
 # Repair on the global routes and legalize the new cells
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 estimate_parasitics -global_routing
 # Buffer removal in the incremental route stopped the router with GRT-0228 (an edge usage of 65535)
 # on the outline of 104.49 x 135.837 um, at 8 threads and again at 4. Without it the repair ran through.

@@ -89,7 +89,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     foreach path $paths {
       lassign $path endpoint cells
       foreach inst $cells {
-        if {$inst eq $endpoint || [dict exists $swaps [$inst getName]]} continue
+        if {$inst eq $endpoint || [dict exists $swaps [$inst getName]] || [$inst isDoNotTouch]} continue
         set slower [other_vt [$inst getMaster] slower]
         set setup [worst_slack_of $inst slack_max]
         if {$slower eq "" || $setup eq "" || $setup < $guard} continue
@@ -162,7 +162,7 @@ for {set pass 1} {$pass <= $::env(ECO_SETUP_PASSES)} {incr pass} {
     foreach candidate [lsort -real -decreasing -index 1 $ranked] {
       set inst [lindex $candidate 0]
       set slowed [expr {[dict exists $swaps [$inst getName]] && [$inst getName] ni $sped}]
-      if {$slowed || [other_vt [$inst getMaster] faster] eq ""} continue
+      if {$slowed || [$inst isDoNotTouch] || [other_vt [$inst getMaster] faster] eq ""} continue
       set hold [worst_slack_of $inst slack_min any]
       if {$hold ne "" && $hold >= $hold_guard} {
         set best $inst

@@ -25,6 +25,7 @@ ADDED_GROUPS = {
     "clock_tree": (0x000000, "clock tree"),
     "hold_buffer": (0xc8c8c8, "hold buffers"),
     "added_cell": (0x8c8c8c, "other added cells"),
+    "spare_cell": (0x00c8f0, "spare cells"),
 }
 CORE_COLOR = 0xf2f2f2
 MACRO_COLOR = 0x3c4650

@@ -47,6 +47,8 @@ foreach inst $insts {
   set name [$inst getName]
   if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
     continue
+  } elseif {[string match $::env(SPARE_PREFIX)_c* $name]} {
+    set group($inst) spare_cell
   } elseif {[drives_clock $inst]} {
     set group($inst) clock_tree
     set unit($inst) clock_tree
