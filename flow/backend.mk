@@ -126,8 +126,11 @@ floorplan-image:
 
 # Demand of the global routes, drawn from the database without making it a prerequisite
 congestion-map:
+	@mkdir -p $(OBJECTS) $(REPORTS)
 	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/congestion_map.py \
-		--odb $(RESULTS)/5_1_grt.odb --settings $(FLOW_DIR)/backend_settings.mk --png $(REPORTS)/5_1_congestion.png
+		--odb $(RESULTS)/5_1_grt.odb --settings $(FLOW_DIR)/backend_settings.mk --grid $(OBJECTS)/5_1_congestion.txt
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/render_layout.py --congestion $(OBJECTS)/5_1_congestion.txt \
+		$(REPORTS)/5_1_congestion.png
 
 # Hold buffers of the final database by the cause of their paths at the fast corner
 # The database and its SPEF are taken as files, so this target never starts a flow stage.

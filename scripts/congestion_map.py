@@ -7,9 +7,7 @@ near dense pins and over macros.
 """
 
 import argparse
-import struct
 import sys
-import zlib
 
 import odb
 
@@ -25,37 +23,11 @@ def read_adjustments(path):
             "M4": upper, "M5": upper, "M6": upper, "M7": upper}
 
 
-def colour(ratio):
-    # White at no demand, through yellow at 60% to red at full, and dark red above
-    if ratio > 1.0:
-        return (128, 0, 0)
-    if ratio < 0.6:
-        level = ratio / 0.6
-        return (255, 255, round(255 * (1.0 - level)))
-    level = (ratio - 0.6) / 0.4
-    return (255, round(255 * (1.0 - level)), 0)
-
-
-def write_png(path, pixels, width, height):
-    rows = b"".join(b"\x00" + bytes(value for pixel in pixels[row * width:(row + 1) * width] for value in pixel)
-                    for row in range(height))
-
-    def chunk(kind, data):
-        return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xffffffff)
-
-    with open(path, "wb") as image:
-        image.write(b"\x89PNG\r\n\x1a\n")
-        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-        image.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        image.write(chunk(b"IEND", b""))
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--png", required=True)
-    parser.add_argument("--scale", type=int, default=4, help="pixels per gcell")
+    parser.add_argument("--grid", required=True, help="gcells with their demand, for render_layout.py --congestion")
     args = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -110,13 +82,18 @@ def main():
                 used += demand[layer][row * columns + column]
             ratios.append(used / tracks if tracks else 0.0)
 
-    # Draw north up
-    scale = args.scale
-    pixels = []
-    for row in reversed(range(rows)):
-        line = [colour(ratios[row * columns + column]) for column in range(columns) for _ in range(scale)]
-        pixels.extend(line * scale)
-    write_png(args.png, pixels, columns * scale, rows * scale)
+    # Write the die, the macros and every gcell's demand, in database units
+    with open(args.grid, "w") as grid_file:
+        grid_file.write(f"design {block.getName()} {args.odb.split('/')[-1]}\n")
+        grid_file.write(f"die {die.xMin()} {die.yMin()} {die.xMax()} {die.yMax()}\n")
+        for inst in block.getInsts():
+            if inst.getMaster().isBlock():
+                box = inst.getBBox()
+                grid_file.write(f"macro {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
+        for row in range(rows):
+            for column in range(columns):
+                grid_file.write(f"gcell {ratios[row * columns + column]:.4f} "
+                                f"{xs[column]} {ys[row]} {xs[column + 1]} {ys[row + 1]}\n")
 
     ordered = sorted(ratios)
     for share in (50, 90, 99):
@@ -124,7 +101,7 @@ def main():
     print(f"congestion_map: worst gcell {100 * ordered[-1]:.0f}%, "
           f"{sum(1 for ratio in ratios if ratio > 0.9)} gcells above 90%, "
           f"{sum(1 for ratio in ratios if ratio > 1.0)} above 100%")
-    print(f"congestion_map: wrote {args.png}")
+    print(f"congestion_map: wrote {args.grid}")
 
 
 if __name__ == "__main__":

@@ -305,14 +305,105 @@ def draw_floorplan(boxes, image_path):
     canvas.save(image_path, 1000, area)
 
 
+# Demand bins of the route map, as a share of the tracks that the layer adjustments leave
+DEMAND_BINS = [
+    (0.0, 0.4, 0xffffff, "under 40%"),
+    (0.4, 0.6, 0xfff3a0, "40 to 60%"),
+    (0.6, 0.8, 0xffc040, "60 to 80%"),
+    (0.8, 0.9, 0xff7a00, "80 to 90%"),
+    (0.9, 1.0, 0xe02000, "90 to 100%"),
+    (1.0, float("inf"), 0x700000, "above 100%"),
+]
+
+
+def draw_congestion(grid_path, image_path):
+    gcells = []
+    macros = []
+    die = None
+    title = ""
+    with open(grid_path) as grid:
+        for line in grid:
+            words = line.split()
+            if words[0] == "design":
+                title = words[2]
+                continue
+            box = db.DBox(*(int(word) / 1000 for word in words[-4:]))
+            if words[0] == "die":
+                die = box
+            elif words[0] == "macro":
+                macros.append(box)
+            elif words[0] == "gcell":
+                gcells.append((float(words[1]), box))
+    if die is None or not gcells:
+        sys.exit(f"render_layout: FAIL {grid_path} holds no die or no gcells")
+
+    canvas = Canvas()
+    margin = 14.0
+    legend_left = die.right + margin
+    area = db.DBox(die.left - margin, die.bottom - 16.0, legend_left + 62.0, die.top + 10.0)
+
+    # Colour each gcell by its bin
+    counts = Counter()
+    layers = [canvas.layer(color) for _, _, color, _ in DEMAND_BINS]
+    for ratio, box in gcells:
+        for index, (low, high, _, _) in enumerate(DEMAND_BINS):
+            if low <= ratio < high:
+                layers[index].insert(box)
+                counts[index] += 1
+                break
+    outline = canvas.layer(0x3c4650, fill=False, width=2)
+    for box in macros:
+        outline.insert(box)
+    canvas.layer(INK, fill=False, width=2).insert(die)
+
+    # Write the title, the axes in microns and the legend
+    ink = canvas.layer(INK)
+    worst = max(ratio for ratio, _ in gcells)
+    canvas.text(ink, f"Global-route demand of {title}, worst gcell {100 * worst:.0f}%", die.left, die.top + 6.0,
+                height=3.0)
+    step = 20.0
+    tick = 1.5
+    position = 0.0
+    while position <= die.width() + 0.01:
+        ink.insert(db.DBox(die.left + position - 0.2, die.bottom - tick, die.left + position + 0.2, die.bottom))
+        canvas.text(ink, f"{position:.0f}", die.left + position, die.bottom - tick - 3.0, align="centre")
+        position += step
+    position = 0.0
+    while position <= die.height() + 0.01:
+        ink.insert(db.DBox(die.left - tick, die.bottom + position - 0.2, die.left, die.bottom + position + 0.2))
+        canvas.text(ink, f"{position:.0f}", die.left - tick - 1.0, die.bottom + position, align="right")
+        position += step
+    canvas.text(ink, "x (um)", die.left + die.width() / 2, die.bottom - 12.0, align="centre")
+    canvas.text(ink, "y (um)", die.left - 11.0, die.bottom + die.height() / 2, align="centre", vertical=True)
+
+    row = TEXT_HEIGHT * 1.9
+    y = die.top - TEXT_HEIGHT
+    canvas.text(ink, "Demand over free tracks", legend_left, y)
+    for index, (_, _, color, label) in enumerate(DEMAND_BINS):
+        y -= row
+        swatch = db.DBox(legend_left, y - TEXT_HEIGHT / 2, legend_left + 3.0, y + TEXT_HEIGHT / 2)
+        canvas.layer(color).insert(swatch)
+        canvas.layer(INK, fill=False, width=1).insert(swatch)
+        canvas.text(ink, f"{label} ({counts[index]:,})", legend_left + 4.5, y)
+    y -= row * 1.5
+    swatch = db.DBox(legend_left, y - TEXT_HEIGHT / 2, legend_left + 3.0, y + TEXT_HEIGHT / 2)
+    canvas.layer(0x3c4650, fill=False, width=2).insert(swatch)
+    canvas.text(ink, "SRAM macros", legend_left + 4.5, y)
+    canvas.save(image_path, 1000, area)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("boxes")
     parser.add_argument("image")
     parser.add_argument("--floorplan", action="store_true", help="cells by unit, with legend and scale")
+    parser.add_argument("--congestion", action="store_true", help="gcell demand from congestion_map.py")
     args = parser.parse_args()
     if os.path.exists(args.image):
         os.remove(args.image)
+    if args.congestion:
+        draw_congestion(args.boxes, args.image)
+        return
     boxes = Boxes(args.boxes)
     if args.floorplan:
         draw_floorplan(boxes, args.image)
