@@ -42,9 +42,9 @@ export SPARE_CELLS = inv INVx1 nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 oai21 OAI
                      ao22 AO22x1 bufx2 BUFx2 bufx6f BUFx6f sdfh SDFHx1 icg ICGx2
 export SPARE_DENSE_UNITS = g_group u_select u_context
 export SPARE_REACH_DENSE = 10.8
-export SPARE_REACH_SPARSE = 12.42
+export SPARE_REACH_SPARSE = 11.34
 export SPARE_BIN = 4.32
-export SPARE_AREA_SHARE = 2.5
+export SPARE_AREA_SHARE = 2.7
 
 # Placement
 export PLACE_DENSITY = 0.60

@@ -51,7 +51,8 @@ class Checker:
 def read_settings(path):
     settings = {}
     with open(path) as text:
-        for line in text:
+        lines = re.sub(r"\\\n\s*", " ", text.read()).splitlines()
+        for line in lines:
             found = re.match(r"^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if found:
                 settings[found.group(1)] = found.group(2)

@@ -18,14 +18,12 @@ set bin [dbu $::env(SPARE_BIN)]
 set core [[block] getCoreArea]
 array set bin_area {}
 array set bin_dense {}
-set cell_points {}
 foreach inst $insts {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  lappend cell_points [list $x $y]
   set key "[expr {$x / $bin}],[expr {$y / $bin}]"
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   set bin_area($key) [expr {[info exists bin_area($key)] ? $bin_area($key) + $area : $area}]
@@ -123,30 +121,45 @@ foreach point [lattice $sparse_reach] {
 }
 puts "Spare clusters on the patterns: $dense_count dense, [expr {[llength $centres] - $dense_count}] sparse"
 
-# Add a cluster at any cell that the patterns leave out of reach
-# A cell where the two patterns meet can lie farther than the sparse reach.
-proc nearest_distance {x y} {
-  global centres
-  set best ""
+# Add clusters until every place that can hold a cell is within the sparse reach of one
+# The cells that the tree, repair and hold buffers add later can stand anywhere, so points on a fine
+# grid over the free core are tested, not only the cells placed now. The scan runs south to north,
+# and a new centre goes half a reach north of the first point left out, so that it also serves the
+# points above it.
+proc covered {x y} {
+  global centres sparse_reach
   foreach centre $centres {
     lassign $centre cx cy
-    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
+    if {abs($cx - $x) + abs($cy - $y) <= $sparse_reach} {
+      return 1
     }
   }
-  return $best
+  return 0
 }
+set step [dbu 1.08]
 set added 0
-foreach point $cell_points {
-  lassign $point x y
-  if {[nearest_distance $x $y] <= $sparse_reach} continue
-  lassign [settle $x $y] cx cy
-  if {abs($cx - $x) + abs($cy - $y) > $sparse_reach} {
-    error "no place for a spare cluster within reach of the cell at [microns $x] [microns $y] um"
+for {set y [$core yMin]} {$y <= [$core yMax]} {incr y $step} {
+  for {set x [$core xMin]} {$x <= [$core xMax]} {incr x $step} {
+    set free 1
+    foreach box $keepouts {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        set free 0
+      }
+    }
+    if {!$free || [covered $x $y]} continue
+    set centre [settle $x [expr {$y + $sparse_reach / 2}]]
+    lassign $centre cx cy
+    if {abs($cx - $x) + abs($cy - $y) > $sparse_reach} {
+      set centre [settle $x $y]
+      lassign $centre cx cy
+    }
+    if {abs($cx - $x) + abs($cy - $y) > $sparse_reach} {
+      error "no place for a spare cluster within reach of [microns $x] [microns $y] um"
+    }
+    lappend centres $centre
+    incr added
   }
-  lappend centres [list $cx $cy]
-  incr added
 }
 puts "Spare clusters added for coverage: $added, [llength $centres] in all"
 
