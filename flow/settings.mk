@@ -44,7 +44,7 @@ export SPARE_DENSE_UNITS = g_group u_select u_context
 export SPARE_REACH_DENSE = 10.8
 export SPARE_REACH_SPARSE = 11.34
 export SPARE_BIN = 4.32
-export SPARE_AREA_SHARE = 2.7
+export SPARE_AREA_SHARE = 2.5
 
 # Placement
 export PLACE_DENSITY = 0.60
