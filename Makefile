@@ -38,13 +38,20 @@ coverage:
 xcheck:
 	bash tb/xcheck.sh
 
-# Proof that the neighbour stage never takes a held depth-line word
+# Proofs that the neighbour stage never takes a held depth-line word, and
+# that no port shows left-column entry 30 written at every beat
 formal:
-	scripts/depth_hold.sh
+	status=0; \
+	scripts/depth_hold.sh || status=1; \
+	scripts/left_column.sh || status=1; \
+	exit $$status
 
-# The proof must pass the real context stage and fail a broken copy
+# Each proof must pass and fail a broken copy
 test-formal:
-	scripts/test_depth_hold.sh
+	status=0; \
+	scripts/test_depth_hold.sh || status=1; \
+	scripts/test_left_column.sh || status=1; \
+	exit $$status
 
 include flow/flow.mk
 -include flow/backend.mk
