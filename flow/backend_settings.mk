@@ -10,6 +10,11 @@ export CTS_LEAF_DISTANCE = 10
 export CTS_BALANCE_TOLERANCE = 10
 export CTS_BALANCE_PASSES = 12
 
+# Useful skew
+# The lanes' rate registers get a delay buffer of their own after the tree is balanced.
+export USEFUL_SKEW_REGISTERS = g_group*.u_lane.rate_cost*
+export USEFUL_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+
 # SRAM clocks
 # Each SRAM is clocked from a level of the register tree that gives its inputs this hold slack at the
 # fast corner, while its inputs keep the setup guard at the slow corner, its outputs the hold guard,
@@ -32,10 +37,12 @@ export CLOCK_SLEW_LIMIT = 60
 # Timing repair
 # A setup margin of 10 ps stopped repair on the tree of route-3 at -15.8 ps, against -1.0 ps with
 # none. On release-1.0 the routed hold slack at FF of 1,569 endpoints under 15 ps at global route was
-# 0.3 ps worse at the median and 4.9 ps worse at the 5th percentile, so a margin of 5 ps covers 95%
-# of them and the ECO on the routed database mends the rest.
+# 0.3 ps worse at the median and 4.9 ps worse at the 5th percentile, so a margin of 5 ps covered 95%
+# of them. In trial spares-1 that margin alone called for 392 hold cells on function paths (238 in
+# release 1.2) that lacked no delay at sign-off, so the margin is 3 ps and the ECO on the routed
+# database swaps Vt on the rest.
 export SETUP_MARGIN = 0
-export HOLD_MARGIN = 5
+export HOLD_MARGIN = 3
 
 # Setup repair may swap the scan flop between its Vt flavours, of one footprint. In gates-1 the worst
 # paths at global route (-38.8 ps) started at LVT product flops of the COST stage, which only the

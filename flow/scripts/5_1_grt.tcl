@@ -17,9 +17,8 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 
 # Take the tree builder's spacing rules off the clock nets
 # With them, the incremental route after repair stopped with GRT-0228 (an edge usage of 65535).
-# The trunk keeps its own rule.
 foreach net [[block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ne "clknet_trunk"} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
   }
 }
