@@ -492,7 +492,7 @@ foreach flops [scan_chains] {
   set last ""
   foreach flop $flops {
     set branch [clock_branch $flop]
-    if {[string match clkbuf_skew_* [[driver [[$flop findITerm CLK] getNet]] getInst] getName]]} {
+    if {[string match clkbuf_skew_* [[[driver [[$flop findITerm CLK] getNet]] getInst] getName]]} {
       append branch " delayed"
     }
     dict lappend branch_flops $branch $flop
