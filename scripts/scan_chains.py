@@ -8,6 +8,7 @@ from collections import defaultdict
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(L|R|SL)$")
+SPARE = re.compile(r"^spare_c\d+_")
 OTHER_REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
@@ -325,13 +326,15 @@ def main():
         for master in sorted(connected):
             output.write(f"{master} {'connected' if connected[master] else 'unconnected'}\n")
 
-    # Count the registers
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
+    # Count the registers, the spare flops apart
+    # A spare flop has its inputs, the clock included, on a tie cell until a metal-only change takes it.
+    spares = sorted(name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master) and SPARE.match(name))
+    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)} - set(spares)
     others = sorted(name for name, (master, _) in netlist.cells.items()
-                    if OTHER_REGISTER.match(master) and name not in scan_flops)
+                    if OTHER_REGISTER.match(master) and name not in scan_flops and name not in spares)
     if others:
         fail(f"{len(others)} registers are not scan flops, for example {others[0]}")
-    print(f"scan_chains: {len(scan_flops)} scan flops")
+    print(f"scan_chains: {len(scan_flops)} scan flops and {len(spares)} spare flops")
 
     # Follow each chain from scan_in to scan_out
     chains, branches = trace(netlist, arguments.chains)
@@ -354,6 +357,9 @@ def main():
     # Every scan flop must sit on exactly one chain
     # The chains themselves are complete here, so the exit status differs from a failed trace and the
     # shift can still be simulated.
+    chained_spares = sorted(set(spares) & set(chained))
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flops are on a chain, for example {chained_spares[0]}")
     missing = sorted(scan_flops - set(chained))
     if missing:
         shared = [name for name in missing if name in branches]

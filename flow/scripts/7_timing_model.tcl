@@ -37,13 +37,20 @@ read_spef $::env(VIEWS)/$design.spef
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 
-# Hold the SE pins of the scan flops in shift mode, not scan_en
+# Hold the SE pins of the chained scan flops in shift mode, not scan_en
+# The spare flops' SE pins are tied low.
 # With scan_en held at 1, OpenSTA takes the rising clock arc of every ICG for a constant, and the flops
 # behind the gates drop out of the model. scan_en opens every gate in shift mode, so it is not timed.
 # The port delays, which the SDC computed from the clock arrival without those flops, do not enter the model.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
+  set chained {}
+  foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
+    if {![string match $::env(SPARE_PREFIX)_c* [get_full_name $cell]]} {
+      lappend chained $cell
+    }
+  }
+  set_case_analysis 1 [get_pins -of_objects $chained -filter "lib_pin_name == SE"]
   set_disable_timing [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
