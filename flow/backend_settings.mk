@@ -10,11 +10,6 @@ export CTS_LEAF_DISTANCE = 10
 export CTS_BALANCE_TOLERANCE = 10
 export CTS_BALANCE_PASSES = 12
 
-# Useful skew
-# The lanes' rate registers get a delay buffer of their own after the tree is balanced.
-export USEFUL_SKEW_REGISTERS = g_group*.u_lane.rate_cost*
-export USEFUL_SKEW_BUFFER = BUFx4_ASAP7_75t_L
-
 # SRAM clocks
 # Each SRAM is clocked from a level of the register tree that gives its inputs this hold slack at the
 # fast corner, while its inputs keep the setup guard at the slow corner, its outputs the hold guard,

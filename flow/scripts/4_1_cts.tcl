@@ -248,43 +248,6 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   }
 }
 
-# Clock the lanes' rate registers later than the rest of their branch
-# The MUL2 paths end at the rate registers, whose branch the tree clocks ahead of the product
-# registers' branch (by 44 ps with the derates at SS in trial spares-1, where setup missed by 4.1 ps
-# with every cell on the path already SLVT), while the COST paths that start at the rate registers
-# kept 22 ps in release 1.2. A buffer in front of each leaf net's rate registers moves that margin.
-set skew_master [[ord::get_db] findMaster $::env(USEFUL_SKEW_BUFFER)]
-set skew_index 0
-foreach net [[block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set pins {}
-  set sum_x 0
-  set sum_y 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
-        [string match $::env(USEFUL_SKEW_REGISTERS) [[$iterm getInst] getName]]} {
-      lappend pins $iterm
-      lassign [center $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-  }
-  if {![llength $pins]} continue
-  set buffer [odb::dbInst_create [block] $skew_master clkbuf_skew_$skew_index]
-  set skewed [odb::dbNet_create [block] clknet_skew_$skew_index]
-  $skewed setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $skewed
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $skewed
-  }
-  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-  incr skew_index
-}
-puts "Gave the rate registers $skew_index delay buffers"
-
 # Clock each SRAM ahead of the registers by what its inputs' hold needs
 # Each SRAM gets a buffer of its own, since a 25 fF pin on a shared leaf would slow the leaf's
 # registers. The buffer is first fed from the parent of the nearest free leaf, which clocks the
@@ -492,9 +455,6 @@ foreach flops [scan_chains] {
   set last ""
   foreach flop $flops {
     set branch [clock_branch $flop]
-    if {[string match clkbuf_skew_* [[[driver [[$flop findITerm CLK] getNet]] getInst] getName]]} {
-      append branch " delayed"
-    }
     dict lappend branch_flops $branch $flop
     if {![dict exists $branch_sum $branch]} {
       dict set branch_sum $branch 0.0
