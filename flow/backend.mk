@@ -7,7 +7,7 @@ BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
 .PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix hold-causes power-causes \
-	test-power-causes test-backend-checks
+	test-power-causes test-backend-checks base-layer-check test-base-layer-check
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -176,6 +176,20 @@ test-backend-checks: $(RESULTS)/4_1_cts.odb
 	env OBJECTS=$(OBJECTS) $(PROJECT_DIR)/scripts/test_clock_check.sh $<
 	python3 $(PROJECT_DIR)/scripts/vt_mix.py --self-test
 
+# Base layers of a metal-only ECO against the release
+# Both GDS files are taken as given, so these targets never start a flow stage.
+BASE_GDS ?= $(RESULTS)/6_final.gds
+BASE_LAYER_REPORT ?= $(REPORTS)/base_layers.txt
+base-layer-check:
+	@[ -n "$(ECO_GDS)" ] || { echo "base-layer-check: FAIL ECO_GDS must name the ECO's GDS"; exit 1; }
+	@mkdir -p $(dir $(BASE_LAYER_REPORT))
+	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/check_base_layers.py --reference $(BASE_GDS) --candidate $(ECO_GDS) \
+		--top $(DESIGN) --threads 2 --report $(BASE_LAYER_REPORT)
+
+# The base-layer check must fail a Vt swap and a cell moved by one site, and pass an added M3 rectangle
+test-base-layer-check:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/test_check_base_layers.sh $(BASE_GDS) $(BUILD)/base_layer_test
+
 # Hand-off views
 # The database and the netlist, SPEF, GDS and clone list of its build are taken as files, so this target
 # never starts a flow stage. Each timing model is written in a session of its own. The stage table is
@@ -246,3 +260,70 @@ views:
 # a shift model without the arcs of a scan port and a stage table without its RD row
 test-views:
 	$(PROJECT_DIR)/scripts/test_check_views.sh $(VIEWS)
+
+# Metal-only ECO on a release's routed database
+# MECO names the change file in eco/. The release's results and the platform files default to this
+# checkout's build, and each change builds and signs off in folders of its own.
+MECO_FILE ?= $(PROJECT_DIR)/eco/$(MECO).txt
+MECO_BASE ?= $(RESULTS)
+MECO_PLATFORM ?= $(OBJECTS)
+MECO_BUILD ?= $(PROJECT_DIR)/build/meco/$(MECO)
+MECO_SIGNOFF_OUT ?= build/signoff/$(MECO)
+MECO_RESULTS = $(MECO_BUILD)/results
+MECO_ENV = env PROJECT_DIR=$(PROJECT_DIR) BUILD=$(MECO_BUILD) RESULTS=$(MECO_RESULTS) REPORTS=$(MECO_BUILD)/reports \
+	OBJECTS=$(MECO_BUILD)/objects PLATFORM_FILE=$(MECO_BUILD)/objects/platform.tcl THREADS=$(THREADS) \
+	MECO_BASE=$(MECO_BASE) MECO_FILE=$(MECO_FILE) FINAL_INPUT_STAGE=8_meco
+
+ifneq ($(filter meco,$(MAKECMDGOALS)),)
+ifeq ($(MECO),)
+$(error meco: name the change, as in make meco MECO=meco-1)
+endif
+endif
+
+# A stage that fails removes its target, so that the next run repeats it.
+define run_meco_stage
+	@mkdir -p $(MECO_BUILD)/logs $(MECO_BUILD)/reports
+	@echo "== meco $(MECO) $(1): $(FLOW_DIR)/scripts/$(1).tcl"
+	@set -o pipefail; start=$$(date +%s); \
+	$(MECO_ENV) $(OPENROAD) $(FLOW_DIR)/scripts/$(1).tcl 2>&1 | tee $(MECO_BUILD)/logs/$(1).log \
+		|| { rm -f $@; echo "== meco $(MECO) $(1): FAIL, see $(MECO_BUILD)/logs/$(1).log"; exit 1; }; \
+	echo "== meco $(MECO) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(MECO_BUILD)/logs/$(1).log
+endef
+
+$(MECO_BUILD)/stamps/meco.hash: FORCE
+	@for file in $(MECO_FILE) $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.gds $(MECO_BASE)/1_2_yosys.v \
+		$(MECO_PLATFORM)/platform.tcl $(MECO_PLATFORM)/backend_platform.tcl; do \
+		[ -f $$file ] || { echo "meco: FAIL $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(@D)
+	$(call hash_inputs,meco,$(MECO_FILE) $(MECO_BASE)/6_final.odb $(MECO_PLATFORM)/platform.tcl \
+		$(MECO_PLATFORM)/backend_platform.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/8_meco.tcl,\
+		$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) \
+		$(ROUTE_ADJUST_UPPER) $(DETAILED_ROUTE_ITERATIONS) $(FILLER_CELLS))
+
+# Start from an empty results folder with the release's synthesized netlist, which sign-off reads
+$(MECO_RESULTS)/8_meco.odb: $(MECO_BUILD)/stamps/meco.hash
+	rm -rf $(MECO_RESULTS)
+	mkdir -p $(MECO_RESULTS) $(MECO_BUILD)/objects
+	cp $(MECO_PLATFORM)/platform.tcl $(MECO_PLATFORM)/backend_platform.tcl $(MECO_BUILD)/objects/
+	cp $(MECO_BASE)/1_2_yosys.v $(MECO_RESULTS)/
+	$(call run_meco_stage,8_meco)
+
+$(MECO_RESULTS)/6_final.odb: $(MECO_RESULTS)/8_meco.odb $(FLOW_DIR)/scripts/6_final.tcl
+	$(call run_meco_stage,6_final)
+
+$(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/6_gds.tcl
+	$(call run_meco_stage,6_gds)
+
+# Compare the base layers with the release's GDS, then sign off
+# Both steps run even when the first fails, and the target fails if either did.
+.PHONY: meco
+meco: $(MECO_RESULTS)/6_final.gds
+	@status=0; \
+	echo "== meco $(MECO): base layers against $(MECO_BASE)/6_final.gds"; \
+	$(MAKE) --no-print-directory base-layer-check BASE_GDS=$(MECO_BASE)/6_final.gds \
+		ECO_GDS=$(MECO_RESULTS)/6_final.gds BASE_LAYER_REPORT=$(MECO_BUILD)/reports/base_layers.txt || status=1; \
+	echo "== meco $(MECO): sign-off into $(MECO_SIGNOFF_OUT)"; \
+	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN)_meco.toml -D results=$(MECO_RESULTS) -D release=$(MECO_BASE) \
+		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_OUT) || status=1; \
+	exit $$status

@@ -2,7 +2,9 @@
 
 source $::env(PROJECT_DIR)/flow/scripts/4_corners.tcl
 
-read_stage_corners 5_4_eco
+# Read the last routed stage
+# The metal-only ECO names its own stage in FINAL_INPUT_STAGE.
+read_stage_corners [expr {[info exists ::env(FINAL_INPUT_STAGE)] ? $::env(FINAL_INPUT_STAGE) : "5_4_eco"}]
 
 # Give M8 and M9 their resistance
 # The platform's RC file leaves them out, and the power grid analysis stops on that (PSM-0021).
