@@ -272,3 +272,99 @@ and a cover.
        depth-line proof (mutants-1 in the runs folder).
      - ``make mutants`` and ``make formal``
      - passes (commit 8ec0fb1)
+
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 adds spare-cell clusters to the placed layout and a stage that
+changes the routed layout in the metal layers alone. Both were worked
+through in the same way before the release run. S2 and S3 were met in a
+probe run that added a cluster to release-1.2's layout (probe-1 in
+runs/release-1.3.rst), and S8 in the first build with spares (trial
+spares-1). S4 was not met, because the tree stage clears the mark before
+the tree builder runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 18 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A spare flop created before stitching joins a chain, and one whose
+       clock pin is on the tree toggles and loads a leaf. A later change
+       that takes it would then alter a chain or the tree.
+     - serious
+     - The spares are created after stitching, with every input, the clock
+       pins included, on the cluster's tie cell.
+     - floorplan and scan check (spare flops the only flops off the chains,
+       every spare input on its tie cell), scan shift, clock check
+     - passes (release-1.3)
+   * - S2
+     - A tie cell named like its net: Yosys rejects the netlist ("Cannot
+       add cell ... a signal with the same name"), so the sign-off
+       command's structure check cannot read it.
+     - serious
+     - The tie net is named ``spare_cNN_tie_low_net``.
+     - sign-off ``structure``, ``equiv`` and ``lvs``
+     - passes (probe-1 and release-1.3)
+   * - S3
+     - No pin of a don't-touch cell can be connected (ODB-0369), so the
+       supply connection after marking fails, and so would any change that
+       takes a spare without clearing the mark.
+     - moderate
+     - Supplies are connected before the mark is set. The ECO stage's
+       ``spare`` line clears the mark of each spare that a change takes.
+     - every build with spares, trial meco-1
+     - passes (release-1.3, meco-1)
+   * - S4
+     - The tree builder stops on a don't-touch register (ODB-0370).
+     - moderate
+     - The tree stage clears the mark of the spare flops and gates while it
+       runs and sets it again.
+     - floorplan check on the routed layout (every spare don't-touch and
+       held in place)
+     - passes (release-1.3)
+   * - S5
+     - Legalization after the tree and after repair moves a spare, and
+       repair or the Vt-swap ECO resizes one, so the spares of the routed
+       layout are not those that the pattern placed.
+     - moderate
+     - Spares are don't-touch and FIRM after the placed legalization, and
+       the routed ECO skips don't-touch cells.
+     - floorplan check with the placed database as reference (kind, place
+       and orientation of every spare)
+     - passes (release-1.3)
+   * - S6
+     - The spares take about 130 µm², which at the outline of release 1.2
+       would raise the routed utilization by about one point, above 53.5%.
+     - moderate
+     - The outline reserves 2.5% of the expected cell area, which widens
+       the die to 103.410 x 134.433 µm (13,902 µm², under 14,300 µm²).
+       A reserve of 2.7% rounded the width up to 103.680 µm, where the
+       power grid stopped with PDN-0179 at the depth line's north end.
+     - floorplan check on the routed layout
+     - passes (release-1.3: 52.80%, 13,902 µm²)
+   * - S7
+     - A metal-only change reroutes its nets and can move neighbouring
+       wires, and a change that moved or swapped a cell would not be
+       metal-only.
+     - serious
+     - The ECO stage records every instance's master and place and stops
+       if either changed, and the base-layer check compares every layer
+       under M1 of the new GDS with the release's.
+     - ``make meco``, ``make test-base-layer-check``, sign-off ``frozen``
+     - see meco-1 in the runs folder
+   * - S8
+     - Port buffers that are added after the spares were placed can lie
+       beyond the reach of every cluster (16.58 µm in trial spares-1), and
+       so can later tree and hold buffers.
+     - moderate
+     - The pattern covers every free place of the core on a 1.08 µm grid,
+       not only the cells placed at the time.
+     - floorplan check on the routed layout (reach of every cell)
+     - passes (release-1.3: worst 13.53 µm)

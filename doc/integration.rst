@@ -6,10 +6,11 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. The figures come from release-1.2, the run of
-``make signoff`` that passed the whole sign-off for release 1.2. What changed
-since release 1.1 is listed under *Changes since release 1.1*, and what
-changed before that under *Changes since release 1.0*.
+*Cabourg-CRE specification*. The figures come from release-1.3, the run of
+``make signoff`` that passed the whole sign-off for release 1.3. What changed
+since release 1.2 is listed under *Changes since release 1.2*, and what
+changed before that under *Changes since release 1.1* and *Changes since
+release 1.0*.
 
 Streams
 -------
@@ -142,14 +143,14 @@ drive it from a register of your clock domain.
 Pins
 ----
 
-The block is a rectangle of 102.600 x 133.380 µm whose west and east edges are 1.3
+The block is a rectangle of 103.410 x 134.433 µm whose west and east edges are 1.3
 times its north and south edges. Signal pins are on M4 along the west and
 east edges and on M5 along the south edge, and the north edge has none. Each
 bus runs in order of its bit index, from south to north on the west and east
 edges and from west to east on the south edge, with the pins 0.096 µm apart.
 The LEF of the views gives every pin's shape.
 
-.. list-table:: Signal pins of release-1.2
+.. list-table:: Signal pins of release-1.3
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -160,20 +161,20 @@ The LEF of the views gives every pin's shape.
    * - West
      - M4
      - ``luma_ready``, ``luma_valid``, ``luma_data[0]`` to ``luma_data[31]``
-     - y = 15.468 to 18.636
+     - y = 15.852 to 19.020
    * - West
      - M4
      - ``node_data[0]`` to ``node_data[63]``
-     - y = 42.540 to 48.588
+     - y = 43.020 to 49.068
    * - West
      - M4
      - ``node_data[64]`` to ``node_data[127]``, ``node_valid``,
        ``node_ready``
-     - y = 62.316 to 68.556
+     - y = 62.700 to 68.940
    * - West
      - M4
      - ``node_data[128]`` to ``node_data[191]``
-     - y = 94.284 to 100.332
+     - y = 94.764 to 100.812
    * - East
      - M4
      - ``result_data[0]`` to ``result_data[191]``, ``result_valid``
@@ -182,7 +183,7 @@ The LEF of the views gives every pin's shape.
      - M4
      - ``depth_data[0]`` to ``depth_data[63]``, ``depth_valid``,
        ``depth_ready``
-     - y = 95.628 to 101.868
+     - y = 96.300 to 102.540
    * - South
      - M5
      - ``clk``, ``rst_n``, ``scan_en``
@@ -191,7 +192,7 @@ The LEF of the views gives every pin's shape.
      - M5
      - ``scan_in[i]`` and then ``scan_out[i]`` for i = 0 to 7, one pair about
        every 12 µm
-     - x = 7.404 (``scan_in[0]``) to 95.820 (``scan_out[7]``)
+     - x = 7.404 (``scan_in[0]``) to 96.588 (``scan_out[7]``)
 
 Each signal pin is 0.024 µm wide and reaches 0.084 µm into the block.
 
@@ -203,7 +204,7 @@ Clock
 -----
 
 ``clk`` enters on the south edge at the west end. Next to the pin it drives
-one trunk buffer (``clkbuf_trunk``, routed at double width and spacing),
+one trunk buffer (``clkbuf_trunk``, routed at the default rule),
 which feeds the block's own tree: a root buffer, 25 clock gates for the
 pipeline's register groups, and leaf buffers. Each SRAM has a clock buffer of
 its own, fed from a level of the tree that clocks it ahead of the registers
@@ -218,7 +219,7 @@ which means that ``clk`` must reach the block's pin earlier than your
 registers by the mean arrival below. If your tool balances on a macro's clock
 pin, give it that figure as the pin's insertion delay.
 
-.. list-table:: Clock arrival of release-1.2
+.. list-table:: Clock arrival of release-1.3
    :header-rows: 1
 
    * - Figure
@@ -226,15 +227,15 @@ pin, give it that figure as the pin's insertion delay.
      - FF
    * - Mean arrival at the registers, from which sign-off counts the port
        budgets
-     - 265.4 ps
-     - 169.3 ps
+     - 262.8 ps
+     - 169.4 ps
    * - Mean arrival in the timing-model sessions (no driving cell at
        ``clk``)
-     - 254.2 ps
-     - 163.5 ps
+     - 251.6 ps
+     - 163.6 ps
    * - Arrival at the register and SRAM clock pins, clock check
-     - 253.9 to 316.2 ps
-     - 152.3 to 203.3 ps
+     - 252.2 to 321.2 ps
+     - 160.5 to 209.3 ps
 
 The specification, section *Clocking*, gives the limits on insertion delay
 and skew.
@@ -249,9 +250,11 @@ The flow orders each chain by clock branch and then by place, so the order
 of the flops in a chain is that of the views' netlist, and a chain's first
 flop is the one whose SI pin ``scan_in[i]`` drives. Every flop inverts what it shifts (SDFHx1 has only
 a QN output), so a chain of odd length delivers its bits inverted. The SRAMs
-are not scanned, and their contents are lost in shift mode.
+are not scanned, and their contents are lost in shift mode. The 82 spare
+flops (``spare_cNN_sdfh``) are in no chain, and their clock and SE pins are
+tied low (*Spare cells*).
 
-.. list-table:: Scan chains of release-1.2
+.. list-table:: Scan chains of release-1.3
    :header-rows: 1
    :widths: 8 10 36 36 10
 
@@ -262,44 +265,44 @@ are not scanned, and their contents are lost in shift mode.
      - At ``scan_out[i]``
    * - 0
      - 640
-     - ``u_luma_map.port_data[3]``
-     - ``u_context.header_distortion[24]``
+     - ``g_group[1].g_lane[2].u_lane.product[45]``
+     - ``u_context.distortion[36]``
      - true
    * - 1
-     - 639
+     - 640
      - ``u_param.ctu_y[3]``
-     - ``g_group[1].g_lane[0].u_lane.distortion_bin[20]``
-     - inverted
+     - ``u_context.distortion[57]``
+     - true
    * - 2
-     - 639
-     - ``u_param.room_y[6]``
-     - ``g_group[1].g_lane[0].u_lane.distortion_bin[9]``
-     - inverted
+     - 640
+     - ``u_luma_map.port_data[31]``
+     - ``u_context.distortion[114]``
+     - true
    * - 3
-     - 639
-     - ``u_luma_map.port_data[9]``
-     - ``g_group[1].g_lane[0].u_lane.distortion_bin[19]``
-     - inverted
+     - 640
+     - ``u_luma_map.port_data[10]``
+     - ``u_context.cost_vector[183]``
+     - true
    * - 4
-     - 639
-     - ``g_group[0].g_lane[0].u_lane.key[12]``
-     - ``g_group[1].g_lane[1].u_lane.legal_multiply_1``
-     - inverted
+     - 640
+     - ``g_group[1].g_lane[3].u_lane.product[13]``
+     - ``g_group[0].g_lane[1].u_lane.rate[6]``
+     - true
    * - 5
-     - 639
-     - ``g_group[0].g_lane[0].u_lane.key[1]``
-     - ``g_group[1].g_lane[3].u_lane.product[15]``
-     - inverted
+     - 640
+     - ``g_group[1].g_lane[3].u_lane.product[14]``
+     - ``g_group[0].g_lane[1].u_lane.lambda_bin[14]``
+     - true
    * - 6
-     - 639
-     - ``u_select.running_key[2]``
-     - ``g_group[1].g_lane[0].u_lane.lambda_bin[14]``
-     - inverted
+     - 640
+     - ``g_group[1].g_lane[1].u_lane.lambda_bin[16]``
+     - ``g_group[0].g_lane[1].u_lane.rate[3]``
+     - true
    * - 7
-     - 639
-     - ``u_select.slot_split_rate[2][13]``
-     - ``g_group[1].g_lane[1].u_lane.product[13]``
-     - inverted
+     - 640
+     - ``g_group[1].g_lane[1].u_lane.product[6]``
+     - ``g_group[0].g_lane[3].u_lane.product[28]``
+     - true
 
 The flop names are those of the netlist without the suffix that synthesis
 gives a register (``$_DFF_P_`` and the like).
@@ -315,15 +318,16 @@ every 10.8 µm. Connect your grid to every strap. The block's sign-off feeds
 each rail at these pin shapes as ideal supplies and judges the static drop
 from there down to the cells and SRAMs.
 
-With the sustained workload at the typical corner the block draws 53.9 mW,
+With the sustained workload at the typical corner the block draws 53.8 mW,
 of which the SRAMs take 34.0 mW: 12.5 mW that the specification assigns to
 them, 20.5 mW that their Liberty charges to their clock pins in the cycles in
 which the port gates let the clock through, and about 0.9 mW of leakage and
 pin switching. The registers draw 7.5 mW, the clock tree and its gates
-5.9 mW, the logic 4.4 mW and the buffers that the flow added 1.8 mW. The
+5.9 mW, the logic 4.4 mW, the buffers that the flow added 1.8 mW and the
+spare cells 1 µW of leakage. The
 SRAM share follows the accesses, so a workload that reads the depth line or
 the luma banks more often than the sustained one draws more. Sign-off reads a
-static drop of 1.28% (8.98 mV) on VDD and 1.23% on VSS, worst at the
+static drop of 1.28% (8.94 mV) on VDD and 1.23% on VSS, worst at the
 node-buffer SRAMs near the west edge. The specification's limit of 2% covers
 the block from its M9 pins down. If your chip holds the same 2% from its
 supply to the cells, 0.72% (5.0 mV at 0.7 V) is left for your grid up to
@@ -424,10 +428,10 @@ Note the following when you time the block with these models:
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
-SPEF. The final database of release-1.2 has no such name, so its views are the
+SPEF. The final database of release-1.3 has no such name, so its views are the
 netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of release-1.2 (rising data, clock to output at the
+.. list-table:: Timing models of release-1.3 (rising data, clock to output at the
    smallest load)
    :header-rows: 1
 
@@ -435,24 +439,75 @@ netlist and SPEF of the flow unchanged.
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 254.2 ps
-     - 163.5 ps
-   * - Clock tree path at ``clk``, min and max
-     - 217.6 and 288.7 ps
-     - 134.0 and 187.2 ps
+     - 251.6 ps
+     - 163.6 ps
    * - Clock to output, 187 outputs
-     - 386.6 to 502.6 ps
-     - 230.4 to 299.2 ps
+     - 396.2 to 500.5 ps
+     - 235.9 to 289.1 ps
    * - Setup at the inputs, 300 inputs
-     - -138.0 to 85.1 ps
-     - -104.0 to 31.3 ps
+     - -132.3 to 100.5 ps
+     - -106.3 to 25.7 ps
    * - Hold at the inputs, 300 inputs
-     - 13.6 to 177.7 ps
-     - 60.4 to 125.2 ps
+     - 55.0 to 168.2 ps
+     - 71.4 to 125.1 ps
 
 The hold values are large because the clock reaches the registers about
 250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
 the mean arrival, as described under *Clock*.
+
+Spare cells
+-----------
+
+The placed layout holds 82 clusters of spare cells, 984 cells in all
+(135.1 µm², about 2.6% of the standard-cell area of the final layout), so
+that a late fix can be made in the metal layers alone. Each cluster holds one
+INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1 (the library's
+multiplexer stand-in), BUFx2, BUFx6f, SDFHx1 and ICGx2, all in LVT, and a
+TIELOx1 that ties every input of the cluster, the clock pins of the flop
+and the gate included. Every output is open. The clusters lie on a staggered
+pattern, denser over the lanes, select and context, and every standard cell
+of the layout is within 15 µm of a cluster that holds every kind
+(*Cabourg-CRE specification*, section *Spare cells*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name in the netlist and the DEF
+   * - Spare cell
+     - ``spare_cNN_KIND``, for example ``spare_c07_bufx6f`` or
+       ``spare_c31_sdfh``, with NN from 00 to 81
+   * - Tie cell and its net
+     - ``spare_cNN_tie_low`` driving ``spare_cNN_tie_low_net``
+
+The spares are in the views' netlist and GDS like every other cell. They
+never toggle, are in no scan chain and on no clock tree, and their leakage
+is their whole power (about 1 µW at TT). Your scan pattern generation should
+treat the spare flops as unscanned cells with a constant clock. Keep them in
+any netlist that you derive from the views, since a metal-only change of
+the block takes them.
+
+Metal-only changes
+------------------
+
+A change after the base layers are frozen is made with ``make meco
+MECO=NAME`` on a release's routed database, from a change file in the
+repository that names the spares to use and the pins to disconnect and
+connect. The stage moves, adds, removes and swaps no cell. It routes the
+touched nets again, checks that the filler placement adds nothing, writes
+the final views and the GDS into a folder of its own, compares every layer
+under M1 of the new GDS with the release's, and runs the sign-off with a
+configuration of its own whose frozen table holds the logic, base layers,
+placement, pins, outline and clock tree of the release. *Cabourg-CRE
+metal-only ECOs* describes the file and the target.
+
+A change that you ask for reaches you as the new GDS, netlist, SPEF and
+timing models of the block, with the same LEF, pins and outline. Only the
+masks from M1 up differ, and the change's record gives the layers that
+changed. A change that clocks a spare flop or gate adds a sink to the clock
+tree and is signed off with the tree left out of the frozen table, with its
+reason.
 
 Shift-mode timing models
 ------------------------
@@ -479,8 +534,8 @@ shift mode either way. If you time shift mode in OpenSTA from the netlist and
 the shift-mode SDC, make the same change, or most of the block is left
 untimed.
 
-On the release-1.2 database the shift models agree with the function-mode
-models to within 0.001 ps. The scan flop checks D and SI against the clock whatever
+On the release-1.3 database the shift models give the same ranges as the
+function-mode models in the table above. The scan flop checks D and SI against the clock whatever
 SE holds, and every clock gate passes the clock in both modes, so the arcs are
 the same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in
 the SDC, not in the models.
@@ -519,26 +574,26 @@ others.
        section *Stage slack*, otherwise the part of the rule that it misses
 
 A stage that matches no pin, or whose pins are all untimed, stands in the
-table as a line that starts with ``MISS``. On the release-1.2 database RD uses
-70.3% of the period (250.0 ps of slack), as on release-1.1, where its worst
+table as a line that starts with ``MISS``. On the release-1.3 database RD uses
+70.2% of the period (250.9 ps of slack), as on release-1.1, where its worst
 path ran from the PARAM field counter (``u_param.field_index[2]``) to the
 read enable of ``u_node_buffer.g_sram[2]``, because RD counts every path
-into its pins, as the other stages do. The other nine stages use 90.9% to
-99.7%.
+into its pins, as the other stages do. The other nine stages use 94.4% to
+99.5%.
 
 .. code-block:: text
 
    stage endpoints   slack (ps)  used (ps)   used %  verdict
-   RD           21        250.0      591.7     70.3  ok
-   HDR         161         76.4      765.3     90.9  ok
-   NBR         383         42.4      799.3     95.0  ok
-   CTX         511         23.1      818.6     97.3  ok
-   BIN         456         13.4      828.3     98.4  ok
-   MUL1        856         10.5      831.2     98.8  ok
-   MUL2        336          2.3      839.4     99.7  ok
-   COST        208         22.1      819.6     97.4  ok
-   MIN          56          8.1      833.6     99.0  ok
-   RES         186         21.8      819.9     97.4  ok
+   RD           21        250.9      590.8     70.2  ok
+   HDR         161         44.0      797.7     94.8  ok
+   NBR         383         21.0      820.7     97.5  ok
+   CTX         511         47.0      794.7     94.4  ok
+   BIN         456         22.9      818.8     97.3  ok
+   MUL1        856          6.0      835.7     99.3  ok
+   MUL2        336          3.8      837.9     99.5  ok
+   COST        208         14.1      827.6     98.3  ok
+   MIN          56          8.8      832.9     98.9  ok
+   RES         186         12.6      829.1     98.5  ok
 
 ``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
 after the clock tree, with a row for the original and one for each copy.
@@ -565,7 +620,7 @@ Instances carry their netlist names, without the escapes of the database.
      - Scan chain of the instance, traced on the netlist of the final
        database
 
-.. list-table:: Cloned registers of the release-1.2 database
+.. list-table:: Cloned registers of the release-1.3 database
    :header-rows: 1
 
    * - Register
@@ -575,14 +630,72 @@ Instances carry their netlist names, without the escapes of the database.
      - Chains
    * - ``u_select.bin_pass[0]$_SDFF_PP0_``
      - 397
-     - 16
-     - 25 or 26
+     - 20
+     - 20 or 21
      - all eight
    * - ``u_select.bin_pass[1]$_SDFF_PP0_``
      - 202
-     - 8
-     - 26 or 27
-     - 0 and 2 to 7
+     - 11
+     - 19 or 20
+     - all eight
+
+Release 1.2 halved a register's loads until each group was under 48, which
+left 25 or 26 loads on each copy. The copies now take the loads in equal
+groups of at most 20 (*Cabourg-CRE specification*, section *Cloning and
+slew*).
+
+Changes since release 1.2
+-------------------------
+
+Release 1.3 has the function, the ports, the latency and the constraints of
+release 1.2. It adds spare cells to the layout for changes in the metal
+layers alone, and the flow clones and repairs so that every data pin's slew
+at SS stays within 288 ps. Take the views of release 1.3 as a whole, and
+check the following where your design rests on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.2
+     - Release 1.3
+   * - Outline
+     - 102.600 x 133.380 µm
+     - 103.410 x 134.433 µm, with the spares' area
+   * - Pins
+     - west slices from y = 15.468 (``luma_ready``), east pins at
+       x = 102.558 µm
+     - each west pin 0.38 to 0.48 µm further north, east pins at
+       x = 103.368 µm and the depth pins 0.67 µm further north, the
+       result pins where they were (table under *Pins*)
+   * - Spare cells
+     - none
+     - 82 clusters, 984 cells, in the netlist, DEF and GDS
+   * - Power at TT, sustained workload
+     - 53.9 mW
+     - 53.8 mW
+   * - Mean clock arrival, sign-off (SS, FF)
+     - 265.4 ps, 169.3 ps
+     - 262.8 ps, 169.4 ps
+   * - Mean clock arrival in the timing models (SS, FF)
+     - 254.2 ps, 163.5 ps
+     - 251.6 ps, 163.6 ps
+   * - Timing models, clock to output (SS)
+     - 386.6 to 502.6 ps
+     - 396.2 to 500.5 ps
+   * - Timing models, hold at the inputs (SS)
+     - 13.6 to 177.7 ps
+     - 55.0 to 168.2 ps
+   * - Scan chains
+     - 640 and 639 flops
+     - 640 flops in each of the eight, not inverted at ``scan_out``, the
+       spare flops in none (table under *Scan*)
+
+Move your pins and your abutment to the new outline, rebalance your tree to
+the new mean arrival, and rerun your scan pattern generation on the new
+netlist with the spare flops as unscanned cells. Keep the spare cells in
+every netlist that you derive from the views.
 
 Changes since release 1.1
 -------------------------

@@ -609,7 +609,9 @@ branch, clocks the SRAMs ahead of their registers and repairs hold with
 delay cells, and uses the growth that hold-1 measured with that flow from
 synthesis to global route. Release 1.2 uses the growth that release-1.1
 measured from synthesis to global route, which keeps release 1.1's die with
-the port gates' cells added.
+the port gates' cells added. Release 1.3 changes no RTL. It keeps that growth
+and adds a reserve of 2.5% of the expected cell area for the spare cells
+(*Spare cells*), which widens the die by one step of 0.27 µm in x.
 
 .. list-table:: Outline at RTL freeze and in each release
    :header-rows: 1
@@ -619,17 +621,27 @@ the port gates' cells added.
      - clean-1, outline of release 1.0
      - hold-1, outline of release 1.1
      - release-1.1, outline of release 1.2
+     - release 1.3, with the spare reserve
    * - Standard-cell area, routed (fill and decap left out)
      - 5,146.7 µm² (taps left out)
      - 5,283 µm² (taps included)
      - 5,035 µm² at global route (taps included)
      - 5,004.2 µm² at global route (taps included)
+     - as release 1.2, plus the spares
    * - Growth from synthesis (4,180.1 µm²) to routing
      - 1.23
      - 1.264
      - 1.203
      - 1.197, applied to 4,191.1 µm²
+     - 1.197, applied to 4,191.1 µm²
+   * - Spare reserve, 2.5% of the expected cell area
+     - none
+     - none
+     - none
+     - none
+     - 125.4 µm² (the clusters take 135.1 µm²)
    * - Macro area
+     - 1,685.4 µm²
      - 1,685.4 µm²
      - 1,685.4 µm²
      - 1,685.4 µm²
@@ -639,16 +651,19 @@ the port gates' cells added.
      - 13,149.2 µm²
      - 12,668.1 µm²
      - 12,645.4 µm²
+     - 12,882.0 µm²
    * - Die, W x H with H = 1.3 W (width rounded up to 0.27 µm)
      - 103.410 x 134.433 µm
      - 104.490 x 135.837 µm, 14,194 µm²
      - 102.600 x 133.380 µm, 13,685 µm²
      - 102.600 x 133.380 µm, 13,685 µm²
+     - 103.410 x 134.433 µm, 13,902 µm²
    * - Core, inset by 2.16 µm and cut to whole rows
      - 99.09 x 129.87 µm
      - 100.17 x 131.49 µm, 13,171 µm²
      - 98.28 x 129.06 µm, 12,684 µm²
      - 98.28 x 129.06 µm, 12,684 µm²
+     - 99.09 x 129.87 µm, 12,869 µm²
 
 The die area stays within the limit of 14,300 µm² given under *Area*.
 
@@ -738,6 +753,82 @@ register copies sit at the west ends of the rows. MIN sits at the east end of
 each row, and RES, the result register and the depth-return port registers
 sit in the east strip. The depth-line writes are pipelined westward to the
 second column, which adds no latency to any node.
+
+Spare cells
+~~~~~~~~~~~
+
+The placed layout holds clusters of spare cells, so that a late fix can be
+made in the metal layers alone once the base layers are frozen. Each cluster
+holds one cell of each kind below, all in LVT so that a timing fix gets the
+fast flavour, and a TIELOx1 of its own. The library has no multiplexer, so
+the AO22x1 serves as one with the cluster's inverter on its select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Kind
+     - Cell
+     - Changes that it serves
+   * - ``inv``
+     - INVx1
+     - an inverted term, or the select of the AO22 multiplexer
+   * - ``nand2``, ``nor2``
+     - NAND2x1, NOR2x1
+     - a gated or forced term in control logic, such as a valid or an
+       enable
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - a term added to a decode or a next-state condition
+   * - ``xor2``
+     - XOR2x2
+     - an inverted polarity, a parity or a compare bit
+   * - ``ao22``
+     - AO22x1
+     - a two-way multiplexer, for a changed operand or bypass
+   * - ``bufx2``, ``bufx6f``
+     - BUFx2, BUFx6f
+     - a hold delay, or a load split off a net that is late or too slow
+       in slew
+   * - ``sdfh``
+     - SDFHx1
+     - a pipeline or retiming register, or a held flag
+   * - ``icg``
+     - ICGx2
+     - a clock gate, for example on the lane slots that carry no
+       candidate in pass 1 (*Power*)
+
+Every input of a spare, the clock pins of the flop and the gate included, is
+tied to the cluster's TIELOx1, and every output is left open. The spares
+therefore never toggle, sit on no clock tree and in no scan chain, and add
+only their leakage. The flop's clock is tied low, so it is not one of the
+registers that *Scan* chains, and the scan check lists it as one of the only
+flops outside the chains.
+
+The clusters are placed after scan stitching, on two staggered patterns whose
+centres lie a reach apart in y and two reaches apart in x, with alternate
+rows offset by one reach, so that no point lies farther than the reach
+(Manhattan) from a centre. The dense pattern (reach 10.8 µm) is kept where
+the lanes, select and context hold at least half of the placed cell area
+within the sparse reach, and the sparse pattern (11.34 µm) elsewhere. A
+further cluster is added wherever a free place of the core, tested on a
+1.08 µm grid outside the macros and their halos, is still beyond the sparse
+reach. The cells of a cluster span about 3.6 x 0.54 µm, so every standard
+cell lies within 15 µm of a cluster that holds every kind.
+
+Spare instances are named ``spare_cNN_KIND`` (``spare_c07_bufx6f``), the tie
+cell ``spare_cNN_tie_low`` and its net ``spare_cNN_tie_low_net``. Cells and
+tie nets are marked don't-touch, so no resizing, buffer removal, hold or
+setup repair, Vt swap or ECO reaches them, and the cells are held FIRM after
+legalization, so that no later placement moves them. The tree stage clears
+the mark of the spare flops and gates while the tree builder runs, which
+stops on a don't-touch register, and sets it again. The outline reserves
+2.5% of the expected cell area for them (*RTL freeze*).
+
+A change takes a spare by clearing its don't-touch mark, moving its inputs
+from the tie net to the nets that the change names and connecting its output,
+with no cell moved, added or swapped. *Cabourg-CRE integration notes*,
+section *Metal-only changes*, describe the stage that does this.
 
 Pins
 ~~~~
@@ -1122,6 +1213,22 @@ repair stopped at -14.9 ps on gates-1, and with them it reached +0.3 ps on
 the same placement. Release 1.2 made 341 flops SLVT. The ECO then takes up
 to 40 passes, each of which speeds one cell of each path that is still late,
 because such an endpoint has dozens of launching flops.
+
+Cloning and slew
+~~~~~~~~~~~~~~~~
+
+Registers that fan out to every lane (``u_select.bin_pass`` and the lanes'
+``lambda_bin``) are cloned after the clock tree when they have 48 loads or
+more and a failing path. Their loads are cut along the wider side of their
+bounding box into equal groups of at most 20, and each copy is placed at the
+centre of its group. Release 1.2 halved the loads until a group was under
+48, which left 25 or 26 loads on each SDFHx1 copy over up to 31 x 27 µm.
+The placement estimate put those nets at 289 to 301 ps of slew at SS, under
+the limit of 320 ps, so repair left them, and routed they read up to
+317.9 ps. Repair of slew and capacitance after the tree and at global route
+now aims 15% under the limit (272 ps), because routed slews came out up to
+6% above the placement estimate on the same nets, and every data pin must
+stay within 288 ps (90% of the limit) at SS.
 
 Minimum
 ~~~~~~~

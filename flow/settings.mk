@@ -35,7 +35,8 @@ export SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 # Spare cells
 # Each cluster holds one cell of each kind, in LVT, with a tie cell of its own. The dense pattern
 # serves the lanes, select and context, the sparse one the rest, and a cluster is added wherever a
-# cell would lie beyond the sparse reach. The outline reserves their area as a share of the cell area.
+# free place of the core would lie beyond the sparse reach. The outline reserves their area as a
+# share of the cell area.
 export SPARE_PREFIX = spare
 export SPARE_VT = L
 export SPARE_CELLS = inv INVx1 nand2 NAND2x1 nor2 NOR2x1 aoi21 AOI21x1 oai21 OAI21x1 xor2 XOR2x2 \

@@ -308,6 +308,69 @@ parasitics at every corner.
      - 0
      - 0
      - 34,077 placed cells, 52.69%, 1,121 hold cells (114.4 µm²), 53.86 mW, SIGNOFF PASS and --release PASS; see `release-1.2 <release-1.2.rst>`_
+   * - formal-93
+     - 8ec0fb1
+     - SBY k-induction of the left column, and its test
+     -
+     -
+     -
+     -
+     -
+     - survivor 93 proved invisible at the ports in 53 s, the proof fails on mutant 90; see `formal-93 <formal-93.rst>`_
+   * - probe-1
+     - 8ec0fb1
+     - one spare cluster added to release-1.2's final database, sign-off logic and timing checks
+     -
+     -
+     -
+     -
+     -
+     - tie net named like its cell broke the structure check; renamed, six checks pass; see `release-1.3 <release-1.3.rst>`_
+   * - spares-1
+     - 8ec0fb1
+     - flow of 44d2b1c from the floorplan on release-1.2's netlist, GDS, whole sign-off
+     - -4.1
+     - -5.7
+     - +2.4 (FF)
+     - 0
+     - 3
+     - 78 clusters; worst slew 262.2 ps; 1,288 hold cells (131.5 µm²); failed slack and routing (trunk on M5); see `release-1.3 <release-1.3.rst>`_
+   * - release-1.3a
+     - 8ec0fb1
+     - floorplan, stopped by PDN-0179
+     -
+     -
+     -
+     -
+     -
+     - spare reserve 2.7% widened the die to 103.680 µm; see `release-1.3 <release-1.3.rst>`_
+   * - release-1.3b
+     - 8ec0fb1
+     - detailed route, stopped at iteration 21
+     -
+     -
+     -
+     - 0
+     - 6
+     - 82 clusters; the trunk's violations again; see `release-1.3 <release-1.3.rst>`_
+   * - skew-1
+     - 8ec0fb1
+     - tree stage on release-1.3b's placement
+     -
+     -
+     -
+     -
+     -
+     - delay buffers on the rate registers: skew 90.1 ps at the estimate; taken out; see `release-1.3 <release-1.3.rst>`_
+   * - release-1.3
+     - 8ec0fb1
+     - make signoff from a clean checkout of 1f9f405, GDS, whole sign-off and --release
+     - +3.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 34,822 placed cells, 52.80%, 984 spare cells (135.1 µm²), worst slew 259.7 ps, 872 hold cells (89.0 µm²), 53.76 mW, SIGNOFF PASS; see `release-1.3 <release-1.3.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff
@@ -322,6 +385,6 @@ splits the power of release-1.1 by cause, with the saving predicted for each
 SRAM port before the port gates were built.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of release-1.2 (``results/6_final.odb``), and every
+it from the final database of release-1.3 (``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.

@@ -199,3 +199,17 @@ every edge, and ``make formal`` still passes (9 s). A mutant that holds a
 gate's own enable at 1 was not drawn. It would run that port's clock in every
 cycle as release 1.1 did, which no port can show either, and the depth-line
 proof covers it for the read port of the depth line only.
+
+Survivor 93 proved
+------------------
+
+Survivor 93 (left-column entry 30 written at every right-column beat) is
+now proved invisible by ``make formal``: a k-induction miter of the real and
+the mutated depth line with their context stages, which assumes that a node
+reads only a complete right column, and a k-induction proof on the real
+issue, node buffer, parameter, context and depth-line path that the
+interface rules guarantee this. Like the held depth-word proof, it ends at
+the registers toward the lanes. ``make test-formal`` sees it fail on
+mutant 90 (entry 22), which the bench catches. runs/formal-93.rst gives the
+property, the assumptions and the run. The sign-off command still counts
+both survivors, so its score stays at 96.7%.
