@@ -85,11 +85,18 @@ database = odb.dbDatabase.create()
 odb.read_db(database, sys.argv[1])
 block = database.getChip().getBlock()
 if sys.argv[3] == "remove":
-    odb.dbInst.destroy(block.findInst("spare_c00_xor2"))
+    inst = block.findInst("spare_c00_xor2")
+    inst.setDoNotTouch(False)
+    block.findNet("spare_c00_tie_low_net").setDoNotTouch(False)
+    odb.dbInst.destroy(inst)
 else:
     inst = block.findInst("spare_c00_nand2")
+    inst.setDoNotTouch(False)
+    inst.setPlacementStatus("PLACED")
     x, y = inst.getLocation()
     inst.setLocation(x + 54, y)
+    inst.setPlacementStatus("FIRM")
+    inst.setDoNotTouch(True)
 odb.write_db(database, sys.argv[2])
 PY
 for change in remove move; do
