@@ -42,8 +42,12 @@ The project's own checks in the same target all passed, and
     left_column: PASS in 60 s
     depth_hold: PASS in 10 s
 
-``signoff run signoff/cabourg_cre.toml --release -v`` on the same build is
-given under *Release run* below.
+``signoff run signoff/cabourg_cre.toml --release -v`` on the same build then
+judged the record against that file::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cabourg_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The function and the latency are those of release 1.2. The bench and the
 vectors are the locked ones, unchanged.
