@@ -358,7 +358,7 @@ the tree builder runs.
        if either changed, and the base-layer check compares every layer
        under M1 of the new GDS with the release's.
      - ``make meco``, ``make test-base-layer-check``, sign-off ``frozen``
-     - see meco-1 in the runs folder
+     - passes (meco-1: 33 base layers the same, frozen 11 of 11)
    * - S8
      - Port buffers that are added after the spares were placed can lie
        beyond the reach of every cluster (16.58 µm in trial spares-1), and

@@ -371,6 +371,24 @@ parasitics at every corner.
      - 0
      - 0
      - 34,822 placed cells, 52.80%, 984 spare cells (135.1 µm²), worst slew 259.7 ps, 872 hold cells (89.0 µm²), 53.76 mW, SIGNOFF PASS; see `release-1.3 <release-1.3.rst>`_
+   * - meco-trial
+     - 8ec0fb1
+     - metal-only ECO stage on release-1.2's database, one load moved between sibling buffers
+     - +2.3
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - first run left the clock trunk open; with release wires restored, every check but record passed; see `meco-1 <meco-1.rst>`_
+   * - meco-1
+     - 8ec0fb1
+     - make meco on release-1.3's database, base-layer check, sign-off of the ECO configuration
+     - +3.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - spare_c11_bufx6f takes 11 loads of the worst slew net (259.7 to 157.5 ps); 33 base layers the same; SIGNOFF PASS; see `meco-1 <meco-1.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff

@@ -72,7 +72,7 @@ runs/release-1.0.rst gives the corrected figures.
 | Utilization | 53%, at least 52.5% and under 53.5% | 52.80% routed, spares included | release-1.3, `make check-floorplan-final` |
 | Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.64%), worst reach 13.53 um, all unchanged since placement | release-1.3, `make check-floorplan-final` |
 | Hold-repair area | no more than release 1.2's 114.4 um2 | 872 cells, 89.0 um2 | release-1.3, `make hold-causes` |
-| Metal-only ECO | trial ends with SIGNOFF PASS and the base-layer check passing | see runs/meco-1.rst | meco-1, `make meco` |
+| Metal-only ECO | trial ends with SIGNOFF PASS and the base-layer check passing | SIGNOFF PASS (29, frozen 11 of 11, no cell added, moved or resized), all 33 base layers the same; the split net from 259.7 to 157.5 ps | meco-1, `make meco` |
 | Cells | about 50,000 | 31,842 synthesized, 34,822 placed, NUM_LANES = 8 | release-1.3 |
 | SLVT share | at most 25% of cells | 14.3% | release-1.3, `make vt-mix` |
 | Scan | eight chains, every flop | 640 flops in each chain, shift simulation passes | release-1.3, `make scan-shift` |
