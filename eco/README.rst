@@ -13,8 +13,10 @@ Spare cells, where a release has them, are named
 carry dont-touch. Every input of a spare, the clock pins of the spare flop and
 clock gate included, is held on the cluster's tie net
 ``spare_<cluster>_tie_low_net``, which the tie cell ``spare_<cluster>_tie_low``
-drives. Release 1.2 has no spares, so a change to it can only move pins
-between existing nets.
+drives. Release 1.3 has 82 such clusters (*Cabourg-CRE specification*,
+section *Spare cells*). Release 1.2 has none, so a change to it can only move
+pins between existing nets. ``eco/meco-1.txt`` is a change on release 1.3
+that takes one spare buffer.
 
 Change files
 ------------

@@ -148,8 +148,10 @@ cell area for the spare cells, which widens the die by one step to
   spares-1, whose trunk still ran at double width, so the count varies from
   run to run by more than a change can be shown to move it.
 - The metal-only ECO stage reroutes with the whole block's detailed router,
-  which takes about half an hour at 8 threads for a change of a few nets,
-  and its DRT-1231 path (a pin without access) has not met a real case.
+  which took 19 minutes at 8 threads for meco-1's three nets, and its
+  DRT-1231 path (a pin without access) has not met a real case. meco-1 was
+  signed off with the ECO's own configuration; the project's scan-shift,
+  clock and view checks were not run on its layout.
 - The clock check's test covers its limits, not the annotation of the
   extracted wires whose absence it missed until release 1.1.
 - The repair at global route leaves buffer removal out, because it stopped
