@@ -28,11 +28,13 @@ ended with `SIGNOFF PASS cabourg_cre: 28 passed`.
 on that layout, and `signoff/pending` is empty. The design is signed off. The
 figures below come from release-1.3. Later commits add the metal-only ECO
 stage with its change meco-1, which ran on that release's database
-(runs/meco-1.rst), and records and documents. Of the flow's scripts they
-change only `6_final.tcl`, whose input stage became a setting with the old
-stage as its default; rerun on the release's ECO database, it wrote the same
-final database, netlist and DEF, and an SDC with the same lines, two of them
-in another order.
+(runs/meco-1.rst), the base-layer check's make targets, a fix to the
+floorplan check's test (it could not edit a don't-touch spare), a comment in
+the settings, and records and documents. Of the flow's scripts they change
+only `6_final.tcl`, whose input stage became a setting with the old stage as
+its default; rerun on the release's ECO database, it wrote the same final
+database, netlist and DEF, and an SDC with the same lines, two of them in
+another order.
 
 Release 1.3 prepares the block for changes after its base layers are frozen.
 The placed layout holds 82 clusters of spare cells (inverter, NAND2, NOR2,
