@@ -328,10 +328,11 @@ def main():
 
     # Count the registers, the spare flops apart
     # A spare flop has its inputs, the clock included, on a tie cell until a metal-only change takes it.
-    spares = sorted(name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master) and SPARE.match(name))
-    scan_flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)} - set(spares)
+    flops = {name for name, (master, _) in netlist.cells.items() if SCAN_FLOP.match(master)}
+    spares = {name for name in flops if SPARE.match(name)}
+    scan_flops = flops - spares
     others = sorted(name for name, (master, _) in netlist.cells.items()
-                    if OTHER_REGISTER.match(master) and name not in scan_flops and name not in spares)
+                    if OTHER_REGISTER.match(master) and name not in flops)
     if others:
         fail(f"{len(others)} registers are not scan flops, for example {others[0]}")
     print(f"scan_chains: {len(scan_flops)} scan flops and {len(spares)} spare flops")
@@ -357,7 +358,7 @@ def main():
     # Every scan flop must sit on exactly one chain
     # The chains themselves are complete here, so the exit status differs from a failed trace and the
     # shift can still be simulated.
-    chained_spares = sorted(set(spares) & set(chained))
+    chained_spares = sorted(spares & set(chained))
     if chained_spares:
         fail(f"{len(chained_spares)} spare flops are on a chain, for example {chained_spares[0]}")
     missing = sorted(scan_flops - set(chained))

@@ -20,14 +20,7 @@ for {set round 1} {$antennas && $round <= $::env(ANTENNA_ITERATIONS)} {incr roun
 }
 puts "Antenna violations after detailed route: $antennas"
 
-# Count the router's remaining violations
-set violations 0
-if {[file exists $reports/5_2_route_drc.rpt]} {
-  set drc [open $reports/5_2_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-puts "Detailed route violations: $violations"
+puts "Detailed route violations: [route_violations $reports/5_2_route_drc.rpt]"
 report_design_area
 
 write_stage 5_2_route

@@ -51,13 +51,13 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_AD
 read_constraints_after_tree
 
 # Spare cells and their tie nets
-# Spares are named spare_<cluster>_<kind> and their tie cells spare_<cluster>_tie_low*.
+# Spares are named SPARE_PREFIX_c<cluster>_<kind> and their tie cells SPARE_PREFIX_c<cluster>_tie_low.
 proc is_tie_cell {inst} {
-  return [string match spare_*_tie_low* [$inst getName]]
+  return [string match $::env(SPARE_PREFIX)_c*_tie_low* [$inst getName]]
 }
 
 proc is_spare {inst} {
-  return [expr {[string match spare_* [$inst getName]] && ![is_tie_cell $inst]}]
+  return [expr {[string match $::env(SPARE_PREFIX)_c* [$inst getName]] && ![is_tie_cell $inst]}]
 }
 
 proc is_tie_net {net} {
@@ -66,7 +66,7 @@ proc is_tie_net {net} {
       return 1
     }
   }
-  return [string match spare_*_tie_low* [$net getName]]
+  return [string match $::env(SPARE_PREFIX)_c*_tie_low* [$net getName]]
 }
 
 # Look up the objects that a line names
@@ -413,13 +413,7 @@ puts "Detailed route ended on attempt $attempt after [expr {[clock seconds] - $s
   others, and release wires restored on [dict size $restored] nets"
 puts "Nets with new wires: [join [lrange [dict keys $rerouted] 0 49] { }]"
 
-set violations 0
-if {[file exists $reports/8_meco_drc.rpt]} {
-  set drc [open $reports/8_meco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
-  close $drc
-}
-puts "Detailed route violations: $violations"
+puts "Detailed route violations: [route_violations $reports/8_meco_drc.rpt]"
 puts "Antenna violations: [check_antennas -report_file $reports/8_meco_antennas.rpt]"
 
 # Place fill, which must find no gap

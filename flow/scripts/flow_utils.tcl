@@ -72,6 +72,17 @@ proc set_parasitics_model {} {
   set_wire_rc -clock -layer $::env(WIRE_RC_CLOCK_LAYER)
 }
 
+# Count the violations in a detailed-route DRC report, none if the router wrote no report
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set drc [open $report]
+  set violations [regexp -all -line {^\s*violation type:} [read $drc]]
+  close $drc
+  return $violations
+}
+
 proc block {} {
   return [ord::get_db_block]
 }

@@ -31,10 +31,12 @@ stage with its change meco-1, which ran on that release's database
 (runs/meco-1.rst), the base-layer check's make targets, a fix to the
 floorplan check's test (it could not edit a don't-touch spare), a comment in
 the settings, and records and documents. Of the flow's scripts they change
-only `6_final.tcl`, whose input stage became a setting with the old stage as
-its default; rerun on the release's ECO database, it wrote the same final
+`6_final.tcl`, whose input stage became a setting with the old stage as its
+default; rerun on the release's ECO database, it wrote the same final
 database, netlist and DEF, and an SDC with the same lines, two of them in
-another order.
+another order. The detailed-route stage now counts its violations with a
+procedure that it shares with the ECO stage, which gives the same counts on
+the route reports of release-1.3, spares-1 and meco-1 (0, 3 and 0).
 
 Release 1.3 prepares the block for changes after its base layers are frozen.
 The placed layout holds 82 clusters of spare cells (inverter, NAND2, NOR2,
