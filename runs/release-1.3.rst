@@ -344,4 +344,8 @@ registers. At the placement estimate it read::
 
 The buffer adds about 30 ps where some 15 ps would serve, and the skew
 limit leaves no room for it, so the change was taken out again (commit
-1f9f405).
+1f9f405). The first run of skew-1 stopped at the scan order on a bracket
+that the change left open (``invalid character "]"``), after the 22 delay
+buffers had been placed; commit dd7136e closed it. Two starts of the release
+run on the commits of that change were stopped during synthesis and
+placement and decided nothing.
