@@ -6,8 +6,8 @@ BACKEND_TCL := $(COMMON_TCL) $(FLOW_DIR)/scripts/4_corners.tcl
 BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
-.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map vt-mix hold-causes power-causes \
-	test-power-causes test-backend-checks base-layer-check test-base-layer-check
+.PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map clock-tree vt-mix hold-causes \
+	power-causes test-power-causes test-backend-checks base-layer-check test-base-layer-check
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -131,6 +131,35 @@ congestion-map:
 		--odb $(RESULTS)/5_1_grt.odb --settings $(FLOW_DIR)/backend_settings.mk --grid $(OBJECTS)/5_1_congestion.txt
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/render_layout.py --congestion $(OBJECTS)/5_1_congestion.txt \
 		$(REPORTS)/5_1_congestion.png
+
+# Routed clock tree of the final database, its cells by level over the clock wires
+# The database and its SPEF are taken as files, so this target never starts a flow stage. An empty
+# CLOCK_TREE_SPEF times the tree on placement estimates.
+CLOCK_TREE_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_TREE_SPEF ?= $(basename $(CLOCK_TREE_ODB)).spef
+CLOCK_TREE_CELLS := $(OBJECTS)/clock_tree_cells.tsv
+CLOCK_TREE_WIRES := $(OBJECTS)/clock_tree_wires.txt
+clock-tree:
+	@for file in $(CLOCK_TREE_ODB) $(CLOCK_TREE_SPEF) $(OBJECTS)/platform.tcl $(BACKEND_PLATFORM); do \
+		[ -f $$file ] || { echo "clock-tree: FAIL $$file is missing"; exit 1; }; \
+	done
+	@rm -f $(REPORTS)/clock_tree.txt $(REPORTS)/clock_tree.png $(CLOCK_TREE_CELLS) $(CLOCK_TREE_WIRES)
+	@mkdir -p $(OBJECTS) $(REPORTS) $(LOGS)
+	@echo "== clock-tree: levels and regions of $(CLOCK_TREE_ODB) at the slow corner"
+	@start=$$(date +%s); log=$(LOGS)/clock_tree_table.log; \
+	$(STAGE_ENV) CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_CORNER=slow \
+		CLOCK_TREE_REPORT=$(REPORTS)/clock_tree.txt CLOCK_TREE_CELLS=$(CLOCK_TREE_CELLS) \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/clock_tree_table.tcl > $$log 2>&1 \
+		|| { tail -20 $$log; echo "clock-tree: FAIL table, see $$log"; exit 1; }; \
+	if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "clock-tree: FAIL warnings in $$log"; exit 1; fi; \
+	grep '^clock_tree_table' $$log; \
+	echo "== clock-tree: table took $$(( $$(date +%s) - start )) s"
+	@echo "== clock-tree: routed clock wires"
+	set -o pipefail; openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/clock_tree_wires.py \
+		--odb $(CLOCK_TREE_ODB) --cells $(CLOCK_TREE_CELLS) --wires $(CLOCK_TREE_WIRES) 2>&1 \
+		| tee $(LOGS)/clock_tree_wires.log
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/render_layout.py --clock-tree $(CLOCK_TREE_CELLS) $(CLOCK_TREE_WIRES) \
+		$(REPORTS)/clock_tree.png
 
 # Hold buffers of the final database by the cause of their paths at the fast corner
 # The database and its SPEF are taken as files, so this target never starts a flow stage.

@@ -406,3 +406,7 @@ runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
 it from the final database of release-1.3 (``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.
+
+runs/img/release-1.3-clock-tree.png is also a generated picture.
+``make clock-tree`` drew it from the same database and its SPEF, and writes
+it as ``reports/clock_tree.png`` in the build area.

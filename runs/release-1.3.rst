@@ -254,6 +254,10 @@ with axes, the macros and a legend of demand bins) reads::
 
     congestion_map: worst gcell 98%, 5 gcells above 90%, 0 above 100%
 
+The picture of the routed clock tree (runs/img/release-1.3-clock-tree.png)
+was drawn by ``make clock-tree`` from this run's ``results/6_final.odb`` and
+``results/6_final.spef``.
+
 Runs on the way
 ---------------
 

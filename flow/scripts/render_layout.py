@@ -186,21 +186,24 @@ def draw_straps(canvas, boxes):
             layer.insert(db.DBox(centre.x, box.bottom, centre.x, box.top))
 
 
+def label_macro(canvas, layer, name, master, box):
+    # Name the macro by its unit, then its instance in the unit and its size in words and bits
+    # The sans font advances about 0.83 of its size a character.
+    lines = name.replace(".u_sram.u_macro", "").split(".") + [master.split("_")[-1]]
+    height = min(TEXT_HEIGHT, 0.9 * box.height() / (0.83 * max(len(line) for line in lines)),
+                 0.9 * box.width() / (1.3 * len(lines)))
+    first = box.center().x - 1.3 * height * (len(lines) - 1) / 2
+    for number, line in enumerate(lines):
+        canvas.text(layer, line, first + 1.3 * height * number, box.center().y, height, "centre", True)
+
+
 def draw_macros(canvas, boxes):
     macro_layer = canvas.layer(MACRO_COLOR)
     pin_layer = canvas.layer(MACRO_PIN_COLOR)
     text_layer = canvas.layer(0xffffff)
     for name, master, box in boxes.macros:
         macro_layer.insert(box)
-
-        # Name the macro by its unit, then its instance in the unit and its size in words and bits
-        # The sans font advances about 0.83 of its size a character.
-        lines = name.replace(".u_sram.u_macro", "").split(".") + [master.split("_")[-1]]
-        height = min(TEXT_HEIGHT, 0.9 * box.height() / (0.83 * max(len(line) for line in lines)),
-                     0.9 * box.width() / (1.3 * len(lines)))
-        first = box.center().x - 1.3 * height * (len(lines) - 1) / 2
-        for number, line in enumerate(lines):
-            canvas.text(text_layer, line, first + 1.3 * height * number, box.center().y, height, "centre", True)
+        label_macro(canvas, text_layer, name, master, box)
 
     # Widen the pin squares into a visible strip along each macro's pin edge
     for box in boxes.macro_pins:
@@ -212,6 +215,15 @@ def pin_edge(die, box):
     gaps = {"west": centre.x - die.left, "east": die.right - centre.x,
             "south": centre.y - die.bottom, "north": die.top - centre.y}
     return min(gaps, key=gaps.get)
+
+
+def draw_clock_pin(canvas, layer, label_layer, name, box, die):
+    # Draw the clock pin as an arrow into the south edge
+    centre = box.center()
+    arrow = [db.DPoint(centre.x, die.bottom), db.DPoint(centre.x - 1.5, die.bottom - 3.0),
+             db.DPoint(centre.x + 1.5, die.bottom - 3.0)]
+    layer.insert(db.DPolygon(arrow))
+    canvas.text(label_layer, name, centre.x - 2.0, die.bottom - 1.5, align="right")
 
 
 def draw_pins(canvas, boxes):
@@ -228,10 +240,7 @@ def draw_pins(canvas, boxes):
         edge = pin_edge(die, box)
         centre = box.center()
         if role == "clock":
-            arrow = [db.DPoint(centre.x, die.bottom), db.DPoint(centre.x - 1.5, die.bottom - 3.0),
-                     db.DPoint(centre.x + 1.5, die.bottom - 3.0)]
-            clock_layer.insert(db.DPolygon(arrow))
-            canvas.text(label_layer, name, centre.x - 2.0, die.bottom - 1.5, align="right")
+            draw_clock_pin(canvas, clock_layer, label_layer, name, box, die)
         elif edge in ("west", "east"):
             outer = die.left - PIN_TICK if edge == "west" else die.right + PIN_TICK
             pin_layer.insert(db.DBox(min(outer, centre.x), centre.y - 0.05, max(outer, centre.x), centre.y + 0.05))
@@ -255,6 +264,30 @@ def draw_pins(canvas, boxes):
             canvas.text(label_layer, label, middle, die.top + PIN_TICK + 1.8, align="centre")
 
 
+def draw_scale(canvas, layer, right, y, length):
+    layer.insert(db.DBox(right - length, y, right, y + 0.5))
+    layer.insert(db.DBox(right - length, y - 1.0, right - length + 0.4, y + 1.5))
+    layer.insert(db.DBox(right - 0.4, y - 1.0, right, y + 1.5))
+    canvas.text(layer, f"{length:.0f} um", right - length - 2.0, y, align="right")
+
+
+def draw_legend(canvas, layer, left, top, sections):
+    """Write each section's heading, if any, and labels, and return the swatch box of every label"""
+    row = TEXT_HEIGHT * 1.9
+    swatches = []
+    y = top
+    for heading, labels in sections:
+        if heading:
+            canvas.text(layer, heading, left, y)
+            y -= row
+        for label in labels:
+            swatches.append(db.DBox(left, y - TEXT_HEIGHT / 2, left + 3.0, y + TEXT_HEIGHT / 2))
+            canvas.text(layer, label, left + 4.5, y)
+            y -= row
+        y -= row / 2
+    return swatches
+
+
 def draw_floorplan(boxes, image_path):
     canvas = Canvas()
     die = boxes.die
@@ -273,12 +306,7 @@ def draw_floorplan(boxes, image_path):
     ink = canvas.layer(INK)
     canvas.text(ink, f"{boxes.design} from {boxes.database}, die {die.width():.3f} x {die.height():.3f} um",
                 die.left, die.top + 6.0, height=3.0)
-    scale = 20.0
-    scale_y = die.bottom - 13.0
-    ink.insert(db.DBox(die.right - scale, scale_y, die.right, scale_y + 0.5))
-    ink.insert(db.DBox(die.right - scale, scale_y - 1.0, die.right - scale + 0.4, scale_y + 1.5))
-    ink.insert(db.DBox(die.right - 0.4, scale_y - 1.0, die.right, scale_y + 1.5))
-    canvas.text(ink, f"{scale:.0f} um", die.right - scale - 2.0, scale_y, align="right")
+    draw_scale(canvas, ink, die.right, die.bottom - 13.0, 20.0)
 
     # Write the legend in three sections
     sections = [
@@ -292,16 +320,10 @@ def draw_floorplan(boxes, image_path):
             (STRAP_COLOR, "M8 and M9 straps"),
         ]),
     ]
-    row = TEXT_HEIGHT * 1.9
-    y = die.top - TEXT_HEIGHT
-    for heading, entries in sections:
-        canvas.text(ink, heading, legend_left, y)
-        for color, label in entries:
-            y -= row
-            swatch = db.DBox(legend_left, y - TEXT_HEIGHT / 2, legend_left + 3.0, y + TEXT_HEIGHT / 2)
-            canvas.layer(color).insert(swatch)
-            canvas.text(ink, label, legend_left + 4.5, y)
-        y -= row * 1.5
+    swatches = draw_legend(canvas, ink, legend_left, die.top - TEXT_HEIGHT,
+                           [(heading, [label for _, label in entries]) for heading, entries in sections])
+    for (color, _), swatch in zip([entry for _, entries in sections for entry in entries], swatches):
+        canvas.layer(color).insert(swatch)
     canvas.save(image_path, 1000, area)
 
 
@@ -376,20 +398,185 @@ def draw_congestion(grid_path, image_path):
     canvas.text(ink, "x (um)", die.left + die.width() / 2, die.bottom - 12.0, align="centre")
     canvas.text(ink, "y (um)", die.left - 11.0, die.bottom + die.height() / 2, align="centre", vertical=True)
 
-    row = TEXT_HEIGHT * 1.9
-    y = die.top - TEXT_HEIGHT
-    canvas.text(ink, "Demand over free tracks", legend_left, y)
-    for index, (_, _, color, label) in enumerate(DEMAND_BINS):
-        y -= row
-        swatch = db.DBox(legend_left, y - TEXT_HEIGHT / 2, legend_left + 3.0, y + TEXT_HEIGHT / 2)
+    swatches = draw_legend(canvas, ink, legend_left, die.top - TEXT_HEIGHT, [
+        ("Demand over free tracks", [f"{label} ({counts[index]:,})" for index, (*_, label) in enumerate(DEMAND_BINS)]),
+        (None, ["SRAM macros"]),
+    ])
+    for (_, _, color, _), swatch in zip(DEMAND_BINS, swatches):
         canvas.layer(color).insert(swatch)
         canvas.layer(INK, fill=False, width=1).insert(swatch)
-        canvas.text(ink, f"{label} ({counts[index]:,})", legend_left + 4.5, y)
-    y -= row * 1.5
-    swatch = db.DBox(legend_left, y - TEXT_HEIGHT / 2, legend_left + 3.0, y + TEXT_HEIGHT / 2)
-    canvas.layer(0x3c4650, fill=False, width=2).insert(swatch)
-    canvas.text(ink, "SRAM macros", legend_left + 4.5, y)
+    canvas.layer(0x3c4650, fill=False, width=2).insert(swatches[-1])
     canvas.save(image_path, 1000, area)
+
+
+# Clock tree picture
+# Levels follow the spectrum from violet at the port to red at the leaves, so that order reads at a glance.
+LEVEL_COLORS = [0x3b0f70, 0x2c3ec2, 0x1f88d8, 0x13b5b0, 0x3aa63a, 0x9ccc2c, 0xf2c80f, 0xf58518, 0xd6301f, 0x8c1d40,
+                0x6b4226, 0x303030]
+WIRE_STYLES = {
+    "trunk": (0x000000, 4, "trunk"),
+    "free": (0x2d62b0, 2, "free branch"),
+    "gated": (0xec8fb5, 2, "gated branch"),
+}
+OUTLINE_COLOR = 0xb8b8b8
+MACRO_FILL = 0xededed
+MARKER_SIZES = {"buffer": 1.8, "leaf": 1.2, "gate": 2.6}
+
+
+class TreeCell:
+    def __init__(self, fields):
+        self.name, self.kind, self.master = fields[:3]
+        self.level = int(fields[3])
+        self.x, self.y = float(fields[4]), float(fields[5])
+        self.gated = fields[6] == "1"
+        self.leaf = fields[7] == "1"
+        self.region, self.parent = fields[8:10]
+
+
+def read_tree_cells(path):
+    cells = {}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 10 or fields[1] not in ("buffer", "gate"):
+                sys.exit(f"render_layout: FAIL {path} line {number} is not a tree cell: {line.strip()}")
+            cells[fields[0]] = TreeCell(fields)
+    if not cells:
+        sys.exit(f"render_layout: FAIL {path} lists no tree cells")
+    return cells
+
+
+def read_clock_wires(path):
+    design = {"macros": [], "ports": [], "wires": []}
+    with open(path) as wires:
+        for number, line in enumerate(wires, 1):
+            words = line.split()
+            if words[0] == "design":
+                design["title"] = " from ".join(words[1:])
+            elif words[0] in ("die", "core") and len(words) == 5:
+                design[words[0]] = db.DBox(*map(float, words[1:]))
+            elif words[0] == "macro" and len(words) == 7:
+                design["macros"].append((words[1], words[2], db.DBox(*map(float, words[3:]))))
+            elif words[0] == "port" and len(words) == 6:
+                design["ports"].append((words[1], db.DBox(*map(float, words[2:]))))
+            elif words[0] == "wire" and len(words) == 7:
+                design["wires"].append((words[1], db.DEdge(*map(float, words[3:]))))
+            else:
+                sys.exit(f"render_layout: FAIL {path} line {number} is not understood: {line.strip()}")
+    if "die" not in design or not design["wires"]:
+        sys.exit(f"render_layout: FAIL {path} holds no die or no clock wires")
+    return design
+
+
+def net_class(driver, cells):
+    # The trunk carries the clock to more than one region, and the port's net is part of it
+    if driver == "-":
+        return "trunk"
+    cell = cells[driver]
+    if cell.gated:
+        return "gated"
+    return "trunk" if cell.region == "shared" and not cell.leaf else "free"
+
+
+def marker(kind, leaf, x, y):
+    half = MARKER_SIZES["gate" if kind == "gate" else "leaf" if leaf else "buffer"] / 2
+    if kind == "gate":
+        corners = [(x - half, y), (x, y + half), (x + half, y), (x, y - half)]
+        return db.DPolygon([db.DPoint(*corner) for corner in corners])
+    return db.DPolygon(db.DBox(x - half, y - half, x + half, y + half))
+
+
+def draw_clock_tree(wires_path, cells_path, image_path):
+    design = read_clock_wires(wires_path)
+    cells = read_tree_cells(cells_path)
+    levels = sorted({cell.level for cell in cells.values()})
+    if levels[-1] > len(LEVEL_COLORS):
+        sys.exit(f"render_layout: FAIL the tree has {levels[-1]} levels but only {len(LEVEL_COLORS)} colours")
+    unknown = {driver for driver, _ in design["wires"] if driver != "-" and driver not in cells}
+    if unknown:
+        sys.exit(f"render_layout: FAIL {len(unknown)} wire drivers are not in {cells_path}: "
+                 f"{' '.join(sorted(unknown)[:3])}")
+    print(f"render_layout: {len(cells)} tree cells on {len(levels)} levels, {len(design['wires'])} wire segments")
+
+    canvas = Canvas()
+    die = design["die"]
+    margin = 10.0
+    legend_left = die.right + margin
+    area = db.DBox(die.left - margin, die.bottom - 18.0, legend_left + 78.0, die.top + 14.0)
+
+    # Draw the outlines faintly
+    canvas.layer(0xf7f7f7).insert(design["core"])
+    macro_layer = canvas.layer(MACRO_FILL)
+    macro_frame = canvas.layer(OUTLINE_COLOR, fill=False, width=1)
+    macro_text = canvas.layer(0xa0a0a0)
+    for name, master, box in design["macros"]:
+        macro_layer.insert(box)
+        macro_frame.insert(box)
+        label_macro(canvas, macro_text, name, master, box)
+    canvas.layer(OUTLINE_COLOR, fill=False, width=1).insert(design["core"])
+    canvas.layer(0x808080, fill=False, width=2).insert(die)
+
+    # Draw the wires by class, the trunk last
+    lengths = Counter()
+    nets = defaultdict(set)
+    wire_layers = {group: canvas.layer(WIRE_STYLES[group][0], fill=False, width=WIRE_STYLES[group][1])
+                   for group in ("free", "gated", "trunk")}
+    for driver, edge in design["wires"]:
+        group = net_class(driver, cells)
+        wire_layers[group].insert(edge)
+        lengths[group] += edge.length()
+        nets[group].add(driver)
+
+    # Draw the cells from the deepest level up, so that the trunk's cells stay on top
+    for level in reversed(levels):
+        fill = canvas.layer(LEVEL_COLORS[level - 1])
+        frame = canvas.layer(INK, fill=False, width=1)
+        for cell in cells.values():
+            if cell.level == level:
+                shape = marker(cell.kind, cell.leaf, cell.x, cell.y)
+                fill.insert(shape)
+                frame.insert(shape)
+
+    ink = canvas.layer(INK)
+    for name, box in design["ports"]:
+        draw_clock_pin(canvas, ink, ink, name, box, die)
+
+    # Write the title, the scale and the legend
+    gates = sum(1 for cell in cells.values() if cell.kind == "gate")
+    canvas.text(ink, f"Routed clock tree of {design['title']}", die.left, die.top + 9.0, height=3.0)
+    canvas.text(ink, "The trunk is every ungated net that feeds more than one region, a gated branch every net below "
+                "a clock gate.", die.left, die.top + 4.0, height=2.0)
+    draw_scale(canvas, ink, die.right, die.bottom - 13.0, 20.0)
+    canvas.text(canvas.layer(0x808080), "Drawn by make clock-tree", die.left, die.bottom - 13.0, height=2.0)
+    counts = {level: Counter(cell.kind for cell in cells.values() if cell.level == level) for level in levels}
+    level_labels = []
+    for level in levels:
+        parts = [f"{count} {kind}{'s' if count > 1 else ''}" for kind, count in sorted(counts[level].items())]
+        level_labels.append(f"level {level}: {' and '.join(parts)}")
+    wire_labels = [f"{label}: {len(nets[group])} nets, {lengths[group]:,.0f} um"
+                   for group, (_, _, label) in WIRE_STYLES.items()]
+    swatches = draw_legend(canvas, ink, legend_left, die.top - TEXT_HEIGHT, [
+        (f"{len(cells) - gates} buffers, {gates} clock gates", level_labels),
+        ("Markers at the cell origin", ["buffer", "leaf buffer", "clock gate (ICG)"]),
+        ("Clock nets by their driver", wire_labels),
+        (None, ["SRAM macros", "core"]),
+    ])
+    for level, swatch in zip(levels, swatches):
+        canvas.layer(LEVEL_COLORS[level - 1]).insert(swatch)
+        canvas.layer(INK, fill=False, width=1).insert(swatch)
+    for (kind, leaf), swatch in zip([("buffer", False), ("buffer", True), ("gate", False)], swatches[len(levels):]):
+        sample = marker(kind, leaf, swatch.center().x, swatch.center().y)
+        canvas.layer(0xc8c8c8).insert(sample)
+        canvas.layer(INK, fill=False, width=1).insert(sample)
+    for (group, (color, width, _)), swatch in zip(WIRE_STYLES.items(), swatches[len(levels) + 3:]):
+        centre = swatch.center()
+        canvas.layer(color, fill=False, width=width).insert(db.DEdge(swatch.left, centre.y, swatch.right, centre.y))
+    canvas.layer(MACRO_FILL).insert(swatches[-2])
+    canvas.layer(OUTLINE_COLOR, fill=False, width=1).insert(swatches[-2])
+    canvas.layer(OUTLINE_COLOR, fill=False, width=1).insert(swatches[-1])
+    canvas.save(image_path, 1600, area)
 
 
 def main():
@@ -398,9 +585,14 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--floorplan", action="store_true", help="cells by unit, with legend and scale")
     parser.add_argument("--congestion", action="store_true", help="gcell demand from congestion_map.py")
+    parser.add_argument("--clock-tree", metavar="CELLS",
+                        help="tree cells from clock_tree_table.tcl, drawn over the wires from clock_tree_wires.py")
     args = parser.parse_args()
     if os.path.exists(args.image):
         os.remove(args.image)
+    if args.clock_tree:
+        draw_clock_tree(args.boxes, args.clock_tree, args.image)
+        return
     if args.congestion:
         draw_congestion(args.boxes, args.image)
         return

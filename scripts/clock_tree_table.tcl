@@ -1,0 +1,224 @@
+# Clock tree by level, kind and region
+
+set clock_check_procedures_only 1
+source $::env(PROJECT_DIR)/scripts/clock_check.tcl
+
+# Region of a register or SRAM by the unit in its name
+# The order of the patterns is the order of the report.
+set region_patterns {
+  "lane group 0"             {^g_group\[0\]}
+  "lane group 1"             {^g_group\[1\]}
+  "select and issue"         {^u_(select|issue)}
+  "context and parameters"   {^u_(context|param)}
+  "node buffer"              {^u_node_buffer}
+  "luma banks, depth line"   {^u_(luma_map|depth_line)}
+}
+
+proc region_of {name} {
+  set name [string map {\\ {}} $name]
+  foreach {region pattern} $::region_patterns {
+    if {[regexp $pattern $name]} {
+      return $region
+    }
+  }
+  return "other"
+}
+
+proc net_load {net} {
+  set sta_net [get_nets [$net getName]]
+  return [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+proc driver_slew {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_check::slew $iterm]
+    }
+  }
+  return 0.0
+}
+
+proc main {} {
+  set corner $::env(CLOCK_TREE_CORNER)
+  set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+  source $::env(OBJECTS)/platform.tcl
+  source $::env(OBJECTS)/backend_platform.tcl
+  if {![file exists $::env(CLOCK_TREE_ODB)]} {
+    error "$::env(CLOCK_TREE_ODB) does not exist"
+  }
+  read_db $::env(CLOCK_TREE_ODB)
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+  }
+  source $::env(SET_RC_TCL)
+  if {$::env(CLOCK_TREE_SPEF) ne "" && [file exists $::env(CLOCK_TREE_SPEF)]} {
+    read_spef $::env(CLOCK_TREE_SPEF)
+    set parasitics "SPEF $::env(CLOCK_TREE_SPEF)"
+  } else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement estimates, clock wires on M5"
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(PROJECT_DIR)/constraints/cabourg_cre_flow.sdc
+  set_propagated_clock [all_clocks]
+
+  # Walk the tree from the port: level 1 drives from the port's net
+  set block [ord::get_db_block]
+  set root [[$block findBTerm clk] getNet]
+  set pending [list [list $root 0 "" 0]]
+  set cells {}
+  set sinks {}
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net level parent gated
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[clock_check::is_register $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        lappend sinks [list $iterm register $level $parent $gated]
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend sinks [list $iterm sram $level $parent $gated]
+      } elseif {[clock_check::is_gate $inst] || [clock_check::is_repeater $inst]} {
+        if {[clock_check::is_gate $inst] && [[$iterm getMTerm] getName] ne "CLK"} continue
+        set output [clock_check::output_net $inst]
+        if {$output eq "NULL"} continue
+        set kind [expr {[clock_check::is_gate $inst] ? "gate" : "buffer"}]
+        set child_gated [expr {$gated || $kind eq "gate"}]
+        dict set cells [$inst getName] [dict create inst $inst kind $kind level [expr {$level + 1}] \
+          parent $parent gated $child_gated children {} sinks 0 region_count {}]
+        if {$parent ne ""} {
+          dict set cells $parent children [concat [dict get $cells $parent children] [list [$inst getName]]]
+        }
+        lappend pending [list $output [expr {$level + 1}] [$inst getName] $child_gated]
+      }
+    }
+  }
+
+  # Sinks of each cell and its regions
+  foreach sink $sinks {
+    lassign $sink iterm type level parent gated
+    set name [[$iterm getInst] getName]
+    set region [expr {$type eq "sram" ? "SRAM clock pins" : [region_of $name]}]
+    set cell $parent
+    set first 1
+    while {$cell ne ""} {
+      if {$first} {
+        dict set cells $cell sinks [expr {[dict get $cells $cell sinks] + 1}]
+        set first 0
+      }
+      set counts [dict get $cells $cell region_count]
+      dict incr counts $region
+      dict set cells $cell region_count $counts
+      set cell [dict get $cells $cell parent]
+    }
+  }
+
+  # A leaf drives sinks and no other tree cell
+  dict for {name cell} $cells {
+    set leaf [expr {[dict get $cell sinks] > 0 && ![llength [dict get $cell children]]}]
+    dict set cells $name leaf $leaf
+    set counts [dict get $cell region_count]
+    set region "shared"
+    dict for {candidate count} $counts {
+      if {$count == [tcl::mathop::+ {*}[dict values $counts]]} {
+        set region $candidate
+      }
+    }
+    dict set cells $name region $region
+  }
+
+  set out [open $::env(CLOCK_TREE_REPORT) w]
+  puts $out "Clock tree of [file tail $::env(CLOCK_TREE_ODB)] at the $corner corner"
+  puts $out ""
+  puts $out "Generated by scripts/clock_tree_table.tcl (make clock-tree). Parasitics: $parasitics."
+  puts $out "Level 1 is the cell on the port's net. A leaf drives registers or SRAM pins and no other tree cell."
+  puts $out "Load is the output net's capacitance (pins and wire), slew the output pin's late slew, in fF and ps."
+  puts $out ""
+
+  # Buffers by level and kind
+  puts $out "Tree cells by level and kind"
+  puts $out [format "%5s  %-24s %6s %6s %8s %8s %8s %8s %8s" level kind cells leaves "fanout" "max" "load" "max" "slew"]
+  set rows [dict create]
+  dict for {name cell} $cells {
+    set inst [dict get $cell inst]
+    set key [list [dict get $cell level] [[$inst getMaster] getName]]
+    set fanout [expr {[llength [dict get $cell children]] + [dict get $cell sinks]}]
+    dict lappend rows $key [list $fanout [net_load [clock_check::output_net $inst]] [driver_slew $inst] [dict get $cell leaf]]
+  }
+  foreach key [lsort -index 0 -integer [lsort -index 1 [dict keys $rows]]] {
+    set entries [dict get $rows $key]
+    set fanouts [lmap entry $entries {lindex $entry 0}]
+    set loads [lmap entry $entries {lindex $entry 1}]
+    set slews [lmap entry $entries {lindex $entry 2}]
+    set leaves [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]]
+    set count [llength $entries]
+    puts $out [format "%5d  %-24s %6d %6d %8.1f %8d %8.1f %8.1f %8.1f" [lindex $key 0] [lindex $key 1] $count $leaves \
+      [expr {[tcl::mathop::+ {*}$fanouts] / double($count)}] [tcl::mathfunc::max {*}$fanouts] \
+      [expr {[tcl::mathop::+ {*}$loads] / $count}] [tcl::mathfunc::max {*}$loads] [tcl::mathfunc::max {*}$slews]]
+  }
+  puts $out ""
+
+  # Regions
+  puts $out "Regions: sinks, levels from the port, leaves, leaf loads and insertion (late rising arrival at the clock pin)"
+  puts $out [format "%-24s %6s %7s %7s %7s %8s %8s %8s %8s %8s" region sinks levels leaves "sinks/lf" "leaf fF" "parent" "min" "mean" "max"]
+  set by_region [dict create]
+  foreach sink $sinks {
+    lassign $sink iterm type level parent gated
+    set region [expr {$type eq "sram" ? "SRAM clock pins" : [region_of [[$iterm getInst] getName]]}]
+    dict lappend by_region $region [list $iterm $level $parent]
+  }
+  foreach region [concat [dict keys $::region_patterns] [list "SRAM clock pins" other]] {
+    if {![dict exists $by_region $region]} continue
+    set entries [dict get $by_region $region]
+    set levels [lsort -integer -unique [lmap entry $entries {lindex $entry 1}]]
+    set leaves [lsort -unique [lmap entry $entries {lindex $entry 2}]]
+    set leaf_sinks [lmap leaf $leaves {dict get $cells $leaf sinks}]
+    set leaf_loads [lmap leaf $leaves {net_load [clock_check::output_net [dict get $cells $leaf inst]]}]
+    set parents [lsort -unique [lmap leaf $leaves {dict get $cells $leaf parent}]]
+    set parent_leaves [lmap parent $parents {llength [lsearch -all -inline -exact [lmap leaf $leaves {dict get $cells $leaf parent}] $parent]}]
+    lassign [clock_check::statistics [clock_check::arrivals [lmap entry $entries {lindex $entry 0}]]] count minimum maximum mean
+    puts $out [format "%-24s %6d %7s %7d %8d %8.1f %8d %8.1f %8.1f %8.1f" $region [llength $entries] \
+      "[lindex $levels 0]-[lindex $levels end]" [llength $leaves] [tcl::mathfunc::max {*}$leaf_sinks] \
+      [tcl::mathfunc::max {*}$leaf_loads] [tcl::mathfunc::max {*}$parent_leaves] $minimum $mean $maximum]
+  }
+  puts $out "Columns: levels is the range of tree cells from the port to a sink; sinks/lf and leaf fF are the"
+  puts $out "largest leaf's sinks and load; parent is the most leaves of this region under one parent."
+  puts $out ""
+
+  # Parents of leaves by output slew
+  puts $out "Parents of leaf buffers, ten largest output slews"
+  puts $out [format "%-52s %-22s %5s %6s %8s %8s" parent master level leaves "load fF" "slew"]
+  set parent_rows {}
+  dict for {name cell} $cells {
+    set leaf_children [lmap child [dict get $cell children] {expr {[dict get $cells $child leaf] ? $child : [continue]}}]
+    if {![llength $leaf_children]} continue
+    set inst [dict get $cell inst]
+    lappend parent_rows [list $name [[$inst getMaster] getName] [dict get $cell level] [llength $leaf_children] \
+      [net_load [clock_check::output_net $inst]] [driver_slew $inst]]
+  }
+  foreach row [lrange [lsort -real -decreasing -index 5 $parent_rows] 0 9] {
+    puts $out [format "%-52s %-22s %5d %6d %8.1f %8.1f" {*}$row]
+  }
+  close $out
+
+  # One line for each tree cell, for the picture
+  set out [open $::env(CLOCK_TREE_CELLS) w]
+  puts $out "# Generated by scripts/clock_tree_table.tcl: name kind master level x_um y_um gated leaf region parent"
+  dict for {name cell} $cells {
+    set inst [dict get $cell inst]
+    lassign [$inst getLocation] x y
+    puts $out [join [list $name [dict get $cell kind] [[$inst getMaster] getName] [dict get $cell level] \
+      [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] [dict get $cell gated] \
+      [dict get $cell leaf] [string map {" " _} [dict get $cell region]] [expr {[dict get $cell parent] eq "" ? "-" : [dict get $cell parent]}]] "\t"]
+  }
+  close $out
+  puts "clock_tree_table: [dict size $cells] tree cells, [llength $sinks] sinks, report $::env(CLOCK_TREE_REPORT)"
+}
+
+if {[catch {main} message]} {
+  puts "clock_tree_table: FAIL $message"
+  exit 1
+}
