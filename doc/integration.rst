@@ -344,7 +344,8 @@ flow stage, and ``make signoff`` runs it after its checks. It ends with a
 check that the LEF, the four timing models and the SPEF hold every one of the
 506 port bits of the netlist with its direction, that every port named in the
 two SDC files exists, that the fast model of each mode is faster than the slow
-one on every output, that both shift-mode models time every scan port, and
+one on every output, that both shift-mode models time ``scan_en`` and every
+``scan_in`` and ``scan_out`` bit, and
 that both tables are complete.
 
 .. list-table::
@@ -379,11 +380,13 @@ that both tables are complete.
    * - ``cabourg_cre_shift_slow.lib``
      - Timing model in scan shift, described under *Shift-mode timing models*
      - SS, 0.63 V, 100 C
-     - As the function-mode model, from the shift-mode constraints
+     - As the function-mode model, from the shift-mode constraints with
+       ``scan_en`` left free
    * - ``cabourg_cre_shift_fast.lib``
      - As above
      - FF, 0.77 V, 0 C
-     - As the function-mode model, from the shift-mode constraints
+     - As the function-mode model, from the shift-mode constraints with
+       ``scan_en`` left free
    * - ``cabourg_cre.v``
      - Netlist with the scan chains stitched, without filler, decap and tap
        cells
@@ -417,14 +420,14 @@ would hide hold misses at your level.
 
 Note the following when you time the block with these models:
 
-- The arcs already contain the derates of the function-mode constraints (5%
-  on cells and wires, 10% on the SRAMs), so a cell derate that you apply to
-  every instance counts twice on the block.
+- The arcs do not contain the derates (5% on cells and wires, 10% on the
+  SRAMs) or the clock uncertainty of the constraints, because
+  ``write_timing_model`` leaves them out (*Shift-mode timing models*).
 - Arcs that end at an SRAM rest on the SRAMs' typical-only view and are
   estimates.
-- ``scan_en`` has no arc in either mode, because each mode holds it
-  constant. The reserved bits ``result_data[191:175]`` are tied low and have
-  no arc either.
+- ``scan_en`` has setup and hold arcs in the shift-mode models only,
+  because the function-mode constraints hold it at 0.
+- The reserved bits ``result_data[191:175]`` are tied low and have no arc.
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
@@ -517,28 +520,76 @@ block in scan shift at the SS and FF corners. Each is written in an openroad
 session of its own from the netlist and SPEF of the views and from the
 shift-mode constraints without ``set_driving_cell``. Use them to time the
 scan paths between your test controller and the block at the 100 MHz shift
-clock.
+clock, and the switch of ``scan_en`` between shift and capture.
 
-Every ``scan_in`` bit has a setup and a hold arc to the rising edge of
-``clk``, and every ``scan_out`` bit has a clock-to-output arc from it. The
-arcs are taken at the block's pins and include its clock tree, as in function
-mode. The view check fails if either shift model lacks one of these arcs.
-``scan_en`` has no arc, so the switch between shift and capture is covered by
-neither model.
+Every ``scan_in`` bit and ``scan_en`` have a setup and a hold arc to the
+rising edge of ``clk``, and every ``scan_out`` bit has a clock-to-output arc
+from it. The arcs are taken at the block's pins and include its clock tree,
+as in function mode. The view check fails if either shift model lacks one of
+these arcs.
 
-Note that OpenSTA, given ``scan_en`` held at 1, takes the clock output of
-every ICG for a constant and leaves the flops behind the gates without a
-clock edge. The shift-mode sessions therefore hold the SE pin of every scan
-flop at 1 instead and do not time ``scan_en``. The gates pass the clock in
-shift mode either way. If you time shift mode in OpenSTA from the netlist and
-the shift-mode SDC, make the same change, or most of the block is left
-untimed.
+The shift-mode constraints hold ``scan_en`` at 1, and the model sessions
+remove that case analysis, so ``scan_en`` is timed as a data input. Its
+endpoints are the SE pins of the 5,120 chained scan flops and the test
+enable (SE) of the 35 clock gates in use, 5,155 pins in all. The SE pins of
+the spare flops and gates are tied low and are not among them. At a clock
+gate, ``scan_en`` is checked against the rising edge of the gate's clock
+input by the gate's own setup and hold.
 
-On the release-1.3 database the shift models give the same ranges as the
-function-mode models in the table above. The scan flop checks D and SI against the clock whatever
-SE holds, and every clock gate passes the clock in both modes, so the arcs are
-the same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in
-the SDC, not in the models.
+With ``scan_en`` free, OpenSTA passes the clock through every gate as in
+function mode, so the flops behind the gates stay timed. With ``scan_en``
+held at 1, OpenSTA takes the output of every gate for a constant, and on the
+release-1.3 database 7,294 endpoints are left unconstrained, against none
+with ``scan_en`` free. If you time shift mode in OpenSTA from the netlist and
+the shift-mode SDC, remove the case analysis on ``scan_en`` in the same way.
+Your own constraints must leave ``scan_en`` free wherever you time the
+switch, or your timer ignores the two arcs.
+
+.. list-table:: ``scan_en`` arcs from ``make views`` on the release-1.3
+   database (ps, to the rising edge of ``clk``)
+   :header-rows: 1
+
+   * - Arc
+     - Edge at ``scan_en``
+     - Slow
+     - Fast
+   * - Setup
+     - rising (into shift)
+     - 97.1
+     - 73.2
+   * - Setup
+     - falling (into capture)
+     - 117.5
+     - 98.1
+   * - Hold
+     - rising (into shift)
+     - 144.3
+     - 87.5
+   * - Hold
+     - falling (into capture)
+     - 130.6
+     - 82.9
+
+The larger setup arc is set by the SE pin of a scan flop
+(``u_context.cost_vector[108]`` at SS, ``u_depth_line.left_column[7][2]`` at
+FF). The larger hold arc is set at both corners by the test enable of the
+clock gate of the first luma-map SRAM bank
+(``u_luma_map.g_bank[0].u_sram.u_gate.u_icg``). At SS, without derates, its
+clock arrives 240.1 ps after ``clk`` because it passes the SRAM delay
+buffers, while ``scan_en`` reaches it through two buffers in 70.0 ps.
+
+The arcs leave out the derates and the clock uncertainty of the
+constraints, because ``write_timing_model`` does not apply them. On the
+release-1.3 database the SS arcs of ``scan_en`` and ``scan_in[3]`` equal the
+setup and hold margins that OpenSTA reports with both removed. Apply your own
+derates and uncertainty at your level.
+
+Apart from ``scan_en``, the shift models of release-1.3 have the same arcs
+as the function-mode models in the table above, with values equal to within
+0.01 ps. The scan flop checks D and SI against the clock whatever SE holds,
+and every clock gate passes the clock in both modes, so the arcs are the
+same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in the
+SDC, not in the models.
 
 Stage and clone tables
 ----------------------

@@ -259,7 +259,7 @@ views:
 			$(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(OBJECTS)/$(DESIGN)_$${mode}_views.sdc \
 				$(OPENROAD) $(FLOW_DIR)/scripts/7_timing_model.tcl > $$log 2>&1 \
 				|| { tail -20 $$log; echo "views: FAIL $$mode $$corner timing model"; exit 1; }; \
-			grep -E '^(Read |Mean clock|Wrote)' $$log; \
+			grep -E '^(Read |Mean clock|scan_en reaches|Wrote)' $$log; \
 			if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "views: FAIL warnings in $$log"; exit 1; fi; \
 			echo "== views: $$mode $$corner timing model took $$(( $$(date +%s) - begin )) s"; \
 		done; \
@@ -286,7 +286,7 @@ views:
 	@ls -l $(VIEWS)
 
 # The view check must fail a LEF without one port, a turned pin direction, a slow model as the fast one,
-# a shift model without the arcs of a scan port and a stage table without its RD row
+# a shift model without the arcs of a scan port or of scan_en, and a stage table without its RD row
 test-views:
 	$(PROJECT_DIR)/scripts/test_check_views.sh $(VIEWS)
 

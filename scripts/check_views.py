@@ -193,22 +193,25 @@ def liberty_cell(text, top, view):
 
 
 def scan_arcs(view, arcs, ports):
-    """Setup and hold at every scan_in bit and a clock-to-output arc at every scan_out bit"""
+    """Setup and hold at scan_en and every scan_in bit, and a clock-to-output arc at every scan_out bit"""
     expected = {"input": {("setup_rising", "clk"), ("hold_rising", "clk")}, "output": {("rising_edge", "clk")}}
     scan_ports = [port for port in ports if re.match(r"^scan_(in|out)\[\d+\]$", port)]
     if not scan_ports:
         fail(f"{view}: the netlist has no scan_in or scan_out port")
         return
+    if ports.get("scan_en") != "input":
+        fail(f"{view}: the netlist has no input scan_en")
+        return
     wrong = 0
-    for port in scan_ports:
+    for port in ["scan_en"] + scan_ports:
         missing = expected[ports[port]] - arcs.get(port, set())
         if missing:
             kinds = " and ".join(sorted(kind for kind, _ in missing))
             fail(f"{view}: {port} has no {kinds} arc to clk")
             wrong += 1
     if not wrong:
-        print(f"check_views: {view}: setup and hold at every scan_in bit, clock to output at every scan_out bit "
-              f"({len(scan_ports)} ports)")
+        print(f"check_views: {view}: setup and hold at scan_en and every scan_in bit, clock to output at every "
+              f"scan_out bit ({len(scan_ports) + 1} ports)")
 
 
 def spef_ports(text, top):
@@ -349,7 +352,7 @@ def main():
     compare("LEF", lef, ports, supplies)
 
     # Compare the timing model of each mode and corner
-    # Both modes hold scan_en constant, so it has no arc in either.
+    # Function mode holds scan_en at 0, so only the shift models must time it.
     outputs = [port for port, direction in ports.items() if direction == "output"]
     for mode in MODES:
         delays = {}

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# View check on the written views and five broken copies
+# View check on the written views and six broken copies
 set -uo pipefail
 
 if [ $# -ne 1 ]; then
@@ -89,6 +89,20 @@ assert count == 1, "no setup arc at scan_in[3] in the shift-mode model"
 open(sys.argv[2], "w").write(text[:start] + pin + text[end:])
 EOF
 expect_failure shift-arc "$folder" 'cabourg_cre_shift_slow.lib: scan_in\[3\] has no setup_rising arc to clk'
+
+# Drop the hold arc of scan_en from the fast shift-mode model
+folder=$(broken_copy scan-enable-arc "${design}_shift_fast.lib")
+python3 - "$views/${design}_shift_fast.lib" "$folder/${design}_shift_fast.lib" <<'EOF' || exit 1
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("scan_en") {')
+end = re.compile(r"^    (pin|bus)\(", re.M).search(text, start + 1).start()
+arc = re.compile(r'^      timing\(\) \{\n        related_pin : "clk";\n        timing_type : hold_rising;\n.*?^      \}\n', re.M | re.S)
+pin, count = arc.subn("", text[start:end])
+assert count == 1, "no hold arc at scan_en in the shift-mode model"
+open(sys.argv[2], "w").write(text[:start] + pin + text[end:])
+EOF
+expect_failure scan-enable-arc "$folder" 'cabourg_cre_shift_fast.lib: scan_en has no hold_rising arc to clk'
 
 # Drop the RD row from the stage table
 folder=$(broken_copy stage-row "${design}_stage_slack.txt")

@@ -37,25 +37,26 @@ read_spef $::env(VIEWS)/$design.spef
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
 
-# Hold the SE pins of the chained scan flops in shift mode, not scan_en
-# The spare flops' SE pins are tied low.
-# With scan_en held at 1, OpenSTA takes the rising clock arc of every ICG for a constant, and the flops
-# behind the gates drop out of the model. scan_en opens every gate in shift mode, so it is not timed.
-# The port delays, which the SDC computed from the clock arrival without those flops, do not enter the model.
+# Time scan_en as a data input in shift mode
+# The SDC holds scan_en at 1, with which OpenSTA finds no rising clock arc through any ICG and the flops
+# behind the gates drop out of the model. Left free, every gate passes the clock as in function mode, and
+# scan_en gets setup and hold arcs from the SE pins of the chained flops and of the gates.
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
-  set chained {}
-  foreach cell [get_cells -filter "ref_name =~ SDFH*" *] {
-    if {![string match $::env(SPARE_PREFIX)_c* [get_full_name $cell]]} {
-      lappend chained $cell
-    }
-  }
-  set_case_analysis 1 [get_pins -of_objects $chained -filter "lib_pin_name == SE"]
-  set_disable_timing [get_ports scan_en]
 }
 set_propagated_clock [all_clocks]
 puts "Mean clock arrival in $mode mode at the $corner corner: [format %.1f [mean_clock_arrival clk]] ps"
 
+# Count the endpoints of scan_en
+if {$mode eq "shift"} {
+  set endpoints [get_fanout -from [get_ports scan_en] -endpoints_only -flat]
+  set masters [lmap pin $endpoints {get_property [get_cells -of_objects $pin] ref_name}]
+  set gates [llength [lsearch -all $masters ICG*]]
+  puts "scan_en reaches [llength $endpoints] endpoints, $gates of them on clock gates"
+}
+
+# Write the model
+# write_timing_model leaves out the SDC's port delays, derates and clock uncertainty.
 set model ${design}_${mode}_$corner
 write_timing_model -library_name $model -cell_name $design $::env(VIEWS)/$model.lib
 puts "Wrote $::env(VIEWS)/$model.lib"

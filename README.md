@@ -130,12 +130,13 @@ cell area for the spare cells, which widens the die by one step to
   left as it is.
 - The power and the static drop rest on the SRAMs' typical-only views, whose
   clock pins draw 20.5 mW beyond the power that the specification assigns.
-- The timing models carry the function-mode derates, one SPEF serves every
-  corner, and the shift-mode models give the same arc ranges as the
-  function-mode ones. Their sessions hold the chained scan flops' SE pins at 1 instead
-  of `scan_en`, because OpenSTA stops the clock at every gate when `scan_en`
-  is held at 1 (*Cabourg-CRE integration notes*, section *Shift-mode timing
-  models*).
+- The timing models leave out the derates and the clock uncertainty of the
+  constraints, which `write_timing_model` does not apply, and one SPEF serves
+  every corner. The shift-mode sessions leave `scan_en` free, because
+  OpenSTA stops the clock at every gate when it is held at 1, and time it as
+  a data input, so the shift-mode models add its setup and hold arcs to the
+  function-mode ones (*Cabourg-CRE integration notes*, section *Shift-mode
+  timing models*).
 - The input ports keep the largest share of the hold cells (323 of 872),
   because their registers are clocked about 26 ps after the mean arrival
   from which the 0 ps minimum input delay counts, and function paths between
