@@ -1,8 +1,14 @@
 # Cabourg-CRE back-end settings
 
 # Clock tree
+# The tree stage sizes each leaf buffer to the first kind of CTS_SIZES that may drive its load
+# (fF): BUFx6f up to the load at which its delay at SS is 2.6 ps over BUFx16f's, and BUFx12f,
+# which is as fast as BUFx16f for less power, up to 60 fF (SS Liberty, 25 ps at the input).
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_SIZES = BUFx6f_ASAP7_75t_L 14 BUFx12f_ASAP7_75t_L 60 BUFx16f_ASAP7_75t_L 1000
+export CTS_PARENT_LEAVES = 8
+export CTS_PARENT_LOAD = 40
 export CTS_SINK_CLUSTER_SIZE = 20
 export CTS_SINK_CLUSTER_DIAMETER = 40
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
@@ -19,6 +25,13 @@ export SRAM_HOLD_TARGET = 10
 export SRAM_SETUP_GUARD = 60
 export SRAM_OUTPUT_HOLD_GUARD = 20
 export SRAM_SKEW_GUARD = 30
+
+# Input-port registers
+# The registers within two cells of a data input are clocked from a leaf of their own, fed this many
+# levels above their old leaf.
+export CTS_PORT_INPUTS = node_valid node_data* luma_valid luma_data* depth_valid depth_data*
+export CTS_PORT_DEPTH = 2
+export CTS_PORT_LEAD_LEVELS = 1
 
 # Scan order after the tree
 # A scan link longer than this gets its own buffer, so that its wire does not load a function path.

@@ -52,7 +52,7 @@ foreach inst [[block] getInsts] {
 # Build the tree from the root at the southwest corner
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER) -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER) -repair_clock_nets -dont_use_dummy_load
 
 foreach inst $spare_registers {
   $inst setDoNotTouch 1
@@ -188,6 +188,164 @@ foreach inst [[block] getInsts] {
 }
 puts "Moved $moved leaf buffers to the centre of their registers"
 
+# Split the parents of many leaves
+# The tree builder's H-tree stops once a branch holds 15 sinks or fewer, so one buffer can drive up to
+# 15 leaves. In release 1.3 such a parent drove ten leaves with 38.6 ps of slew, and its leaves were
+# clocked 30 ps after their neighbours. Each parent of more than CTS_PARENT_LEAVES leaves, or of more
+# load than CTS_PARENT_LOAD, is cut into groups along the longer side of its leaves' spread, and every
+# group beyond the first gets a copy of the parent at its centre.
+proc leaf_buffer {inst} {
+  if {![clock_check::is_repeater $inst]} {
+    return 0
+  }
+  set output [clock_check::output_net $inst]
+  if {$output eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {![clock_check::is_register [$iterm getInst]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
+proc split_group {leaves limit} {
+  if {[llength $leaves] <= $limit} {
+    return [list $leaves]
+  }
+  set xs [lmap leaf $leaves {lindex [center [$leaf findITerm A]] 0}]
+  set ys [lmap leaf $leaves {lindex [center [$leaf findITerm A]] 1}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap leaf $leaves {list $leaf [lindex [center [$leaf findITerm A]] $index]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set upper [lmap entry [lrange $sorted $half end] {lindex $entry 0}]
+  return [concat [split_group $lower $limit] [split_group $upper $limit]]
+}
+
+proc place_at_center {inst iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [center $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  lassign [center [$inst findITerm Y]] output_x output_y
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setLocation [expr {$origin_x + $sum_x / $count - $output_x}] [expr {$origin_y + $sum_y / $count - $output_y}]
+  $inst setPlacementStatus PLACED
+}
+
+proc net_load {net} {
+  return [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e15}]
+}
+
+proc split_parents {} {
+  estimate_parasitics -placement
+  set parents [dict create]
+  foreach inst [[block] getInsts] {
+    if {![leaf_buffer $inst]} continue
+    set upper [[driver [[$inst findITerm A] getNet]] getInst]
+    if {[clock_check::is_repeater $upper]} {
+      dict lappend parents [$upper getName] $inst
+    }
+  }
+  set split_count 0
+  dict for {name leaves} $parents {
+    set parent [[block] findInst $name]
+    set load [net_load [clock_check::output_net $parent]]
+    set limit $::env(CTS_PARENT_LEAVES)
+    if {$load > $::env(CTS_PARENT_LOAD)} {
+      set limit [expr {min($limit, max(1, int([llength $leaves] * $::env(CTS_PARENT_LOAD) / $load)))}]
+    }
+    if {[llength $leaves] <= $limit} continue
+    set feed [[$parent findITerm A] getNet]
+    set groups [split_group $leaves $limit]
+    place_at_center $parent [lmap leaf [lindex $groups 0] {$leaf findITerm A}]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+      while {[[block] findInst ${name}_split_$index] ne "NULL"} {
+        incr index
+      }
+      set copy [odb::dbInst_create [block] [$parent getMaster] ${name}_split_$index]
+      set net [odb::dbNet_create [block] [[clock_check::output_net $parent] getName]_split_$index]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $feed
+      [$copy findITerm Y] connect $net
+      foreach leaf $group {
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect $net
+      }
+      place_at_center $copy [lmap leaf $group {$leaf findITerm A}]
+      incr index
+    }
+    puts [format "Split %s: %d leaves, %.1f fF, into groups of %s" $name [llength $leaves] $load [lmap group $groups {llength $group}]]
+    incr split_count
+  }
+  puts "Split $split_count parents of more than $::env(CTS_PARENT_LEAVES) leaves or $::env(CTS_PARENT_LOAD) fF"
+}
+
+split_parents
+
+# Size each leaf buffer by its load
+# The tree builder takes its largest buffer for every level. Each leaf gets the first kind of
+# CTS_SIZES that may drive its load. The levels above keep BUFx16f, because their loads are mostly
+# long wires: in trial t14c, sizing them by load as well put the insertion at 397 ps.
+proc tree_levels {} {
+  set levels [dict create]
+  set pending [list [list [[[block] findBTerm clk] getNet] 0]]
+  while {[llength $pending]} {
+    lassign [lindex $pending 0] net level
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[clock_check::is_gate $inst] && [[$iterm getMTerm] getName] eq "CLK" || [clock_check::is_repeater $inst]} {
+        set output [clock_check::output_net $inst]
+        if {$output eq "NULL" || [dict exists $levels [$inst getName]]} continue
+        dict set levels [$inst getName] [expr {$level + 1}]
+        lappend pending [list $output [expr {$level + 1}]]
+      }
+    }
+  }
+  return $levels
+}
+
+set size_table [lsort -real -index 1 [lmap {master load} $::env(CTS_SIZES) {list $master $load}]]
+proc size_buffer {inst} {
+  global size_table
+  set load [net_load [clock_check::output_net $inst]]
+  set chosen [lindex $size_table end 0]
+  foreach size $size_table {
+    if {$load <= [lindex $size 1]} {
+      set chosen [lindex $size 0]
+      break
+    }
+  }
+  if {[[$inst getMaster] getName] ne $chosen} {
+    $inst swapMaster [[ord::get_db] findMaster $chosen]
+  }
+  return $chosen
+}
+
+estimate_parasitics -placement
+set resized [dict create]
+foreach {name level} [lsort -integer -decreasing -stride 2 -index 1 [tree_levels]] {
+  set inst [[block] findInst $name]
+  if {![leaf_buffer $inst]} continue
+  dict incr resized [list $level [size_buffer $inst]]
+}
+foreach key [lsort -index 0 -integer [dict keys $resized]] {
+  puts [format "Leaves at level %2d: %4d %s" [lindex $key 0] [dict get $resized $key] [lindex $key 1]]
+}
+
 # Balance the gated branches against the free registers
 # The tree builder balances each gated branch on its own, so a branch can end well before or after
 # the free registers. An early branch gets a delay buffer ahead of its gate on each pass, and a late
@@ -248,6 +406,81 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   }
 }
 
+# Clock the input-port registers earlier
+# The port budgets count from the mean clock arrival, and the minimum input delay is 0 ps, so a port
+# register clocked after the mean needs hold cells for the whole difference. Each group of port
+# registers on one leaf moves to a leaf of its own, fed CTS_PORT_LEAD_LEVELS levels above the old one.
+# A port register is one whose D pin lies within CTS_PORT_DEPTH cells of a data input. Gated
+# registers stay behind their gate, because the climb stops at the first cell that is not a buffer.
+set port_registers [dict create]
+set pending {}
+foreach pattern $::env(CTS_PORT_INPUTS) {
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend pending [list [$bterm getNet] 0]
+    }
+  }
+}
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net depth
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_check::is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        dict set port_registers [$inst getName] [$inst findITerm CLK]
+      }
+    } elseif {![[$inst getMaster] isBlock] && $depth + 1 < $::env(CTS_PORT_DEPTH)} {
+      set output [clock_check::output_net $inst]
+      if {$output ne "NULL"} {
+        lappend pending [list $output [expr {$depth + 1}]]
+      }
+    }
+  }
+}
+set port_groups [dict create]
+dict for {name clock_pin} $port_registers {
+  dict lappend port_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set port_index 0
+dict for {leaf_name clock_pins} $port_groups {
+  set leaf_net [[block] findNet $leaf_name]
+  set leaf [[driver $leaf_net] getInst]
+  if {![clock_check::is_repeater $leaf]} continue
+  set feed [[$leaf findITerm A] getNet]
+  set climbed 0
+  while {$climbed < $::env(CTS_PORT_LEAD_LEVELS)} {
+    set upper [[driver $feed] getInst]
+    if {![clock_check::is_repeater $upper] || [$upper getName] eq "clkbuf_trunk"} break
+    set feed [[$upper findITerm A] getNet]
+    incr climbed
+  }
+  set buffer [odb::dbInst_create [block] [$leaf getMaster] clkbuf_port_$port_index]
+  set net [odb::dbNet_create [block] clknet_port_$port_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  place_at_center $buffer $clock_pins
+  estimate_parasitics -placement
+  size_buffer $buffer
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  incr port_index
+}
+puts "Moved [dict size $port_registers] input-port registers to $port_index leaves of their own"
+
+# Split the parents that took port leaves
+# In trial t14e one parent took 16 port leaves (50.7 fF), and the root of the free registers took
+# seven with long wires (73.7 fF, 69 ps of slew), which set the skew at 77.9 ps.
+split_parents
+
 # Clock each SRAM ahead of the registers by what its inputs' hold needs
 # Each SRAM gets a buffer of its own, since a 25 fF pin on a shared leaf would slow the leaf's
 # registers. The buffer is first fed from the parent of the nearest free leaf, which clocks the
@@ -261,8 +494,8 @@ set leaves {}
 foreach iterm [dict get $free registers] {
   lappend leaves [$iterm getNet]
 }
-set leaves [lsort -unique $leaves]
-puts "Ungated tree: [llength $leaves] leaf nets"
+set leaves [lsearch -all -inline -not -glob [lsort -unique $leaves] clknet_port_*]
+puts "Ungated tree: [llength $leaves] leaf nets besides the port leaves"
 
 # Worst slack at an SRAM's pins, with its gates' enables among the inputs
 proc sram_slack {sram property direction} {
