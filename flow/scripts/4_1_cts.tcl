@@ -193,7 +193,8 @@ puts "Moved $moved leaf buffers to the centre of their registers"
 # 15 leaves. In release 1.3 such a parent drove ten leaves with 38.6 ps of slew, and its leaves were
 # clocked 30 ps after their neighbours. Each parent of more than CTS_PARENT_LEAVES leaves, or of more
 # load than CTS_PARENT_LOAD, is cut into groups along the longer side of its leaves' spread, and every
-# group beyond the first gets a copy of the parent at its centre.
+# group beyond the first gets a copy of the parent beside it. In trial t14f copies at the centres of
+# their groups hung long wires on the feed nets, with up to 104.7 ps of slew at their inputs.
 proc leaf_buffer {inst} {
   if {![clock_check::is_repeater $inst]} {
     return 0
@@ -228,21 +229,6 @@ proc split_group {leaves limit} {
   return [concat [split_group $lower $limit] [split_group $upper $limit]]
 }
 
-proc place_at_center {inst iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    lassign [center $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $iterms]
-  lassign [center [$inst findITerm Y]] output_x output_y
-  lassign [$inst getLocation] origin_x origin_y
-  $inst setLocation [expr {$origin_x + $sum_x / $count - $output_x}] [expr {$origin_y + $sum_y / $count - $output_y}]
-  $inst setPlacementStatus PLACED
-}
-
 proc net_load {net} {
   return [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e15}]
 }
@@ -268,7 +254,6 @@ proc split_parents {} {
     if {[llength $leaves] <= $limit} continue
     set feed [[$parent findITerm A] getNet]
     set groups [split_group $leaves $limit]
-    place_at_center $parent [lmap leaf [lindex $groups 0] {$leaf findITerm A}]
     set index 0
     foreach group [lrange $groups 1 end] {
       while {[[block] findInst ${name}_split_$index] ne "NULL"} {
@@ -283,7 +268,8 @@ proc split_parents {} {
         [$leaf findITerm A] disconnect
         [$leaf findITerm A] connect $net
       }
-      place_at_center $copy [lmap leaf $group {$leaf findITerm A}]
+      $copy setLocation {*}[$parent getLocation]
+      $copy setPlacementStatus PLACED
       incr index
     }
     puts [format "Split %s: %d leaves, %.1f fF, into groups of %s" $name [llength $leaves] $load [lmap group $groups {llength $group}]]
@@ -346,10 +332,114 @@ foreach key [lsort -index 0 -integer [dict keys $resized]] {
   puts [format "Leaves at level %2d: %4d %s" [lindex $key 0] [dict get $resized $key] [lindex $key 1]]
 }
 
+# Clock the input-port registers earlier
+# The port budgets count from the mean clock arrival, and the minimum input delay is 0 ps, so a port
+# register clocked after the mean needs hold cells for the whole difference. Each group of port
+# registers on one leaf moves to a leaf of its own, fed CTS_PORT_LEAD_LEVELS levels above the old one
+# and placed beside the old leaf's parent, which the feed net already reaches. In trial t14e leaves at
+# their registers hung long wires on the feed nets (69 ps of slew at a parent), and in t14h leaves
+# beside the feed net's driver had 133 ps of slew at their registers. A group whose parent stands more
+# than CTS_PORT_REACH from the registers' centre keeps its leaf: in trial t14j the depth-line and luma
+# port leaves stood 50 to 92 um from their registers and gave 93.3 ps of clock slew at SS.
+# A port register is one whose D pin lies within CTS_PORT_DEPTH cells of a data input. Gated
+# registers stay behind their gate, because the climb stops at the first cell that is not a buffer.
+set port_registers [dict create]
+set pending {}
+foreach pattern $::env(CTS_PORT_INPUTS) {
+  foreach bterm [[block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend pending [list [$bterm getNet] 0]
+    }
+  }
+}
+while {[llength $pending]} {
+  lassign [lindex $pending 0] net depth
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_check::is_register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        dict set port_registers [$inst getName] [$inst findITerm CLK]
+      }
+    } elseif {![[$inst getMaster] isBlock] && $depth + 1 < $::env(CTS_PORT_DEPTH)} {
+      set output [clock_check::output_net $inst]
+      if {$output ne "NULL"} {
+        lappend pending [list $output [expr {$depth + 1}]]
+      }
+    }
+  }
+}
+set port_groups [dict create]
+dict for {name clock_pin} $port_registers {
+  dict lappend port_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set port_index 0
+set port_kept 0
+dict for {leaf_name clock_pins} $port_groups {
+  set leaf_net [[block] findNet $leaf_name]
+  set leaf [[driver $leaf_net] getInst]
+  if {![clock_check::is_repeater $leaf]} continue
+  set beside $leaf
+  set feed [[$leaf findITerm A] getNet]
+  set climbed 0
+  while {$climbed < $::env(CTS_PORT_LEAD_LEVELS)} {
+    set upper [[driver $feed] getInst]
+    if {![clock_check::is_repeater $upper] || [$upper getName] eq "clkbuf_trunk"} break
+    set beside $upper
+    set feed [[$upper findITerm A] getNet]
+    incr climbed
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach clock_pin $clock_pins {
+    lassign [center $clock_pin] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [center [$beside findITerm Y]] beside_x beside_y
+  set reach [microns [expr {abs($sum_x / [llength $clock_pins] - $beside_x) + abs($sum_y / [llength $clock_pins] - $beside_y)}]]
+  if {$reach > $::env(CTS_PORT_REACH)} {
+    puts [format "Kept %d port registers on %s, %.1f um from %s" [llength $clock_pins] $leaf_name $reach [$beside getName]]
+    incr port_kept [llength $clock_pins]
+    continue
+  }
+  set buffer [odb::dbInst_create [block] [$leaf getMaster] clkbuf_port_$port_index]
+  set net [odb::dbNet_create [block] clknet_port_$port_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach clock_pin $clock_pins {
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  size_buffer $buffer
+  if {[llength [$leaf_net getITerms]] == 1} {
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+  incr port_index
+}
+puts "Moved [expr {[dict size $port_registers] - $port_kept}] of [dict size $port_registers] input-port registers to $port_index leaves of their own"
+
+# Split the parents that took port leaves
+# In trial t14e one parent took 16 port leaves (50.7 fF), and the root of the free registers took
+# seven with long wires (73.7 fF, 69 ps of slew), which set the skew at 77.9 ps.
+split_parents
+
 # Balance the gated branches against the free registers
 # The tree builder balances each gated branch on its own, so a branch can end well before or after
 # the free registers. An early branch gets a delay buffer ahead of its gate on each pass, and a late
-# one moves its gate's clock pin one level up the tree.
+# one moves its gate's clock pin one level up the tree. The port registers, which are early on
+# purpose, count in neither mean, and a gate that drives only port registers keeps its place.
+proc other_registers {iterms} {
+  global port_registers
+  return [lmap iterm $iterms {expr {[dict exists $port_registers [[$iterm getInst] getName]] ? [continue] : $iterm}}]
+}
+
 set_propagated_clock [all_clocks]
 set tolerance $::env(CTS_BALANCE_TOLERANCE)
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
@@ -357,10 +447,12 @@ set delay_index 0
 for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   estimate_parasitics -placement
   lassign [clock_check::tree] free branches
-  set free_mean [lindex [clock_check::statistics [clock_check::arrivals [dict get $free registers]]] 3]
+  set free_mean [lindex [clock_check::statistics [clock_check::arrivals [other_registers [dict get $free registers]]]] 3]
   set changed 0
   dict for {gate branch} $branches {
-    set mean [lindex [clock_check::statistics [clock_check::arrivals [dict get $branch registers]]] 3]
+    set registers [other_registers [dict get $branch registers]]
+    if {![llength $registers]} continue
+    set mean [lindex [clock_check::statistics [clock_check::arrivals $registers]] 3]
     set offset [expr {$mean - $free_mean}]
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
@@ -405,81 +497,6 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
     break
   }
 }
-
-# Clock the input-port registers earlier
-# The port budgets count from the mean clock arrival, and the minimum input delay is 0 ps, so a port
-# register clocked after the mean needs hold cells for the whole difference. Each group of port
-# registers on one leaf moves to a leaf of its own, fed CTS_PORT_LEAD_LEVELS levels above the old one.
-# A port register is one whose D pin lies within CTS_PORT_DEPTH cells of a data input. Gated
-# registers stay behind their gate, because the climb stops at the first cell that is not a buffer.
-set port_registers [dict create]
-set pending {}
-foreach pattern $::env(CTS_PORT_INPUTS) {
-  foreach bterm [[block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend pending [list [$bterm getNet] 0]
-    }
-  }
-}
-while {[llength $pending]} {
-  lassign [lindex $pending 0] net depth
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[clock_check::is_register $inst]} {
-      if {[[$iterm getMTerm] getName] eq "D"} {
-        dict set port_registers [$inst getName] [$inst findITerm CLK]
-      }
-    } elseif {![[$inst getMaster] isBlock] && $depth + 1 < $::env(CTS_PORT_DEPTH)} {
-      set output [clock_check::output_net $inst]
-      if {$output ne "NULL"} {
-        lappend pending [list $output [expr {$depth + 1}]]
-      }
-    }
-  }
-}
-set port_groups [dict create]
-dict for {name clock_pin} $port_registers {
-  dict lappend port_groups [[$clock_pin getNet] getName] $clock_pin
-}
-set port_index 0
-dict for {leaf_name clock_pins} $port_groups {
-  set leaf_net [[block] findNet $leaf_name]
-  set leaf [[driver $leaf_net] getInst]
-  if {![clock_check::is_repeater $leaf]} continue
-  set feed [[$leaf findITerm A] getNet]
-  set climbed 0
-  while {$climbed < $::env(CTS_PORT_LEAD_LEVELS)} {
-    set upper [[driver $feed] getInst]
-    if {![clock_check::is_repeater $upper] || [$upper getName] eq "clkbuf_trunk"} break
-    set feed [[$upper findITerm A] getNet]
-    incr climbed
-  }
-  set buffer [odb::dbInst_create [block] [$leaf getMaster] clkbuf_port_$port_index]
-  set net [odb::dbNet_create [block] clknet_port_$port_index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach clock_pin $clock_pins {
-    $clock_pin disconnect
-    $clock_pin connect $net
-  }
-  place_at_center $buffer $clock_pins
-  estimate_parasitics -placement
-  size_buffer $buffer
-  if {[llength [$leaf_net getITerms]] == 1} {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-  incr port_index
-}
-puts "Moved [dict size $port_registers] input-port registers to $port_index leaves of their own"
-
-# Split the parents that took port leaves
-# In trial t14e one parent took 16 port leaves (50.7 fF), and the root of the free registers took
-# seven with long wires (73.7 fF, 69 ps of slew), which set the skew at 77.9 ps.
-split_parents
 
 # Clock each SRAM ahead of the registers by what its inputs' hold needs
 # Each SRAM gets a buffer of its own, since a 25 fF pin on a shared leaf would slow the leaf's
