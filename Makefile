@@ -88,13 +88,14 @@ test-stage-slack:
 # Scan shift simulation through every chain
 # The database is not made a prerequisite, so these targets never start a flow stage.
 SCAN_DB ?= $(RESULTS)/3_4_dplace.odb
+SCAN_WORK ?= $(PROJECT_DIR)/build/scan
 .PHONY: scan-shift test-scan-shift
 scan-shift:
-	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(SCAN_DB)
+	FLOW_HOME=$(FLOW_HOME) SCAN_WORK=$(SCAN_WORK) scripts/scan_shift.sh $(SCAN_DB)
 
 # The check must pass the real netlist and fail two broken copies
 test-scan-shift:
-	FLOW_HOME=$(FLOW_HOME) scripts/test_scan_shift.sh $(SCAN_DB)
+	FLOW_HOME=$(FLOW_HOME) SCAN_WORK=$(SCAN_WORK) scripts/test_scan_shift.sh $(SCAN_DB)
 
 # Four-state reset check of the final netlist
 # The netlist is not made a prerequisite, so these targets never start a flow stage.

@@ -99,7 +99,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.hash
 
 # Checks of the clock tree and the Vt mix
 # Insertion and skew are judged at the slow corner and the clock-pin slew at the typical one.
-clock-check: $(RESULTS)/6_final.odb
+CLOCK_DB ?= $(RESULTS)/6_final.odb
+clock-check: $(CLOCK_DB)
 	@mkdir -p $(LOGS)
 	set -o pipefail; for corner in slow typical fast; do \
 		env PROJECT_DIR=$(PROJECT_DIR) OBJECTS=$(OBJECTS) PLATFORM_FILE=$(OBJECTS)/platform.tcl \
@@ -224,10 +225,10 @@ test-base-layer-check:
 # The database and the netlist, SPEF, GDS and clone list of its build are taken as files, so this target
 # never starts a flow stage. Each timing model is written in a session of its own. The stage table is
 # timed at the slow corner with the function-mode SDC and the SPEF beside the database.
-VIEWS := $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 VIEW_DB ?= $(RESULTS)/6_final.odb
 VIEW_STEM = $(basename $(VIEW_DB))
-VIEW_CLONES := $(REPORTS)/4_2_clones.txt
+VIEW_CLONES ?= $(REPORTS)/4_2_clones.txt
 VIEW_ENV = $(STAGE_ENV) VIEW_DB=$(VIEW_DB) VIEWS=$(VIEWS)
 
 .PHONY: views test-views
@@ -345,8 +346,14 @@ $(MECO_RESULTS)/6_final.odb: $(MECO_RESULTS)/8_meco.odb $(FLOW_DIR)/scripts/6_fi
 $(MECO_RESULTS)/6_final.gds: $(MECO_RESULTS)/6_final.odb $(FLOW_DIR)/scripts/6_gds.tcl
 	$(call run_meco_stage,6_gds)
 
-# Compare the base layers with the release's GDS, then sign off
-# Both steps run even when the first fails, and the target fails if either did.
+# Compare the base layers with the release's GDS, sign off, then run the project's own checks
+# The checks read the ECO's results and write into its build folder, so the release's build stays as it
+# is. The views take the clone list of the release, because the ECO stage clones nothing.
+# Every step runs even when an earlier one fails, and the target fails if any did.
+MECO_CLONES ?= $(abspath $(MECO_BASE)/../reports/4_2_clones.txt)
+MECO_CHECK = $(MAKE) --no-print-directory -C $(PROJECT_DIR) LOGS=$(MECO_BUILD)/logs REPORTS=$(MECO_BUILD)/reports \
+	OBJECTS=$(MECO_BUILD)/objects
+
 .PHONY: meco
 meco: $(MECO_RESULTS)/6_final.gds
 	@status=0; \
@@ -354,6 +361,18 @@ meco: $(MECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory base-layer-check BASE_GDS=$(MECO_BASE)/6_final.gds \
 		ECO_GDS=$(MECO_RESULTS)/6_final.gds BASE_LAYER_REPORT=$(MECO_BUILD)/reports/base_layers.txt || status=1; \
 	echo "== meco $(MECO): sign-off into $(MECO_SIGNOFF_OUT)"; \
-	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN)_meco.toml -D results=$(MECO_RESULTS) -D release=$(MECO_BASE) \
-		-j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_OUT) || status=1; \
+	(cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN)_meco.toml -D results=$(MECO_RESULTS) \
+		-D release=$(MECO_BASE) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_OUT)) || status=1; \
+	echo "== meco $(MECO): floorplan and spares against $(MECO_BASE)/3_4_dplace.odb"; \
+	$(MECO_CHECK) check-floorplan-final FLOORPLAN_CHECK_DB=$(MECO_RESULTS)/6_final.odb \
+		FLOORPLAN_SPARES_FROM=$(MECO_BASE)/3_4_dplace.odb FLOORPLAN_ECO=$(MECO_FILE) 2>&1 \
+		| tee $(MECO_BUILD)/logs/check_floorplan.log || status=1; \
+	echo "== meco $(MECO): scan shift"; \
+	$(MECO_CHECK) scan-shift SCAN_DB=$(MECO_RESULTS)/6_final.odb SCAN_WORK=$(MECO_BUILD)/scan 2>&1 \
+		| tee $(MECO_BUILD)/logs/scan_shift.log || status=1; \
+	echo "== meco $(MECO): clock check"; \
+	$(MECO_CHECK) clock-check CLOCK_DB=$(MECO_RESULTS)/6_final.odb || status=1; \
+	echo "== meco $(MECO): views with the clone list $(MECO_CLONES)"; \
+	$(MECO_CHECK) views VIEW_DB=$(MECO_RESULTS)/6_final.odb VIEWS=$(MECO_BUILD)/views VIEW_CLONES=$(MECO_CLONES) 2>&1 \
+		| tee $(MECO_BUILD)/logs/views.log || status=1; \
 	exit $$status

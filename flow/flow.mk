@@ -150,10 +150,17 @@ check-floorplan: $(RESULTS)/3_4_dplace.odb
 		--odb $< --settings $(FLOW_DIR)/settings.mk
 
 # The routed database is not made a prerequisite, so this target never starts a flow stage.
+# FLOORPLAN_ECO names the change file of a metal-only ECO, whose released spares may work as logic.
+FLOORPLAN_CHECK_DB ?= $(RESULTS)/6_final.odb
+FLOORPLAN_SPARES_FROM ?= $(RESULTS)/3_4_dplace.odb
+FLOORPLAN_ECO ?=
 check-floorplan-final:
+	@for file in $(FLOORPLAN_CHECK_DB) $(FLOORPLAN_SPARES_FROM) $(FLOORPLAN_ECO); do \
+		[ -f $$file ] || { echo "check-floorplan-final: FAIL $$file is missing"; exit 1; }; \
+	done
 	openroad -python -no_init -no_splash -exit $(PROJECT_DIR)/scripts/check_floorplan.py \
-		--odb $(RESULTS)/6_final.odb --settings $(FLOW_DIR)/settings.mk --final \
-		--spares-from $(RESULTS)/3_4_dplace.odb
+		--odb $(FLOORPLAN_CHECK_DB) --settings $(FLOW_DIR)/settings.mk --final \
+		--spares-from $(FLOORPLAN_SPARES_FROM) $(if $(FLOORPLAN_ECO),--eco $(FLOORPLAN_ECO))
 
 early: $(RESULTS)/3_4_dplace.odb
 	cd $(PROJECT_DIR) && signoff run signoff/$(DESIGN).toml --early $< --out $(PROJECT_DIR)/build/signoff-early

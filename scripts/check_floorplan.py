@@ -217,7 +217,18 @@ def centre(inst):
     return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
 
 
-def check_spares(checker, block, settings, dbu, reference):
+def released_spares(path):
+    """Spares that a metal-only change file releases with its spare lines."""
+    names = []
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2 and words[0] == "spare":
+                names.append(words[1])
+    return names
+
+
+def check_spares(checker, block, settings, dbu, reference, released):
     prefix = settings["SPARE_PREFIX"]
     words = settings["SPARE_CELLS"].split()
     kinds = dict(zip(words[0::2], words[1::2]))
@@ -229,9 +240,12 @@ def check_spares(checker, block, settings, dbu, reference):
         return set()
 
     # Kinds, masters, ties and hold of every cluster
-    incomplete, wrong_master, loose, driven, movable = [], [], [], [], []
+    # A spare that a metal-only change releases has lost its don't-touch and works as logic, so it is
+    # held in place and must drive a load instead of sitting on its tie cell.
+    incomplete, wrong_master, loose, driven, movable, idle = [], [], [], [], [], []
     counts = {}
     spare_area = 0.0
+    found = set()
     for name, members in sorted(clusters.items()):
         if set(members) != set(kinds):
             incomplete.append(name)
@@ -243,7 +257,16 @@ def check_spares(checker, block, settings, dbu, reference):
             spare_area += master.getWidth() / dbu * master.getHeight() / dbu
             if kind in kinds and master.getName() != f"{kinds[kind]}_ASAP7_75t_{flavour}":
                 wrong_master.append(inst.getName())
-            if not inst.isDoNotTouch() or inst.getPlacementStatus() not in ("FIRM", "LOCKED", "FIXED"):
+            held = inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED")
+            if inst.getName() in released:
+                found.add(inst.getName())
+                if not held:
+                    movable.append(inst.getName())
+                outputs = [term.getNet() for term in inst.getITerms() if term.isOutputSignal()]
+                if not any(net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1 for net in outputs):
+                    idle.append(inst.getName())
+                continue
+            if not inst.isDoNotTouch() or not held:
                 movable.append(inst.getName())
             for iterm in inst.getITerms():
                 if iterm.getSigType() in ("POWER", "GROUND"):
@@ -263,6 +286,12 @@ def check_spares(checker, block, settings, dbu, reference):
                   f"{len(loose)} are not, first {loose[:3]}" if loose else "")
     checker.check(not driven, "every spare output is open",
                   f"{len(driven)} drive loads, first {driven[:3]}" if driven else "")
+    if released:
+        unknown = sorted(set(released) - found)
+        checker.check(not unknown, "every spare that the change releases is a spare of the layout",
+                      f"{len(unknown)} are not, first {unknown[:3]}" if unknown else f"{len(released)} released")
+        checker.check(not idle, "every spare that the change releases drives a load",
+                      f"{len(idle)} drive none, first {idle[:3]}" if idle else " ".join(released))
     print("     spare cells by kind: " + ", ".join(f"{cell} {count}" for cell, count in sorted(counts.items())))
 
     # Share of the standard-cell area
@@ -296,6 +325,25 @@ def check_spares(checker, block, settings, dbu, reference):
     outside = int((best > SPARE_REACH).sum())
     checker.check(outside == 0, f"every standard cell within {SPARE_REACH:.0f} um of a cluster of every kind",
                   f"worst {worst:.2f} um, {outside} of {len(points)} cells farther")
+
+    # Reach from every cell to the nearest free spare of each kind
+    # The reach is a target of the placement, which a metal-only change keeps, so it is judged on the
+    # clusters as placed above. This figure shows what the released spares left for later changes.
+    if released:
+        best = numpy.zeros(len(points))
+        for kind in kinds:
+            nearest = numpy.full(len(points), numpy.inf)
+            for members in clusters.values():
+                inst = members.get(kind)
+                if inst is None or inst.getName() in released:
+                    continue
+                x, y = centre(inst)
+                nearest = numpy.minimum(nearest, numpy.abs(points[:, 0] - x / dbu) + numpy.abs(points[:, 1] - y / dbu))
+            best = numpy.maximum(best, nearest)
+        worst = float(best.max()) if len(best) else numpy.inf
+        outside = int((best > SPARE_REACH).sum())
+        print(f"     reach to a free spare of every kind: worst {worst:.2f} um, {outside} of {len(points)} cells "
+              f"farther than {SPARE_REACH:.0f} um (not judged)")
 
     # Kind and place unchanged since the placed database
     if reference:
@@ -393,6 +441,7 @@ def main():
     parser.add_argument("--final", action="store_true",
                         help="judge a routed database, whose utilization must lie within a point of the target")
     parser.add_argument("--spares-from", help="placed database whose spare cells must be unchanged")
+    parser.add_argument("--eco", help="change file of a metal-only ECO, whose released spares must drive loads")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -411,7 +460,8 @@ def main():
     check_keepouts(checker, block, macros, halo)
     check_pins(checker, block)
     check_macros(checker, macros, halo, channel)
-    spare_flops = check_spares(checker, block, settings, dbu, args.spares_from)
+    released = released_spares(args.eco) if args.eco else []
+    spare_flops = check_spares(checker, block, settings, dbu, args.spares_from, released)
     check_chains(checker, block, int(settings["SCAN_CHAINS"]), settings["SCAN_FLOP"], spare_flops)
     check_layers(checker, block, tech, settings)
 

@@ -9,6 +9,7 @@ fi
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 limit=${SCAN_TIMEOUT:-300}
+scan_root=${SCAN_WORK:-$root/build/scan}
 start=$(date +%s)
 
 fail() {
@@ -29,7 +30,7 @@ done
 [ -f "$1" ] || fail "$1 does not exist"
 input=$(cd "$(dirname "$1")" && pwd)/$(basename "$1")
 name=$(basename "${input%.*}")
-work=$root/build/scan/$name
+work=$scan_root/$name
 case $input in
   "$work"/*) fail "$input lies in the work area $work, which each run clears" ;;
 esac
@@ -40,7 +41,7 @@ echo "scan_shift: $input, work area $work"
 # Write the netlist of a database
 case $input in
   *.odb)
-    netlist=$root/build/scan/$name.v
+    netlist=$scan_root/$name.v
     echo "scan_shift: writing $netlist"
     write_database_netlist "$input" "$netlist" "$work" "$limit"
     ;;

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Floorplan check test: the check passes on the placed design and fails on four broken copies. Judged as
-# a routed design, a copy grown to 53.0% utilization passes, and copies at 53.9%, 53.55% and 52.45% fail.
+# Floorplan check test: the check passes on the placed design and fails on four broken copies and on a
+# change file that releases a spare without using it. Judged as a routed design, a copy grown to 53.0%
+# utilization passes, and copies at 53.9%, 53.55% and 52.45% fail.
 set -u
 
 odb=${1:-build/cabourg_cre/results/3_4_dplace.odb}
@@ -118,6 +119,19 @@ else
   failures=$((failures + 1))
 fi
 
+# Release a spare in a change file that uses it nowhere
+echo "== change file that releases spare_c00_bufx2 without using it"
+printf 'spare spare_c00_bufx2\n' > "$scratch/idle_spare.txt"
+run_check "$odb" "$settings" "--eco=$scratch/idle_spare.txt"
+if [ $? -eq 1 ] && grep -q '^MISS every spare that the change releases drives a load' "$scratch/log"; then
+  echo "ok   released spare without a load: check exits 1"
+  grep '^MISS' "$scratch/log" | sed 's/^/       /'
+else
+  echo "FAIL released spare without a load: the check did not miss the idle spare"
+  tail -5 "$scratch/log" | sed 's/^/       /'
+  failures=$((failures + 1))
+fi
+
 # Grow copies of the database to a chosen utilization and judge them as routed designs
 # The added cells stand on an existing cell, so that no other item of the check changes.
 cat > "$scratch/grow.py" <<'PY'
@@ -172,4 +186,4 @@ if [ $failures -ne 0 ]; then
   echo "FAIL: $failures cases"
   exit 1
 fi
-echo "PASS: the floorplan check passes the placed design and 53.0%, and fails the seven broken inputs"
+echo "PASS: the floorplan check passes the placed design and 53.0%, and fails the eight broken inputs"

@@ -7,7 +7,8 @@ if [ $# -ne 1 ]; then
   exit 2
 fi
 root=$(cd "$(dirname "$0")/.." && pwd)
-test_dir=$root/build/scan/test
+scan_root=${SCAN_WORK:-$root/build/scan}
+test_dir=$scan_root/test
 mkdir -p "$test_dir"
 
 # Pass the real netlist
@@ -19,7 +20,7 @@ if ! "$root/scripts/scan_shift.sh" "$1" > "$test_dir/good.log" 2>&1; then
 fi
 grep -E '^(scan_shift_tb: chain|SCAN SHIFT|scan_shift: PASS)' "$test_dir/good.log"
 case $1 in
-  *.odb) netlist=$root/build/scan/$(basename "${1%.odb}").v ;;
+  *.odb) netlist=$scan_root/$(basename "${1%.odb}").v ;;
   *) netlist=$1 ;;
 esac
 
