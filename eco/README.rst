@@ -102,6 +102,9 @@ You run a change with::
    * - ``MECO_SIGNOFF_OUT``
      - Output folder of the sign-off run
      - ``build/signoff/$(MECO)``
+   * - ``MECO_CLONES``
+     - Clone list of the release, read by the views
+     - ``reports/4_2_clones.txt`` beside ``MECO_BASE``
    * - ``THREADS``, ``SIGNOFF_JOBS``
      - OpenROAD threads and sign-off jobs
      - 8 and 4
@@ -123,11 +126,42 @@ The target runs these steps:
 #. ``make base-layer-check`` compares the new GDS with the release's.
 #. ``signoff run signoff/cabourg_cre_meco.toml`` judges the new layout
    against the release.
+#. The project's own checks of a release then run on the new
+   ``6_final.odb``, as ``make signoff`` runs them on a release:
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 30 70
+
+      * - Target
+        - Passes when
+      * - ``check-floorplan-final``
+        - the outline, utilization, keep-outs, pins, macros, chains, routing
+          layers and spares meet the release's targets, with the spares of
+          the change file judged as described below
+      * - ``scan-shift``
+        - a random bit stream, driven into every chain of the netlist
+          written from the new database, leaves each ``scan_out`` one chain
+          length later
+      * - ``clock-check``
+        - insertion delay and skew at SS and the clock-pin slew at TT are
+          within the limits (run at SS, TT and FF)
+      * - ``views``
+        - the abstract LEF, the timing models of both modes at SS and FF,
+          the stage table and the clone table are written from the new
+          layout, and the view check finds them consistent with the
+          netlist's ports
 
 The first step runs again only when the change file, the release database,
 the platform files, the stage's scripts or the routing and fill settings
-change, and it empties the results folder first. The last two steps always
-both run, and the target fails if either fails.
+change, and it empties the results folder first. The base-layer check, the
+sign-off run and the own checks always all run, and the target fails if any
+of them fails. They only read the change's results and write into its build
+folder, so the release's build and the checkout's ``build/scan`` stay as
+they are.
+
+Because the ECO stage clones no register, the clone table of the views is
+built from the release's clone list, which ``MECO_CLONES`` names.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +176,16 @@ both run, and the target fails if either fails.
      - router violations, antennas, congestion, the timing report and the
        base-layer comparison
    * - ``build/meco/NAME/logs``
-     - one log for each stage, ending with its run time
+     - one log for each stage, ending with its run time, and one for each
+       own check (``check_floorplan.log``, ``scan_shift.log``,
+       ``clock_check_*.log``, ``views.log`` and the view sessions)
    * - ``build/meco/NAME/objects``
-     - copies of the platform files and the KLayout technology file
+     - copies of the platform files, the KLayout technology file, the
+       clock check's SPEF files and the view constraints
+   * - ``build/meco/NAME/scan``
+     - the netlist and work area of the scan shift simulation
+   * - ``build/meco/NAME/views``
+     - the hand-off views of the change
    * - ``build/signoff/NAME``
      - the sign-off run
 
@@ -171,6 +212,28 @@ The ``record`` check compares the run's figures with the rows of
 writes them with ``SIGNOFF_FLAGS=--record``, and they are committed with the
 change file.
 
+Spares in the floorplan check
+-----------------------------
+
+``make meco`` passes the change file to the floorplan check
+(``FLOORPLAN_ECO``), and the spares are compared with the release's
+placed database in ``MECO_BASE``. A spare that the change file releases
+with a ``spare`` line must still be a spare of the layout, keep its cell,
+place and orientation, and drive at least one load. Every other spare is
+held to the rules of a release: don't-touch, every input on its cluster's
+tie cell and every output open. A spare that the change uses without a
+``spare`` line therefore fails the check, and so does one that it releases
+but leaves idle.
+
+The rule that every standard cell lies within 15 µm of a cluster of every
+kind is a target of the placement, which a metal-only change keeps, so it is
+judged on the clusters as placed. It cannot be held on the spares that are
+still free, because a single change already breaks it there. In run meco-1b
+on release 1.3, taking ``spare_c11_bufx6f`` left 47 of 36,309 cells farther
+than 15 µm from a free BUFx6f, the worst at 17.31 µm. The check prints this
+reach to the nearest free spare of each kind, without judging it, so that
+you can see what the next change has left around the cells it needs.
+
 Routing hazards
 ---------------
 
@@ -194,8 +257,9 @@ The detailed router works on the whole block even for a change of a few
 nets. For a change of two nets on release 1.2 at 4 threads, its pin access
 took 8 minutes and its first two passes 11 minutes each, and the whole stage
 34 minutes. The final views took 2 minutes, and sign-off at ``-j 4`` took
-another 17 minutes. The incremental global route reports the demand of the
-rerouted nets only, so it does not steer around crowded regions.
+another 17 minutes. In run meco-1b on release 1.3, the own checks after
+sign-off took 7 minutes. The incremental global route reports the demand of
+the rerouted nets only, so it does not steer around crowded regions.
 
 OpenROAD reads a stage script while it runs it. Do not edit
 ``8_meco.tcl`` or ``6_final.tcl`` while a change is being built.

@@ -389,6 +389,15 @@ parasitics at every corner.
      - 0
      - 0
      - spare_c11_bufx6f takes 11 loads of the worst slew net (259.7 to 157.5 ps); 33 base layers the same; SIGNOFF PASS; see `meco-1 <meco-1.rst>`_
+   * - meco-1b
+     - 8ec0fb1
+     - make meco rerun from an empty build folder, with the floorplan, scan shift, clock and view checks on the ECO's layout
+     - +3.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - same stage result; SIGNOFF PASS with record; every own check passes; free reach to a BUFx6f 17.31 µm, 47 cells beyond 15 µm (not judged); see `meco-1 <meco-1.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff

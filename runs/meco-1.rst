@@ -114,7 +114,102 @@ check had nothing to compare, because this run wrote the
 ``cabourg_cre_meco`` rows of ``runs/signoff.csv`` with ``--record``; a
 later run of the same change is held to them. The trial therefore ends with
 SIGNOFF PASS and the base-layer check passing. The project's other own
-checks (scan shift, clock check, views) were not run on meco-1's layout.
+checks (scan shift, clock check, views) were not run on that layout. The
+rerun below covers them.
+
+Rerun with the project's own checks
+-----------------------------------
+
+``make meco`` now also runs the floorplan check, the scan shift simulation,
+the clock check and the views on the change's layout, each into the
+change's own build folder. meco-1 had not been built again since the ECO
+stage last changed (the shared route-violation count and the spare prefix
+setting), so the whole change was rerun with the new target (run meco-1b
+in the table of runs)::
+
+    make meco MECO=meco-1 THREADS=4 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=-v \
+        MECO_BASE=<release-1.3 results> MECO_PLATFORM=<its objects>
+
+It ran from a clone with the files of commit 85c0474, an empty build folder
+and the same release build as the base, and took 75 minutes beside other
+runs. The ECO stage took 43 of them on 4 threads (its detailed route 2,506 s
+against 1,113 s on 8 threads in the first run), the final views and GDS 4,
+the base-layer check 1, sign-off 21 and the own checks 7. The stage gave
+the same result as before::
+
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+    Detailed route ended on attempt 1 after 2506 s, with new wires for 3 touched nets and 0 others, and release wires restored on 0 nets
+    Filler placement added no cell
+    Instances: 80694, each with its release master and place
+    check_base_layers: PASS after 72 s
+
+The sign-off command passed every check, and ``record`` now held the run to
+the rows that the first run wrote::
+
+    PASS  frozen       11 of 11 items passed, 232 s
+    PASS  electrical   13 of 13 items passed, 292 s
+            pass slew/func/SS: 0 pins over; worst _41713_/A 0.2595 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 296 s
+            pass setup/func/SS: 0.003832 ns (at least 0), ...
+            pass hold/func/FF: 0.002116 ns (at least 0), ...
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS cabourg_cre_meco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks all passed::
+
+    ok   every spare that the change releases is a spare of the layout: 1 released
+    ok   every spare that the change releases drives a load: spare_c11_bufx6f
+    ok   every standard cell within 15 um of a cluster of every kind: worst 13.53 um, 0 of 36309 cells farther
+         reach to a free spare of every kind: worst 17.31 um, 47 of 36309 cells farther than 15 um (not judged)
+    PASS: floorplan, spare-cell and scan targets met
+    scan_shift: PASS, 8 chains shifted in 50 s
+    Clock check passed                  (slow, typical and fast)
+    PASS: every stage from RD to RES uses between 60.0% and 100% of the period
+    check_views: PASS
+
+.. list-table:: Own checks on release-1.3 and on meco-1
+   :header-rows: 1
+
+   * - Check
+     - release-1.3 (``make signoff``)
+     - meco-1 (``make meco``)
+   * - Spares, reach to a complete cluster
+     - 13.53 µm, 0 cells beyond 15 µm
+     - 13.53 µm, 0 cells beyond 15 µm
+   * - Scan shift
+     - 8 chains of 640 flops
+     - 8 chains of 640 flops
+   * - Clock insertion and skew at SS
+     - 252.2 to 321.2 ps, 69.1 ps
+     - 252.2 to 321.2 ps, 69.1 ps
+   * - Clock-pin slew at TT
+     - 35.8 ps
+     - 35.8 ps
+   * - Stage table, RD and HDR to RES
+     - 70.2%, 94.4% to 99.5%
+     - 70.2%, 94.4% to 99.5%
+   * - Clone table
+     - 2 registers, 29 copies
+     - 2 registers, 29 copies
+
+The abstract LEF is the release's byte for byte. The free reach shows that
+taking the one BUFx6f of cluster c11 already leaves 47 cells more than 15 µm
+from a free BUFx6f, so the floorplan check judges the reach on the clusters
+as placed and only prints the free reach. Given ``eco/meco-1.txt`` with
+release-1.3's own ``6_final.odb``, where ``spare_c11_bufx6f`` drives
+nothing, the same check failed as it should::
+
+    MISS every spare that the change releases drives a load: 1 drive none, first ['spare_c11_bufx6f']
+    FAIL: 1 misses
+
+Nothing was written into the release's build. ``make test-scan-shift`` and
+``make signoff`` were not run after the change to their paths. A dry run
+of ``check-floorplan-final``, ``scan-shift``, ``clock-check`` and ``views`` on
+a release build expands to the same commands as before, apart from the
+floorplan check's new test for missing files and the scan work area, which
+is passed explicitly with its old path.
 
 Mechanics trial on release 1.2
 ------------------------------

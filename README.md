@@ -37,6 +37,11 @@ database, netlist and DEF, and an SDC with the same lines, two of them in
 another order. The detailed-route stage now counts its violations with a
 procedure that it shares with the ECO stage, which gives the same counts on
 the route reports of release-1.3, spares-1 and meco-1 (0, 3 and 0).
+`make meco` now also runs the floorplan, scan shift, clock and view checks
+on the change's layout (run meco-1b). Their targets take settable paths
+whose defaults are the old ones, so on a release they run the same
+commands, and the floorplan check can now judge the spares that a change
+file releases.
 
 Release 1.3 prepares the block for changes after its base layers are frozen.
 The placed layout holds 82 clusters of spare cells (inverter, NAND2, NOR2,
@@ -76,7 +81,7 @@ runs/release-1.0.rst gives the corrected figures.
 | Utilization | 53%, at least 52.5% and under 53.5% | 52.80% routed, spares included | release-1.3, `make check-floorplan-final` |
 | Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.64%), worst reach 13.53 um, all unchanged since placement | release-1.3, `make check-floorplan-final` |
 | Hold-repair area | no more than release 1.2's 114.4 um2 | 872 cells, 89.0 um2 | release-1.3, `make hold-causes` |
-| Metal-only ECO | trial ends with SIGNOFF PASS and the base-layer check passing | SIGNOFF PASS (29, frozen 11 of 11, no cell added, moved or resized), all 33 base layers the same; the split net from 259.7 to 157.5 ps | meco-1, `make meco` |
+| Metal-only ECO | trial ends with SIGNOFF PASS, the base-layer check and the own checks passing | SIGNOFF PASS (30 with record, frozen 11 of 11, no cell added, moved or resized), all 33 base layers the same, floorplan, scan shift, clock and view checks pass; the split net from 259.7 to 157.5 ps | meco-1 and meco-1b, `make meco` |
 | Cells | about 50,000 | 31,842 synthesized, 34,822 placed, NUM_LANES = 8 | release-1.3 |
 | SLVT share | at most 25% of cells | 14.3% | release-1.3, `make vt-mix` |
 | Scan | eight chains, every flop | 640 flops in each chain, shift simulation passes | release-1.3, `make scan-shift` |
