@@ -204,8 +204,10 @@ nothing, the same check failed as it should::
     MISS every spare that the change releases drives a load: 1 drive none, first ['spare_c11_bufx6f']
     FAIL: 1 misses
 
-Nothing was written into the release's build. ``make test-scan-shift`` and
-``make signoff`` were not run after the change to their paths. A dry run
+Nothing was written into the release's build. ``make test-scan-shift`` on
+meco-1's ``6_final.odb``, with a work area of its own, passed the layout and
+failed both broken netlists (a swapped scan input and a scan enable tied
+low). ``make signoff`` was not run after the change to the paths. A dry run
 of ``check-floorplan-final``, ``scan-shift``, ``clock-check`` and ``views`` on
 a release build expands to the same commands as before, apart from the
 floorplan check's new test for missing files and the scan work area, which
