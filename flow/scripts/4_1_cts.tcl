@@ -340,7 +340,9 @@ foreach key [lsort -index 0 -integer [dict keys $resized]] {
 # their registers hung long wires on the feed nets (69 ps of slew at a parent), and in t14h leaves
 # beside the feed net's driver had 133 ps of slew at their registers. A group whose parent stands more
 # than CTS_PORT_REACH from the registers' centre keeps its leaf: in trial t14j the depth-line and luma
-# port leaves stood 50 to 92 um from their registers and gave 93.3 ps of clock slew at SS.
+# port leaves stood 50 to 92 um from their registers and gave 93.3 ps of clock slew at SS. The port
+# leaves are not sized by load, since their arrival is the point: in t14j a BUFx6f port leaf took
+# 29.4 ps at FF and gave back most of the level that it saved.
 # A port register is one whose D pin lies within CTS_PORT_DEPTH cells of a data input. Gated
 # registers stay behind their gate, because the climb stops at the first cell that is not a buffer.
 set port_registers [dict create]
@@ -404,7 +406,7 @@ dict for {leaf_name clock_pins} $port_groups {
     incr port_kept [llength $clock_pins]
     continue
   }
-  set buffer [odb::dbInst_create [block] [$leaf getMaster] clkbuf_port_$port_index]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::env(CTS_PORT_BUFFER)] clkbuf_port_$port_index]
   set net [odb::dbNet_create [block] clknet_port_$port_index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -415,8 +417,6 @@ dict for {leaf_name clock_pins} $port_groups {
   }
   $buffer setLocation {*}[$beside getLocation]
   $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  size_buffer $buffer
   if {[llength [$leaf_net getITerms]] == 1} {
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $leaf_net
