@@ -29,12 +29,14 @@ export SRAM_SKEW_GUARD = 30
 # Input-port registers
 # The registers within two cells of a data input are clocked from a leaf of their own, fed this many
 # levels above their old leaf, where the old leaf's parent stands within the reach (um) of them. The
-# port leaves are BUFx12f, the fastest kind for their load.
+# port leaves are BUFx12f, the fastest kind for their load. A gated branch of port registers alone
+# is balanced to the lead (ps) before the free registers.
 export CTS_PORT_INPUTS = node_valid node_data* luma_valid luma_data* depth_valid depth_data*
 export CTS_PORT_DEPTH = 2
 export CTS_PORT_LEAD_LEVELS = 1
 export CTS_PORT_REACH = 20
 export CTS_PORT_BUFFER = BUFx12f_ASAP7_75t_L
+export CTS_PORT_BRANCH_LEAD = 20
 
 # Scan order after the tree
 # A scan link longer than this gets its own buffer, so that its wire does not load a function path.

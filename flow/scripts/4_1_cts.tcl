@@ -433,8 +433,9 @@ split_parents
 # Balance the gated branches against the free registers
 # The tree builder balances each gated branch on its own, so a branch can end well before or after
 # the free registers. An early branch gets a delay buffer ahead of its gate on each pass, and a late
-# one moves its gate's clock pin one level up the tree. The port registers, which are early on
-# purpose, count in neither mean, and a gate that drives only port registers keeps its place.
+# one moves its gate's clock pin one level up the tree. The port registers count in neither mean, and
+# a gate that drives only port registers aims CTS_PORT_BRANCH_LEAD before the free registers. In trial
+# t14l, left where the tree builder put it, such a gate clocked its port registers 11.7 ps late.
 proc other_registers {iterms} {
   global port_registers
   return [lmap iterm $iterms {expr {[dict exists $port_registers [[$iterm getInst] getName]] ? [continue] : $iterm}}]
@@ -451,9 +452,13 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
   set changed 0
   dict for {gate branch} $branches {
     set registers [other_registers [dict get $branch registers]]
-    if {![llength $registers]} continue
+    set target 0.0
+    if {![llength $registers]} {
+      set registers [dict get $branch registers]
+      set target [expr {-$::env(CTS_PORT_BRANCH_LEAD)}]
+    }
     set mean [lindex [clock_check::statistics [clock_check::arrivals $registers]] 3]
-    set offset [expr {$mean - $free_mean}]
+    set offset [expr {$mean - $free_mean - $target}]
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
     set name [$gate getName]
