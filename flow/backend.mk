@@ -7,7 +7,7 @@ BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
 .PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map clock-tree vt-mix hold-causes \
-	power-causes test-power-causes test-backend-checks base-layer-check test-base-layer-check
+	power-causes test-power-causes test-backend-checks base-layer-check test-base-layer-check worst-paths
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -27,7 +27,7 @@ $(BACKEND_PLATFORM): $(STAMPS)/synth.hash
 # Clock tree
 $(STAMPS)/cts.hash: $(RESULTS)/3_4_dplace.odb $(BACKEND_PLATFORM) FORCE
 	$(call hash_inputs,cts,$< $(BACKEND_PLATFORM) $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/4_1_cts.tcl $(CLOCK_CHECK),\
-		$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SIZES) $(CTS_PARENT_LEAVES) $(CTS_PARENT_LOAD) \
+		$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_SIZES) $(CTS_TREE_SIZES) $(CTS_PARENT_LEAVES) $(CTS_PARENT_LOAD) \
 		$(CTS_PORT_INPUTS) $(CTS_PORT_DEPTH) $(CTS_PORT_LEAD_LEVELS) $(CTS_PORT_REACH) $(CTS_PORT_BUFFER) $(CTS_PORT_BRANCH_LEAD) $(CTS_SINK_CLUSTER_SIZE) $(CTS_SINK_CLUSTER_DIAMETER) \
 		$(CTS_DELAY_BUFFER) $(CTS_LEAF_DISTANCE) $(CTS_BALANCE_TOLERANCE) $(CTS_BALANCE_PASSES) $(SRAM_HOLD_TARGET) $(SRAM_SETUP_GUARD) \
 		$(SRAM_OUTPUT_HOLD_GUARD) $(SRAM_SKEW_GUARD) $(CLOCK_SKEW_LIMIT) $(SCAN_CHAINS) $(SCAN_LINK_BUFFER_DISTANCE) \
@@ -162,6 +162,19 @@ clock-tree:
 		| tee $(LOGS)/clock_tree_wires.log
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/render_layout.py --clock-tree $(CLOCK_TREE_CELLS) $(CLOCK_TREE_WIRES) \
 		$(REPORTS)/clock_tree.png
+
+# Worst setup paths at SS with the clock arrival at both registers
+# The database and its SPEF are taken as files, so this target never starts a flow stage.
+PATHS_DB ?= $(RESULTS)/6_final.odb
+PATHS_COUNT ?= 10
+worst-paths:
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(STAGE_ENV) PATHS_ODB=$(PATHS_DB) PATHS_SPEF=$(basename $(PATHS_DB)).spef \
+		PATHS_COUNT=$(PATHS_COUNT) PATHS_REPORT=$(REPORTS)/worst_paths.txt \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/worst_paths.tcl > $(LOGS)/worst_paths.log 2>&1 \
+		|| { tail -20 $(LOGS)/worst_paths.log; echo "worst-paths: FAIL"; exit 1; }
+	@grep '^worst_paths' $(LOGS)/worst_paths.log
+	@cat $(REPORTS)/worst_paths.txt
 
 # Hold buffers of the final database by the cause of their paths at the fast corner
 # The database and its SPEF are taken as files, so this target never starts a flow stage.

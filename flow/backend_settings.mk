@@ -1,12 +1,14 @@
 # Cabourg-CRE back-end settings
 
 # Clock tree
-# The tree stage sizes each leaf buffer to the first kind of CTS_SIZES that may drive its load
-# (fF): BUFx6f up to the load at which its delay at SS is 2.6 ps over BUFx16f's, and BUFx12f,
-# which is as fast as BUFx16f for less power, up to 60 fF (SS Liberty, 25 ps at the input).
+# The tree stage sizes each leaf to the first kind of CTS_SIZES that may drive its load (fF): BUFx6f up
+# to the load at which its delay at SS is 5 ps over BUFx16f's, then BUFx12f, which is as fast as
+# BUFx16f up to 50 fF for less power (SS Liberty, 25 ps at the input). The buffers above the leaves
+# take BUFx12f up to 30 fF, where its output slew at SS stays within 5 ps of BUFx16f's.
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-export CTS_SIZES = BUFx6f_ASAP7_75t_L 14 BUFx12f_ASAP7_75t_L 60 BUFx16f_ASAP7_75t_L 1000
+export CTS_SIZES = BUFx6f_ASAP7_75t_L 20 BUFx12f_ASAP7_75t_L 50 BUFx16f_ASAP7_75t_L 1000
+export CTS_TREE_SIZES = BUFx12f_ASAP7_75t_L 30 BUFx16f_ASAP7_75t_L 1000
 export CTS_PARENT_LEAVES = 8
 export CTS_PARENT_LOAD = 40
 export CTS_SINK_CLUSTER_SIZE = 20

@@ -280,10 +280,11 @@ proc split_parents {} {
 
 split_parents
 
-# Size each leaf buffer by its load
+# Size each tree buffer by its load
 # The tree builder takes its largest buffer for every level. Each leaf gets the first kind of
-# CTS_SIZES that may drive its load. The levels above keep BUFx16f, because their loads are mostly
-# long wires: in trial t14c, sizing them by load as well put the insertion at 397 ps.
+# CTS_SIZES that may drive its load, and each buffer above the leaves the first of CTS_TREE_SIZES.
+# The upper levels stay on BUFx12f and BUFx16f, because their loads are mostly long wires: in trial
+# t14c, sizing them down to BUFx6f put the insertion at 397 ps. The trunk buffer keeps its kind.
 proc tree_levels {} {
   set levels [dict create]
   set pending [list [list [[[block] findBTerm clk] getNet] 0]]
@@ -304,9 +305,11 @@ proc tree_levels {} {
   return $levels
 }
 
-set size_table [lsort -real -index 1 [lmap {master load} $::env(CTS_SIZES) {list $master $load}]]
-proc size_buffer {inst} {
-  global size_table
+proc size_table {sizes} {
+  return [lsort -real -index 1 [lmap {master load} $sizes {list $master $load}]]
+}
+
+proc size_buffer {inst size_table} {
   set load [net_load [clock_check::output_net $inst]]
   set chosen [lindex $size_table end 0]
   foreach size $size_table {
@@ -323,13 +326,17 @@ proc size_buffer {inst} {
 
 estimate_parasitics -placement
 set resized [dict create]
+set leaf_sizes [size_table $::env(CTS_SIZES)]
+set tree_sizes [size_table $::env(CTS_TREE_SIZES)]
 foreach {name level} [lsort -integer -decreasing -stride 2 -index 1 [tree_levels]] {
   set inst [[block] findInst $name]
-  if {![leaf_buffer $inst]} continue
-  dict incr resized [list $level [size_buffer $inst]]
+  if {![clock_check::is_repeater $inst] || $name eq "clkbuf_trunk"} continue
+  set role [expr {[leaf_buffer $inst] ? "leaves" : "buffers"}]
+  dict incr resized [list $level $role [size_buffer $inst [expr {$role eq "leaves" ? $leaf_sizes : $tree_sizes}]]]
 }
 foreach key [lsort -index 0 -integer [dict keys $resized]] {
-  puts [format "Leaves at level %2d: %4d %s" [lindex $key 0] [dict get $resized $key] [lindex $key 1]]
+  lassign $key level role master
+  puts [format "Level %2d: %4d %s, %s" $level [dict get $resized $key] $role $master]
 }
 
 # Clock the input-port registers earlier
