@@ -120,7 +120,8 @@ signoff: final
 	$(MAKE) --no-print-directory clock-check || status=1; \
 	$(MAKE) --no-print-directory vt-mix || status=1; \
 	$(MAKE) --no-print-directory congestion-map || status=1; \
-	$(MAKE) --no-print-directory clock-tree || status=1; \
+	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_POWER=build/signoff/full/power/instances.tsv || status=1; \
+	$(MAKE) --no-print-directory worst-paths || status=1; \
 	$(MAKE) --no-print-directory routed-image || status=1; \
 	$(MAKE) --no-print-directory floorplan-image || status=1; \
 	$(MAKE) --no-print-directory stage-slack STAGE_DB=6_final STAGE_SPEF=$(RESULTS)/6_final.spef || status=1; \

@@ -136,13 +136,15 @@ congestion-map:
 
 # Routed clock tree of the final database, its cells by level over the clock wires
 # The database and its SPEF are taken as files, so this target never starts a flow stage. An empty
-# CLOCK_TREE_SPEF times the tree on placement estimates.
+# CLOCK_TREE_SPEF times the tree on placement estimates. CLOCK_TREE_POWER may name the instance power
+# of a sign-off run, which adds each level's power to the table.
 CLOCK_TREE_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_TREE_SPEF ?= $(basename $(CLOCK_TREE_ODB)).spef
+CLOCK_TREE_POWER ?=
 CLOCK_TREE_CELLS := $(OBJECTS)/clock_tree_cells.tsv
 CLOCK_TREE_WIRES := $(OBJECTS)/clock_tree_wires.txt
 clock-tree:
-	@for file in $(CLOCK_TREE_ODB) $(CLOCK_TREE_SPEF) $(OBJECTS)/platform.tcl $(BACKEND_PLATFORM); do \
+	@for file in $(CLOCK_TREE_ODB) $(CLOCK_TREE_SPEF) $(CLOCK_TREE_POWER) $(OBJECTS)/platform.tcl $(BACKEND_PLATFORM); do \
 		[ -f $$file ] || { echo "clock-tree: FAIL $$file is missing"; exit 1; }; \
 	done
 	@rm -f $(REPORTS)/clock_tree.txt $(REPORTS)/clock_tree.png $(CLOCK_TREE_CELLS) $(CLOCK_TREE_WIRES)
@@ -150,7 +152,7 @@ clock-tree:
 	@echo "== clock-tree: levels and regions of $(CLOCK_TREE_ODB) at the slow corner"
 	@start=$$(date +%s); log=$(LOGS)/clock_tree_table.log; \
 	$(STAGE_ENV) CLOCK_TREE_ODB=$(CLOCK_TREE_ODB) CLOCK_TREE_SPEF=$(CLOCK_TREE_SPEF) CLOCK_TREE_CORNER=slow \
-		CLOCK_TREE_REPORT=$(REPORTS)/clock_tree.txt CLOCK_TREE_CELLS=$(CLOCK_TREE_CELLS) \
+		CLOCK_TREE_REPORT=$(REPORTS)/clock_tree.txt CLOCK_TREE_CELLS=$(CLOCK_TREE_CELLS) CLOCK_TREE_POWER=$(CLOCK_TREE_POWER) \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/clock_tree_table.tcl > $$log 2>&1 \
 		|| { tail -20 $$log; echo "clock-tree: FAIL table, see $$log"; exit 1; }; \
 	if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "clock-tree: FAIL warnings in $$log"; exit 1; fi; \

@@ -139,14 +139,43 @@ proc main {} {
   puts $out ""
 
   # Buffers by level and kind
+  # Read the power of each cell from a sign-off power run, when one is named
+  set power [dict create]
+  set power_file [expr {[info exists ::env(CLOCK_TREE_POWER)] ? $::env(CLOCK_TREE_POWER) : ""}]
+  if {$power_file ne ""} {
+    set stream [open $power_file]
+    gets $stream header
+    if {$header ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
+      error "$power_file: unexpected header $header"
+    }
+    while {[gets $stream line] >= 0} {
+      set fields [split $line "\t"]
+      if {[llength $fields] != 6} {
+        error "$power_file: cannot parse $line"
+      }
+      dict set power [lindex $fields 0] [lindex $fields 5]
+    }
+    close $stream
+    puts $out "Power: total at TT on the sustained workload from $power_file, in mW."
+    puts $out ""
+  }
+
   puts $out "Tree cells by level and kind"
-  puts $out [format "%5s  %-24s %6s %6s %8s %8s %8s %8s %8s" level kind cells leaves "fanout" "max" "load" "max" "slew"]
+  puts $out [format "%5s  %-24s %6s %6s %8s %8s %8s %8s %8s %8s" level kind cells leaves "fanout" "max" "load" "max" "slew" "power"]
   set rows [dict create]
   dict for {name cell} $cells {
     set inst [dict get $cell inst]
     set key [list [dict get $cell level] [[$inst getMaster] getName]]
     set fanout [expr {[llength [dict get $cell children]] + [dict get $cell sinks]}]
-    dict lappend rows $key [list $fanout [net_load [clock_check::output_net $inst]] [driver_slew $inst] [dict get $cell leaf]]
+    set cell_power 0.0
+    if {$power_file ne ""} {
+      set power_name [string map {\\ {}} $name]
+      if {![dict exists $power $power_name]} {
+        error "$power_file has no power for $power_name"
+      }
+      set cell_power [dict get $power $power_name]
+    }
+    dict lappend rows $key [list $fanout [net_load [clock_check::output_net $inst]] [driver_slew $inst] [dict get $cell leaf] $cell_power]
   }
   foreach key [lsort -index 0 -integer [lsort -index 1 [dict keys $rows]]] {
     set entries [dict get $rows $key]
@@ -155,9 +184,10 @@ proc main {} {
     set slews [lmap entry $entries {lindex $entry 2}]
     set leaves [tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 3}]]
     set count [llength $entries]
-    puts $out [format "%5d  %-24s %6d %6d %8.1f %8d %8.1f %8.1f %8.1f" [lindex $key 0] [lindex $key 1] $count $leaves \
+    set row_power [expr {$power_file eq "" ? "-" : [format %.3f [expr {[tcl::mathop::+ {*}[lmap entry $entries {lindex $entry 4}]] * 1e3}]]}]
+    puts $out [format "%5d  %-24s %6d %6d %8.1f %8d %8.1f %8.1f %8.1f %8s" [lindex $key 0] [lindex $key 1] $count $leaves \
       [expr {[tcl::mathop::+ {*}$fanouts] / double($count)}] [tcl::mathfunc::max {*}$fanouts] \
-      [expr {[tcl::mathop::+ {*}$loads] / $count}] [tcl::mathfunc::max {*}$loads] [tcl::mathfunc::max {*}$slews]]
+      [expr {[tcl::mathop::+ {*}$loads] / $count}] [tcl::mathfunc::max {*}$loads] [tcl::mathfunc::max {*}$slews] $row_power]
   }
   puts $out ""
 
