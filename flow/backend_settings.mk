@@ -87,8 +87,9 @@ export ECO_SETUP_GUARD = 30
 
 # The ECO then speeds one cell of each setup path under the margin by one Vt, the launching flop first
 # and then the slowest gate, while the hold paths through that cell keep the guard. Hold repair leaves
-# a flop's scan path about 8 ps above zero at FF, hence a guard below that.
-export ECO_SETUP_MARGIN = 2
+# a flop's scan path about 8 ps above zero at FF, hence a guard below that. The margin is the setup
+# target at SS of release 1.4, which run release-1.4a missed at +6.8 ps with a margin of 2 ps.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_GUARD = 5
 
 # Each setup pass speeds one cell of each late path, so a stage whose endpoint has many launching

@@ -2,11 +2,12 @@
 
 # Floorplan
 # The outline is sized for the cell area expected after routing: synthesized area times the growth,
-# plus the macros, at the target utilization. The growth is the one that release-1.1 measured from
-# synthesis to global route (5,004.2 um2 of cells, taps included, from 4,180.1 um2 synthesized).
-# Release 1.1 was sized from hold-1's 1.203 and release 1.0 from clean-1's 1.264.
+# plus the spare reserve and the macros, at the target utilization. Run release-1.4a routed
+# 5,018.4 um2 of cells, spares and taps included, from 4,191.1 um2 synthesized, and read 52.09% on
+# the outline of growth 1.197, which counts the spares twice. Growth 1.175 gives 52.8% for the same
+# cells and leaves 1.3% for more. Releases 1.1 to 1.3 used 1.197, release 1.0 1.264.
 export CORE_UTILIZATION = 53
-export CELL_AREA_GROWTH = 1.197
+export CELL_AREA_GROWTH = 1.175
 export OUTLINE_ASPECT = 1.3
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
