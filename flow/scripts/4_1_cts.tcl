@@ -460,6 +460,7 @@ proc balance_gates {} {
     set free_mean [lindex [clock_check::statistics [clock_check::arrivals [other_registers [dict get $free registers]]]] 3]
     set changed 0
     dict for {gate branch} $branches {
+      if {![llength [dict get $branch registers]]} continue
       set registers [other_registers [dict get $branch registers]]
       set target 0.0
       if {![llength $registers]} {
@@ -689,7 +690,8 @@ foreach sram [lsort [array names sram_pins]] {
 # Balance the gated branches again
 # The SRAM buffers and their delay buffers load the upper nets. In run release-1.4b, whose tree stage
 # balanced every branch within 10 ps before the SRAM steps, the select unit's output branch ended
-# 43.0 ps after the free registers and the skew at 75.4 ps.
+# 43.0 ps after the free registers and the skew at 75.4 ps. The SRAM port gates, which drive no
+# register, are left out: run release-1.4c delayed them by 300 ps.
 balance_gates
 
 # Order each chain by clock branch
