@@ -449,72 +449,66 @@ proc other_registers {iterms} {
 }
 
 set_propagated_clock [all_clocks]
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
 set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
 set delay_index 0
-proc balance_gates {} {
-  global delay_master delay_index
-  set tolerance $::env(CTS_BALANCE_TOLERANCE)
-  for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
-    estimate_parasitics -placement
-    lassign [clock_check::tree] free branches
-    set free_mean [lindex [clock_check::statistics [clock_check::arrivals [other_registers [dict get $free registers]]]] 3]
-    set changed 0
-    dict for {gate branch} $branches {
-      if {![llength [dict get $branch registers]]} continue
-      set registers [other_registers [dict get $branch registers]]
-      set target 0.0
-      if {![llength $registers]} {
-        set registers [dict get $branch registers]
-        set target [expr {-$::env(CTS_PORT_BRANCH_LEAD)}]
-      }
-      set mean [lindex [clock_check::statistics [clock_check::arrivals $registers]] 3]
-      set offset [expr {$mean - $free_mean - $target}]
-      set clock_pin [$gate findITerm CLK]
-      set net [$clock_pin getNet]
-      set name [$gate getName]
-      if {[info exists settled($name)]} continue
-
-      # Settle a gate that has stepped past the free mean, on the nearer of its last two states
-      if {[info exists last_offset($name)] && $last_offset($name) * $offset < 0} {
-        set settled($name) 1
-        if {abs($offset) <= abs($last_offset($name))} continue
-      }
-      set last_offset($name) $offset
-
-      if {$offset < -$tolerance} {
-        set buffer [odb::dbInst_create [block] $delay_master clkbuf_delay_$delay_index]
-        set delayed [odb::dbNet_create [block] clknet_delay_$delay_index]
-        $delayed setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $delayed
-        $clock_pin disconnect
-        $clock_pin connect $delayed
-        $buffer setLocation {*}[$gate getLocation]
-        $buffer setPlacementStatus PLACED
-        incr delay_index
-        puts [format "Pass %d: %s is %.1f ps early, one delay buffer added" $pass [$gate getName] [expr {-$offset}]]
-        incr changed
-      } elseif {$offset > $tolerance} {
-        set upper [[driver $net] getInst]
-        if {![clock_check::is_repeater $upper]} continue
-        $clock_pin disconnect
-        $clock_pin connect [[$upper findITerm A] getNet]
-        if {[llength [$net getITerms]] == 1} {
-          odb::dbInst_destroy $upper
-          odb::dbNet_destroy $net
-        }
-        puts [format "Pass %d: %s is %.1f ps late, moved one level up" $pass [$gate getName] $offset]
-        incr changed
-      }
+for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+  estimate_parasitics -placement
+  lassign [clock_check::tree] free branches
+  set free_mean [lindex [clock_check::statistics [clock_check::arrivals [other_registers [dict get $free registers]]]] 3]
+  set changed 0
+  dict for {gate branch} $branches {
+    set registers [other_registers [dict get $branch registers]]
+    set target 0.0
+    if {![llength $registers]} {
+      set registers [dict get $branch registers]
+      set target [expr {-$::env(CTS_PORT_BRANCH_LEAD)}]
     }
-    if {!$changed} {
-      puts "Gated branches within $tolerance ps of the free registers after [expr {$pass - 1}] passes"
-      break
+    set mean [lindex [clock_check::statistics [clock_check::arrivals $registers]] 3]
+    set offset [expr {$mean - $free_mean - $target}]
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set name [$gate getName]
+    if {[info exists settled($name)]} continue
+
+    # Settle a gate that has stepped past the free mean, on the nearer of its last two states
+    if {[info exists last_offset($name)] && $last_offset($name) * $offset < 0} {
+      set settled($name) 1
+      if {abs($offset) <= abs($last_offset($name))} continue
+    }
+    set last_offset($name) $offset
+
+    if {$offset < -$tolerance} {
+      set buffer [odb::dbInst_create [block] $delay_master clkbuf_delay_$delay_index]
+      set delayed [odb::dbNet_create [block] clknet_delay_$delay_index]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $clock_pin disconnect
+      $clock_pin connect $delayed
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      incr delay_index
+      puts [format "Pass %d: %s is %.1f ps early, one delay buffer added" $pass [$gate getName] [expr {-$offset}]]
+      incr changed
+    } elseif {$offset > $tolerance} {
+      set upper [[driver $net] getInst]
+      if {![clock_check::is_repeater $upper]} continue
+      $clock_pin disconnect
+      $clock_pin connect [[$upper findITerm A] getNet]
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $upper
+        odb::dbNet_destroy $net
+      }
+      puts [format "Pass %d: %s is %.1f ps late, moved one level up" $pass [$gate getName] $offset]
+      incr changed
     }
   }
+  if {!$changed} {
+    puts "Gated branches within $tolerance ps of the free registers after [expr {$pass - 1}] passes"
+    break
+  }
 }
-
-balance_gates
 
 # Clock each SRAM ahead of the registers by what its inputs' hold needs
 # Each SRAM gets a buffer of its own, since a 25 fF pin on a shared leaf would slow the leaf's
@@ -686,13 +680,6 @@ foreach sram [lsort [array names sram_pins]] {
   }
   puts [format "Clocked %s from %s through %d delay buffers" $sram [$feed getName] $count]
 }
-
-# Balance the gated branches again
-# The SRAM buffers and their delay buffers load the upper nets. In run release-1.4b, whose tree stage
-# balanced every branch within 10 ps before the SRAM steps, the select unit's output branch ended
-# 43.0 ps after the free registers and the skew at 75.4 ps. The SRAM port gates, which drive no
-# register, are left out: run release-1.4c delayed them by 300 ps.
-balance_gates
 
 # Order each chain by clock branch
 # The stitch orders a chain by place, so neighbours often hang on different clock gates, and each such
