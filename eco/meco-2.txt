@@ -1,32 +1,24 @@
-# meco-2: unload the select net of release 1.4's worst setup path
-# The worst setup path at SS (+10.4 ps) runs from g_group[1].g_lane[2] key[0] to u_select's
-# g_group[1] minimum_key[7] through place3351 (BUFx3), which drives 25 loads (20.2 fF) with 79.0 ps
-# of slew and reaches the critical loads 15 um south of it with 91.1 ps. Its nine loads north of
-# y = 53 um have 33 to 44 ps of setup slack, and they move behind the BUFx6f of spare cluster c37,
-# 10 um from place3351, which place3351 drives. At placement estimates this gained the path 8.4 ps;
-# fed from the cell ahead of place3351 instead, the spare cost the path 1.9 ps.
-spare spare_c37_bufx6f
-net meco2_minimum_key_north
-disconnect spare_c37_bufx6f/A
-connect spare_c37_bufx6f/A net3351
-connect spare_c37_bufx6f/Y meco2_minimum_key_north
+# meco-2: clock four output registers of release 1.4 one level earlier
+# The sign-off command's port skew at SS fails on release 1.4 by 0.1 ps: u_select.result_fields[77],
+# [68] and [51] are clocked 42.2 ps after the mean arrival (at most 42.085 ps), on the leaf
+# clkbuf_4_14__f_u_select.clk_output, whose fifteen registers all lie 42 ps late. The BUFx6f of spare
+# cluster c78, 2 um from them, is fed from the root net of the select unit's output branch, one level
+# above that leaf's parent, and takes the clock pins of [77], [68], [51] and [150], which keep 15.8 to
+# 16.8 ps of hold at FF on the paths they launch. At placement estimates they move 22 ps earlier at
+# SS and the leaf's other eleven registers 3 ps. Three others of the leaf would keep only 1.3 to
+# 3.2 ps of hold at FF on that feed, so they stay.
+spare spare_c78_bufx6f
+net meco2_result_clock
+disconnect spare_c78_bufx6f/A
+connect spare_c78_bufx6f/A clknet_0_u_select.clk_output
+connect spare_c78_bufx6f/Y meco2_result_clock
 
-# Move the northern loads
-disconnect _41099_/B
-connect _41099_/B meco2_minimum_key_north
-disconnect _41095_/B
-connect _41095_/B meco2_minimum_key_north
-disconnect _41091_/B
-connect _41091_/B meco2_minimum_key_north
-disconnect _41087_/B
-connect _41087_/B meco2_minimum_key_north
-disconnect _41082_/B
-connect _41082_/B meco2_minimum_key_north
-disconnect _41078_/B
-connect _41078_/B meco2_minimum_key_north
-disconnect _41074_/B
-connect _41074_/B meco2_minimum_key_north
-disconnect _41070_/B
-connect _41070_/B meco2_minimum_key_north
-disconnect _41016_/B
-connect _41016_/B meco2_minimum_key_north
+# Move the four clock pins
+disconnect u_select.result_fields\[77\]$_SDFF_PN1_/CLK
+connect u_select.result_fields\[77\]$_SDFF_PN1_/CLK meco2_result_clock
+disconnect u_select.result_fields\[68\]$_SDFF_PN1_/CLK
+connect u_select.result_fields\[68\]$_SDFF_PN1_/CLK meco2_result_clock
+disconnect u_select.result_fields\[51\]$_DFF_P_/CLK
+connect u_select.result_fields\[51\]$_DFF_P_/CLK meco2_result_clock
+disconnect u_select.result_fields\[150\]$_DFF_P_/CLK
+connect u_select.result_fields\[150\]$_DFF_P_/CLK meco2_result_clock
