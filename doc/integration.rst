@@ -6,11 +6,12 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. The figures come from release-1.3, the run of
-``make signoff`` that passed the whole sign-off for release 1.3. What changed
-since release 1.2 is listed under *Changes since release 1.2*, and what
-changed before that under *Changes since release 1.1* and *Changes since
-release 1.0*.
+*Cabourg-CRE specification*. The figures come from release-1.4, the run of
+``make signoff`` for release 1.4. Its sign-off failed one item alone, the
+skew of the port registers at SS, by 0.1 ps (see *Clock*), so release 1.4 is
+not signed off. What changed since release 1.3 is listed under *Changes
+since release 1.3*, and what changed before that under *Changes since
+release 1.2*, *Changes since release 1.1* and *Changes since release 1.0*.
 
 Streams
 -------
@@ -143,14 +144,14 @@ drive it from a register of your clock domain.
 Pins
 ----
 
-The block is a rectangle of 103.410 x 134.433 µm whose west and east edges are 1.3
-times its north and south edges. Signal pins are on M4 along the west and
+The block is a rectangle of 102.870 x 133.731 µm whose west and east edges are
+1.3 times its north and south edges. Signal pins are on M4 along the west and
 east edges and on M5 along the south edge, and the north edge has none. Each
 bus runs in order of its bit index, from south to north on the west and east
 edges and from west to east on the south edge, with the pins 0.096 µm apart.
 The LEF of the views gives every pin's shape.
 
-.. list-table:: Signal pins of release-1.3
+.. list-table:: Signal pins of release-1.4
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -161,20 +162,20 @@ The LEF of the views gives every pin's shape.
    * - West
      - M4
      - ``luma_ready``, ``luma_valid``, ``luma_data[0]`` to ``luma_data[31]``
-     - y = 15.852 to 19.020
+     - y = 15.564 to 18.732
    * - West
      - M4
      - ``node_data[0]`` to ``node_data[63]``
-     - y = 43.020 to 49.068
+     - y = 42.732 to 48.780
    * - West
      - M4
      - ``node_data[64]`` to ``node_data[127]``, ``node_valid``,
        ``node_ready``
-     - y = 62.700 to 68.940
+     - y = 62.412 to 68.652
    * - West
      - M4
      - ``node_data[128]`` to ``node_data[191]``
-     - y = 94.764 to 100.812
+     - y = 94.476 to 100.524
    * - East
      - M4
      - ``result_data[0]`` to ``result_data[191]``, ``result_valid``
@@ -183,7 +184,7 @@ The LEF of the views gives every pin's shape.
      - M4
      - ``depth_data[0]`` to ``depth_data[63]``, ``depth_valid``,
        ``depth_ready``
-     - y = 96.300 to 102.540
+     - y = 95.916 to 102.156
    * - South
      - M5
      - ``clk``, ``rst_n``, ``scan_en``
@@ -192,7 +193,7 @@ The LEF of the views gives every pin's shape.
      - M5
      - ``scan_in[i]`` and then ``scan_out[i]`` for i = 0 to 7, one pair about
        every 12 µm
-     - x = 7.404 (``scan_in[0]``) to 96.588 (``scan_out[7]``)
+     - x = 7.404 (``scan_in[0]``) to 96.012 (``scan_out[7]``)
 
 Each signal pin is 0.024 µm wide and reaches 0.084 µm into the block.
 
@@ -203,14 +204,25 @@ to M9, so route nothing of your own across it.
 Clock
 -----
 
-``clk`` enters on the south edge at the west end. Next to the pin it drives
-one trunk buffer (``clkbuf_trunk``, routed at the default rule),
-which feeds the block's own tree: a root buffer, 25 clock gates for the
-pipeline's register groups, and leaf buffers. Each SRAM has a clock buffer of
-its own, fed from a level of the tree that clocks it ahead of the registers
-that write it, by what its inputs' hold needs, and the buffer drives a clock
-gate for each of the SRAM's ports, which passes the clock only in cycles in
-which that port is accessed (specification, section *Clocking*). Shift mode uses the same pin at 100 MHz, with every gate open.
+``clk`` enters on the south edge at the west end. Next to the pin it drives one
+trunk buffer (``clkbuf_trunk``, a BUFx16f routed at the default rule), which
+feeds the block's own tree: a root buffer, 25 clock gates for the pipeline's
+register groups, and leaf buffers. Each buffer below the trunk is sized by the
+load that it drives. A leaf is a BUFx6f up to 20 fF, a BUFx12f up to 50 fF and
+a BUFx16f above that, and a buffer of the upper levels is a BUFx12f up to 30 fF
+and a BUFx16f above that. A parent of more than eight leaves or more than 40 fF
+is split into copies, each driving a share of the leaves. In release-1.4 the
+tree has 365 leaves (348 BUFx6f and 17 BUFx12f) and 114 BUFx12f above them.
+
+The 192 input-port registers of the node buffer
+(``u_node_buffer.port_data[0]`` and the like) are clocked from 16 BUFx12f
+leaves of their own, fed one level above the leaves of the other registers,
+and their gated branch is balanced to 20 ps before the free registers. Each
+SRAM has a clock buffer of its own, fed from a level of the tree that clocks
+it ahead of the registers that write it, by what its inputs' hold needs, and
+the buffer drives a clock gate for each of the SRAM's ports, which passes the
+clock only in cycles in which that port is accessed (specification, section
+*Clocking*). Shift mode uses the same pin at 100 MHz, with every gate open.
 
 The port budgets of the constraints count from the mean clock arrival at the
 block's registers, not from ``clk``. Balance your tree so that your registers
@@ -219,7 +231,7 @@ which means that ``clk`` must reach the block's pin earlier than your
 registers by the mean arrival below. If your tool balances on a macro's clock
 pin, give it that figure as the pin's insertion delay.
 
-.. list-table:: Clock arrival of release-1.3
+.. list-table:: Clock arrival of release-1.4
    :header-rows: 1
 
    * - Figure
@@ -227,18 +239,30 @@ pin, give it that figure as the pin's insertion delay.
      - FF
    * - Mean arrival at the registers, from which sign-off counts the port
        budgets
-     - 262.8 ps
-     - 169.4 ps
+     - 242.5 ps
+     - 152.1 ps
    * - Mean arrival in the timing-model sessions (no driving cell at
        ``clk``)
-     - 251.6 ps
-     - 163.6 ps
+     - 231.3 ps
+     - 146.3 ps
    * - Arrival at the register and SRAM clock pins, clock check
-     - 252.2 to 321.2 ps
-     - 160.5 to 209.3 ps
+     - 236.6 to 309.9 ps
+     - 146.8 to 189.5 ps
+
+Sign-off holds every register on a port path to within 5% of the period
+(42.09 ps) of the mean arrival at each corner. In release-1.4, three of the
+480 port registers miss this at SS. The latest,
+``u_select.result_fields[77]``, is clocked at 284.7 ps, 42.19 ps after the
+mean of 242.5 ps. At TT and FF the largest offsets are 30.4 ps and 23.6 ps,
+within the limit. The setup and hold checks of sign-off, which time every
+output against its budget with the block's own clock arrival, passed at
+every corner.
 
 The specification, section *Clocking*, gives the limits on insertion delay
-and skew.
+and skew. ``make clock-tree`` lists the tree of the final layout by level,
+kind and region and draws it, and ``make worst-paths`` lists the worst setup
+paths at SS with the clock arrival at both registers. ``make signoff`` runs
+both.
 
 Scan
 ----
@@ -254,7 +278,7 @@ are not scanned, and their contents are lost in shift mode. The 82 spare
 flops (``spare_cNN_sdfh``) are in no chain, and their clock and SE pins are
 tied low (*Spare cells*).
 
-.. list-table:: Scan chains of release-1.3
+.. list-table:: Scan chains of release-1.4
    :header-rows: 1
    :widths: 8 10 36 36 10
 
@@ -265,43 +289,43 @@ tied low (*Spare cells*).
      - At ``scan_out[i]``
    * - 0
      - 640
-     - ``g_group[1].g_lane[2].u_lane.product[45]``
-     - ``u_context.distortion[36]``
+     - ``u_param.lambda[0]``
+     - ``u_param.context_costs[104]``
      - true
    * - 1
      - 640
-     - ``u_param.ctu_y[3]``
-     - ``u_context.distortion[57]``
+     - ``g_group[0].g_lane[1].u_lane.distortion_multiply_1[5]``
+     - ``u_param.context_costs[42]``
      - true
    * - 2
      - 640
-     - ``u_luma_map.port_data[31]``
-     - ``u_context.distortion[114]``
+     - ``g_group[0].g_lane[3].u_lane.distortion_bin[22]``
+     - ``u_param.context_costs[201]``
      - true
    * - 3
      - 640
-     - ``u_luma_map.port_data[10]``
-     - ``u_context.cost_vector[183]``
+     - ``g_group[0].g_lane[3].u_lane.distortion_bin[23]``
+     - ``u_param.context_costs[576]``
      - true
    * - 4
      - 640
-     - ``g_group[1].g_lane[3].u_lane.product[13]``
-     - ``g_group[0].g_lane[1].u_lane.rate[6]``
+     - ``g_group[0].g_lane[3].u_lane.legal_bin``
+     - ``g_group[0].g_lane[1].u_lane.rate[10]``
      - true
    * - 5
      - 640
-     - ``g_group[1].g_lane[3].u_lane.product[14]``
-     - ``g_group[0].g_lane[1].u_lane.lambda_bin[14]``
+     - ``u_context.node_dm[6]``
+     - ``g_group[0].g_lane[1].u_lane.legal_bin``
      - true
    * - 6
      - 640
-     - ``g_group[1].g_lane[1].u_lane.lambda_bin[16]``
-     - ``g_group[0].g_lane[1].u_lane.rate[3]``
+     - ``g_group[0].g_lane[3].u_lane.lambda_bin[16]``
+     - ``g_group[1].g_lane[1].u_lane.product[39]``
      - true
    * - 7
      - 640
-     - ``g_group[1].g_lane[1].u_lane.product[6]``
-     - ``g_group[0].g_lane[3].u_lane.product[28]``
+     - ``u_select.result_fields[39]``
+     - ``g_group[1].g_lane[1].u_lane.product[9]``
      - true
 
 The flop names are those of the netlist without the suffix that synthesis
@@ -318,19 +342,19 @@ every 10.8 µm. Connect your grid to every strap. The block's sign-off feeds
 each rail at these pin shapes as ideal supplies and judges the static drop
 from there down to the cells and SRAMs.
 
-With the sustained workload at the typical corner the block draws 53.8 mW,
+With the sustained workload at the typical corner the block draws 52.0 mW,
 of which the SRAMs take 34.0 mW: 12.5 mW that the specification assigns to
 them, 20.5 mW that their Liberty charges to their clock pins in the cycles in
 which the port gates let the clock through, and about 0.9 mW of leakage and
-pin switching. The registers draw 7.5 mW, the clock tree and its gates
-5.9 mW, the logic 4.4 mW, the buffers that the flow added 1.8 mW and the
-spare cells 1 µW of leakage. The
+pin switching. The registers draw 7.6 mW, the clock tree and its gates
+4.1 mW, the logic 4.3 mW, the buffers that the flow added 2.1 mW
+(hold buffers included) and the spare cells 1 µW of leakage. The
 SRAM share follows the accesses, so a workload that reads the depth line or
 the luma banks more often than the sustained one draws more. Sign-off reads a
-static drop of 1.28% (8.94 mV) on VDD and 1.23% on VSS, worst at the
+static drop of 1.29% (9.01 mV) on VDD and 1.23% on VSS, worst at the
 node-buffer SRAMs near the west edge. The specification's limit of 2% covers
 the block from its M9 pins down. If your chip holds the same 2% from its
-supply to the cells, 0.72% (5.0 mV at 0.7 V) is left for your grid up to
+supply to the cells, 0.71% (5.0 mV at 0.7 V) is left for your grid up to
 these pins. Both figures are
 estimates, as described under *Estimates*.
 
@@ -361,7 +385,7 @@ that both tables are complete.
      - none
      - Copy of the GDS that ``make gds`` streams out
    * - ``cabourg_cre.lef``
-     - Abstract of 102.6 x 133.38 µm with the signal pins on M4 and M5,
+     - Abstract of 102.87 x 133.731 µm with the signal pins on M4 and M5,
        VDD and VSS on the M9 straps, and an obstruction over the block on
        every layer from M1 to M9
      - none
@@ -431,10 +455,10 @@ Note the following when you time the block with these models:
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
-SPEF. The final database of release-1.3 has no such name, so its views are the
+SPEF. The final database of release-1.4 has no such name, so its views are the
 netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of release-1.3 (rising data, clock to output at the
+.. list-table:: Timing models of release-1.4 (rising data, clock to output at the
    smallest load)
    :header-rows: 1
 
@@ -442,27 +466,27 @@ netlist and SPEF of the flow unchanged.
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 251.6 ps
-     - 163.6 ps
+     - 231.3 ps
+     - 146.3 ps
    * - Clock to output, 187 outputs
-     - 396.2 to 500.5 ps
-     - 235.9 to 289.1 ps
+     - 390.8 to 508.6 ps
+     - 227.6 to 295.6 ps
    * - Setup at the inputs, 300 inputs
-     - -132.3 to 100.5 ps
-     - -106.3 to 25.7 ps
+     - -122.1 to 99.0 ps
+     - -93.8 to 30.8 ps
    * - Hold at the inputs, 300 inputs
-     - 55.0 to 168.2 ps
-     - 71.4 to 125.1 ps
+     - 49.4 to 161.6 ps
+     - 61.8 to 115.0 ps
 
 The hold values are large because the clock reaches the registers about
-250 ps (slow) or 160 ps (fast) after it enters ``clk``. Balance your tree to
+230 ps (slow) or 150 ps (fast) after it enters ``clk``. Balance your tree to
 the mean arrival, as described under *Clock*.
 
 Spare cells
 -----------
 
 The placed layout holds 82 clusters of spare cells, 984 cells in all
-(135.1 µm², about 2.6% of the standard-cell area of the final layout), so
+(135.1 µm², about 2.7% of the standard-cell area of the final layout), so
 that a late fix can be made in the metal layers alone. Each cluster holds one
 INVx1, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x2, AO22x1 (the library's
 multiplexer stand-in), BUFx2, BUFx6f, SDFHx1 and ICGx2, all in LVT, and a
@@ -502,8 +526,10 @@ touched nets again, checks that the filler placement adds nothing, writes
 the final views and the GDS into a folder of its own, compares every layer
 under M1 of the new GDS with the release's, and runs the sign-off with a
 configuration of its own whose frozen table holds the logic, base layers,
-placement, pins, outline and clock tree of the release. *Cabourg-CRE
-metal-only ECOs* describes the file and the target.
+placement, pins, outline and clock tree of the release. It then runs the
+project's own checks of a release on the change's layout (floorplan and
+spares, scan shift, clock tree and views), writing only into the change's
+folder. *Cabourg-CRE metal-only ECOs* describes the file and the target.
 
 A change that you ask for reaches you as the new GDS, netlist, SPEF and
 timing models of the block, with the same LEF, pins and outline. Only the
@@ -539,13 +565,13 @@ input by the gate's own setup and hold.
 With ``scan_en`` free, OpenSTA passes the clock through every gate as in
 function mode, so the flops behind the gates stay timed. With ``scan_en``
 held at 1, OpenSTA takes the output of every gate for a constant, and on the
-release-1.3 database 7,294 endpoints are left unconstrained, against none
+release-1.4 database 7,294 endpoints are left unconstrained, against none
 with ``scan_en`` free. If you time shift mode in OpenSTA from the netlist and
 the shift-mode SDC, remove the case analysis on ``scan_en`` in the same way.
 Your own constraints must leave ``scan_en`` free wherever you time the
 switch, or your timer ignores the two arcs.
 
-.. list-table:: ``scan_en`` arcs from ``make views`` on the release-1.3
+.. list-table:: ``scan_en`` arcs from ``make views`` on the release-1.4
    database (ps, to the rising edge of ``clk``)
    :header-rows: 1
 
@@ -555,37 +581,38 @@ switch, or your timer ignores the two arcs.
      - Fast
    * - Setup
      - rising (into shift)
-     - 97.1
-     - 73.2
+     - 161.1
+     - 104.9
    * - Setup
      - falling (into capture)
-     - 117.5
-     - 98.1
+     - 179.8
+     - 127.8
    * - Hold
      - rising (into shift)
-     - 144.3
-     - 87.5
+     - 104.2
+     - 67.2
    * - Hold
      - falling (into capture)
-     - 130.6
-     - 82.9
+     - 97.0
+     - 64.0
 
 The larger setup arc is set by the SE pin of a scan flop
-(``u_context.cost_vector[108]`` at SS, ``u_depth_line.left_column[7][2]`` at
-FF). The larger hold arc is set at both corners by the test enable of the
-clock gate of the first luma-map SRAM bank
-(``u_luma_map.g_bank[0].u_sram.u_gate.u_icg``). At SS, without derates, its
-clock arrives 240.1 ps after ``clk`` because it passes the SRAM delay
-buffers, while ``scan_en`` reaches it through two buffers in 70.0 ps.
+(``g_group[1].g_lane[3].u_lane.product[44]`` at SS,
+``g_group[0].g_lane[1].u_lane.lambda_bin[13]`` at FF). The larger hold arc is
+set at both corners by the test enable of the write-port clock gate of the
+first node-buffer SRAM (``u_node_buffer.g_sram[0].u_sram.u_gate_write.u_icg``).
+At SS, without derates, its clock arrives 219.2 ps after ``clk`` because it
+passes the SRAM delay buffers, while ``scan_en`` reaches it through two buffers
+in 83.5 ps.
 
 The arcs leave out the derates and the clock uncertainty of the
 constraints, because ``write_timing_model`` does not apply them. On the
-release-1.3 database the SS arcs of ``scan_en`` and ``scan_in[3]`` equal the
+release-1.4 database the SS arcs of ``scan_en`` and ``scan_in[3]`` equal the
 setup and hold margins that OpenSTA reports with both removed. Apply your own
 derates and uncertainty at your level.
 
-Apart from ``scan_en``, the shift models of release-1.3 have the same arcs
-as the function-mode models in the table above, with values equal to within
+Apart from ``scan_en``, the shift models of release-1.4 have the same arcs as
+the function-mode models in the table above, with values equal to within
 0.01 ps. The scan flop checks D and SI against the clock whatever SE holds,
 and every clock gate passes the clock in both modes, so the arcs are the
 same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in the
@@ -625,26 +652,25 @@ others.
        section *Stage slack*, otherwise the part of the rule that it misses
 
 A stage that matches no pin, or whose pins are all untimed, stands in the
-table as a line that starts with ``MISS``. On the release-1.3 database RD uses
-70.2% of the period (250.9 ps of slack), as on release-1.1, where its worst
-path ran from the PARAM field counter (``u_param.field_index[2]``) to the
-read enable of ``u_node_buffer.g_sram[2]``, because RD counts every path
-into its pins, as the other stages do. The other nine stages use 94.4% to
-99.5%.
+table as a line that starts with ``MISS``. On the release-1.4 database RD uses
+73.8% of the period (220.1 ps of slack). RD counts every path into its
+pins, as the other stages do, and on release-1.1 its worst path ran from
+the PARAM field counter (``u_param.field_index[2]``) to the read enable of
+``u_node_buffer.g_sram[2]``. The other nine stages use 96.0% to 98.8%.
 
 .. code-block:: text
 
    stage endpoints   slack (ps)  used (ps)   used %  verdict
-   RD           21        250.9      590.8     70.2  ok
-   HDR         161         44.0      797.7     94.8  ok
-   NBR         383         21.0      820.7     97.5  ok
-   CTX         511         47.0      794.7     94.4  ok
-   BIN         456         22.9      818.8     97.3  ok
-   MUL1        856          6.0      835.7     99.3  ok
-   MUL2        336          3.8      837.9     99.5  ok
-   COST        208         14.1      827.6     98.3  ok
-   MIN          56          8.8      832.9     98.9  ok
-   RES         186         12.6      829.1     98.5  ok
+   RD           21        220.1      621.6     73.8  ok
+   HDR         161         33.6      808.1     96.0  ok
+   NBR         383         16.6      825.1     98.0  ok
+   CTX         511         17.2      824.5     98.0  ok
+   BIN         456         16.5      825.2     98.0  ok
+   MUL1        856         10.7      831.0     98.7  ok
+   MUL2        336         13.9      827.8     98.3  ok
+   COST        208         13.6      828.1     98.4  ok
+   MIN          56         10.4      831.3     98.8  ok
+   RES         186         21.2      820.5     97.5  ok
 
 ``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
 after the clock tree, with a row for the original and one for each copy.
@@ -671,7 +697,7 @@ Instances carry their netlist names, without the escapes of the database.
      - Scan chain of the instance, traced on the netlist of the final
        database
 
-.. list-table:: Cloned registers of the release-1.3 database
+.. list-table:: Cloned registers of the release-1.4 database
    :header-rows: 1
 
    * - Register
@@ -694,6 +720,85 @@ Release 1.2 halved a register's loads until each group was under 48, which
 left 25 or 26 loads on each copy. The copies now take the loads in equal
 groups of at most 20 (*Cabourg-CRE specification*, section *Cloning and
 slew*).
+
+Changes since release 1.3
+-------------------------
+
+Release 1.4 has the function, the ports, the latency and the constraints of
+release 1.3, and the testbench is unchanged. Its clock tree sizes each buffer
+by its load, which lowers the clock power, and clocks the node buffer's
+input-port registers from leaves of their own. The outline shrank with the
+cell area. The shift-mode timing models now time ``scan_en``, and the routed
+ECO speeds every setup path that has less than 10 ps of slack at SS. Unlike
+release 1.3, release 1.4 is not signed off (see *Clock*). Take the views of
+release 1.4 as a whole, and check the following where your design rests on
+release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Sign-off
+     - passed
+     - failed on the skew of the port registers at SS, 42.19 ps against
+       42.09 ps, every other item passed
+   * - Setup slack at SS
+     - +3.8 ps
+     - +10.4 ps
+   * - Outline
+     - 103.410 x 134.433 µm, 13,902 µm²
+     - 102.870 x 133.731 µm, 13,757 µm²
+   * - Pins
+     - west slices from y = 15.852 (``luma_ready``), east pins at
+       x = 103.368 µm
+     - each west pin 0.29 µm further south, east pins at x = 102.828 µm with
+       the result pins where they were and the depth pins 0.38 µm further
+       south, ``clk``, ``rst_n`` and ``scan_en`` where they were, the scan pins
+       up to 0.58 µm further west (table under *Pins*)
+   * - Clock tree buffers
+     - every buffer a BUFx16f but the BUFx4 delay buffers, 486 clock
+       buffers
+     - 348 BUFx6f and 17 BUFx12f leaves, 114 BUFx12f above them, 498 clock
+       buffers in the tree
+   * - Node-buffer port registers
+     - on the leaves of the other registers
+     - on 16 BUFx12f leaves of their own, one level up, balanced to 20 ps
+       before the free registers
+   * - Power at TT, sustained workload
+     - 53.8 mW, 5.9 mW of it in the clock tree and its gates
+     - 52.0 mW, 4.1 mW of it in the clock tree and its gates
+   * - Static drop on VDD
+     - 1.28% (8.94 mV)
+     - 1.29% (9.01 mV)
+   * - Mean clock arrival, sign-off (SS, FF)
+     - 262.8 ps, 169.4 ps
+     - 242.5 ps, 152.1 ps
+   * - Mean clock arrival in the timing models (SS, FF)
+     - 251.6 ps, 163.6 ps
+     - 231.3 ps, 146.3 ps
+   * - Timing models, clock to output (SS)
+     - 396.2 to 500.5 ps
+     - 390.8 to 508.6 ps
+   * - Timing models, hold at the inputs (SS)
+     - 55.0 to 168.2 ps
+     - 49.4 to 161.6 ps
+   * - ``scan_en`` in the shift-mode models
+     - no arc, the SE pins held at 1
+     - setup and hold arcs to ``clk`` (table under *Shift-mode timing
+       models*)
+   * - Scan chains
+     - 640 flops in each of the eight, not inverted at ``scan_out``
+     - 640 flops in each, not inverted, with other first and last flops (table
+       under *Scan*)
+
+Move your pins and your abutment to the new outline, rebalance your tree to
+the new mean arrival, and rerun your scan pattern generation on the new
+netlist with the spare flops as unscanned cells. Where you time the switch
+between shift and capture, take the ``scan_en`` arcs from the shift-mode
+models and leave ``scan_en`` free in your own constraints.
 
 Changes since release 1.2
 -------------------------
