@@ -883,25 +883,197 @@ Clocking
 ``clk`` enters on the south edge at its west end, so the root is at the
 southwest corner, while most lanes and macros are 60 to 160 µm of wire
 away. At the slow corner the insertion delay must stay within 350 ps and the
-skew within 80 ps.
+skew within 80 ps, and at the typical corner every clock pin must see a slew
+of 60 ps or less.
 
-A trunk of large LVT or SLVT buffers on M6 and M7, with double width and
-double spacing, runs from the root to two taps, one at the centre of the lane
-rows and one at the centre of the macro channel. The tree builder builds the
-leaves from the taps, and clock wires are estimated on M5 until the tree is
-routed. The SRAM clock pins hang on the register tree, with no separate
-macro tree. Each SRAM has a buffer of its own at its clock pin, and it is
-clocked ahead of the registers that write it by what its inputs' hold needs,
-because its 50 ps of hold time would otherwise take about five hold cells on
-every input. The flow first feeds the buffer from the parent of the nearest
-free leaf, which clocks the SRAM at about the registers' depth. While its
-inputs have less than 10 ps of hold slack at FF, it moves the feed one level
-up the tree at a time, first through two delay buffers and then through one. A step is kept only while the SRAM's
-inputs keep 60 ps of setup slack at SS, its outputs keep 20 ps of hold slack
-at FF, and its clock stays within 50 ps of the latest register, so that the
-skew limit, which counts the SRAM clock pins, keeps 30 ps in hand. The earlier
-clock also gives the paths that the SRAMs launch (HDR and NBR) the same
-amount of time.
+Topology
+~~~~~~~~
+
+A BUFx16f at the clock pin drives the trunk, one wire from the corner to the
+centre of the sinks, where the tree builder's root stands. From there the
+builder grows one H-tree over the 25 clock gates of the register tree
+(clustered by four within 92 µm) and one over the 832 free registers, and
+each gate then drives an H-tree of its own over its registers. A branch thus
+runs from the trunk through two to five levels of H-tree to a gate or a free
+leaf, and below a gate through one to four more levels to its leaves. The
+table gives the branches by region. The spare flops' clock pins stay on their
+tie cells and are not on the tree.
+
+.. list-table:: Branches of the tree
+   :header-rows: 1
+
+   * - Region
+     - Clock gates
+     - Sinks
+     - Levels from the port (release-1.4)
+   * - Lane group 0 and lane group 1, each
+     - ``clk_multiply_1`` (428), ``clk_multiply_2`` (168), ``clk_cost`` (104),
+       ``clk_bin`` of each lane (57)
+     - 928
+     - 7 to 9
+   * - Select and issue
+     - ``clk_result``, ``clk_output``, ``clk_minimum``, and free registers
+     - 783
+     - 9 to 10
+   * - Context and parameters
+     - ``clk_context``, ``clk_neighbour``, ``clk_header``, ``clk_param``,
+       ``clk_costs``, and free registers
+     - 1,852
+     - 7 to 9
+   * - Node buffer
+     - ``clk_port`` (192), and six SRAM port gates
+     - 212
+     - 6 to 9
+   * - Luma banks and depth line
+     - ``clk_region``, ``clk_left``, free registers, and four SRAM port gates
+     - 416
+     - 8 to 9
+   * - SRAM clock pins
+     - one port gate for each of the ten pins
+     - 10
+     - 8 to 9
+
+The floorplan places ``g_group[1]`` in two areas, northeast of the lanes of
+``g_group[0]`` and southwest under the luma banks. Its gated branches span
+both, so their H-trees reach about 60 µm further than those of
+``g_group[0]``. In release 1.3 that made lane group 1 the latest region, with
+301.8 ps of mean insertion at SS against 287.4 ps for lane group 0, and it set
+the latest clock pin (321.2 ps). The gated-branch balance below brings the
+group's mean back to the free registers', so the split costs wire and clock
+power but not skew, and the groups keep their places. Placing both groups
+apart from the luma banks would move the luma and depth pins, the SRAMs and
+the node buffer with them, which a tree change does not justify.
+
+Buffers and limits
+~~~~~~~~~~~~~~~~~~
+
+Clock wires are estimated on M5 until the tree is routed. The tree builder
+clusters the registers into leaves of at most 20 sinks within 40 µm, and
+builds every level of its H-trees with BUFx16f. The flow then sizes every
+buffer but the trunk by its load, the deepest first, so that each parent sees
+its resized children. The leaves, three quarters of the tree's buffers, take
+BUFx6f where BUFx16f would waste power on a load of 10 fF. The levels above
+them take BUFx12f or BUFx16f, never BUFx6f, because their loads are mostly
+wires of 20 to 60 µm: in trial t14c, sizing them down to BUFx6f as well put
+the insertion at 397 ps. The trunk buffer keeps BUFx16f, since its load is
+the resistive wire from the clock pin.
+
+.. list-table:: Buffer by load (SS Liberty, 25 ps at the input)
+   :header-rows: 1
+
+   * - Cell
+     - Load
+     - Kind
+     - Against BUFx16f at that load
+     - Energy of a clock cycle at TT
+   * - Leaf
+     - up to 20 fF
+     - BUFx6f
+     - at most 5 ps slower
+     - 1.5 fJ, against 3.8 fJ
+   * - Leaf
+     - 20 to 50 fF
+     - BUFx12f
+     - up to 2 ps faster
+     - 2.9 fJ
+   * - Above the leaves
+     - up to 30 fF
+     - BUFx12f
+     - output slew within 5 ps
+     - 2.9 fJ
+   * - Any
+     - over 50 fF (leaf) or 30 fF
+     - BUFx16f
+     - 
+     - 3.8 fJ
+
+A parent may drive at most eight leaves. The builder's H-tree stops once a
+branch holds 15 sinks or fewer, so a parent can drive up to 15 leaves, and in
+release 1.3 one parent drove ten leaves (36.3 fF) with 38.6 ps of slew and
+clocked its leaves 30 ps after their neighbours. It launched the worst setup
+path of that release. The flow cuts every parent of more than eight leaves,
+or of more than 40 fF, into groups along the longer side of its leaves'
+spread, and gives each further group a copy of the parent placed beside it.
+A copy at the centre of its group would hang a long wire on the net that
+feeds the parent, which gave 104.7 ps of slew at a copy's input in trial
+t14f. Each leaf stands at the
+centre of its registers' clock pins when it is more than 10 µm from it, and
+every register that the builder hangs on a net that also drives tree buffers
+moves to the nearest leaf below it, since one such register alone set the
+skew at 79.6 ps in the trial gates-1.
+
+The trunk and the tree are routed from M4 to M7 at the default rule. A double
+width and spacing on the trunk was tried in release 1.3 and left Rect Only
+violations on M5 (the kit's rule that a wire there be a plain rectangle),
+which the detailed router could not remove, so the default stands.
+
+Clock gates and balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock gating is coarse, with one ``cre_clock_gate`` for each lane stage group
+and for each unit's enabled banks. The placer puts each gate among the
+registers that it drives. The test enable of every gate is ``scan_en``, and
+its enable is forced high during reset (see *Reset*). The tree builder
+balances each gated branch on its own, so the flow balances them afterwards
+against the free registers at placement estimates. A branch whose mean
+arrives more than 10 ps before the free registers' mean gets a BUFx4 ahead of
+its gate, and one more than 10 ps after them moves its gate's clock pin one
+level up the tree, until every branch is within 10 ps or has crossed the mean.
+The input-port registers below are early on purpose, so they count in
+neither mean, and a gate that drives only port registers is left alone.
+
+Input-port registers
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival of the registers, and the
+minimum input delay is 0 ps, so a port register clocked after the mean needs
+hold cells for the whole difference. In release 1.3 the 288 registers that a
+data input reaches through its port buffer alone (``port_data`` of the node
+buffer, the luma map and the depth line) were clocked about 26 ps after the
+mean at FF and took 323 hold cells.
+
+The flow gives the port registers of each leaf a BUFx12f leaf of their own,
+fed from the net above their old leaf's parent and placed beside that parent,
+so they are clocked one level earlier. The feed net already reaches the
+parent, so the new leaf adds no wire to it, and the leaf's own wire runs where
+the parent's did. This holds only where the parent stands within 20 µm of the
+registers, which is the case for the 192 node-buffer port registers behind
+``clk_port``. The 96 port registers of the depth line and the luma map hang
+on free leaves whose parents stand 50 to 92 µm away, where a leaf beside the
+parent gave 93.3 ps of clock slew at SS in trial t14j, so they keep their
+leaves. Their setup has room for the earlier clock, since the budgets leave
+501.7 ps (node stream), 421.7 ps (luma modes) and 461.7 ps (depth return) of
+the period, before the setup uncertainty, to a path that is one port buffer
+long. A gated branch that drives port registers alone, which is the node
+buffer's, is balanced 20 ps before the free registers.
+
+This does not yet reach its aim. The node buffer's port branch runs on long
+wires from the west edge, and wire delay hardly changes from SS to FF, while
+the mean arrival is mostly cell delay, which FF shortens. In release-1.4 the
+branch stood 13.7 ps before the free registers at SS, yet its registers are
+still clocked after the mean at FF, where hold is judged, and the input ports
+took 309 hold cells against the target of 160. A balance at FF behind a
+stronger gate (trial t14m) left them 21.6 ps after the mean at FF. Clocking
+them early at FF needs a branch whose delay scales like the rest of the tree,
+with its gate beside the node buffer and shorter wires, which this release
+does not have.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins hang on the register tree, with no separate macro tree.
+Each SRAM has a buffer of its own at its clock pin, and it is clocked ahead of
+the registers that write it by what its inputs' hold needs, because its 50 ps
+of hold time would otherwise take about five hold cells on every input. The
+flow first feeds the buffer from the parent of the nearest free leaf, which
+clocks the SRAM at about the registers' depth. While its inputs have less
+than 10 ps of hold slack at FF, it moves the feed one level up the tree at a
+time, first through two delay buffers and then through one. A step is kept
+only while the SRAM's inputs keep 60 ps of setup slack at SS, its outputs
+keep 20 ps of hold slack at FF, and its clock stays within 50 ps of the latest
+register, so that the skew limit, which counts the SRAM clock pins, keeps
+30 ps in hand. The earlier clock also gives the paths that the SRAMs launch
+(HDR and NBR) the same amount of time.
 
 Each SRAM port is clocked through a ``cre_clock_gate`` of its own inside its
 wrapper, enabled by that port's access: the read enable for ``rclk``, the
@@ -925,28 +1097,70 @@ buffer, so the SRAM clock steps above move the gates. The step's setup guard
 also counts the gates' enable pins, which are timed against the gate's
 clock, one gate delay ahead of the macro's.
 
-Clock gating is coarse, with one ``cre_clock_gate`` for each lane stage group
-and for each unit's enabled banks, placed near the trunk taps. The tree
-builder does not balance gated branches against free ones, so every gated net
-(each instance of ``cre_clock_gate``, found by query) is listed to it, and the
-gated branches are balanced afterwards. Skew is measured for each gate at the
-first clock-tree build, as the spread of its sinks and the offset of its
-branch from the ungated leaves. The test enable of every gate is ``scan_en``,
-and its enable is forced high during reset (see *Reset*).
+Insertion by branch
+~~~~~~~~~~~~~~~~~~~
 
-The insertion delay is estimated at about eight stages of 35 to 45 ps at the
-slow corner (three trunk buffers, the gate and three or four leaf levels),
-which is 280 to 360 ps. That is close to the limit, so the trunk uses the
-fastest buffers and the leaves are kept to three levels. The tree builder
-leaves some leaf buffers at the taps of its H-tree, far from their
-registers, so the flow moves every leaf buffer that stands more than 10 µm
-from the centre of its registers' clock pins to that centre. It also moves
-every register that the tree builder hangs on a net that drives tree buffers
-to the nearest leaf net below it, since one such register alone set the skew
-at 79.6 ps in the trial gates-1. The routed run release-1.2 measured 253.9 to
-316.2 ps of insertion and 62.3 ps of skew at the slow corner, from ``clk`` to
-every register and SRAM clock pin, with the SRAM clock pins at 253.9 to
-294.4 ps after ``clk`` and the free registers at 261.9 to 301.9 ps.
+The plan predicted each branch's insertion at SS from trial t14l, which ran
+the tree stage of this plan on the placement of release 1.3, before the port
+branch was balanced, the upper levels took BUFx12f and the outline was
+resized, and timed it with placement estimates (clock wires on M5). The
+release run's own tree stage gives the second column with the same
+estimates, and the routed layout of release-1.4, with its extracted
+parasitics, the third (``make clock-tree``).
+
+.. list-table:: Insertion at SS by branch, min, mean and max (ps)
+   :header-rows: 1
+
+   * - Branch
+     - Predicted (t14l)
+     - Tree stage (release-1.4)
+     - Routed (release-1.4)
+   * - Lane group 0
+     - 273.4, 284.9, 300.2
+     - 256.3, 274.7, 302.3
+     - 249.5, 267.5, 291.7
+   * - Lane group 1
+     - 272.6, 285.5, 302.7
+     - 241.4, 267.6, 286.8
+     - 236.6, 263.9, 289.6
+   * - Select and issue
+     - 270.2, 280.4, 302.4
+     - 256.9, 277.6, 316.8
+     - 246.2, 270.1, 309.9
+   * - Context and parameters
+     - 266.0, 283.3, 303.0
+     - 241.8, 265.4, 296.2
+     - 236.7, 260.0, 291.2
+   * - Node buffer
+     - 288.3, 297.9, 308.1
+     - 245.1, 258.7, 277.6
+     - 239.8, 254.2, 268.1
+   * - Luma banks and depth line
+     - 272.0, 288.6, 301.9
+     - 261.1, 275.3, 292.7
+     - 254.3, 266.6, 275.6
+   * - SRAM clock pins
+     - 264.7, 271.3, 280.2
+     - 268.1, 282.3, 291.3
+     - 259.3, 270.2, 281.0
+   * - Whole tree, skew
+     - 264.7 to 308.1, 43.4
+     - 241.4 to 316.8, 75.4
+     - 236.6 to 309.9, 73.3
+
+BUFx12f on the upper levels made the tree about 10 ps faster than the
+prediction, and the balance of the port branch clocked the node buffer's port
+registers 44 ps under its prediction. Two branches left the plan. The select
+unit's output branch (``clk_output``) was within 10 ps of the free registers
+when the gated branches were balanced, but ended 43.0 ps after them once the
+SRAM buffers and their delay buffers hung on the upper nets, and it holds the
+latest sink (309.9 ps). Its output registers, clocked 42.2 ps after the mean
+arrival, fail the sign-off command's port skew (at most 42.085 ps, 5% of the
+period) by 0.1 ps. A second balance after the SRAM steps was tried (runs
+release-1.4c and release-1.4d) and left four other branches 34 to 46 ps late
+after the chains were ordered and the tree legalized, so the balance after
+the SRAM steps is open. At FF the node buffer's port registers are still
+clocked after the mean (section *Input-port registers*).
 
 Power grid
 ----------
