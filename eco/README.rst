@@ -16,7 +16,11 @@ clock gate included, is held on the cluster's tie net
 drives. Release 1.3 has 82 such clusters (*Cabourg-CRE specification*,
 section *Spare cells*). Release 1.2 has none, so a change to it can only move
 pins between existing nets. ``eco/meco-1.txt`` is a change on release 1.3
-that takes one spare buffer.
+that takes one spare buffer. Release 1.4 has the same 82 clusters, and
+``eco/meco-2.txt`` is a change on it that hangs four registers on a spare
+buffer in the clock tree. The ECO configuration freezes the release's clock
+tree, so such a change must name its cells under ``except`` in the frozen
+table of ``signoff/cabourg_cre_meco.toml``, with the reason.
 
 Change files
 ------------

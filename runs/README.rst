@@ -398,6 +398,51 @@ parasitics at every corner.
      - 0
      - 0
      - same stage result; SIGNOFF PASS with record; every own check passes; free reach to a BUFx6f 17.31 µm, 47 cells beyond 15 µm (not judged); see `meco-1 <meco-1.rst>`_
+   * - t14a to t14m
+     - 8ec0fb1
+     - tree stage on release-1.3's placement, some to global route
+     -
+     -
+     -
+     -
+     -
+     - trials of the tree plan, insertion 228 to 537 ps and skew 43 to 198 ps at the estimate; see `release-1.4 <release-1.4.rst>`_
+   * - release-1.4a
+     - 8ec0fb1
+     - make signoff from a clean checkout of 3f97889, GDS and whole sign-off
+     - +6.8
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - SIGNOFF PASS; own check missed utilization 52.09% (floor 52.5%); clock buffers 3.92 mW, 51.99 mW, 689 hold cells (70.3 µm²), 355 on input ports; see `release-1.4 <release-1.4.rst>`_
+   * - release-1.4
+     - 8ec0fb1
+     - make signoff from a clean checkout of 379ae26 (run release-1.4b), GDS, whole sign-off and --release
+     - +10.4
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 34,774 placed cells, 52.73%, clock buffers 3.91 mW, 52.03 mW, 802 hold cells (81.9 µm²), 309 on input ports; SIGNOFF FAIL on port skew at SS (42.19 ps, at most 42.085); see `release-1.4 <release-1.4.rst>`_
+   * - release-1.4c, release-1.4d
+     - 8ec0fb1
+     - tree stage of a second gated-branch balance after the SRAM steps
+     -
+     -
+     -
+     -
+     -
+     - skew 367.2 ps (SRAM gates delayed) and 86.1 ps at the estimate; stopped and taken out; see `release-1.4 <release-1.4.rst>`_
+   * - meco-2
+     - 8ec0fb1
+     - make meco on release-1.4's database, base-layer check, sign-off of the ECO configuration
+     - +10.4
+     - 0
+     - -3.0 (FF)
+     - 0
+     - 0
+     - spare_c78_bufx6f clocks four output registers; port skew 41.95 ps (passes); 33 base layers the same; hold at FF -3.0 ps on one scan link; not signed off; see `meco-2 <meco-2.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff
@@ -412,10 +457,11 @@ splits the power of release-1.1 by cause, with the saving predicted for each
 SRAM port before the port gates were built.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of release-1.3 (``results/6_final.odb``), and every
+it from the final database of release-1.4 (``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.
 
-runs/img/release-1.3-clock-tree.png is also a generated picture.
-``make clock-tree`` drew it from the same database and its SPEF, and writes
-it as ``reports/clock_tree.png`` in the build area.
+runs/img/release-1.3-clock-tree.png and runs/img/release-1.4-clock-tree.png are
+also generated pictures. ``make clock-tree`` drew each from its release's
+final database and SPEF, and writes it as ``reports/clock_tree.png`` in the
+build area.

@@ -1,0 +1,367 @@
+release-1.4: the clock tree by design
+=====================================
+
+``make signoff THREADS=8 SIGNOFF_FLAGS="--record -v"`` ran on a fresh clone
+of commit 379ae26 (RTL of 8ec0fb1, unchanged) with an empty build area (run
+release-1.4b), from synthesis to GDS, then the whole sign-off, the project's
+own checks, the views, the clock-tree table and picture, the worst setup
+paths, the hold cells by cause and the power by cause. It took 103 minutes
+on 8 threads beside other runs, and ``make`` ended with an error because the
+sign-off command failed. Detailed routing took 2,148 s and reached 0
+violations in 5 iterations. The sign-off command read
+the final layout and wrote ``runs/signoff.csv``::
+
+    FAIL  clocks       9 of 10 items passed, 444 s
+            fail port_skew/func/SS/clk: 0.04219 ns (at most 0.042085), u_select.result_fields[77]$_SDFF_PN1_/CLK
+                 at 0.2847, mean 0.2425; 3 of 480 port registers over
+    PASS  slack        36 of 36 items passed
+            pass setup/func/SS: 0.010354 ns (at least 0)
+            pass hold/func/FF: 0.001424 ns (at least 0)
+    PASS  electrical   13 of 13 items passed
+            pass slew/func/SS: 0 pins over; worst u_param.field_index[0]$_SDFFE_PN0P_/SI 0.2613 ns (at most 0.32)
+    SIGNOFF FAIL cabourg_cre (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna,
+                 rebuilt, levels, faults, record
+
+Release 1.4 is therefore not signed off. Three output registers of the select
+unit are clocked 0.1 ps later than the port skew allows, and the miss stands in
+``signoff/pending`` with its cause. With that row, ``signoff run
+signoff/cabourg_cre.toml --release`` on the same build gave the verdict given
+under *Release run* below. The project's own checks in the same target
+passed::
+
+    ok   final utilization from 52.5 under 53.5%: 52.73% (5035 um2 cells, 1685 um2 macros, 12745 um2 core)
+    ok   spare cells take 1.5 to 3.0% of the standard-cell area: 135.1 um2 in 984 cells, 2.68% of 5035.1 um2
+    ok   every standard cell within 15 um of a cluster of every kind: worst 14.39 um, 0 of 36249 cells farther
+    PASS: floorplan, spare-cell and scan targets met
+    scan_shift: PASS, 8 chains shifted in 59 s
+    Clock check passed                  (slow, typical and fast)
+    PASS SLVT share 14.0% is within 25.0%
+    PASS: every stage from RD to RES uses between 60.0% and 100% of the period
+    xcheck: PASS in 32 s
+    check_views: PASS
+    hold_causes: 802 buffers, 802 path reports
+    power_causes: PASS, total 52.03 mW, at most 58.60 mW
+    left_column: PASS in 97 s
+    depth_hold: PASS in 13 s
+
+The function, the latency, the constraints and the spare cells are those of
+release 1.3, and the bench and its vectors are the locked ones.
+
+The tree
+--------
+
+The tree follows the plan in the *Cabourg-CRE specification*, section
+*Clocking*. The tree builder still builds the H-trees with BUFx16f, and the
+tree stage then sizes every buffer but the trunk by its load, splits every
+parent of more than eight leaves or 40 fF, gives the node buffer's port
+registers leaves of their own one level higher, and balances their gated
+branch 20 ps before the free registers. The clock-tree table (``make
+clock-tree``, power from this run) gives by level::
+
+    level  kind                      cells leaves   fanout      max     load      max     slew    power
+        1  BUFx16f_ASAP7_75t_L           1      0      2.0        2     20.1     20.1     20.6    0.021
+        5  BUFx12f_ASAP7_75t_L          12      0      4.2       16     13.3     43.4     57.7    0.153
+        6  BUFx12f_ASAP7_75t_L          51     16      6.8       17     10.3     25.6     36.5    0.542
+        7  BUFx12f_ASAP7_75t_L          36      1      4.8       20     10.9     26.7     36.5    0.359
+        7  BUFx6f_ASAP7_75t_L          124    122     15.5       20     11.4     18.5     44.1    0.737
+        8  BUFx6f_ASAP7_75t_L          141    137     12.0       20      9.2     17.5     42.3    0.899
+        9  BUFx6f_ASAP7_75t_L           85     85     14.9       26     10.3     25.8     58.7    0.742
+        ...
+
+against release 1.3's 212 BUFx16f at level 8 (2.278 mW) and 154 at level 9
+(1.948 mW). No parent drives more than eight leaves. The insertion of each
+branch, predicted, estimated at the tree stage and routed, is tabled in the
+specification's section *Insertion by branch*. The picture of the routed
+tree is runs/img/release-1.4-clock-tree.png, drawn by ``make clock-tree``
+from this run's ``results/6_final.odb``.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.3 against release 1.4 (sign-off figures unless a check is named)
+   :header-rows: 1
+
+   * - Figure
+     - release-1.3
+     - release-1.4
+   * - Sign-off command
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 27 passed, port skew at SS 42.19 ps (at most 42.085)
+   * - Die
+     - 103.410 x 134.433 µm, 13,902 µm²
+     - 102.870 x 133.731 µm, 13,757 µm²
+   * - Utilization, routed (floorplan check)
+     - 52.80%
+     - 52.73%
+   * - Placed cells
+     - 34,822
+     - 34,774
+   * - Setup at SS, TT, FF (func)
+     - +3.8, +139.9, +205.9 ps
+     - +10.4, +142.7, +208.2 ps
+   * - Hold at SS, TT, FF (func)
+     - +13.1, +8.6, +2.1 ps
+     - +7.4, +3.7, +1.4 ps
+   * - Setup in shift mode at SS
+     - +5.56 ns
+     - +5.56 ns
+   * - Worst data slew at SS
+     - 259.7 ps
+     - 261.3 ps
+   * - Stage table, RD and HDR to RES
+     - 70.2%, 94.4% to 99.5%
+     - 73.8%, 96.0% to 98.8%
+   * - Clock insertion at SS (clock check)
+     - 252.2 to 321.2 ps
+     - 236.6 to 309.9 ps
+   * - Skew at SS, clock check and sign-off
+     - 69.1 ps, 64.8 ps
+     - 73.3 ps, 67.4 ps
+   * - Clock-pin slew at TT, clock check and sign-off
+     - 35.8 ps, 35.8 ps
+     - 53.0 ps, 53.0 ps
+   * - Port skew at SS (sign-off, at most 42.085 ps)
+     - within the limit
+     - 42.19 ps, three output registers over
+   * - Clock buffers by kind
+     - 472 BUFx16f, 14 BUFx4
+     - 1 BUFx16f, 131 BUFx12f, 354 BUFx6f, 12 BUFx4 (table of ``make clock-tree``)
+   * - Clock-buffer power at TT (``make power-causes``)
+     - 5.674 mW
+     - 3.914 mW
+   * - Power at TT, sustained workload
+     - 53.76 mW
+     - 52.03 mW
+   * - Hold cells (``make hold-causes``)
+     - 872, 89.0 µm²
+     - 802, 81.9 µm²
+   * - Hold cells on input-port paths
+     - 323
+     - 309
+   * - Hold cells on SRAM inputs
+     - 224
+     - 380
+   * - SLVT share (``make vt-mix``)
+     - 14.3%
+     - 14.0%
+   * - Static drop on VDD
+     - 1.28% (8.95 mV)
+     - 1.29% (9.01 mV)
+   * - Detailed routing
+     - 0 violations in 7 iterations, 1,734 s
+     - 0 violations in 5 iterations, 2,148 s
+   * - Global-route demand (``make congestion-map``)
+     - worst gcell 98%, 5 above 90%
+     - worst gcell 101%, 3 above 90%, 1 above 100%
+
+Worst paths
+-----------
+
+Release 1.3's worst setup path launched from a leaf 55.3 ps late behind a
+parent of ten leaves. That parent is now split, and the path from
+``product`` to ``rate_cost`` in lane 1 of ``g_group[1]`` launches 21.6 ps
+after its capture instead of 38.5 ps. The ten worst setup paths at SS, with
+the late clock arrival at the launching register and the early arrival at the
+capturing one (``make worst-paths``)::
+
+    release-1.3                                                  release-1.4
+      slack  launch capture  path                                   slack  launch capture  path
+        3.8   302.1   263.6  g1 l1 product[25] -> rate_cost[14]      10.4   260.6   213.4  g1 l2 key[0] -> minimum_key[7]
+        4.9   302.1   263.3  g1 l1 product[25] -> rate_cost[16]      10.7   271.9   213.7  g1 l3 lambda_bin[2] -> product[42]
+        6.0   291.6   233.7  g0 l2 lambda_bin[4] -> product[42]      10.7   260.6   213.4  g1 l2 key[0] -> minimum_key[6]
+        8.4   273.0   238.7  g0 l1 rate[9] -> product[63]            10.9   265.4   214.8  g1 l1 key[6] -> minimum_key[4]
+        8.8   305.4   245.1  g1 l1 key[1] -> minimum_key[7]          11.1   265.4   215.2  g1 l1 key[6] -> minimum_key[2]
+        9.6   277.0   241.9  g0 l1 rate[2] -> product[19]            11.1   269.3   222.1  g0 l2 rate[9] -> product[63]
+        9.8   277.0   238.4  g0 l1 rate[5] -> product[41]            11.4   282.4   223.9  g0 l3 lambda_bin[2] -> product[63]
+       10.9   305.4   245.4  g1 l1 key[1] -> minimum_key[5]          11.9   271.9   213.3  g1 l3 lambda_bin[2] -> product[64]
+       11.8   308.4   263.3  g1 l3 product[12] -> rate_cost[15]      12.2   270.4   223.7  g0 l2 lambda_bin[2] -> product[42]
+       11.8   305.4   244.9  g1 l1 key[1] -> minimum_key[6]          12.6   265.4   213.7  g1 l1 key[6] -> minimum_key[8]
+
+(g1 l1 is ``g_group[1].g_lane[1]``; the select unit's registers are
+``u_select.g_group[1].minimum_key``.) The lanes' paths now end at +10.7 ps or
+more, and the worst is again a lane key into the select unit, whose
+``clk_minimum`` branch is clocked about 50 ps before the lanes' leaves. The
+routed ECO now speeds every setup path under 10 ps by one Vt
+(``ECO_SETUP_MARGIN``); it swapped 7 cells and took setup at SS from the
+router's +6.8 ps in run release-1.4a to +10.4 ps here, with the SLVT share at
+14.0%.
+
+Hold
+----
+
+Hold cells by cause (``make hold-causes``)::
+
+    path           cause                                                        buffers     um2  offset    OCV   hold    own   need
+    SRAM input     SRAM hold time                                                   377    38.5    11.7   10.9   50.0   45.9   34.6
+    input port     port budget of 0 ps                                              307    31.3    16.0    7.8    4.7   18.8   17.7
+    function path  clock offset, gated branch against gated branch                   52     5.3    23.4    5.2    6.1   38.4    4.3
+    function path  flow margin only (3 ps)                                           38     3.9    14.9    6.1    6.0   38.5   -3.5
+    ...
+    total                                                                           802    81.9
+
+The function paths' hold cells fell from 255 to 90, since the tree's branches
+lie closer together. The input ports still take 309 cells against the target
+of 160: their mean offset fell from 25.9 to 16.0 ps, not to zero. At SS the
+tree stage balanced the node buffer's port branch 13.7 ps before the free
+registers, but that branch is mostly wire from the west edge, which the fast
+corner does not speed up, while most other branches are mostly cells, so at
+FF the port registers are clocked after the mean again (t14m below found them
+21.6 ps after it with the branch 33.8 ps early at SS). The SRAM inputs took
+156 more cells, because the SRAM clocks stand 11.7 ps after their writers on
+average instead of 4.7 ps before them: their steps still stop 50 ps before
+the latest register, and the latest register came earlier. The total hold area
+is within its target.
+
+Power
+-----
+
+Power by cause (``make power-causes``)::
+
+    class                                cells  internal switching  leakage    total
+    SRAM clock pins                          6    20.535     0.000    0.000   20.535
+    registers                             5120     6.677     0.866    0.022    7.564
+    logic                                24709     2.279     1.979    0.054    4.312
+    clock buffers                          498     1.656     2.256    0.001    3.914
+    added cells                           2626     0.480     1.366    0.007    1.853
+    SRAM data pins and leakage               6     0.017     0.141    0.773    0.932
+    hold cells                             802     0.081     0.143    0.000    0.223
+    clock gates                             35     0.066     0.130    0.000    0.196
+    spare cells                            984     0.000     0.000    0.001    0.001
+    SRAM power of the specification                                           12.500
+    total                                                                     52.032
+
+The clock buffers' internal power fell from 3.275 to 1.656 mW and their
+switching power from 2.395 to 2.256 mW, since the leaves' input pins are
+smaller.
+
+Runs on the way
+---------------
+
+Every trial below ran the tree stage of the day on release 1.3's placed
+database (``3_4_dplace.odb`` of release-1.3, the same placement that the
+release run rebuilt), at 4 threads, and read the stage's own clock report,
+which times the tree with placement estimates at SS.
+
+.. list-table:: Trials of the tree stage (placement estimates at SS)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Insertion (ps)
+     - Skew (ps)
+     - Finding
+   * - t14a
+     - Builder with BUFx12 branches and BUFx8 leaves, then every buffer sized
+       to 40 ps of output slew at SS; port registers one level up
+     - 400.9 to 506.4
+     - 105.5
+     - Most buffers became BUFx4, whose delay on long wires added about
+       15 ps a level. Stopped.
+   * - t14b
+     - As t14a, port registers two levels up
+     - 338.9 to 537.3
+     - 198.4
+     - Stopped.
+   * - t14c
+     - Builder as in release 1.3, every buffer sized by delay against
+       BUFx16f (BUFx6f to 14 fF, BUFx12f to 60 fF)
+     - 282.0 to 396.9
+     - 114.9
+     - The upper levels took BUFx6f on wires of 20 to 60 µm. Stopped; from
+       here on the upper levels keep BUFx12f or BUFx16f.
+   * - t14e
+     - Leaves alone sized; port leaves at their registers, fed one level up;
+       split copies at their groups' centres
+     - 269.7 to 347.6
+     - 77.9
+     - The free tree's root took seven port leaves over long wires (73.7 fF,
+       69 ps of slew), and a port leaf's input read 170.1 ps.
+   * - t14f
+     - As t14e without the port lead
+     - 278.5 to 338.7
+     - 60.2
+     - Split copies at their groups' centres hung long wires on the feed
+       nets (104.7 ps at a copy's input). Copies now stand beside the parent.
+   * - t14h
+     - Copies beside their parent, port leaves beside the feed net's driver
+     - 245.4 to 323.0
+     - 77.6
+     - 133.2 ps of clock slew at a depth-line port register.
+   * - t14j
+     - Port leaves beside the old parent, port registers out of the balance
+     - 244.6 to 315.7
+     - 71.1
+     - The depth-line and luma port leaves stood 50 to 92 µm from their
+       registers (93.3 ps of clock slew). A BUFx6f port leaf took 29.4 ps at
+       FF, so the node-buffer port registers gained 1.2 ps. Global route:
+       -15.3 ps (release 1.3: -34.6 ps).
+   * - t14l
+     - Port leaves only within 20 µm of their registers, as BUFx12f
+     - 264.7 to 308.1
+     - 43.4
+     - The node-buffer port branch, left where the builder put it, was
+       11.7 ps after the free registers. Global route: -24.9 ps. The tree's
+       buffers summed to 62% of release 1.3's internal clock energy.
+   * - t14m
+     - After the release run: the port branch balanced at FF, 20 ps before
+       the mean, behind an ICGx4
+     - 228.1 to 288.9
+     - 60.8
+     - The branch came 33.8 ps early at SS but its registers were still
+       21.6 ps after the mean at FF, and node_data kept its 192 hold cells
+       after repair. Not adopted.
+
+Runs t14d, t14i and t14k were stopped before their reports, because a later
+trial had taken their place. Run t14g stopped with ``[ERROR STA-0341]
+incomplete command at end of file`` because the stage script was edited while
+it ran; trials have read a copy of the scripts of their own since. Four starts
+of the release run (commits 02d0c2e, f193562, 4c992a7 and 0ee9254) were
+stopped in synthesis or the tree stage when a trial changed the plan, the last
+to size the upper levels to BUFx12f after t14l's energy sum.
+
+.. list-table:: Release runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - release-1.4a
+     - 3f97889
+     - SIGNOFF PASS (28 passed) on the outline of release 1.3, setup +6.8 ps at
+       SS, clock buffers 3.915 mW, 51.99 mW, 689 hold cells (70.3 µm²), 355 of
+       them on input ports. The floorplan check missed: 52.09% against the floor
+       of 52.5%, since the cell area fell to 5,018 µm² and the outline counted
+       the spare reserve twice. The outline was resized (growth 1.175) and the
+       routed ECO aimed at 10 ps of setup.
+   * - release-1.4b
+     - 379ae26
+     - The release run above.
+   * - release-1.4c
+     - 5300602
+     - A second gated-branch balance after the SRAM steps took the SRAM port
+       gates, which drive no register, for port branches and delayed them by
+       300 ps (skew 367.2 ps at the tree stage). Stopped.
+   * - release-1.4d
+     - 4dbd2b8
+     - With those gates left out, the second balance ended within 10 ps, but
+       after the chains were ordered and the tree legalized four branches stood
+       34 to 46 ps late (skew 86.1 ps at the tree stage). Stopped, and the second
+       balance taken out again (8c80359).
+
+Release run
+-----------
+
+``signoff run signoff/cabourg_cre.toml --release -v`` on the same build, from
+a checkout that adds the two pending rows and this run's ``runs/signoff.csv``
+(commit b2be156), judged the record and ended::
+
+    FAIL  clocks       9 of 10 items passed, 1008 s
+            fail port_skew/func/SS/clk: 0.04219 ns (at most 0.042085) ... [open: release-1.4: ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL cabourg_cre (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna,
+                 rebuilt, levels, faults
+
+The pending row is printed with the item, and the release verdict still
+counts it as failed. The metal-only trial meco-2 on this database is recorded
+in runs/meco-2.rst.
+
