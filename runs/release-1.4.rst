@@ -154,6 +154,32 @@ Before and after
      - worst gcell 98%, 5 above 90%
      - worst gcell 101%, 3 above 90%, 1 above 100%
 
+Stage table and routing
+-----------------------
+
+The stage table of the views (``make views``, SS, function mode)::
+
+    RD           21        220.1      621.6     73.8  ok
+    HDR         161         33.6      808.1     96.0  ok
+    NBR         383         16.6      825.1     98.0  ok
+    CTX         511         17.2      824.5     98.0  ok
+    BIN         456         16.5      825.2     98.0  ok
+    COST        208         13.6      828.1     98.4  ok
+    MIN          56         10.4      831.3     98.8  ok
+    RES         186         21.2      820.5     97.5  ok
+
+The demand map of the global route (runs/img/congestion.png)::
+
+    congestion_map: worst gcell 101%, 3 gcells above 90%, 1 above 100%
+
+and the detailed router's iterations::
+
+    [INFO DRT-0199]   Number of violations = 7734.
+    [INFO DRT-0199]   Number of violations = 915.
+    [INFO DRT-0199]   Number of violations = 541.
+    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 0.
+
 Worst paths
 -----------
 

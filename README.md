@@ -28,8 +28,9 @@ The one failed item is the port skew at SS: three output registers of the
 select unit are clocked 42.19 ps after the mean arrival, against 42.085 ps
 (5% of the period). `signoff run signoff/cabourg_cre.toml --release` on
 the same build ended the same way (28 passed, record 16 of 16, failed:
-clocks). Every own check of the project passed on that layout. Two items stand in `signoff/pending` with their cause: that port skew, and
-the 309 hold cells on input-port paths against the release's target of 160.
+clocks). Every own check of the project passed on that layout. Three items stand in `signoff/pending` with their cause: that port skew,
+the 309 hold cells on input-port paths against the release's target of 160,
+and the failed sign-off of trial meco-2.
 The figures below come from release-1.4. The metal-only trial meco-2 on
 that database clocks four of those output registers from a spare buffer and
 passes the port skew (41.95 ps), but breaks hold at FF by
