@@ -74,6 +74,11 @@ namespace eval clock_check {
     return [get_property [sta_pin $iterm] slew_max]
   }
 
+  # Capacitance of a net, pins and wire, at the late corner, in fF
+  proc net_load {net} {
+    return [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e15}]
+  }
+
   proc worst_slew {iterms} {
     set worst 0.0
     set worst_pin ""

@@ -24,11 +24,6 @@ proc region_of {name} {
   return "other"
 }
 
-proc net_load {net} {
-  set sta_net [get_nets [$net getName]]
-  return [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
-}
-
 proc driver_slew {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -175,7 +170,7 @@ proc main {} {
       }
       set cell_power [dict get $power $power_name]
     }
-    dict lappend rows $key [list $fanout [net_load [clock_check::output_net $inst]] [driver_slew $inst] [dict get $cell leaf] $cell_power]
+    dict lappend rows $key [list $fanout [clock_check::net_load [clock_check::output_net $inst]] [driver_slew $inst] [dict get $cell leaf] $cell_power]
   }
   foreach key [lsort -index 0 -integer [lsort -index 1 [dict keys $rows]]] {
     set entries [dict get $rows $key]
@@ -206,7 +201,7 @@ proc main {} {
     set levels [lsort -integer -unique [lmap entry $entries {lindex $entry 1}]]
     set leaves [lsort -unique [lmap entry $entries {lindex $entry 2}]]
     set leaf_sinks [lmap leaf $leaves {dict get $cells $leaf sinks}]
-    set leaf_loads [lmap leaf $leaves {net_load [clock_check::output_net [dict get $cells $leaf inst]]}]
+    set leaf_loads [lmap leaf $leaves {clock_check::net_load [clock_check::output_net [dict get $cells $leaf inst]]}]
     set parents [lsort -unique [lmap leaf $leaves {dict get $cells $leaf parent}]]
     set parent_leaves [lmap parent $parents {llength [lsearch -all -inline -exact [lmap leaf $leaves {dict get $cells $leaf parent}] $parent]}]
     lassign [clock_check::statistics [clock_check::arrivals [lmap entry $entries {lindex $entry 0}]]] count minimum maximum mean
@@ -227,7 +222,7 @@ proc main {} {
     if {![llength $leaf_children]} continue
     set inst [dict get $cell inst]
     lappend parent_rows [list $name [[$inst getMaster] getName] [dict get $cell level] [llength $leaf_children] \
-      [net_load [clock_check::output_net $inst]] [driver_slew $inst]]
+      [clock_check::net_load [clock_check::output_net $inst]] [driver_slew $inst]]
   }
   foreach row [lrange [lsort -real -decreasing -index 5 $parent_rows] 0 9] {
     puts $out [format "%-52s %-22s %5d %6d %8.1f %8.1f" {*}$row]

@@ -92,6 +92,28 @@ proc driver {net} {
   return NULL
 }
 
+# Remove buffers whose output drives nothing, on clock nets or on the others, until none is left,
+# and return their number
+proc remove_unloaded_buffers {clock} {
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [[block] getInsts] {
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([$output getSigType] eq "CLOCK") != $clock} continue
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  return $removed
+}
+
 # Net whose driver's output pin is nearest a point, the first of equals
 proc nearest_net {nets x y} {
   set best ""
@@ -229,10 +251,6 @@ proc split_group {leaves limit} {
   return [concat [split_group $lower $limit] [split_group $upper $limit]]
 }
 
-proc net_load {net} {
-  return [expr {[[get_nets [$net getName]] capacitance [sta::cmd_scene] max] * 1e15}]
-}
-
 proc split_parents {} {
   estimate_parasitics -placement
   set parents [dict create]
@@ -246,7 +264,7 @@ proc split_parents {} {
   set split_count 0
   dict for {name leaves} $parents {
     set parent [[block] findInst $name]
-    set load [net_load [clock_check::output_net $parent]]
+    set load [clock_check::net_load [clock_check::output_net $parent]]
     set limit $::env(CTS_PARENT_LEAVES)
     if {$load > $::env(CTS_PARENT_LOAD)} {
       set limit [expr {min($limit, max(1, int([llength $leaves] * $::env(CTS_PARENT_LOAD) / $load)))}]
@@ -310,7 +328,7 @@ proc size_table {sizes} {
 }
 
 proc size_buffer {inst size_table} {
-  set load [net_load [clock_check::output_net $inst]]
+  set load [clock_check::net_load [clock_check::output_net $inst]]
   set chosen [lindex $size_table end 0]
   foreach size $size_table {
     if {$load <= [lindex $size 1]} {
@@ -443,20 +461,22 @@ split_parents
 # one moves its gate's clock pin one level up the tree. The port registers count in neither mean, and
 # a gate that drives only port registers aims CTS_PORT_BRANCH_LEAD before the free registers. In trial
 # t14l, left where the tree builder put it, such a gate clocked its port registers 11.7 ps late.
+# A gate whose own step carries it past its target settles on the nearer of its two states, and a
+# step that overshot is taken back. In release-1.4 a gate settled when the steps of other gates
+# carried it past its target; its own next step, a delay buffer of about 50 ps, was then never
+# weighed, and the select's output registers ended 43 ps after the mean (trial t15a). Buffers that a
+# step up leaves without loads stay until the last pass, so that the step can be taken back.
 proc other_registers {iterms} {
   global port_registers
   return [lmap iterm $iterms {expr {[dict exists $port_registers [[$iterm getInst] getName]] ? [continue] : $iterm}}]
 }
 
-set_propagated_clock [all_clocks]
-set tolerance $::env(CTS_BALANCE_TOLERANCE)
-set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-set delay_index 0
-for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+# Offset of each gated branch from its target, in ps: gate name -> {gate offset}
+proc branch_offsets {} {
   estimate_parasitics -placement
   lassign [clock_check::tree] free branches
   set free_mean [lindex [clock_check::statistics [clock_check::arrivals [other_registers [dict get $free registers]]]] 3]
-  set changed 0
+  set offsets [dict create]
   dict for {gate branch} $branches {
     set registers [other_registers [dict get $branch registers]]
     set target 0.0
@@ -465,18 +485,45 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
       set target [expr {-$::env(CTS_PORT_BRANCH_LEAD)}]
     }
     set mean [lindex [clock_check::statistics [clock_check::arrivals $registers]] 3]
-    set offset [expr {$mean - $free_mean - $target}]
+    dict set offsets [$gate getName] [list $gate [expr {$mean - $free_mean - $target}]]
+  }
+  return $offsets
+}
+
+set_propagated_clock [all_clocks]
+set tolerance $::env(CTS_BALANCE_TOLERANCE)
+set delay_master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
+set delay_index 0
+set balanced 0
+for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
+  set changed 0
+  dict for {name entry} [branch_offsets] {
+    lassign $entry gate offset
     set clock_pin [$gate findITerm CLK]
     set net [$clock_pin getNet]
-    set name [$gate getName]
     if {[info exists settled($name)]} continue
 
-    # Settle a gate that has stepped past the free mean, on the nearer of its last two states
-    if {[info exists last_offset($name)] && $last_offset($name) * $offset < 0} {
-      set settled($name) 1
-      if {abs($offset) <= abs($last_offset($name))} continue
+    # Weigh the gate's own step of the last pass
+    if {[info exists last_step($name)]} {
+      lassign $last_step($name) kind from last_offset
+      unset last_step($name)
+      if {$last_offset * $offset < 0} {
+        set settled($name) 1
+        if {abs($offset) > abs($last_offset)} {
+          $clock_pin disconnect
+          $clock_pin connect $from
+          if {$kind eq "delay"} {
+            set buffer [[driver $net] getInst]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+          }
+          puts [format "Pass %d: %s is %.1f ps off after its step, %.1f ps before it; step taken back" \
+            $pass $name $offset $last_offset]
+          incr changed
+        }
+        continue
+      }
     }
-    set last_offset($name) $offset
 
     if {$offset < -$tolerance} {
       set buffer [odb::dbInst_create [block] $delay_master clkbuf_delay_$delay_index]
@@ -489,24 +536,36 @@ for {set pass 1} {$pass <= $::env(CTS_BALANCE_PASSES)} {incr pass} {
       $buffer setLocation {*}[$gate getLocation]
       $buffer setPlacementStatus PLACED
       incr delay_index
-      puts [format "Pass %d: %s is %.1f ps early, one delay buffer added" $pass [$gate getName] [expr {-$offset}]]
+      set last_step($name) [list delay $net $offset]
+      puts [format "Pass %d: %s is %.1f ps early, one delay buffer added" $pass $name [expr {-$offset}]]
       incr changed
     } elseif {$offset > $tolerance} {
       set upper [[driver $net] getInst]
       if {![clock_check::is_repeater $upper]} continue
       $clock_pin disconnect
       $clock_pin connect [[$upper findITerm A] getNet]
-      if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy $upper
-        odb::dbNet_destroy $net
-      }
-      puts [format "Pass %d: %s is %.1f ps late, moved one level up" $pass [$gate getName] $offset]
+      set last_step($name) [list up $net $offset]
+      puts [format "Pass %d: %s is %.1f ps late, moved one level up" $pass $name $offset]
       incr changed
     }
   }
   if {!$changed} {
-    puts "Gated branches within $tolerance ps of the free registers after [expr {$pass - 1}] passes"
+    set balanced 1
     break
+  }
+}
+
+# Remove the tree buffers that the steps left without loads
+set removed [remove_unloaded_buffers 1]
+if {$balanced} {
+  puts "Gated branches settled after [expr {$pass - 1}] passes, $removed tree buffers left without loads removed"
+} else {
+  puts "Gated branches still moving after $::env(CTS_BALANCE_PASSES) passes, $removed tree buffers left without loads removed"
+}
+dict for {name entry} [branch_offsets] {
+  set offset [lindex $entry 1]
+  if {abs($offset) > $tolerance} {
+    puts [format "Gate %s ends %.1f ps from its target" $name $offset]
   }
 }
 
@@ -807,22 +866,7 @@ foreach flops [scan_chains] {
 close $order_report
 
 # Remove the buffers that only fed scan inputs of the old order
-set removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [[block] getInsts] {
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
-    if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-      set changed 1
-    }
-  }
-}
+set removed [remove_unloaded_buffers 0]
 puts "Removed $removed buffers left without loads, buffered $link_count links longer than $::env(SCAN_LINK_BUFFER_DISTANCE) um"
 set chain_lengths [lmap flops [scan_chains] {llength $flops}]
 puts "Scan chain lengths after ordering: $chain_lengths"
