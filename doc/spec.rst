@@ -1018,9 +1018,23 @@ balances each gated branch on its own, so the flow balances them afterwards
 against the free registers at placement estimates. A branch whose mean
 arrives more than 10 ps before the free registers' mean gets a BUFx4 ahead of
 its gate, and one more than 10 ps after them moves its gate's clock pin one
-level up the tree, until every branch is within 10 ps or has crossed the mean.
-The input-port registers below are early on purpose, so they count in
-neither mean, and a gate that drives only port registers is left alone.
+level up the tree. All branches are measured at the start of each pass, and
+the passes end once none moves. A gate whose own step carries its branch past
+the target settles on the nearer of its two states: a step that overshot is
+taken back. The tree buffers that steps up leave without loads are removed
+after the last pass. A step is 15 to 50 ps, so a branch can settle up to
+about 25 ps from the mean, and the stage reports every branch left more than
+10 ps off. The input-port registers below are early on purpose, so they count
+in neither mean, and a gate that drives only port registers aims 20 ps before
+the free registers.
+
+In the first run of release 1.4 (release-1.4b) a gate was settled as soon as
+the steps of other gates carried its branch past the mean, without a step of
+its own. The select unit's output gate was settled that way and then took one
+more step, a BUFx4 of about 50 ps, that no later pass weighed: its branch ended
+45.0 ps after the free registers right after the balance (trial t15a, which
+ran the tree stage of that run's placement with a probe at each step), and
+43.0 ps after them at the end of the stage. The rule above replaced it.
 
 Input-port registers
 ~~~~~~~~~~~~~~~~~~~~

@@ -372,7 +372,54 @@ to size the upper levels to BUFx12f after t14l's energy sum.
      - With those gates left out, the second balance ended within 10 ps, but
        after the chains were ordered and the tree legalized four branches stood
        34 to 46 ps late (skew 86.1 ps at the tree stage). Stopped, and the second
-       balance taken out again (8c80359).
+       balance taken out again (8c80359). Trial t15a below points to the
+       balance's settle rule rather than legalization as the cause; release-1.4d
+       was not run again to show it.
+
+Trial t15a: the late output branch
+----------------------------------
+
+Trial t15a ran the tree stage of release-1.4b on that run's placement
+(``3_4_dplace.odb``) at 4 threads, with a probe that timed the select unit's
+output branch and printed the chain of buffers above its gate after each step
+of the stage: the balance, the SRAM buffers, the SRAM steps, their clean-up,
+the chain order and the legalization. Its passes matched release-1.4b's log
+line for line. The branch stood 45.0 ps after the free registers right after
+the balance, before any SRAM buffer existed, and 43.1 to 45.0 ps after them
+at every later probe, so the SRAM steps, the chain order and the legalization
+had not moved it. A second probe printed each gate's offset in every pass::
+
+    DEBUG pass 3 u_select.u_gate_output.u_icg offset 5.2 (mean 271.1 free 266.0 target 0.0) settled 0 net delaynet_15_clk
+    DEBUG pass 4 u_select.u_gate_output.u_icg offset -10.4 (mean 255.6 free 266.0 target 0.0) settled 0 net delaynet_15_clk
+    Pass 4: u_select.u_gate_output.u_icg is 10.4 ps early, one delay buffer added
+    DEBUG pass 5 u_select.u_gate_output.u_icg offset 40.2 (mean 306.2 free 266.0 target 0.0) settled 1 net clknet_delay_1
+
+Between passes 3 and 4 the gate did not move; the steps of two other gates on
+the same feed net carried its branch from +5.2 to -10.4 ps. The balance took
+that change of sign for a step of the gate's own and settled it, and since
+-10.4 ps was the worse of the two states it still added a BUFx4, which moved
+the branch by 50.6 ps. A settled gate is never weighed again, so the branch
+stayed 40 to 45 ps late, and the loop reported every branch within 10 ps
+because no gate moved in its last pass.
+
+The fix measures all branches at the start of each pass, settles a
+gate only when its own step carries it past its target, takes back a step
+that made it worse, removes the buffers that steps up leave without loads
+after the last pass, and reports every branch left more than 10 ps from its
+target. The same trial area then gave a skew of 54.6 ps at the tree stage
+(release-1.4b: 75.4 ps), the latest register at 296.4 ps (316.8 ps) and the
+output branch 14.4 ps after the free registers (43.0 ps)::
+
+    Pass 4: u_select.u_gate_output.u_icg is -22.2 ps off after its step, 14.0 ps before it; step taken back
+    Pass 5: g_group\[0\].u_gate_multiply_2.u_icg is -33.3 ps off after its step, 15.6 ps before it; step taken back
+    Pass 5: u_depth_line.u_gate_left.u_icg is -11.9 ps off after its step, 10.7 ps before it; step taken back
+    Gated branches settled after 5 passes, 18 tree buffers left without loads removed
+
+That first run of the fix still had the stage's own ``net_load`` and two
+loops that remove unloaded buffers. Commit ca6181d moves ``net_load`` into
+the clock check's procedures and makes the two loops one procedure, and its
+tree stage on the same placement (trial t15b) printed the same tree report
+to the last digit.
 
 Release run
 -----------
