@@ -326,6 +326,23 @@ $(error meco: name the change, as in make meco MECO=meco-1)
 endif
 endif
 
+# Change file for hold: a spare buffer ahead of each endpoint under MECO_HOLD_BELOW ps at the fast corner
+# in function mode, read from the release's database and the flow's final SPEF (scripts/meco_hold_change.tcl).
+# It writes eco/$(MECO).txt, which is then committed with the settings that made it.
+MECO_HOLD_BELOW ?= 3.2
+MECO_HOLD_REACH ?= 20
+MECO_HOLD_SETUP_GUARD ?= 200
+.PHONY: meco-hold-change
+meco-hold-change:
+	@[ -n "$(MECO)" ] || { echo "meco-hold-change: FAIL name the change, as in make meco-hold-change MECO=meco-2"; exit 1; }
+	@mkdir -p $(MECO_BUILD)/logs
+	set -o pipefail; env PROJECT_DIR=$(PROJECT_DIR) OBJECTS=$(MECO_PLATFORM) MECO=$(MECO) \
+		MECO_HOLD_ODB=$(MECO_BASE)/6_final.odb MECO_HOLD_SPEF=$(MECO_BASE)/6_final.spef MECO_HOLD_OUT=$(MECO_FILE) \
+		MECO_HOLD_BELOW=$(MECO_HOLD_BELOW) MECO_HOLD_REACH=$(MECO_HOLD_REACH) MECO_HOLD_SETUP_GUARD=$(MECO_HOLD_SETUP_GUARD) \
+		$(OPENROAD) $(PROJECT_DIR)/scripts/meco_hold_change.tcl 2>&1 | tee $(MECO_BUILD)/logs/meco_hold_change.log
+	@grep -q '^meco_hold_change: [0-9]* endpoints' $(MECO_BUILD)/logs/meco_hold_change.log \
+		|| { echo "meco-hold-change: FAIL, see $(MECO_BUILD)/logs/meco_hold_change.log"; exit 1; }
+
 # A stage that fails removes its target, so that the next run repeats it.
 define run_meco_stage
 	@mkdir -p $(MECO_BUILD)/logs $(MECO_BUILD)/reports

@@ -12,8 +12,7 @@ release = "build/cabourg_cre/results"
 start = "$release/6_final.odb"
 keep = ["logic", "base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["spare_c78_bufx6f", "u_select.result_fields*"]
-reason = "a metal-only ECO reconnects released cells in place and routes the touched nets again on M1 to M7; meco-2 hangs four output registers of u_select on spare_c78_bufx6f to close the port skew of release 1.4, so those cells may differ in the clock tree"
+reason = "a metal-only ECO reconnects released cells in place and routes the touched nets again on M1 to M7"
 
 # No cell may be added, removed, resized or moved
 [[goal]]
