@@ -6,12 +6,13 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. The figures come from release-1.4, the run of
-``make signoff`` for release 1.4. Its sign-off failed one item alone, the
-skew of the port registers at SS, by 0.1 ps (see *Clock*), so release 1.4 is
-not signed off. What changed since release 1.3 is listed under *Changes
-since release 1.3*, and what changed before that under *Changes since
-release 1.2*, *Changes since release 1.1* and *Changes since release 1.0*.
+*Cabourg-CRE specification*. Release 1.4 is commit ca6181d, and the figures
+come from release-1.4e, the run of ``make signoff`` on a clean checkout of
+that commit. In that run every sign-off target was met and every check of the
+project's own passed, so release 1.4 is signed off. What changed since
+release 1.3 is listed under *Changes since release 1.3*, and what changed
+before that under *Changes since release 1.2*, *Changes since release 1.1*
+and *Changes since release 1.0*.
 
 Streams
 -------
@@ -151,7 +152,7 @@ bus runs in order of its bit index, from south to north on the west and east
 edges and from west to east on the south edge, with the pins 0.096 µm apart.
 The LEF of the views gives every pin's shape.
 
-.. list-table:: Signal pins of release-1.4
+.. list-table:: Signal pins of release-1.4e
    :header-rows: 1
    :widths: 10 8 52 30
 
@@ -211,8 +212,8 @@ register groups, and leaf buffers. Each buffer below the trunk is sized by the
 load that it drives. A leaf is a BUFx6f up to 20 fF, a BUFx12f up to 50 fF and
 a BUFx16f above that, and a buffer of the upper levels is a BUFx12f up to 30 fF
 and a BUFx16f above that. A parent of more than eight leaves or more than 40 fF
-is split into copies, each driving a share of the leaves. In release-1.4 the
-tree has 365 leaves (348 BUFx6f and 17 BUFx12f) and 114 BUFx12f above them.
+is split into copies, each driving a share of the leaves. In release-1.4e the
+tree has 365 leaves (348 BUFx6f and 17 BUFx12f) and 103 BUFx12f above them.
 
 The 192 input-port registers of the node buffer
 (``u_node_buffer.port_data[0]`` and the like) are clocked from 16 BUFx12f
@@ -231,7 +232,7 @@ which means that ``clk`` must reach the block's pin earlier than your
 registers by the mean arrival below. If your tool balances on a macro's clock
 pin, give it that figure as the pin's insertion delay.
 
-.. list-table:: Clock arrival of release-1.4
+.. list-table:: Clock arrival of release-1.4e
    :header-rows: 1
 
    * - Figure
@@ -239,24 +240,24 @@ pin, give it that figure as the pin's insertion delay.
      - FF
    * - Mean arrival at the registers, from which sign-off counts the port
        budgets
-     - 242.5 ps
-     - 152.1 ps
+     - 236.3 ps
+     - 148.1 ps
    * - Mean arrival in the timing-model sessions (no driving cell at
        ``clk``)
-     - 231.3 ps
-     - 146.3 ps
+     - 225.1 ps
+     - 142.2 ps
    * - Arrival at the register and SRAM clock pins, clock check
-     - 236.6 to 309.9 ps
-     - 146.8 to 189.5 ps
+     - 229.6 to 289.1 ps
+     - 137.1 to 178.0 ps
 
 Sign-off holds every register on a port path to within 5% of the period
-(42.09 ps) of the mean arrival at each corner. In release-1.4, three of the
-480 port registers miss this at SS. The latest,
-``u_select.result_fields[77]``, is clocked at 284.7 ps, 42.19 ps after the
-mean of 242.5 ps. At TT and FF the largest offsets are 30.4 ps and 23.6 ps,
-within the limit. The setup and hold checks of sign-off, which time every
-output against its budget with the block's own clock arrival, passed at
-every corner.
+(42.09 ps) of the mean arrival at each corner. In release-1.4e all 477 port
+registers meet this. The largest offset at SS is that of
+``u_select.result_fields[77]``, which is clocked at 259.7 ps, 23.4 ps after
+the mean of 236.3 ps. At TT the same register has the largest offset
+(16.8 ps), and at FF ``u_luma_map.port_data[9]`` has it (15.5 ps). The setup
+and hold checks of sign-off, which time every output against its budget with
+the block's own clock arrival, passed at every corner.
 
 The specification, section *Clocking*, gives the limits on insertion delay
 and skew. ``make clock-tree`` lists the tree of the final layout by level,
@@ -278,7 +279,7 @@ are not scanned, and their contents are lost in shift mode. The 82 spare
 flops (``spare_cNN_sdfh``) are in no chain, and their clock and SE pins are
 tied low (*Spare cells*).
 
-.. list-table:: Scan chains of release-1.4
+.. list-table:: Scan chains of release-1.4e
    :header-rows: 1
    :widths: 8 10 36 36 10
 
@@ -289,43 +290,43 @@ tied low (*Spare cells*).
      - At ``scan_out[i]``
    * - 0
      - 640
-     - ``u_param.lambda[0]``
-     - ``u_param.context_costs[104]``
+     - ``u_luma_map.port_data[1]``
+     - ``u_node_buffer.port_data[186]``
      - true
    * - 1
      - 640
-     - ``g_group[0].g_lane[1].u_lane.distortion_multiply_1[5]``
-     - ``u_param.context_costs[42]``
+     - ``u_param.ctu_y[2]``
+     - ``u_context.neighbour_distortion[163]``
      - true
    * - 2
      - 640
-     - ``g_group[0].g_lane[3].u_lane.distortion_bin[22]``
-     - ``u_param.context_costs[201]``
+     - ``u_param.room_y[5]``
+     - ``u_context.neighbour_distortion[32]``
      - true
    * - 3
      - 640
-     - ``g_group[0].g_lane[3].u_lane.distortion_bin[23]``
-     - ``u_param.context_costs[576]``
+     - ``u_luma_map.port_data[9]``
+     - ``u_param.context_costs[321]``
      - true
    * - 4
      - 640
-     - ``g_group[0].g_lane[3].u_lane.legal_bin``
-     - ``g_group[0].g_lane[1].u_lane.rate[10]``
+     - ``g_group[1].g_lane[1].u_lane.legal_bin``
+     - ``g_group[0].g_lane[0].u_lane.distortion_multiply_1[3]``
      - true
    * - 5
      - 640
-     - ``u_context.node_dm[6]``
-     - ``g_group[0].g_lane[1].u_lane.legal_bin``
+     - ``g_group[0].g_lane[1].u_lane.rate_cost[7]``
+     - ``g_group[0].g_lane[3].u_lane.legal_multiply_1``
      - true
    * - 6
      - 640
-     - ``g_group[0].g_lane[3].u_lane.lambda_bin[16]``
-     - ``g_group[1].g_lane[1].u_lane.product[39]``
+     - ``g_group[0].g_lane[0].u_lane.lambda_bin[9]``
+     - ``g_group[0].g_lane[2].u_lane.rate[1]``
      - true
    * - 7
      - 640
      - ``u_select.result_fields[39]``
-     - ``g_group[1].g_lane[1].u_lane.product[9]``
+     - ``g_group[0].g_lane[3].u_lane.product[45]``
      - true
 
 The flop names are those of the netlist without the suffix that synthesis
@@ -342,16 +343,16 @@ every 10.8 µm. Connect your grid to every strap. The block's sign-off feeds
 each rail at these pin shapes as ideal supplies and judges the static drop
 from there down to the cells and SRAMs.
 
-With the sustained workload at the typical corner the block draws 52.0 mW,
+With the sustained workload at the typical corner the block draws 51.9 mW,
 of which the SRAMs take 34.0 mW: 12.5 mW that the specification assigns to
 them, 20.5 mW that their Liberty charges to their clock pins in the cycles in
 which the port gates let the clock through, and about 0.9 mW of leakage and
 pin switching. The registers draw 7.6 mW, the clock tree and its gates
-4.1 mW, the logic 4.3 mW, the buffers that the flow added 2.1 mW
+4.0 mW, the logic 4.4 mW, the buffers that the flow added 2.0 mW
 (hold buffers included) and the spare cells 1 µW of leakage. The
 SRAM share follows the accesses, so a workload that reads the depth line or
 the luma banks more often than the sustained one draws more. Sign-off reads a
-static drop of 1.29% (9.01 mV) on VDD and 1.23% on VSS, worst at the
+static drop of 1.29% (9.00 mV) on VDD and 1.23% on VSS, worst at the
 node-buffer SRAMs near the west edge. The specification's limit of 2% covers
 the block from its M9 pins down. If your chip holds the same 2% from its
 supply to the cells, 0.71% (5.0 mV at 0.7 V) is left for your grid up to
@@ -455,31 +456,31 @@ Note the following when you time the block with these models:
 
 The views target renames any instance that shares its name with a net,
 because Yosys and Icarus reject such a netlist and OpenSTA then misreads the
-SPEF. The final database of release-1.4 has no such name, so its views are the
+SPEF. The final database of release-1.4e has no such name, so its views are the
 netlist and SPEF of the flow unchanged.
 
-.. list-table:: Timing models of release-1.4 (rising data, clock to output at the
-   smallest load)
+.. list-table:: Timing models of release-1.4e (rising data, clock to output at
+   the smallest load)
    :header-rows: 1
 
    * - Figure
      - Slow
      - Fast
    * - Mean clock arrival at the registers
-     - 231.3 ps
-     - 146.3 ps
+     - 225.1 ps
+     - 142.2 ps
    * - Clock to output, 187 outputs
-     - 390.8 to 508.6 ps
-     - 227.6 to 295.6 ps
+     - 381.8 to 473.8 ps
+     - 221.2 to 270.9 ps
    * - Setup at the inputs, 300 inputs
-     - -122.1 to 99.0 ps
-     - -93.8 to 30.8 ps
+     - -111.4 to 103.6 ps
+     - -86.0 to 48.3 ps
    * - Hold at the inputs, 300 inputs
-     - 49.4 to 161.6 ps
-     - 61.8 to 115.0 ps
+     - 21.0 to 151.2 ps
+     - 51.1 to 106.1 ps
 
 The hold values are large because the clock reaches the registers about
-230 ps (slow) or 150 ps (fast) after it enters ``clk``. Balance your tree to
+225 ps (slow) or 140 ps (fast) after it enters ``clk``. Balance your tree to
 the mean arrival, as described under *Clock*.
 
 Spare cells
@@ -564,14 +565,14 @@ input by the gate's own setup and hold.
 
 With ``scan_en`` free, OpenSTA passes the clock through every gate as in
 function mode, so the flops behind the gates stay timed. With ``scan_en``
-held at 1, OpenSTA takes the output of every gate for a constant, and on the
-release-1.4 database 7,294 endpoints are left unconstrained, against none
-with ``scan_en`` free. If you time shift mode in OpenSTA from the netlist and
-the shift-mode SDC, remove the case analysis on ``scan_en`` in the same way.
+held at 1, OpenSTA takes the output of every gate for a constant and leaves
+the flops behind the gates unconstrained. If you time shift mode in OpenSTA
+from the netlist and the shift-mode SDC, remove the case analysis on
+``scan_en`` in the same way.
 Your own constraints must leave ``scan_en`` free wherever you time the
 switch, or your timer ignores the two arcs.
 
-.. list-table:: ``scan_en`` arcs from ``make views`` on the release-1.4
+.. list-table:: ``scan_en`` arcs from ``make views`` on the release-1.4e
    database (ps, to the rising edge of ``clk``)
    :header-rows: 1
 
@@ -581,37 +582,26 @@ switch, or your timer ignores the two arcs.
      - Fast
    * - Setup
      - rising (into shift)
-     - 161.1
-     - 104.9
+     - 129.1
+     - 107.6
    * - Setup
      - falling (into capture)
-     - 179.8
-     - 127.8
+     - 164.2
+     - 140.8
    * - Hold
      - rising (into shift)
-     - 104.2
-     - 67.2
+     - 105.2
+     - 60.2
    * - Hold
      - falling (into capture)
-     - 97.0
-     - 64.0
-
-The larger setup arc is set by the SE pin of a scan flop
-(``g_group[1].g_lane[3].u_lane.product[44]`` at SS,
-``g_group[0].g_lane[1].u_lane.lambda_bin[13]`` at FF). The larger hold arc is
-set at both corners by the test enable of the write-port clock gate of the
-first node-buffer SRAM (``u_node_buffer.g_sram[0].u_sram.u_gate_write.u_icg``).
-At SS, without derates, its clock arrives 219.2 ps after ``clk`` because it
-passes the SRAM delay buffers, while ``scan_en`` reaches it through two buffers
-in 83.5 ps.
+     - 100.8
+     - 60.2
 
 The arcs leave out the derates and the clock uncertainty of the
-constraints, because ``write_timing_model`` does not apply them. On the
-release-1.4 database the SS arcs of ``scan_en`` and ``scan_in[3]`` equal the
-setup and hold margins that OpenSTA reports with both removed. Apply your own
-derates and uncertainty at your level.
+constraints, because ``write_timing_model`` does not apply them. Apply your
+own derates and uncertainty at your level.
 
-Apart from ``scan_en``, the shift models of release-1.4 have the same arcs as
+Apart from ``scan_en``, the shift models of release-1.4e have the same arcs as
 the function-mode models in the table above, with values equal to within
 0.01 ps. The scan flop checks D and SI against the clock whatever SE holds,
 and every clock gate passes the clock in both modes, so the arcs are the
@@ -652,25 +642,25 @@ others.
        section *Stage slack*, otherwise the part of the rule that it misses
 
 A stage that matches no pin, or whose pins are all untimed, stands in the
-table as a line that starts with ``MISS``. On the release-1.4 database RD uses
-73.8% of the period (220.1 ps of slack). RD counts every path into its
+table as a line that starts with ``MISS``. On the release-1.4e database RD uses
+77.7% of the period (187.4 ps of slack). RD counts every path into its
 pins, as the other stages do, and on release-1.1 its worst path ran from
 the PARAM field counter (``u_param.field_index[2]``) to the read enable of
-``u_node_buffer.g_sram[2]``. The other nine stages use 96.0% to 98.8%.
+``u_node_buffer.g_sram[2]``. The other nine stages use 89.4% to 98.8%.
 
 .. code-block:: text
 
    stage endpoints   slack (ps)  used (ps)   used %  verdict
-   RD           21        220.1      621.6     73.8  ok
-   HDR         161         33.6      808.1     96.0  ok
-   NBR         383         16.6      825.1     98.0  ok
-   CTX         511         17.2      824.5     98.0  ok
-   BIN         456         16.5      825.2     98.0  ok
-   MUL1        856         10.7      831.0     98.7  ok
-   MUL2        336         13.9      827.8     98.3  ok
-   COST        208         13.6      828.1     98.4  ok
-   MIN          56         10.4      831.3     98.8  ok
-   RES         186         21.2      820.5     97.5  ok
+   RD           21        187.4      654.3     77.7  ok
+   HDR         161         89.1      752.6     89.4  ok
+   NBR         383         24.0      817.7     97.1  ok
+   CTX         511         58.0      783.7     93.1  ok
+   BIN         456         17.5      824.2     97.9  ok
+   MUL1        856         10.1      831.6     98.8  ok
+   MUL2        336         23.2      818.5     97.2  ok
+   COST        208         11.7      830.0     98.6  ok
+   MIN          56         10.2      831.5     98.8  ok
+   RES         186         28.1      813.6     96.7  ok
 
 ``cabourg_cre_clones.txt`` lists the registers that timing repair cloned
 after the clock tree, with a row for the original and one for each copy.
@@ -697,7 +687,7 @@ Instances carry their netlist names, without the escapes of the database.
      - Scan chain of the instance, traced on the netlist of the final
        database
 
-.. list-table:: Cloned registers of the release-1.4 database
+.. list-table:: Cloned registers of the release-1.4e database
    :header-rows: 1
 
    * - Register
@@ -729,10 +719,9 @@ release 1.3, and the testbench is unchanged. Its clock tree sizes each buffer
 by its load, which lowers the clock power, and clocks the node buffer's
 input-port registers from leaves of their own. The outline shrank with the
 cell area. The shift-mode timing models now time ``scan_en``, and the routed
-ECO speeds every setup path that has less than 10 ps of slack at SS. Unlike
-release 1.3, release 1.4 is not signed off (see *Clock*). Take the views of
-release 1.4 as a whole, and check the following where your design rests on
-release 1.3.
+ECO speeds every setup path that has less than 10 ps of slack at SS. Like
+release 1.3, release 1.4 is signed off. Take the views of release 1.4 as a
+whole, and check the following where your design rests on release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -743,11 +732,10 @@ release 1.3.
      - Release 1.4
    * - Sign-off
      - passed
-     - failed on the skew of the port registers at SS, 42.19 ps against
-       42.09 ps, every other item passed
+     - passed
    * - Setup slack at SS
      - +3.8 ps
-     - +10.4 ps
+     - +10.1 ps
    * - Outline
      - 103.410 x 134.433 µm, 13,902 µm²
      - 102.870 x 133.731 µm, 13,757 µm²
@@ -761,7 +749,7 @@ release 1.3.
    * - Clock tree buffers
      - every buffer a BUFx16f but the BUFx4 delay buffers, 486 clock
        buffers
-     - 348 BUFx6f and 17 BUFx12f leaves, 114 BUFx12f above them, 498 clock
+     - 348 BUFx6f and 17 BUFx12f leaves, 103 BUFx12f above them, 486 clock
        buffers in the tree
    * - Node-buffer port registers
      - on the leaves of the other registers
@@ -769,22 +757,22 @@ release 1.3.
        before the free registers
    * - Power at TT, sustained workload
      - 53.8 mW, 5.9 mW of it in the clock tree and its gates
-     - 52.0 mW, 4.1 mW of it in the clock tree and its gates
+     - 51.9 mW, 4.0 mW of it in the clock tree and its gates
    * - Static drop on VDD
      - 1.28% (8.94 mV)
-     - 1.29% (9.01 mV)
+     - 1.29% (9.00 mV)
    * - Mean clock arrival, sign-off (SS, FF)
      - 262.8 ps, 169.4 ps
-     - 242.5 ps, 152.1 ps
+     - 236.3 ps, 148.1 ps
    * - Mean clock arrival in the timing models (SS, FF)
      - 251.6 ps, 163.6 ps
-     - 231.3 ps, 146.3 ps
+     - 225.1 ps, 142.2 ps
    * - Timing models, clock to output (SS)
      - 396.2 to 500.5 ps
-     - 390.8 to 508.6 ps
+     - 381.8 to 473.8 ps
    * - Timing models, hold at the inputs (SS)
      - 55.0 to 168.2 ps
-     - 49.4 to 161.6 ps
+     - 21.0 to 151.2 ps
    * - ``scan_en`` in the shift-mode models
      - no arc, the SE pins held at 1
      - setup and hold arcs to ``clk`` (table under *Shift-mode timing
