@@ -905,7 +905,7 @@ tie cells and are not on the tree.
    * - Region
      - Clock gates
      - Sinks
-     - Levels from the port (release-1.4)
+     - Levels from the port (release-1.4e)
    * - Lane group 0 and lane group 1, each
      - ``clk_multiply_1`` (428), ``clk_multiply_2`` (168), ``clk_cost`` (104),
        ``clk_bin`` of each lane (57)
@@ -914,7 +914,7 @@ tie cells and are not on the tree.
    * - Select and issue
      - ``clk_result``, ``clk_output``, ``clk_minimum``, and free registers
      - 783
-     - 9 to 10
+     - 8 to 9
    * - Context and parameters
      - ``clk_context``, ``clk_neighbour``, ``clk_header``, ``clk_param``,
        ``clk_costs``, and free registers
@@ -931,7 +931,7 @@ tie cells and are not on the tree.
    * - SRAM clock pins
      - one port gate for each of the ten pins
      - 10
-     - 8 to 9
+     - 6 to 9
 
 The floorplan places ``g_group[1]`` in two areas, northeast of the lanes of
 ``g_group[0]`` and southwest under the luma banks. Its gated branches span
@@ -1063,10 +1063,11 @@ buffer's, is balanced 20 ps before the free registers.
 
 This does not yet reach its aim. The node buffer's port branch runs on long
 wires from the west edge, and wire delay hardly changes from SS to FF, while
-the mean arrival is mostly cell delay, which FF shortens. In release-1.4 the
-branch stood 13.7 ps before the free registers at SS, yet its registers are
-still clocked after the mean at FF, where hold is judged, and the input ports
-took 309 hold cells against the target of 160. A balance at FF behind a
+the mean arrival is mostly cell delay, which FF shortens. In release-1.4e the
+branch stands 18.8 ps before the free registers at SS, yet its registers are
+clocked 2.0 to 9.7 ps after the mean arrival of all registers at FF, where
+hold is judged, and the input ports took 312 hold cells (309 in
+release-1.4b) against the target of 160. A balance at FF behind a
 stronger gate (trial t14m) left them 21.6 ps after the mean at FF. Clocking
 them early at FF needs a branch whose delay scales like the rest of the tree,
 with its gate beside the node buffer and shorter wires, which this release
@@ -1119,62 +1120,67 @@ the tree stage of this plan on the placement of release 1.3, before the port
 branch was balanced, the upper levels took BUFx12f and the outline was
 resized, and timed it with placement estimates (clock wires on M5). The
 release run's own tree stage gives the second column with the same
-estimates, and the routed layout of release-1.4, with its extracted
-parasitics, the third (``make clock-tree``).
+estimates, and the routed layout of release-1.4e, with its extracted
+parasitics, the third (``make clock-tree`` on ``4_1_cts.odb`` and on
+``6_final.odb``).
 
 .. list-table:: Insertion at SS by branch, min, mean and max (ps)
    :header-rows: 1
 
    * - Branch
      - Predicted (t14l)
-     - Tree stage (release-1.4)
-     - Routed (release-1.4)
+     - Tree stage (release-1.4e)
+     - Routed (release-1.4e)
    * - Lane group 0
      - 273.4, 284.9, 300.2
-     - 256.3, 274.7, 302.3
-     - 249.5, 267.5, 291.7
+     - 250.3, 263.5, 285.2
+     - 241.0, 255.4, 282.0
    * - Lane group 1
      - 272.6, 285.5, 302.7
-     - 241.4, 267.6, 286.8
-     - 236.6, 263.9, 289.6
+     - 244.4, 269.1, 287.1
+     - 236.2, 263.4, 289.1
    * - Select and issue
      - 270.2, 280.4, 302.4
-     - 256.9, 277.6, 316.8
-     - 246.2, 270.1, 309.9
+     - 256.5, 271.4, 288.4
+     - 245.7, 262.9, 283.6
    * - Context and parameters
      - 266.0, 283.3, 303.0
-     - 241.8, 265.4, 296.2
-     - 236.7, 260.0, 291.2
+     - 241.8, 260.3, 296.4
+     - 234.7, 252.8, 278.8
    * - Node buffer
      - 288.3, 297.9, 308.1
-     - 245.1, 258.7, 277.6
-     - 239.8, 254.2, 268.1
+     - 244.9, 250.4, 277.8
+     - 237.7, 243.5, 266.0
    * - Luma banks and depth line
      - 272.0, 288.6, 301.9
-     - 261.1, 275.3, 292.7
-     - 254.3, 266.6, 275.6
+     - 261.3, 275.4, 292.9
+     - 253.3, 265.1, 275.5
    * - SRAM clock pins
      - 264.7, 271.3, 280.2
-     - 268.1, 282.3, 291.3
-     - 259.3, 270.2, 281.0
+     - 251.5, 262.9, 268.3
+     - 229.6, 242.9, 257.8
    * - Whole tree, skew
      - 264.7 to 308.1, 43.4
-     - 241.4 to 316.8, 75.4
-     - 236.6 to 309.9, 73.3
+     - 241.8 to 296.4, 54.6
+     - 229.6 to 289.1, 59.5
 
-BUFx12f on the upper levels made the tree about 10 ps faster than the
+BUFx12f on the upper levels made the tree 15 to 20 ps faster than the
 prediction, and the balance of the port branch clocked the node buffer's port
-registers 44 ps under its prediction. Two branches left the plan. The select
-unit's output branch (``clk_output``) was within 10 ps of the free registers
-when the gated branches were balanced, but ended 43.0 ps after them once the
-SRAM buffers and their delay buffers hung on the upper nets, and it holds the
-latest sink (309.9 ps). Its output registers, clocked 42.2 ps after the mean
-arrival, fail the sign-off command's port skew (at most 42.085 ps, 5% of the
-period) by 0.1 ps. A second balance after the SRAM steps was tried (runs
-release-1.4c and release-1.4d) and left four other branches 34 to 46 ps late
-after the chains were ordered and the tree legalized, so the balance after
-the SRAM steps is open. At FF the node buffer's port registers are still
-clocked after the mean (section *Input-port registers*).
+registers about 45 ps under its prediction. The skew came out 11 to 16 ps
+above the prediction, since the gated branches settle up to about 20 ps from
+the free registers (section *Clock gates and balance*). In the routed layout
+the latest branches are ``g_group[1]``'s second multiply stage, the bin stage
+of its lane 3 and the select unit's output, 20.3 to 21.7 ps after the free
+registers, and the earliest the parameter unit's cost registers, 13.7 ps
+before them. The SRAM steps clock the
+SRAMs up to 50 ps before the latest register, as planned. The routed tree is
+7 to 10 ps faster than the estimates on every branch, and the select unit's
+output registers, 20.3 ps after the free registers, stand 23.4 ps after the
+mean arrival, within the sign-off command's port skew of 42.085 ps (5% of the
+period). In release-1.4b, before the balance was mended, that branch ended
+43.0 ps after the free registers and failed the port skew by 0.1 ps. At FF
+the node buffer's port registers are still clocked after the mean (section
+*Input-port registers*).
 
 Power grid
 ----------

@@ -17,10 +17,24 @@ drives. Release 1.3 has 82 such clusters (*Cabourg-CRE specification*,
 section *Spare cells*). Release 1.2 has none, so a change to it can only move
 pins between existing nets. ``eco/meco-1.txt`` is a change on release 1.3
 that takes one spare buffer. Release 1.4 has the same 82 clusters, and
-``eco/meco-2.txt`` is a change on it that hangs four registers on a spare
-buffer in the clock tree. The ECO configuration freezes the release's clock
-tree, so such a change must name its cells under ``except`` in the frozen
-table of ``signoff/cabourg_cre_meco.toml``, with the reason.
+``eco/meco-2.txt`` is a change on it that puts sixteen spare buffers ahead of
+its thinnest hold endpoints. The ECO configuration freezes the release's
+clock tree, so a change that touches the tree must name its cells under
+``except`` in the frozen table of ``signoff/cabourg_cre_meco.toml``, with the
+reason.
+
+A change for hold can be written from the release's database with::
+
+    make meco-hold-change MECO=meco-2 MECO_BASE=... MECO_PLATFORM=...
+
+It times the database with the flow's final SPEF at the fast corner in
+function mode and gives every hold endpoint under ``MECO_HOLD_BELOW`` ps
+(3.2) the nearest spare BUFx2 or BUFx6f that no earlier endpoint took,
+within ``MECO_HOLD_REACH`` µm (20), its input on the endpoint's net and its
+output on the endpoint's pin. An endpoint with no spare in reach, or with
+less than ``MECO_HOLD_SETUP_GUARD`` ps (200) of setup at the slow corner, is
+named in the file as left out. The file says that it was generated, with its
+settings, and is committed as written.
 
 Change files
 ------------

@@ -416,9 +416,9 @@ parasitics at every corner.
      - 0
      - 0
      - SIGNOFF PASS; own check missed utilization 52.09% (floor 52.5%); clock buffers 3.92 mW, 51.99 mW, 689 hold cells (70.3 µm²), 355 on input ports; see `release-1.4 <release-1.4.rst>`_
-   * - release-1.4
+   * - release-1.4b
      - 8ec0fb1
-     - make signoff from a clean checkout of 379ae26 (run release-1.4b), GDS, whole sign-off and --release
+     - make signoff from a clean checkout of 379ae26, GDS, whole sign-off and --release
      - +10.4
      - 0
      - +1.4 (FF)
@@ -434,15 +434,33 @@ parasitics at every corner.
      -
      -
      - skew 367.2 ps (SRAM gates delayed) and 86.1 ps at the estimate; stopped and taken out; see `release-1.4 <release-1.4.rst>`_
-   * - meco-2
+   * - meco-2 on release-1.4b
      - 8ec0fb1
-     - make meco on release-1.4's database, base-layer check, sign-off of the ECO configuration
+     - make meco on release-1.4b's database, base-layer check, sign-off of the ECO configuration
      - +10.4
      - 0
      - -3.0 (FF)
      - 0
      - 0
      - spare_c78_bufx6f clocks four output registers; port skew 41.95 ps (passes); 33 base layers the same; hold at FF -3.0 ps on one scan link; not signed off; see `meco-2 <meco-2.rst>`_
+   * - t15a, t15b
+     - 8ec0fb1
+     - tree stage on release-1.4b's placement, with probes, then with the mended balance
+     -
+     -
+     -
+     -
+     -
+     - select output branch 45.0 ps late right after the balance (settled by other gates' steps); mended: skew 75.4 to 54.6 ps at the estimate; see `release-1.4 <release-1.4.rst>`_
+   * - release-1.4
+     - 8ec0fb1
+     - make signoff from a clean checkout of ca6181d (run release-1.4e), GDS, whole sign-off and --release
+     - +10.1
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 34,653 placed cells, 52.63%, port skew 23.4 ps, skew 50.5 ps, clock buffers 3.80 mW, 51.90 mW, 681 hold cells (69.5 µm²), 312 on input ports; every sign-off item passed; see `release-1.4 <release-1.4.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff
@@ -457,7 +475,8 @@ splits the power of release-1.1 by cause, with the saving predicted for each
 SRAM port before the port gates were built.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of release-1.4 (``results/6_final.odb``), and every
+it from the final database of release-1.4 (run release-1.4e,
+``results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.
 

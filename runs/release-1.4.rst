@@ -2,50 +2,54 @@ release-1.4: the clock tree by design
 =====================================
 
 ``make signoff THREADS=8 SIGNOFF_FLAGS="--record -v"`` ran on a fresh clone
-of commit 379ae26 (RTL of 8ec0fb1, unchanged) with an empty build area (run
-release-1.4b), from synthesis to GDS, then the whole sign-off, the project's
+of commit ca6181d (RTL of 8ec0fb1, unchanged) with an empty build area (run
+release-1.4e), from synthesis to GDS, then the whole sign-off, the project's
 own checks, the views, the clock-tree table and picture, the worst setup
-paths, the hold cells by cause and the power by cause. It took 103 minutes
-on 8 threads beside other runs, and ``make`` ended with an error because the
-sign-off command failed. Detailed routing took 2,148 s and reached 0
-violations in 5 iterations. The sign-off command read
-the final layout and wrote ``runs/signoff.csv``::
+paths, the hold cells by cause and the power by cause. It took 98 minutes
+on 8 threads beside other runs. Detailed routing took 1,738 s and reached 0
+violations in 5 iterations. The sign-off command read the final layout and
+wrote ``runs/signoff.csv``::
 
-    FAIL  clocks       9 of 10 items passed, 444 s
-            fail port_skew/func/SS/clk: 0.04219 ns (at most 0.042085), u_select.result_fields[77]$_SDFF_PN1_/CLK
-                 at 0.2847, mean 0.2425; 3 of 480 port registers over
-    PASS  slack        36 of 36 items passed
-            pass setup/func/SS: 0.010354 ns (at least 0)
-            pass hold/func/FF: 0.001424 ns (at least 0)
-    PASS  electrical   13 of 13 items passed
-            pass slew/func/SS: 0 pins over; worst u_param.field_index[0]$_SDFFE_PN0P_/SI 0.2613 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed, 173 s
+            pass setup/func/SS: 0.010083 ns (at least 0), g_group[0].g_lane[2].u_lane.lambda_bin[2]$_DFF_P_/QN
+                 to g_group[0].g_lane[2].u_lane.product[42]$_DFF_P_/D
+    PASS  electrical   13 of 13 items passed, 172 s
+            pass slew/func/SS: 0 pins over; worst _41816_/A 0.2558 ns (at most 0.32)
+    FAIL  clocks       10 of 11 items passed, 489 s
+            pass port_skew/func/SS/clk: 0.023428 ns (at most 0.042085), u_select.result_fields[77]$_SDFF_PN1_/CLK
+                 at 0.2597, mean 0.2363; 0 of 477 port registers over
+            fail pending/port_skew/func/SS/clk: nothing fails under the pending row
+                 cabourg_cre:clocks:port_skew/func/SS/clk: remove the row
     SIGNOFF FAIL cabourg_cre (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna,
                  rebuilt, levels, faults, record
 
-Release 1.4 is therefore not signed off. Three output registers of the select
-unit are clocked 0.1 ps later than the port skew allows, and the miss stands in
-``signoff/pending`` with its cause. With that row, ``signoff run
-signoff/cabourg_cre.toml --release`` on the same build gave the verdict given
-under *Release run* below. The project's own checks in the same target
-passed::
+Every item of the design passed. The one failure is the pending row that
+release-1.4b's port-skew miss had left in ``signoff/pending``, which the
+command fails once its item passes. Commit 018d4e2 removed the row and
+changes no input of the flow, and ``signoff run signoff/cabourg_cre.toml
+--release`` on the same build gave the verdict under *Release run* below.
+The project's own checks in the same target passed::
 
-    ok   final utilization from 52.5 under 53.5%: 52.73% (5035 um2 cells, 1685 um2 macros, 12745 um2 core)
-    ok   spare cells take 1.5 to 3.0% of the standard-cell area: 135.1 um2 in 984 cells, 2.68% of 5035.1 um2
-    ok   every standard cell within 15 um of a cluster of every kind: worst 14.39 um, 0 of 36249 cells farther
+    ok   final utilization from 52.5 under 53.5%: 52.63% (5022 um2 cells, 1685 um2 macros, 12745 um2 core)
+    ok   spare cells take 1.5 to 3.0% of the standard-cell area: 135.1 um2 in 984 cells, 2.69% of 5022.0 um2
+    ok   every standard cell within 15 um of a cluster of every kind: worst 14.39 um, 0 of 36128 cells farther
     PASS: floorplan, spare-cell and scan targets met
-    scan_shift: PASS, 8 chains shifted in 59 s
+    scan_shift: PASS, 8 chains shifted in 84 s
     Clock check passed                  (slow, typical and fast)
-    PASS SLVT share 14.0% is within 25.0%
+    PASS SLVT share 13.9% is within 25.0%
     PASS: every stage from RD to RES uses between 60.0% and 100% of the period
-    xcheck: PASS in 32 s
+    xcheck: PASS in 27 s
     check_views: PASS
-    hold_causes: 802 buffers, 802 path reports
-    power_causes: PASS, total 52.03 mW, at most 58.60 mW
-    left_column: PASS in 97 s
-    depth_hold: PASS in 13 s
+    hold_causes: 681 buffers, 681 path reports
+    power_causes: PASS, total 51.90 mW, at most 58.60 mW
+    left_column: PASS in 60 s
+    depth_hold: PASS in 8 s
 
 The function, the latency, the constraints and the spare cells are those of
-release 1.3, and the bench and its vectors are the locked ones.
+release 1.3, and the bench and its vectors are the locked ones. The first
+release run of this plan, release-1.4b on commit 379ae26, failed the port
+skew at SS by 0.1 ps. Trial t15a below traced that to the gated-branch
+balance, and ca6181d mends it.
 
 The tree
 --------
@@ -54,18 +58,18 @@ The tree follows the plan in the *Cabourg-CRE specification*, section
 *Clocking*. The tree builder still builds the H-trees with BUFx16f, and the
 tree stage then sizes every buffer but the trunk by its load, splits every
 parent of more than eight leaves or 40 fF, gives the node buffer's port
-registers leaves of their own one level higher, and balances their gated
-branch 20 ps before the free registers. The clock-tree table (``make
-clock-tree``, power from this run) gives by level::
+registers leaves of their own one level higher, and balances the gated
+branches against the free registers, the port branch 20 ps before them. The
+clock-tree table (``make clock-tree``, power from this run) gives by level::
 
     level  kind                      cells leaves   fanout      max     load      max     slew    power
-        1  BUFx16f_ASAP7_75t_L           1      0      2.0        2     20.1     20.1     20.6    0.021
-        5  BUFx12f_ASAP7_75t_L          12      0      4.2       16     13.3     43.4     57.7    0.153
-        6  BUFx12f_ASAP7_75t_L          51     16      6.8       17     10.3     25.6     36.5    0.542
-        7  BUFx12f_ASAP7_75t_L          36      1      4.8       20     10.9     26.7     36.5    0.359
-        7  BUFx6f_ASAP7_75t_L          124    122     15.5       20     11.4     18.5     44.1    0.737
-        8  BUFx6f_ASAP7_75t_L          141    137     12.0       20      9.2     17.5     42.3    0.899
-        9  BUFx6f_ASAP7_75t_L           85     85     14.9       26     10.3     25.8     58.7    0.742
+        1  BUFx16f_ASAP7_75t_L           1      0      2.0        2     20.0     20.0     21.2    0.021
+        5  BUFx12f_ASAP7_75t_L          12      0      3.9        8     12.2     21.9     34.3    0.137
+        6  BUFx12f_ASAP7_75t_L          54     16      7.7       17     13.0     25.4     35.8    0.606
+        7  BUFx12f_ASAP7_75t_L          31      1      3.7       20      7.5     26.5     36.3    0.252
+        7  BUFx6f_ASAP7_75t_L          197    195     15.3       20     11.3     18.2     43.2    1.295
+        8  BUFx6f_ASAP7_75t_L           90     88      9.1       18      6.8     12.0     29.2    0.433
+        9  BUFx6f_ASAP7_75t_L           65     65     16.7       26     11.5     25.8     59.1    0.655
         ...
 
 against release 1.3's 212 BUFx16f at level 8 (2.278 mW) and 154 at level 9
@@ -75,6 +79,16 @@ specification's section *Insertion by branch*. The picture of the routed
 tree is runs/img/release-1.4-clock-tree.png, drawn by ``make clock-tree``
 from this run's ``results/6_final.odb``.
 
+The balance now settles 21 of the 25 gated branches within 10 ps of their
+targets at the tree stage and leaves four 11.1 to 20.1 ps off, where both of
+a gate's last two states were farther off (release-1.4b left the
+select unit's output branch 43.0 ps late). The skew at the tree stage fell
+from 75.4 to 54.6 ps and the latest register from 316.8 to 296.4 ps. The
+worst clock-pin slew of the clock check at TT rose from 53.0 to 56.3 ps, on
+the clock pin of ``g_group[1].g_lane[2]``'s bin gate, which the balance moved
+two levels up onto a longer net. The sign-off command, which judges the
+registers' clock pins, reads 50.5 ps.
+
 Before and after
 ----------------
 
@@ -83,134 +97,161 @@ Before and after
 
    * - Figure
      - release-1.3
-     - release-1.4
+     - release-1.4b (not signed off)
+     - release-1.4e
    * - Sign-off command
      - SIGNOFF PASS, 28 passed
      - SIGNOFF FAIL, 27 passed, port skew at SS 42.19 ps (at most 42.085)
+     - every item passed; the leftover pending row failed (see above)
    * - Die
      - 103.410 x 134.433 µm, 13,902 µm²
+     - 102.870 x 133.731 µm, 13,757 µm²
      - 102.870 x 133.731 µm, 13,757 µm²
    * - Utilization, routed (floorplan check)
      - 52.80%
      - 52.73%
+     - 52.63%
    * - Placed cells
      - 34,822
      - 34,774
+     - 34,653
    * - Setup at SS, TT, FF (func)
      - +3.8, +139.9, +205.9 ps
      - +10.4, +142.7, +208.2 ps
+     - +10.1, +148.5, +213.4 ps
    * - Hold at SS, TT, FF (func)
      - +13.1, +8.6, +2.1 ps
      - +7.4, +3.7, +1.4 ps
+     - +9.8, +5.4, +2.1 ps
    * - Setup in shift mode at SS
      - +5.56 ns
      - +5.56 ns
+     - +5.59 ns
    * - Worst data slew at SS
      - 259.7 ps
      - 261.3 ps
+     - 255.8 ps
    * - Stage table, RD and HDR to RES
      - 70.2%, 94.4% to 99.5%
      - 73.8%, 96.0% to 98.8%
+     - 77.7%, 89.4% to 98.8%
    * - Clock insertion at SS (clock check)
      - 252.2 to 321.2 ps
      - 236.6 to 309.9 ps
+     - 229.6 to 289.1 ps
    * - Skew at SS, clock check and sign-off
      - 69.1 ps, 64.8 ps
      - 73.3 ps, 67.4 ps
+     - 59.5 ps, 50.5 ps
    * - Clock-pin slew at TT, clock check and sign-off
      - 35.8 ps, 35.8 ps
      - 53.0 ps, 53.0 ps
+     - 56.3 ps, 50.5 ps
    * - Port skew at SS (sign-off, at most 42.085 ps)
      - within the limit
      - 42.19 ps, three output registers over
-   * - Clock buffers by kind
+     - 23.4 ps
+   * - Clock buffers by kind (table of ``make clock-tree``)
      - 472 BUFx16f, 14 BUFx4
-     - 1 BUFx16f, 131 BUFx12f, 354 BUFx6f, 12 BUFx4 (table of ``make clock-tree``)
+     - 1 BUFx16f, 131 BUFx12f, 354 BUFx6f, 12 BUFx4
+     - 1 BUFx16f, 120 BUFx12f, 354 BUFx6f, 11 BUFx4
    * - Clock-buffer power at TT (``make power-causes``)
      - 5.674 mW
      - 3.914 mW
+     - 3.800 mW
    * - Power at TT, sustained workload
      - 53.76 mW
      - 52.03 mW
+     - 51.90 mW
    * - Hold cells (``make hold-causes``)
      - 872, 89.0 µm²
      - 802, 81.9 µm²
+     - 681, 69.5 µm²
    * - Hold cells on input-port paths
      - 323
      - 309
+     - 312
    * - Hold cells on SRAM inputs
      - 224
      - 380
+     - 239
    * - SLVT share (``make vt-mix``)
      - 14.3%
      - 14.0%
+     - 13.9%
    * - Static drop on VDD
      - 1.28% (8.95 mV)
      - 1.29% (9.01 mV)
+     - 1.29% (9.00 mV)
    * - Detailed routing
      - 0 violations in 7 iterations, 1,734 s
      - 0 violations in 5 iterations, 2,148 s
+     - 0 violations in 5 iterations, 1,738 s
    * - Global-route demand (``make congestion-map``)
      - worst gcell 98%, 5 above 90%
      - worst gcell 101%, 3 above 90%, 1 above 100%
+     - worst gcell 98%, 4 above 90%
+
+The sign-off command counts 477 port registers in release-1.4e and 480 in
+release-1.4b. The difference was not traced.
 
 Stage table and routing
 -----------------------
 
 The stage table of the views (``make views``, SS, function mode)::
 
-    RD           21        220.1      621.6     73.8  ok
-    HDR         161         33.6      808.1     96.0  ok
-    NBR         383         16.6      825.1     98.0  ok
-    CTX         511         17.2      824.5     98.0  ok
-    BIN         456         16.5      825.2     98.0  ok
-    COST        208         13.6      828.1     98.4  ok
-    MIN          56         10.4      831.3     98.8  ok
-    RES         186         21.2      820.5     97.5  ok
+    RD           21        187.4      654.3     77.7  ok
+    HDR         161         89.1      752.6     89.4  ok
+    NBR         383         24.0      817.7     97.1  ok
+    CTX         511         58.0      783.7     93.1  ok
+    BIN         456         17.5      824.2     97.9  ok
+    MUL1        856         10.1      831.6     98.8  ok
+    MUL2        336         23.2      818.5     97.2  ok
+    COST        208         11.7      830.0     98.6  ok
+    MIN          56         10.2      831.5     98.8  ok
+    RES         186         28.1      813.6     96.7  ok
 
 The demand map of the global route (runs/img/congestion.png)::
 
-    congestion_map: worst gcell 101%, 3 gcells above 90%, 1 above 100%
+    congestion_map: worst gcell 98%, 4 gcells above 90%, 0 above 100%
 
 and the detailed router's iterations::
 
-    [INFO DRT-0199]   Number of violations = 7734.
-    [INFO DRT-0199]   Number of violations = 915.
-    [INFO DRT-0199]   Number of violations = 541.
-    [INFO DRT-0199]   Number of violations = 13.
+    [INFO DRT-0199]   Number of violations = 7436.
+    [INFO DRT-0199]   Number of violations = 872.
+    [INFO DRT-0199]   Number of violations = 439.
+    [INFO DRT-0199]   Number of violations = 7.
     [INFO DRT-0199]   Number of violations = 0.
 
 Worst paths
 -----------
 
 Release 1.3's worst setup path launched from a leaf 55.3 ps late behind a
-parent of ten leaves. That parent is now split, and the path from
-``product`` to ``rate_cost`` in lane 1 of ``g_group[1]`` launches 21.6 ps
-after its capture instead of 38.5 ps. The ten worst setup paths at SS, with
-the late clock arrival at the launching register and the early arrival at the
-capturing one (``make worst-paths``)::
+parent of ten leaves. That parent is now split. The ten worst setup paths at
+SS, with the late clock arrival at the launching register and the early
+arrival at the capturing one, derates included (``make worst-paths``)::
 
-    release-1.3                                                  release-1.4
+    release-1.3                                                  release-1.4e
       slack  launch capture  path                                   slack  launch capture  path
-        3.8   302.1   263.6  g1 l1 product[25] -> rate_cost[14]      10.4   260.6   213.4  g1 l2 key[0] -> minimum_key[7]
-        4.9   302.1   263.3  g1 l1 product[25] -> rate_cost[16]      10.7   271.9   213.7  g1 l3 lambda_bin[2] -> product[42]
-        6.0   291.6   233.7  g0 l2 lambda_bin[4] -> product[42]      10.7   260.6   213.4  g1 l2 key[0] -> minimum_key[6]
-        8.4   273.0   238.7  g0 l1 rate[9] -> product[63]            10.9   265.4   214.8  g1 l1 key[6] -> minimum_key[4]
-        8.8   305.4   245.1  g1 l1 key[1] -> minimum_key[7]          11.1   265.4   215.2  g1 l1 key[6] -> minimum_key[2]
-        9.6   277.0   241.9  g0 l1 rate[2] -> product[19]            11.1   269.3   222.1  g0 l2 rate[9] -> product[63]
-        9.8   277.0   238.4  g0 l1 rate[5] -> product[41]            11.4   282.4   223.9  g0 l3 lambda_bin[2] -> product[63]
-       10.9   305.4   245.4  g1 l1 key[1] -> minimum_key[5]          11.9   271.9   213.3  g1 l3 lambda_bin[2] -> product[64]
-       11.8   308.4   263.3  g1 l3 product[12] -> rate_cost[15]      12.2   270.4   223.7  g0 l2 lambda_bin[2] -> product[42]
-       11.8   305.4   244.9  g1 l1 key[1] -> minimum_key[6]          12.6   265.4   213.7  g1 l1 key[6] -> minimum_key[8]
+        3.8   302.1   263.6  g1 l1 product[25] -> rate_cost[14]      10.1   251.8   206.0  g0 l2 lambda_bin[2] -> product[42]
+        4.9   302.1   263.3  g1 l1 product[25] -> rate_cost[16]      10.2   264.2   213.8  g1 l1 key[2] -> minimum_key[14]
+        6.0   291.6   233.7  g0 l2 lambda_bin[4] -> product[42]      10.4   264.2   212.5  g1 l1 key[2] -> minimum_key[9]
+        8.4   273.0   238.7  g0 l1 rate[9] -> product[63]            10.5   264.2   213.9  g1 l1 key[2] -> minimum_key[2]
+        8.8   305.4   245.1  g1 l1 key[1] -> minimum_key[7]          10.6   258.1   203.6  g0 l3 lambda_bin[2] -> product[65]
+        9.6   277.0   241.9  g0 l1 rate[2] -> product[19]            10.6   250.2   206.1  g0 l2 rate[1] -> product[19]
+        9.8   277.0   238.4  g0 l1 rate[5] -> product[41]            11.5   264.2   214.3  g1 l1 key[2] -> minimum_key[11]
+       10.9   305.4   245.4  g1 l1 key[1] -> minimum_key[5]          11.5   258.1   206.4  g0 l3 lambda_bin[2] -> product[63]
+       11.8   308.4   263.3  g1 l3 product[12] -> rate_cost[15]      11.7   277.8   209.5  g0 l3 rate_cost[1] -> key[23]
+       11.8   305.4   244.9  g1 l1 key[1] -> minimum_key[6]          11.8   250.8   204.9  g0 l2 rate[9] -> product[63]
 
 (g1 l1 is ``g_group[1].g_lane[1]``; the select unit's registers are
-``u_select.g_group[1].minimum_key``.) The lanes' paths now end at +10.7 ps or
-more, and the worst is again a lane key into the select unit, whose
-``clk_minimum`` branch is clocked about 50 ps before the lanes' leaves. The
-routed ECO now speeds every setup path under 10 ps by one Vt
-(``ECO_SETUP_MARGIN``); it swapped 7 cells and took setup at SS from the
-router's +6.8 ps in run release-1.4a to +10.4 ps here, with the SLVT share at
-14.0%.
+``u_select.g_group[1].minimum_key``.) Every one of them launches 44 to
+68 ps after its capture: the lanes' product registers against the lanes'
+operands, and the select unit's ``clk_minimum`` branch about 50 ps before
+the lanes' keys. The router left setup at SS at +0.7 ps, and the
+routed ECO swapped 8 cells on paths under 10 ps (``ECO_SETUP_MARGIN``) and 33
+for hold at FF, which ended setup at +10.1 ps and hold at FF at +2.1 ps, with
+the SLVT share at 13.9%.
 
 Hold
 ----
@@ -218,25 +259,26 @@ Hold
 Hold cells by cause (``make hold-causes``)::
 
     path           cause                                                        buffers     um2  offset    OCV   hold    own   need
-    SRAM input     SRAM hold time                                                   377    38.5    11.7   10.9   50.0   45.9   34.6
-    input port     port budget of 0 ps                                              307    31.3    16.0    7.8    4.7   18.8   17.7
-    function path  clock offset, gated branch against gated branch                   52     5.3    23.4    5.2    6.1   38.4    4.3
-    function path  flow margin only (3 ps)                                           38     3.9    14.9    6.1    6.0   38.5   -3.5
+    input port     port budget of 0 ps                                              312    31.8    15.2    7.6    4.5   18.4   16.9
+    SRAM input     SRAM hold time                                                   192    19.6     0.0   10.7   50.0   52.4   16.2
+    function path  flow margin only (3 ps)                                           60     6.1    14.4    5.9    6.3   38.2   -3.6
+    SRAM input     flow margin only (3 ps)                                           47     4.8   -16.2    7.8   50.0   57.0   -7.4
+    function path  clock offset, gated branch against gated branch                   43     4.4    25.2    4.8    5.0   38.9    4.0
     ...
-    total                                                                           802    81.9
+    total                                                                           681    69.5
 
-The function paths' hold cells fell from 255 to 90, since the tree's branches
-lie closer together. The input ports still take 309 cells against the target
-of 160: their mean offset fell from 25.9 to 16.0 ps, not to zero. At SS the
-tree stage balanced the node buffer's port branch 13.7 ps before the free
-registers, but that branch is mostly wire from the west edge, which the fast
-corner does not speed up, while most other branches are mostly cells, so at
-FF the port registers are clocked after the mean again (t14m below found them
-21.6 ps after it with the branch 33.8 ps early at SS). The SRAM inputs took
-156 more cells, because the SRAM clocks stand 11.7 ps after their writers on
-average instead of 4.7 ps before them: their steps still stop 50 ps before
-the latest register, and the latest register came earlier. The total hold area
-is within its target.
+The hold cells fell from 802 to 681, most of them on SRAM inputs (380 to
+239), since the latest register came 20 ps earlier and the SRAM steps, which
+stop 50 ps before it, clock the SRAMs at their writers' depth instead of
+11.7 ps after them. The input ports still take 312 cells against the target
+of 160. At SS the tree stage balanced the node buffer's port branch 23.1 ps
+before the free registers, and in the routed layout it stands 18.8 ps before
+them, but that branch is mostly wire from the west edge, which the fast
+corner does not speed up, while most other branches are mostly cells. At FF
+the port registers are clocked 2.0 to 9.7 ps after the mean arrival of all
+registers (148.1 ps), which the port budgets count from (t14m below found
+them 21.6 ps after it with the branch 33.8 ps early at SS). The total hold
+area is within its target.
 
 Power
 -----
@@ -245,20 +287,20 @@ Power by cause (``make power-causes``)::
 
     class                                cells  internal switching  leakage    total
     SRAM clock pins                          6    20.535     0.000    0.000   20.535
-    registers                             5120     6.677     0.866    0.022    7.564
-    logic                                24709     2.279     1.979    0.054    4.312
-    clock buffers                          498     1.656     2.256    0.001    3.914
-    added cells                           2626     0.480     1.366    0.007    1.853
-    SRAM data pins and leakage               6     0.017     0.141    0.773    0.932
-    hold cells                             802     0.081     0.143    0.000    0.223
-    clock gates                             35     0.066     0.130    0.000    0.196
+    registers                             5120     6.683     0.858    0.022    7.563
+    logic                                24709     2.276     2.040    0.053    4.368
+    clock buffers                          486     1.567     2.231    0.001    3.800
+    added cells                           2638     0.494     1.371    0.008    1.872
+    SRAM data pins and leakage               6     0.017     0.140    0.773    0.931
+    clock gates                             35     0.067     0.130    0.000    0.197
+    hold cells                             681     0.068     0.065    0.000    0.132
     spare cells                            984     0.000     0.000    0.001    0.001
     SRAM power of the specification                                           12.500
-    total                                                                     52.032
+    total                                                                     51.901
 
-The clock buffers' internal power fell from 3.275 to 1.656 mW and their
-switching power from 2.395 to 2.256 mW, since the leaves' input pins are
-smaller.
+The clock buffers' internal power fell from 3.275 mW in release 1.3 to
+1.567 mW and their switching power from 2.395 to 2.231 mW, since the leaves'
+input pins are smaller.
 
 Runs on the way
 ---------------
@@ -361,7 +403,12 @@ to size the upper levels to BUFx12f after t14l's energy sum.
        routed ECO aimed at 10 ps of setup.
    * - release-1.4b
      - 379ae26
-     - The release run above.
+     - The first release run of this plan. SIGNOFF FAIL, 27 passed: the port
+       skew at SS read 42.19 ps on three output registers of the select unit
+       (at most 42.085 ps). Every own check passed, and its figures stand in the
+       table above. ``signoff run --release`` from commit b2be156, with the miss
+       as a pending row: SIGNOFF FAIL, 28 passed, record 16 of 16. The first
+       trial meco-2 ran on its database (runs/meco-2.rst).
    * - release-1.4c
      - 5300602
      - A second gated-branch balance after the SRAM steps took the SRAM port
@@ -375,6 +422,9 @@ to size the upper levels to BUFx12f after t14l's energy sum.
        balance taken out again (8c80359). Trial t15a below points to the
        balance's settle rule rather than legalization as the cause; release-1.4d
        was not run again to show it.
+   * - release-1.4e
+     - ca6181d
+     - The release run above, with the balance mended after trial t15a.
 
 Trial t15a: the late output branch
 ----------------------------------
