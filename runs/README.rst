@@ -460,7 +460,7 @@ parasitics at every corner.
      - +2.1 (FF)
      - 0
      - 0
-     - 34,653 placed cells, 52.63%, port skew 23.4 ps, skew 50.5 ps, clock buffers 3.80 mW, 51.90 mW, 681 hold cells (69.5 µm²), 312 on input ports; every sign-off item passed; see `release-1.4 <release-1.4.rst>`_
+     - 34,653 placed cells, 52.63%, port skew 23.4 ps, skew 50.5 ps, clock buffers 3.80 mW, 51.90 mW, 681 hold cells (69.5 µm²), 312 on input ports; every sign-off item passed, and --release from 018d4e2 gave SIGNOFF PASS (29 passed, record 16 of 16); see `release-1.4 <release-1.4.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff

@@ -475,16 +475,18 @@ Release run
 -----------
 
 ``signoff run signoff/cabourg_cre.toml --release -v`` on the same build, from
-a checkout that adds the two pending rows and this run's ``runs/signoff.csv``
-(commit b2be156), judged the record and ended::
+a checkout of commit 018d4e2 (the pending row of the port skew removed, and
+this run's ``runs/signoff.csv``), judged every check again with the release
+bars and the record, and ended::
 
-    FAIL  clocks       9 of 10 items passed, 1008 s
-            fail port_skew/func/SS/clk: 0.04219 ns (at most 0.042085) ... [open: release-1.4: ...]
+    PASS  clocks       10 of 10 items passed, 552 s
+            pass port_skew/func/SS/clk: 0.023428 ns (at most 0.042085), u_select.result_fields[77]$_SDFF_PN1_/CLK
+                 at 0.2597, mean 0.2363; 0 of 477 port registers over
     PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF FAIL cabourg_cre (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna,
-                 rebuilt, levels, faults
+    SIGNOFF PASS cabourg_cre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The pending row is printed with the item, and the release verdict still
-counts it as failed. The metal-only trial meco-2 on this database is recorded
-in runs/meco-2.rst.
-
+Release 1.4 is signed off at commit ca6181d. The pending list keeps one row
+of the project's own, the input-port hold cells. The first release run's
+``--release`` verdict (commit b2be156 on release-1.4b's build) was SIGNOFF
+FAIL with 28 passed, on the port skew. The metal-only trial meco-2 on
+release-1.4e's database is recorded in runs/meco-2.rst.
