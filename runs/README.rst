@@ -461,6 +461,15 @@ parasitics at every corner.
      - 0
      - 0
      - 34,653 placed cells, 52.63%, port skew 23.4 ps, skew 50.5 ps, clock buffers 3.80 mW, 51.90 mW, 681 hold cells (69.5 µm²), 312 on input ports; every sign-off item passed, and --release from 018d4e2 gave SIGNOFF PASS (29 passed, record 16 of 16); see `release-1.4 <release-1.4.rst>`_
+   * - meco-2
+     - 8ec0fb1
+     - make meco on release-1.4e's database (change from make meco-hold-change), base-layer check, sign-off of the ECO configuration, own checks
+     - +10.2
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - sixteen spare buffers ahead of the hold endpoints under 3.2 ps at FF; hold at FF +2.1 to +3.1 ps; 43 nets rerouted, base layers the same; SIGNOFF PASS; every own check passes; see `meco-2 <meco-2.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff

@@ -15,15 +15,15 @@ cabourg_cre,timed_endpoints,21720
 cabourg_cre,wire_length_um,163518
 cabourg_cre_meco,bench_ctu_cycles,16704
 cabourg_cre_meco,bench_latency_cycles,13
-cabourg_cre_meco,cell_area_um2,5037.52
-cabourg_cre_meco,core_area_um2,12868.8
-cabourg_cre_meco,die_area_um2,13901.7
+cabourg_cre_meco,cell_area_um2,4950.29
+cabourg_cre_meco,core_area_um2,12745.5
+cabourg_cre_meco,die_area_um2,13756.9
 cabourg_cre_meco,excepted_endpoints,0
 cabourg_cre_meco,exceptions,2
-cabourg_cre_meco,hold_slack_ns,0.002116
+cabourg_cre_meco,hold_slack_ns,0.003134
 cabourg_cre_meco,period_ns,0.8417
-cabourg_cre_meco,power_mw,53.76
-cabourg_cre_meco,setup_slack_ns,0.003832
+cabourg_cre_meco,power_mw,51.9135
+cabourg_cre_meco,setup_slack_ns,0.010232
 cabourg_cre_meco,synth_cells,31842
 cabourg_cre_meco,timed_endpoints,21720
-cabourg_cre_meco,wire_length_um,162788
+cabourg_cre_meco,wire_length_um,163771

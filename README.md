@@ -10,46 +10,50 @@ the two tiles of an 8K60 10-bit 4:2:0 intra-only encoder.
 
 <img src="runs/img/floorplan.png" alt="Floorplan of the final layout, cells coloured by unit" width="600">
 
-Floorplan of the final database of release-1.4, with the standard cells
-coloured by unit, the clock tree and added cells in grey and black, the
-spare cells in cyan and the M8 and M9 power straps as thin lines. The
-node-buffer SRAMs stand on the west edge, the luma banks and the depth line
-form a second column, and the two groups of four cost lanes (g_group[0] and
-g_group[1]) fill most of the area east of it. `make floorplan-image` draws
-it. The full routed plot, signal layers M3 to M7 with the power grid, is
-runs/img/routed.png, the global-route demand map runs/img/congestion.png and
-the routed clock tree runs/img/release-1.4-clock-tree.png (`make clock-tree`).
+Floorplan of the final database of release 1.4 (run release-1.4e), with the
+standard cells coloured by unit, the clock tree and added cells in grey and
+black, the spare cells in cyan and the M8 and M9 power straps as thin lines.
+The node-buffer SRAMs stand on the west edge, the luma banks and the depth
+line form a second column, and the two groups of four cost lanes
+(g_group[0] and g_group[1]) fill most of the area east of it. `make
+floorplan-image` draws it. The full routed plot, signal layers M3 to M7 with
+the power grid, is runs/img/routed.png, the global-route demand map
+runs/img/congestion.png and the routed clock tree
+runs/img/release-1.4-clock-tree.png (`make clock-tree`).
 
-**Release 1.4 is commit 379ae26** (local tag `release-1.4`). It is **not
-signed off**. `make signoff` on a clean checkout of that commit (run
-release-1.4b, 8 threads) rebuilt the block from synthesis to GDS and ended
-with `SIGNOFF FAIL cabourg_cre (not signed off): 27 passed; failed: clocks`.
-The one failed item is the port skew at SS: three output registers of the
-select unit are clocked 42.19 ps after the mean arrival, against 42.085 ps
-(5% of the period). `signoff run signoff/cabourg_cre.toml --release` on
-the same build ended the same way (28 passed, record 16 of 16, failed:
-clocks). Every own check of the project passed on that layout. Three items stand in `signoff/pending` with their cause: that port skew,
-the 309 hold cells on input-port paths against the release's target of 160,
-and the failed sign-off of trial meco-2.
-The figures below come from release-1.4. The metal-only trial meco-2 on
-that database clocks four of those output registers from a spare buffer and
-passes the port skew (41.95 ps), but breaks hold at FF by
-3.0 ps on a scan link that leaves the moved group, so it is not signed off
-either (runs/meco-2.rst).
+**Release 1.4 is commit ca6181d** (local tag `release-1.4`), **signed off**.
+`make signoff` on a clean checkout of that commit (run release-1.4e,
+8 threads) rebuilt the block from synthesis to GDS. Every sign-off item
+passed, and the command's one failure was the pending row that the first
+release run's port-skew miss had left, which it fails once the item passes.
+Commit 018d4e2 removed that row and changes nothing that the flow reads, and
+`signoff run signoff/cabourg_cre.toml --release` on the same build then ended
+with `SIGNOFF PASS cabourg_cre: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (record 16 of 16). Every own check of the project passed on that layout.
+One target stands in `signoff/pending` with its cause: the 312 hold cells on
+input-port paths against the release's target of 160.
 
 Release 1.4 designs the clock tree. The tree stage sizes every buffer by its
 load (BUFx6f and BUFx12f leaves, BUFx12f upper levels, where the tree builder
 used BUFx16f throughout), splits every parent of more than eight leaves or
-40 fF, clocks the node buffer's input-port registers a level earlier, and the
-outline shrank to 102.870 x 133.731 um with the cell area. Against release
-1.3 the clock buffers draw 3.91 mW instead of 5.67 mW, the block 52.03 mW
-instead of 53.76 mW, setup at SS ends at +10.4 ps instead of +3.8 ps, and the
-hold cells take 81.9 um2 instead of 89.0 um2. The plan of the tree, with its
-predicted and routed insertion by branch, is the specification's section
-*Clocking*, and runs/release-1.4.rst records the run and the trials before
-it. The shift-mode timing models now carry setup and hold arcs on `scan_en`,
-and `make meco` runs the project's own checks on a change's layout. The
-function, latency and constraints are those of release 1.2.
+40 fF, clocks the node buffer's input-port registers a level earlier and
+balances the gated branches against the free registers, and the outline
+shrank to 102.870 x 133.731 um with the cell area. Against release 1.3 the
+clock buffers draw 3.80 mW instead of 5.67 mW, the block 51.90 mW instead of
+53.76 mW, setup at SS ends at +10.1 ps instead of +3.8 ps, the skew at SS is
+50.5 ps instead of 64.8 ps, and the hold cells take 69.5 um2 instead of
+89.0 um2. The plan of the tree, with its predicted and routed insertion by
+branch, is the specification's section *Clocking*, and runs/release-1.4.rst
+records the run and the trials before it. The first release run of this
+plan, release-1.4b on commit 379ae26, failed the port skew at SS by 0.1 ps
+because the balance had settled the select unit's output branch 43 ps late;
+trial t15a traced it, and ca6181d mends the balance. The shift-mode timing
+models now carry setup and hold arcs on `scan_en`, and `make meco` runs the
+project's own checks on a change's layout. The metal-only trial meco-2 on
+release 1.4's database puts sixteen spare buffers ahead of its thinnest hold
+endpoints, raises hold at FF from +2.1 to +3.1 ps and is signed off
+(runs/meco-2.rst). The function, latency and constraints
+are those of release 1.2.
 
 **Release 1.3 is commit 1f9f405** (local tag `release-1.3`), signed off by
 run release-1.3 at 53.76 mW, with the spare cells and the metal-only ECO
@@ -59,43 +63,46 @@ tag `release-1.1`), signed off by run release-1.1 with 65.2 mW. **Release 1.0
 is commit e3ce6dd** (local tag `release-1.0`), signed off by run release-1.0.
 Each stays buildable from its own checkout with `make signoff`. Release 1.0's
 clock check read the routed design without the wires' parasitics, and
-runs/release-1.0.rst gives the corrected figures. Later commits than 379ae26
-change records, documents, the change file meco-2 and the pending list; the
-two tree-stage changes tried after it (runs release-1.4c and release-1.4d)
-were taken out again, so the flow's scripts and settings are those of the
+runs/release-1.0.rst gives the corrected figures. Later commits than ca6181d
+change records, documents, the pending list, the ECO configuration's frozen
+table and the change file meco-2, and add the generator of that change
+(`make meco-hold-change`); the flow's scripts and settings are those of the
 release.
 
 ## Targets against measured results
 
+The figures come from run release-1.4e on commit ca6181d, and the ECO row
+from trial meco-2 on commit 905ffe5 with that run's database as its base.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, release-1.4 |
-| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, release-1.4 |
-| Power, sustained workload at TT | at most 58.6 mW, and for release 1.4 at most release 1.3's 53.76 mW | 52.03 mW, 34.0 mW of it in the SRAMs, an estimate | release-1.4, `make power-causes` |
-| Clock-buffer power at TT | at most 4.3 mW (release 1.4) | 3.91 mW (5.67 mW in release 1.3) | release-1.4, `make power-causes` |
-| Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode for release 1.4 | +10.4 ps at SS (func), +142.7 at TT, +208.2 at FF; +5.56 ns in shift | release-1.4 |
-| Hold slack, func and shift, SS/TT/FF | at least 0 | +1.4 ps at FF, +3.7 at TT, +7.4 at SS | release-1.4 |
-| Port skew at SS (sign-off) | at most 42.085 ps | **42.19 ps, missed** (three output registers) | release-1.4, sign-off `clocks` |
-| Data slew at SS, every pin | at most 288 ps (90% of the 320 ps limit) | 261.3 ps | release-1.4, sign-off `electrical` |
-| Stages RD to RES, routed | 60% to 100% of the period, none negative | RD 73.8%, HDR to RES 96.0% to 98.8% | release-1.4, `make views` |
-| Clock insertion at SS | at most 350 ps | 236.6 to 309.9 ps (clock check) | release-1.4, `make clock-check` |
-| Clock skew at SS | at most 80 ps | 73.3 ps (clock check), 67.4 ps (sign-off) | release-1.4 |
-| Clock-pin slew | at most 60 ps at TT | 53.0 ps at TT (clock check and sign-off) | release-1.4, `make clock-check` |
-| Insertion by branch | predicted and measured in the specification | seven branches, predicted, at the tree stage and routed (*Clocking*, *Insertion by branch*) | release-1.4, `make clock-tree` |
-| Static IR drop | at most 2% per rail | 1.29% (9.01 mV), an estimate | release-1.4 |
-| Outline | H = 1.3 W, at most 14,300 um2 | 102.870 x 133.731 um die, 13,757 um2 | release-1.4 |
-| Utilization | 53%, at least 52.5% and under 53.5% | 52.73% routed, spares included | release-1.4, `make check-floorplan-final` |
-| Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.68%), worst reach 14.39 um, all unchanged since placement | release-1.4, `make check-floorplan-final` |
-| Hold-repair area | at most release 1.3's 89.0 um2 | 802 cells, 81.9 um2 | release-1.4, `make hold-causes` |
-| Hold cells on input-port paths | at most 160 (release 1.4) | **309, missed** (323 in release 1.3) | release-1.4, `make hold-causes` |
-| `scan_en` arcs in the shift-mode models | setup and hold to `clk` in both, checked | present in both, `check_views` fails a model without them | release-1.4, `make views` |
-| Metal-only ECO | trial ends with SIGNOFF PASS, the base-layer check and the own checks passing | **missed**: meco-2 passes the port skew (41.95 ps), the frozen table with a named exception, and the base-layer check (33 layers the same), but fails hold at FF by 3.0 ps on one scan link |  meco-2, `make meco` |
-| Cells | about 50,000 | 31,842 synthesized, 34,774 placed, NUM_LANES = 8 | release-1.4 |
-| SLVT share | at most 25% of cells, and release 1.3's 14.3% for release 1.4 | 14.0% | release-1.4, `make vt-mix` |
-| Scan | eight chains, every flop | 640 flops in each chain, shift simulation passes | release-1.4, `make scan-shift` |
-| Four-state reset check, final netlist | no unknown control output | passes | release-1.4, `make netlist-xcheck` |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass; detailed routing at 0 violations in 5 iterations | release-1.4 |
-| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught; both survivors proved invisible at the ports by `make formal`) | release-1.4 |
+| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, release-1.4e |
+| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, release-1.4e |
+| Power, sustained workload at TT | at most 58.6 mW, and for release 1.4 at most release 1.3's 53.76 mW | 51.90 mW, 34.0 mW of it in the SRAMs, an estimate | release-1.4e, `make power-causes` |
+| Clock-buffer power at TT | at most 4.3 mW (release 1.4) | 3.80 mW (5.67 mW in release 1.3) | release-1.4e, `make power-causes` |
+| Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode for release 1.4 | +10.1 ps at SS (func), +148.5 at TT, +213.4 at FF; +5.59 ns in shift | release-1.4e |
+| Hold slack, func and shift, SS/TT/FF | at least 0 | +2.1 ps at FF, +5.4 at TT, +9.8 at SS | release-1.4e |
+| Port skew at SS (sign-off) | at most 42.085 ps | 23.4 ps (42.19 ps in the first release run, release-1.4b) | release-1.4e, sign-off `clocks` |
+| Data slew at SS, every pin | at most 288 ps (90% of the 320 ps limit) | 255.8 ps | release-1.4e, sign-off `electrical` |
+| Stages RD to RES, routed | 60% to 100% of the period, none negative | RD 77.7%, HDR to RES 89.4% to 98.8% | release-1.4e, `make views` |
+| Clock insertion at SS | at most 350 ps | 229.6 to 289.1 ps (clock check) | release-1.4e, `make clock-check` |
+| Clock skew at SS | at most 80 ps | 59.5 ps (clock check), 50.5 ps (sign-off) | release-1.4e |
+| Clock-pin slew | at most 60 ps at TT | 56.3 ps at TT (clock check, clock gates included), 50.5 ps (sign-off, registers) | release-1.4e, `make clock-check` |
+| Insertion by branch | predicted and measured in the specification | seven branches, predicted, at the tree stage and routed (*Clocking*, *Insertion by branch*) | release-1.4e, `make clock-tree` |
+| Static IR drop | at most 2% per rail | 1.29% (9.00 mV), an estimate | release-1.4e |
+| Outline | H = 1.3 W, at most 14,300 um2 | 102.870 x 133.731 um die, 13,757 um2 | release-1.4e |
+| Utilization | 53%, at least 52.5% and under 53.5% | 52.63% routed, spares included | release-1.4e, `make check-floorplan-final` |
+| Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.69%), worst reach 14.39 um, all unchanged since placement | release-1.4e, `make check-floorplan-final` |
+| Hold-repair area | at most release 1.3's 89.0 um2 | 681 cells, 69.5 um2 | release-1.4e, `make hold-causes` |
+| Hold cells on input-port paths | at most 160 (release 1.4) | **312, missed** (323 in release 1.3) | release-1.4e, `make hold-causes` |
+| `scan_en` arcs in the shift-mode models | setup and hold to `clk` in both, checked | present in both, `check_views` fails a model without them | release-1.4e, `make views` |
+| Metal-only ECO | trial ends with SIGNOFF PASS, the base-layer check and the own checks passing | meco-2: SIGNOFF PASS with the frozen table, base layers the same, every own check passes; hold at FF +2.1 to +3.1 ps | meco-2, `make meco` |
+| Cells | about 50,000 | 31,842 synthesized, 34,653 placed, NUM_LANES = 8 | release-1.4e |
+| SLVT share | at most 25% of cells, and release 1.3's 14.3% for release 1.4 | 13.9% | release-1.4e, `make vt-mix` |
+| Scan | eight chains, every flop | 640 flops in each chain, shift simulation passes | release-1.4e, `make scan-shift` |
+| Four-state reset check, final netlist | no unknown control output | passes | release-1.4e, `make netlist-xcheck` |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass; detailed routing at 0 violations in 5 iterations | release-1.4e |
+| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught; both survivors proved invisible at the ports by `make formal`) | release-1.4e |
 
 NUM_LANES is 8, the top of the accepted range of 5 to 8 and the value that
 comes nearest the planned 50,000 cells. The cell count stays below that plan
@@ -134,30 +141,23 @@ outline of growth 1.197 and read 52.09% utilization, under the floor of
 
 ## What is open
 
-- The sign-off command's port skew at SS fails by 0.1 ps on three output
-  registers of the select unit (42.19 ps against 42.085 ps). Their gated
-  branch (`clk_output`) was within 10 ps of the free registers when the
-  tree stage balanced the branches, but ended 43.0 ps after them once the
-  SRAM buffers and their delay buffers loaded the upper nets. A second
-  balance after the SRAM steps was tried twice and left other branches 34 to
-  46 ps late after the chains were ordered and the tree legalized, so it was
-  taken out. The metal-only trial meco-2 closes the port skew with a spare
-  clock buffer but breaks hold at FF by 3.0 ps on the scan link from
-  `result_fields[150]` to `result_fields[73]`, which its hold reading had
-  assumed would move with it; moving the leaf's registers together with
-  their scan neighbours is the next trial.
-- The input ports keep 309 hold cells against the target of 160. The node
+- The input ports keep 312 hold cells against the target of 160 (309 in
+  release-1.4b, the best of the attempts, and 323 in release 1.3). The node
   buffer's port registers have leaves of their own a level higher, and their
-  branch is balanced 14 ps before the mean at SS, but that branch is mostly
-  wire, which the fast corner does not speed up, so at FF, where hold is
-  judged, the registers still lag the mean arrival from which the 0 ps
-  minimum input delay counts. Three attempts (t14j, release-1.4 and t14m)
-  missed; runs/release-1.4.rst gives their figures. The depth-line and luma
-  port registers hang on free leaves 50 to 92 um from their parents and kept
-  their leaves.
-- The SRAM inputs took 380 hold cells (224 in release 1.3), because the
-  registers' arrivals came earlier while the SRAM clock steps still stop
-  50 ps before the latest register. The total hold area is within its target.
+  branch stands 18.8 ps before the free registers at SS, but that branch is
+  mostly wire, which the fast corner does not speed up, so at FF, where hold
+  is judged, the registers are clocked 2.0 to 9.7 ps after the mean arrival
+  from which the 0 ps minimum input delay counts. Three attempts (t14j,
+  release-1.4b and t14m) missed; runs/release-1.4.rst gives their figures.
+  The depth-line and luma port registers hang on free leaves 50 to 92 um from
+  their parents and kept their leaves.
+- The gated-branch balance settles a branch on the nearer of its last two
+  states, and a step is 15 to 50 ps, so four branches of release 1.4 end 11
+  to 20 ps from their targets at the tree stage and set most of the skew
+  (59.5 ps in the clock check). The clock check's worst clock-pin slew at TT
+  is 56.3 ps, on a clock gate that the balance moved two levels up.
+- The sign-off command counts 477 port registers in release 1.4 and 480 in
+  the first release run; the difference was not traced.
 - The power and the static drop rest on the SRAMs' typical-only views, whose
   clock pins draw 20.5 mW beyond the power that the specification assigns.
 - The timing models leave out the derates and the clock uncertainty of the
@@ -170,10 +170,9 @@ outline of growth 1.197 and read 52.09% utilization, under the floor of
 - The proofs of both mutant survivors end at the registers toward the lanes.
   The stages after them rest on the written table in runs/mutants-1.rst,
   and the sign-off command still counts both survivors (96.7% caught).
-- Detailed routing reached 0 violations in 5 iterations in release-1.4 and 7
+- Detailed routing reached 0 violations in 5 iterations in release-1.4e and 7
   in release-1.3, so the count varies from run to run by more than a change
-  can be shown to move it. The global route of release-1.4 had one gcell at
-  101% of its tracks.
+  can be shown to move it.
 - The metal-only ECO stage reroutes with the whole block's detailed router,
   and its DRT-1231 path (a pin without access) has not met a real case.
 - The clock check's test covers its limits, not the annotation of the
@@ -219,7 +218,9 @@ SIGNOFF_FLAGS=--record` also renews `runs/signoff.csv`.
 routed database of this checkout's build (or of `MECO_BASE`), checks its
 base layers against the release's GDS with `make base-layer-check`, and
 signs it off with `signoff/cabourg_cre_meco.toml` (*Cabourg-CRE metal-only
-ECOs*).
+ECOs*). `make meco-hold-change MECO=NAME` writes such a change file from the
+release's database: a spare buffer ahead of every hold endpoint at FF under
+`MECO_HOLD_BELOW` (3.2 ps), from the nearest free spare within 20 um.
 
 Other targets: `make place`, `make report` (placed timing and the picture),
 `make stage-slack`, `make cases` (regenerates the vectors in tests/cases),
