@@ -34,7 +34,10 @@ within ``MECO_HOLD_REACH`` µm (20), its input on the endpoint's net and its
 output on the endpoint's pin. An endpoint with no spare in reach, or with
 less than ``MECO_HOLD_SETUP_GUARD`` ps (200) of setup at the slow corner, is
 named in the file as left out. The file says that it was generated, with its
-settings, and is committed as written.
+settings, and is committed as written. The target fails when the database or
+the SPEF is missing, when no spare buffer exists and when no endpoint lies
+under the threshold; the first and the last were each run once on such an
+input and failed.
 
 Change files
 ------------
