@@ -174,7 +174,9 @@ outline of growth 1.197 and read 52.09% utilization, under the floor of
   in release-1.3, so the count varies from run to run by more than a change
   can be shown to move it.
 - The metal-only ECO stage reroutes with the whole block's detailed router,
-  and its DRT-1231 path (a pin without access) has not met a real case.
+  and its DRT-1231 path (a pin without access) has not met a real case. Its
+  path for an untouched net that the router reworks ran once, in meco-2,
+  which routed that net again in a second attempt (41 minutes in all).
 - The clock check's test covers its limits, not the annotation of the
   extracted wires whose absence it missed until release 1.1.
 - The repair at global route leaves buffer removal out, because it stopped
