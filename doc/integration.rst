@@ -599,7 +599,19 @@ switch, or your timer ignores the two arcs.
 
 The arcs leave out the derates and the clock uncertainty of the
 constraints, because ``write_timing_model`` does not apply them. Apply your
-own derates and uncertainty at your level.
+own derates and uncertainty at your level. An OpenSTA session on the
+release-1.4e views, in the model session's set-up with the derates and the
+uncertainty removed, gave the same eight values to within 0.1 ps as setup and
+hold margins from ``scan_en``. It was run once by hand and is not part of
+``make views``.
+
+The larger setup arc, for the falling edge into capture, is set at both
+corners by the SE pin of ``g_group[0].g_lane[0].u_lane.distortion_multiply_1[12]``.
+At SS, ``scan_en`` reaches it in 308.7 ps through its port buffer and the
+scan-enable tree, and its clock arrives at 209.1 ps. The rising hold arc is
+set by the SE pin of luma bank 0's port gate, which ``scan_en`` reaches in
+65.5 ps at SS while the gate's clock arrives at 197.3 ps, and the falling
+hold arc by the SE pin of ``u_param.field_index[0]``.
 
 Apart from ``scan_en``, the shift models of release-1.4e have the same arcs as
 the function-mode models in the table above, with values equal to within
