@@ -320,9 +320,9 @@ MECO_ENV = env PROJECT_DIR=$(PROJECT_DIR) BUILD=$(MECO_BUILD) RESULTS=$(MECO_RES
 	OBJECTS=$(MECO_BUILD)/objects PLATFORM_FILE=$(MECO_BUILD)/objects/platform.tcl THREADS=$(THREADS) \
 	MECO_BASE=$(MECO_BASE) MECO_FILE=$(MECO_FILE) FINAL_INPUT_STAGE=8_meco
 
-ifneq ($(filter meco,$(MAKECMDGOALS)),)
+ifneq ($(filter meco meco-hold-change,$(MAKECMDGOALS)),)
 ifeq ($(MECO),)
-$(error meco: name the change, as in make meco MECO=meco-1)
+$(error $(filter meco meco-hold-change,$(MAKECMDGOALS)): name the change, as in make meco MECO=meco-1)
 endif
 endif
 
@@ -334,9 +334,9 @@ MECO_HOLD_REACH ?= 20
 MECO_HOLD_SETUP_GUARD ?= 200
 .PHONY: meco-hold-change
 meco-hold-change:
-	@[ -n "$(MECO)" ] || { echo "meco-hold-change: FAIL name the change, as in make meco-hold-change MECO=meco-2"; exit 1; }
-	@mkdir -p $(MECO_BUILD)/logs
-	set -o pipefail; env PROJECT_DIR=$(PROJECT_DIR) OBJECTS=$(MECO_PLATFORM) MECO=$(MECO) \
+	@mkdir -p $(MECO_BUILD)/logs $(MECO_BUILD)/reports
+	set -o pipefail; env PROJECT_DIR=$(PROJECT_DIR) OBJECTS=$(MECO_PLATFORM) PLATFORM_FILE=$(MECO_PLATFORM)/platform.tcl \
+		RESULTS=$(MECO_BASE) REPORTS=$(MECO_BUILD)/reports THREADS=$(THREADS) MECO=$(MECO) \
 		MECO_HOLD_ODB=$(MECO_BASE)/6_final.odb MECO_HOLD_SPEF=$(MECO_BASE)/6_final.spef MECO_HOLD_OUT=$(MECO_FILE) \
 		MECO_HOLD_BELOW=$(MECO_HOLD_BELOW) MECO_HOLD_REACH=$(MECO_HOLD_REACH) MECO_HOLD_SETUP_GUARD=$(MECO_HOLD_SETUP_GUARD) \
 		$(OPENROAD) $(PROJECT_DIR)/scripts/meco_hold_change.tcl 2>&1 | tee $(MECO_BUILD)/logs/meco_hold_change.log

@@ -12,21 +12,14 @@ foreach file [list $::env(OBJECTS)/platform.tcl $::env(OBJECTS)/backend_platform
     exit 1
   }
 }
-source $::env(OBJECTS)/platform.tcl
-source $::env(OBJECTS)/backend_platform.tcl
-define_corners slow fast
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach {corner libraries} {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} {
-  foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner $corner $lib
-  }
-}
+source $::env(PROJECT_DIR)/flow/scripts/4_corners.tcl
 read_db $::env(MECO_HOLD_ODB)
+read_corner_libraries
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(MECO_HOLD_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/cabourg_cre_func.sdc
+read_constraints $::env(PROJECT_DIR)/constraints/cabourg_cre_func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
