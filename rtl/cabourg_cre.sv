@@ -317,11 +317,25 @@ module cabourg_cre
 
       // Gate BIN for each lane on its own. Lanes on one gated clock would have
       // their lambda copies merged back into one register by synthesis.
+      // A lane that has no candidate in some pass stops BIN in that pass. Its
+      // BIN registers then keep the candidate of the pass before, so the later
+      // stages compute that candidate's key again, which the select unit has
+      // already ranked and only a strictly lower key can replace (specification,
+      // section Clock gating). The other lanes keep bin_valid as their enable.
       logic clk_bin;
+      logic bin_enable;
+
+      localparam logic [2**PASS_BITS-1:0] IDLE_PASSES = lane_idle_passes(LANE);
+
+      if (IDLE_PASSES != '0) begin : g_stop_idle
+        assign bin_enable = bin_valid && !IDLE_PASSES[bin_pass];
+      end else begin : g_busy
+        assign bin_enable = bin_valid;
+      end
 
       cre_clock_gate u_gate_bin (
         .clk       (clk),
-        .enable    (bin_valid),
+        .enable    (bin_enable),
         .reset     (reset),
         .scan_en   (scan_en),
         .gated_clk (clk_bin)

@@ -73,6 +73,17 @@ package cre_pkg;
   localparam int NUM_TERMS = 4;
 
   // Source of each of the four rate terms of a candidate
+  // Passes of a lane that carry no candidate, one bit for each value of the
+  // pass counter; a pass at or above NUM_PASSES never reaches the lanes
+  function automatic logic [2**PASS_BITS-1:0] lane_idle_passes(int lane);
+    logic [2**PASS_BITS-1:0] idle;
+    idle = '0;
+    for (int p = 0; p < NUM_PASSES; p++) begin
+      if (p * NUM_LANES + lane >= NUM_CANDIDATES) idle[p] = 1'b1;
+    end
+    return idle;
+  endfunction
+
   function automatic int rate_term_source(int candidate, int term);
     int source;
     source = TERM_ZERO;
