@@ -108,6 +108,41 @@ netlist-xcheck:
 test-netlist-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/test_netlist_xcheck.sh $(XCHECK_NETLIST)
 
+# Release 1.5: release 1.4 rebuilt from its own commit, with the change of the RTL made in metal
+# The base is built in a folder of its own at release 1.4's thread count, and its base layers must match
+# the digest of run release-1.4e. The change file is then written again from this checkout's synthesized
+# RTL and must equal eco/$(RELEASE_CHANGE).txt, which make meco builds, signs off and checks. The last
+# step is the sign-off's release run of the change.
+RELEASE_BASE_COMMIT := ca6181db87bb1af9a35a380176f6110d8945d580
+RELEASE_BASE_THREADS := 8
+RELEASE_BASE := $(abspath build/release-base)
+RELEASE_BASE_RESULTS := $(RELEASE_BASE)/build/cabourg_cre/results
+RELEASE_CHANGE := meco-3
+RELEASE_TITLE := meco-3: BIN of lanes 6 and 7 stopped in pass 1, where they carry no candidate
+RELEASE_MECO = MECO=$(RELEASE_CHANGE) MECO_BASE=$(RELEASE_BASE_RESULTS) \
+	MECO_PLATFORM=$(RELEASE_BASE)/build/cabourg_cre/objects THREADS=$(RELEASE_BASE_THREADS)
+
+.PHONY: release-base release
+release-base:
+	@if [ "$$(cat $(RELEASE_BASE)/commit.txt 2>/dev/null)" != "$(RELEASE_BASE_COMMIT)" ]; then \
+		echo "== release-base: extracting commit $(RELEASE_BASE_COMMIT) into $(RELEASE_BASE)"; \
+		rm -rf $(RELEASE_BASE) && mkdir -p $(RELEASE_BASE) && \
+		git archive $(RELEASE_BASE_COMMIT) | tar -x -C $(RELEASE_BASE) && \
+		echo $(RELEASE_BASE_COMMIT) > $(RELEASE_BASE)/commit.txt; \
+	fi
+	$(MAKE) -C $(RELEASE_BASE) final THREADS=$(RELEASE_BASE_THREADS)
+	$(MAKE) base-layer-digest BASE_DIGEST_GDS=$(RELEASE_BASE_RESULTS)/6_final.gds
+
+release: release-base
+	$(MAKE) synth THREADS=$(RELEASE_BASE_THREADS)
+	$(MAKE) meco-function-change $(RELEASE_MECO) MECO_FILE=$(abspath build/meco/$(RELEASE_CHANGE)/change.txt) \
+		MECO_TITLE="$(RELEASE_TITLE)"
+	@diff eco/$(RELEASE_CHANGE).txt build/meco/$(RELEASE_CHANGE)/change.txt \
+		|| { echo "release: FAIL the change file written from this build differs from eco/$(RELEASE_CHANGE).txt"; exit 1; }
+	$(MAKE) meco $(RELEASE_MECO) MECO_SYNTH=$(abspath build/cabourg_cre/results/1_2_yosys.v)
+	signoff run signoff/cabourg_cre_meco.toml --release -D results=$(abspath build/meco/$(RELEASE_CHANGE)/results) \
+		-D release=$(RELEASE_BASE_RESULTS) -j $(SIGNOFF_JOBS) --out build/signoff/release
+
 # Rebuild to GDS, run the whole sign-off, then the project's own checks and the views of the final layout
 # Every step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.

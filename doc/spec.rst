@@ -612,6 +612,12 @@ measured from synthesis to global route, which keeps release 1.1's die with
 the port gates' cells added. Release 1.3 changes no RTL. It keeps that growth
 and adds a reserve of 2.5% of the expected cell area for the spare cells
 (*Spare cells*), which widens the die by one step of 0.27 µm in x.
+Release 1.4 changes no RTL. Release 1.5 stops the BIN registers of lanes 6
+and 7 in pass 1 (*Idle lanes*), because release 1.4's power split by cause
+(power-causes in the runs folder, section *Reading*) shows those lanes
+clocked in a pass without a candidate. The change is made in metal on
+release 1.4's spare cells, so the outline and every cell stay those of
+release 1.4.
 
 .. list-table:: Outline at RTL freeze and in each release
    :header-rows: 1
@@ -1035,6 +1041,79 @@ more step, a BUFx4 of about 50 ps, that no later pass weighed: its branch ended
 45.0 ps after the free registers right after the balance (trial t15a, which
 ran the tree stage of that run's placement with a probe at each step), and
 43.0 ps after them at the end of the stage. The rule above replaced it.
+
+Idle lanes
+~~~~~~~~~~
+
+At eight lanes pass 1 carries candidates 8 to 13, so lanes 6 and 7
+(``g_group[1]`` lanes 2 and 3) have no candidate in it. Release 1.5 stops
+their BIN registers in that pass: their gate's enable is ``bin_valid`` with
+``bin_pass`` not 1, where the other six lanes keep ``bin_valid``. In the
+generic RTL a lane stops BIN in every pass below NUM_PASSES that gives it no
+candidate (``lane_idle_passes`` in the package).
+
+The BIN registers then keep pass 0's candidate, and MUL1, MUL2 and COST,
+whose gates stay open, compute the same key again in pass 1. The select unit
+has ranked that key in pass 0, and a later pass replaces the running minimum
+only with a strictly lower key, so the repeated key can never be taken. It
+also never hides a candidate of pass 1 that could win, because any key that
+it beats in its group's minimum is at least the running minimum as well. An
+idle candidate therefore never becomes legal in the result, the running
+minimum and its index are those of release 1.4, and only the group minimum
+registers of pass 1 differ inside the block.
+
+Only BIN is stopped. The choice rests on the power of release 1.4 (run
+release-1.4e at TT on the sustained workload), in which a lane register
+draws about 1.45 µW through its clock pin with the data still, and on the
+clock tree of that run. Pass 1 is half of the cycles in which the lane gates
+are open (97.65% of all cycles).
+
+.. list-table:: Stopping lanes 6 and 7 in pass 1, by stage, predicted from release-1.4e
+   :header-rows: 1
+
+   * - Stage
+     - Registers in lanes 6 and 7
+     - Their power (mW)
+     - Clock power saved in pass 1 (mW)
+     - What it takes in metal
+   * - BIN
+     - 114
+     - 0.244
+     - 0.083
+     - the two lanes' own gates get a new enable, a cone of three spare
+       gates (OAI21, NOR2, INV). No clock cell or sink moves.
+   * - MUL1
+     - 214
+     - 0.427
+     - 0.155
+     - a spare ICGx2 ahead of the ten leaf buffers that drive only these
+       lanes (196 sinks), with 18 sinks on three leaves shared with lanes 4
+       and 5 left open, a second enable cone, and a named exception in the
+       frozen clock tree. The gate adds 30 to 45 ps to these branches, which
+       the MUL1 to MUL2 paths lose.
+   * - MUL2
+     - 84
+     - 0.198
+     - 0.061
+     - as MUL1, with all 84 sinks on eight leaves of their own
+   * - COST
+     - 52
+     - 0.187
+     - 0.038
+     - as MUL1, with 47 of the 52 sinks on four leaves of their own and 5
+       on two leaves shared with lanes 4 and 5
+
+Stopping BIN also stops the data. In release 1.4 the BIN registers of lanes
+6 and 7 loaded the idle candidate (a zero rate and distortion, illegal) in
+pass 1 and the next node's candidate in pass 0, so every later stage of the
+two lanes toggled twice a node. Held, they toggle once. The two lanes'
+logic (about 0.36 mW each, a quarter of ``g_group[1]``'s 1.45 mW) and the
+data part of their MUL1, MUL2 and COST registers (0.31 mW together) lose
+that share, about half where the values are dense, so the change is
+predicted to save 0.083 mW of clock power and up to about 0.5 mW of data and
+logic power. The further stages would add at most 0.25 mW of clock power,
+for an exception in the frozen tree, three spare clock gates and 30 to 45 ps
+on the MUL1 and MUL2 paths at a setup slack of +10.1 ps, and are not taken.
 
 Input-port registers
 ~~~~~~~~~~~~~~~~~~~~

@@ -320,9 +320,9 @@ MECO_ENV = env PROJECT_DIR=$(PROJECT_DIR) BUILD=$(MECO_BUILD) RESULTS=$(MECO_RES
 	OBJECTS=$(MECO_BUILD)/objects PLATFORM_FILE=$(MECO_BUILD)/objects/platform.tcl THREADS=$(THREADS) \
 	MECO_BASE=$(MECO_BASE) MECO_FILE=$(MECO_FILE) FINAL_INPUT_STAGE=8_meco
 
-ifneq ($(filter meco meco-hold-change,$(MAKECMDGOALS)),)
+ifneq ($(filter meco meco-hold-change meco-function-change,$(MAKECMDGOALS)),)
 ifeq ($(MECO),)
-$(error $(filter meco meco-hold-change,$(MAKECMDGOALS)): name the change, as in make meco MECO=meco-1)
+$(error $(filter meco meco-hold-change meco-function-change,$(MAKECMDGOALS)): name the change, as in make meco MECO=meco-1)
 endif
 endif
 
@@ -343,6 +343,23 @@ meco-hold-change:
 	@grep -q '^meco_hold_change: [0-9]* endpoints' $(MECO_BUILD)/logs/meco_hold_change.log \
 		|| { echo "meco-hold-change: FAIL, see $(MECO_BUILD)/logs/meco_hold_change.log"; exit 1; }
 
+# Change file for a change of the RTL: the cones of the endpoints whose function differs between the
+# release's synthesized netlist and MECO_NEW_NETLIST, built on the release's free spares
+# (scripts/meco_function_change.py). It writes MECO_FILE, which is then committed as written.
+MECO_NEW_NETLIST ?= $(RESULTS)/1_2_yosys.v
+MECO_FUNCTION_REACH ?= 20
+MECO_TITLE ?= $(MECO): a change of the RTL
+.PHONY: meco-function-change
+meco-function-change:
+	@mkdir -p $(MECO_BUILD)/logs
+	set -o pipefail; openroad -python -no_init -no_splash -threads $(THREADS) -exit \
+		$(PROJECT_DIR)/scripts/meco_function_change.py --odb $(MECO_BASE)/6_final.odb \
+		--release-netlist $(MECO_BASE)/1_2_yosys.v --new-netlist $(MECO_NEW_NETLIST) \
+		--platform $(MECO_PLATFORM)/platform.tcl --out $(MECO_FILE) --name $(subst -,_,$(MECO)) \
+		--title "$(MECO_TITLE)" --reach $(MECO_FUNCTION_REACH) 2>&1 | tee $(MECO_BUILD)/logs/meco_function_change.log
+	@grep -q '^meco_function_change: .* written to' $(MECO_BUILD)/logs/meco_function_change.log \
+		|| { echo "meco-function-change: FAIL, see $(MECO_BUILD)/logs/meco_function_change.log"; exit 1; }
+
 # A stage that fails removes its target, so that the next run repeats it.
 define run_meco_stage
 	@mkdir -p $(MECO_BUILD)/logs $(MECO_BUILD)/reports
@@ -353,23 +370,27 @@ define run_meco_stage
 	echo "== meco $(MECO) $(1): $$(( $$(date +%s) - start )) s" | tee -a $(MECO_BUILD)/logs/$(1).log
 endef
 
+# A change of the function names the synthesized netlist of its RTL, which sign-off then proves the
+# layout against. A change of buffering keeps the release's.
+MECO_SYNTH ?= $(MECO_BASE)/1_2_yosys.v
+
 $(MECO_BUILD)/stamps/meco.hash: FORCE
-	@for file in $(MECO_FILE) $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.gds $(MECO_BASE)/1_2_yosys.v \
+	@for file in $(MECO_FILE) $(MECO_BASE)/6_final.odb $(MECO_BASE)/6_final.gds $(MECO_SYNTH) \
 		$(MECO_PLATFORM)/platform.tcl $(MECO_PLATFORM)/backend_platform.tcl; do \
 		[ -f $$file ] || { echo "meco: FAIL $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(@D)
-	$(call hash_inputs,meco,$(MECO_FILE) $(MECO_BASE)/6_final.odb $(MECO_PLATFORM)/platform.tcl \
+	$(call hash_inputs,meco,$(MECO_FILE) $(MECO_BASE)/6_final.odb $(MECO_SYNTH) $(MECO_PLATFORM)/platform.tcl \
 		$(MECO_PLATFORM)/backend_platform.tcl $(BACKEND_TCL) $(FLOW_SDC) $(FLOW_DIR)/scripts/8_meco.tcl,\
 		$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(ROUTE_ADJUST_M2) $(ROUTE_ADJUST_M3) \
 		$(ROUTE_ADJUST_UPPER) $(DETAILED_ROUTE_ITERATIONS) $(FILLER_CELLS))
 
-# Start from an empty results folder with the release's synthesized netlist, which sign-off reads
+# Start from an empty results folder with the synthesized netlist that sign-off reads
 $(MECO_RESULTS)/8_meco.odb: $(MECO_BUILD)/stamps/meco.hash
 	rm -rf $(MECO_RESULTS)
 	mkdir -p $(MECO_RESULTS) $(MECO_BUILD)/objects
 	cp $(MECO_PLATFORM)/platform.tcl $(MECO_PLATFORM)/backend_platform.tcl $(MECO_BUILD)/objects/
-	cp $(MECO_BASE)/1_2_yosys.v $(MECO_RESULTS)/
+	cp $(MECO_SYNTH) $(MECO_RESULTS)/1_2_yosys.v
 	$(call run_meco_stage,8_meco)
 
 $(MECO_RESULTS)/6_final.odb: $(MECO_RESULTS)/8_meco.odb $(FLOW_DIR)/scripts/6_final.tcl
@@ -407,4 +428,8 @@ meco: $(MECO_RESULTS)/6_final.gds
 	echo "== meco $(MECO): views with the clone list $(MECO_CLONES)"; \
 	$(MECO_CHECK) views VIEW_DB=$(MECO_RESULTS)/6_final.odb VIEWS=$(MECO_BUILD)/views VIEW_CLONES=$(MECO_CLONES) 2>&1 \
 		| tee $(MECO_BUILD)/logs/views.log || status=1; \
+	echo "== meco $(MECO): hold causes"; \
+	$(MECO_CHECK) hold-causes HOLD_DB=$(MECO_RESULTS)/6_final.odb || status=1; \
+	echo "== meco $(MECO): power causes of $(MECO_SIGNOFF_OUT)"; \
+	$(MECO_CHECK) power-causes POWER_RUN=$(abspath $(MECO_SIGNOFF_OUT)) POWER_TITLE=$(MECO) || status=1; \
 	exit $$status
