@@ -629,6 +629,8 @@ def build_cone(block, batch, leaves, table, gates, output, leaf_bits, leaf_copie
     lines.append(f"# Function {table:#x} of {', '.join(database_name(leaf[0]) + '/' + leaf[1] for leaf in leaves)}")
     for bit, spare in places.items():
         lines.append(f"spare {spare.getName()}")
+    for bit in places:
+        lines.append(f"net {new_nets[bit]}")
     for bit, spare in places.items():
         kind, inputs, _ = driver[bit]
         pins = SPARE_GATES[kind][1]
@@ -637,7 +639,6 @@ def build_cone(block, batch, leaves, table, gates, output, leaf_bits, leaf_copie
         sources = [source(input_bit, centre(spare)) for input_bit in inputs]
         lines.append(f"# {spare.getName()} stands {distance / units:.1f} um from its load, its inputs "
                      f"{', '.join(f'{net} {length:.1f} um' for net, length in sources)} away")
-        lines.append(f"net {new_nets[bit]}")
         for pin, (net, _) in zip(pins, sources):
             lines.append(f"disconnect {spare.getName()}/{pin}")
             lines.append(f"connect {spare.getName()}/{pin} {net}")
