@@ -478,10 +478,11 @@ SIGNOFF_FLAGS=--record``). Later runs are held within 2% of it.
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.
 
-Two records read a finished run rather than make one: hold-causes.rst counts
-the hold cells of release-1.0 and release-1.1 by cause, and power-causes.rst
+Three records read a finished run rather than make one: hold-causes.rst counts
+the hold cells of release-1.0 and release-1.1 by cause, power-causes.rst
 splits the power of release-1.1 by cause, with the saving predicted for each
-SRAM port before the port gates were built.
+SRAM port before the port gates were built, and power-prediction-1.5.rst
+predicts from release-1.4e what stopping lanes 6 and 7 in pass 1 saves.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
 it from the final database of release-1.4 (run release-1.4e,

@@ -448,6 +448,14 @@ def main():
     print(f"{'enable':6s} {'':5s} {'':8s} {'':7s} {'':7s} {'':7s} {'':7s} {'':7s} {'':6s} {'':6s} {'':7s} "
           f"{-enable_cost:9.4f} {-split_cost:8.4f} each")
     total = change_made + sum(row["further"] for row in rows[1:])
+    print(f"{'total':6s} {sum(row['registers'] for row in rows):5d} {sum(row['power'] for row in rows):8.4f} "
+          f"{sum(row['clock'] for row in rows):7.4f} {sum(row['tree'] for row in rows):7.4f} "
+          f"{sum(row['data'] for row in rows):7.4f} {sum(row['cone'] for row in rows) + select_power:7.4f} "
+          f"{sum(row['cone_shared'] for row in rows):7.4f} {'':6s} {'':6s} {'':7s} {change_made:9.4f} "
+          f"{sum(row['further'] for row in rows[1:]):8.4f}")
+    print(f"BIN stopped: clock and tree in pass 1 {rows[0]['stop_clock']:.4f}, data and cones "
+          f"{sum(row['made'] for row in rows) - rows[0]['stop_clock']:.4f}, select {select_saving:.4f}, "
+          f"enable gates {-enable_cost:.4f}")
     print(f"saving of BIN stopped: {change_made:.4f} mW, of every stage stopped: {total:.4f} mW")
 
 
