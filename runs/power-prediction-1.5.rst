@@ -35,7 +35,8 @@ power as follows:
   endpoint also reaches is listed as shared and is not scaled (0.036 mW,
   nearly all of it ahead of BIN). A cone is scaled with the toggle ratio at
   its boundary, which is the registers that feed it plus the registers that
-  it feeds. The BIN cone is fed by the context stage alone, so its activity does not change.
+  it feeds. The BIN cone is fed by the context stage alone, so its activity
+  does not change.
 - The select cells fed by the keys of lanes 6 and 7 are the forward cone of
   those key registers (415 cells, 0.247 mW). They are scaled with the toggles
   of the four keys of group 1 plus the group-1 comparator outputs (``beats``,
