@@ -1063,29 +1063,37 @@ minimum and its index are those of release 1.4, and only the group minimum
 registers of pass 1 differ inside the block.
 
 Only BIN is stopped. The choice rests on the power of release 1.4 (run
-release-1.4e at TT on the sustained workload), in which a lane register
-draws about 1.45 µW through its clock pin with the data still, and on the
-clock tree of that run. Pass 1 is half of the cycles in which the lane gates
-are open (97.65% of all cycles).
+release-1.4e at TT on the sustained workload) and on the clock tree of that
+run. The saving of each stage was predicted before any layout of the change
+(power-prediction-1.5 in the runs folder): the clock and tree power of a
+stage's registers halves when they stop in pass 1, which is half of the
+cycles in which the lane gates are open. The data and logic power of the
+later stages and of the select cells fed by the two lanes' keys scale with
+their toggles in an RTL simulation of both releases on the workload, because
+a held BIN register toggles once a node where the idle candidate of pass 1
+made it toggle twice.
 
-.. list-table:: Stopping lanes 6 and 7 in pass 1, by stage, predicted from release-1.4e
+.. list-table:: Stopping lanes 6 and 7 in pass 1, predicted from release-1.4e (mW)
    :header-rows: 1
 
    * - Stage
      - Registers in lanes 6 and 7
-     - Their power (mW)
-     - Clock power saved in pass 1 (mW)
+     - Clock and tree power
+     - Saving with BIN stopped
+     - Further saving if also stopped
      - What it takes in metal
    * - BIN
      - 114
-     - 0.244
-     - 0.083
+     - 0.323
+     - 0.203
+     -
      - the two lanes' own gates get a new enable, a cone of three spare
        gates (OAI21, NOR2, INV). No clock cell or sink moves.
    * - MUL1
      - 214
-     - 0.427
-     - 0.155
+     - 0.493
+     - 0.300
+     - 0.243
      - a spare ICGx2 ahead of the ten leaf buffers that drive only these
        lanes (196 sinks), with 18 sinks on three leaves shared with lanes 4
        and 5 left open, a second enable cone, and a named exception in the
@@ -1093,27 +1101,42 @@ are open (97.65% of all cycles).
        the MUL1 to MUL2 paths lose.
    * - MUL2
      - 84
-     - 0.198
-     - 0.061
+     - 0.239
+     - 0.173
+     - 0.116
      - as MUL1, with all 84 sinks on eight leaves of their own
    * - COST
      - 52
-     - 0.187
-     - 0.038
+     - 0.118
+     - 0.160
+     - 0.055
      - as MUL1, with 47 of the 52 sinks on four leaves of their own and 5
        on two leaves shared with lanes 4 and 5
+   * - Select cells fed by the keys of lanes 6 and 7
+     -
+     -
+     - 0.149
+     -
+     -
+   * - New enable gates
+     -
+     -
+     - -0.008
+     - -0.004 each
+     -
+   * - Total
+     - 464
+     - 1.172
+     - 0.977
+     - 0.414
+     -
 
-Stopping BIN also stops the data. In release 1.4 the BIN registers of lanes
-6 and 7 loaded the idle candidate (a zero rate and distortion, illegal) in
-pass 1 and the next node's candidate in pass 0, so every later stage of the
-two lanes toggled twice a node. Held, they toggle once. The two lanes'
-logic (about 0.36 mW each, a quarter of ``g_group[1]``'s 1.45 mW) and the
-data part of their MUL1, MUL2 and COST registers (0.31 mW together) lose
-that share, about half where the values are dense, so the change is
-predicted to save 0.083 mW of clock power and up to about 0.5 mW of data and
-logic power. The further stages would add at most 0.25 mW of clock power,
+Stopping BIN is predicted to save 0.98 mW, from 51.90 mW to about
+50.92 mW. Most of it is data and logic power, which the later stages lose
+without a gate of their own. Stopping them too would save another 0.41 mW,
 for an exception in the frozen tree, three spare clock gates and 30 to 45 ps
-on the MUL1 and MUL2 paths at a setup slack of +10.1 ps, and are not taken.
+on the MUL1 and MUL2 paths at a setup slack of +10.1 ps, so they are not
+taken.
 
 Input-port registers
 ~~~~~~~~~~~~~~~~~~~~
