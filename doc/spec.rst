@@ -1034,6 +1034,18 @@ about 25 ps from the mean, and the stage reports every branch left more than
 in neither mean, and a gate that drives only port registers aims 20 ps before
 the free registers.
 
+The balance leaves one clock pin close to the slew limit. In release-1.4e
+the clock check's worst clock-pin slew at TT is 56.3 ps, 3.7 ps under the
+limit of 60 ps, at the clock pin of lane 6's BIN gate
+(``g_group[1].g_lane[2].u_gate_bin``). That gate was 19.7 ps and then
+12.2 ps late in the first two passes and moved up twice, which left its pin
+on ``delaynet_15_clk``. That net's BUFx12f also clocks eight other gates
+spread over a box of 76 x 51 µm, and lane 6's gate lies 45 µm from the
+buffer at the net's far end, so its pin sees the net's slowest edge. The
+registers, which the sign-off judges, stay at 50.5 ps. A metal-only change
+leaves the tree as it is, so the clock check of each such change reports this
+pin again.
+
 In the first run of release 1.4 (release-1.4b) a gate was settled as soon as
 the steps of other gates carried its branch past the mean, without a step of
 its own. The select unit's output gate was settled that way and then took one
