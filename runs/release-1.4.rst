@@ -193,7 +193,8 @@ Before and after
      - worst gcell 98%, 4 above 90%
 
 The sign-off command counts 477 port registers in release-1.4e and 480 in
-release-1.4b. The difference was not traced.
+release-1.4b. The difference lies in the ends of the scan chains (see *Port
+registers* below).
 
 Stage table and routing
 -----------------------
@@ -490,3 +491,112 @@ of the project's own, the input-port hold cells. The first release run's
 ``--release`` verdict (commit b2be156 on release-1.4b's build) was SIGNOFF
 FAIL with 28 passed, on the port skew. The metal-only trial meco-2 on
 release-1.4e's database is recorded in runs/meco-2.rst.
+
+Port registers
+--------------
+
+The port-skew item of the clocks check counts 477 port registers in
+release-1.4e and 480 in release-1.4b, at every corner. Both sets were rebuilt
+from each run's own sign-off outputs for function mode, and nothing was timed
+again. The ``port_register`` rows of ``timing/func/SS/audit.tsv`` are written
+by the ``port_registers`` procedure of ``audit.tcl`` in the same folder. They
+hold the clock pin that captures each path from an input port other than the
+clock, and every startpoint in the fan-in of an output port with an output
+delay. That gives 479 distinct pins in release-1.4e and 482 in release-1.4b.
+The check counts only those that ``sta.tsv`` lists as ``sink`` rows, the
+registers whose clock arrival it reads. This leaves out the clock pins of
+``u_node_buffer.u_gate_port`` and ``u_select.u_gate_output``, whose enables
+come from ``node_valid`` and ``rst_n``, so the counts are exactly 477 and 480.
+The command's own counting code was not read, so this rule is inferred from
+the match. Measured from the mean arrival of the 5,120 ``sink`` rows of each
+corner, the same sets also give every corner's worst register and port skew
+as the command printed them (23.428 ps at SS in release-1.4e, 42.190 ps in
+release-1.4b), and in release-1.4b at SS the three registers over 42.085 ps
+(``u_select.result_fields[51]``, ``[68]`` and ``[77]``).
+
+.. list-table:: Port registers in function mode
+   :header-rows: 1
+
+   * - Registers
+     - release-1.4e
+     - release-1.4b
+   * - Capturing from an input port
+     - 315
+     - 317
+   * - Launching to an output port
+     - 168
+     - 168
+   * - On both sides
+     - 6
+     - 5
+   * - Port registers
+     - 477
+     - 480
+   * - Counted only through ``scan_in`` or ``scan_out``
+     - 12
+     - 15
+
+The two sets share 465 registers and differ only at the ends of the scan
+chains. In function mode ``scan_en`` is held at 0, but the setup check at
+each flop's SI pin is still timed, so the first flop of chain i captures from
+``scan_in[i]`` and its last flop launches to ``scan_out[i]``. The tree stage
+orders each chain by clock branch, the latest branch at the fast corner
+first, and then from the flop nearest to the chain's current end. The mended
+balance of release-1.4e moved the branches' arrivals, and
+``reports/4_1_scan_order.txt`` of the two builds ranks them differently (chain
+0 starts on the free registers at 149.5 ps instead of
+``u_param.u_gate_param`` at 149.6 ps). Fifteen of the 16 chain ends changed.
+In release-1.4e, four chain ends are port registers through a functional port
+anyway (``u_luma_map.port_data[1]`` and ``[9]``, ``u_node_buffer.port_data[186]``
+and ``u_select.result_fields[39]``), so only 12 are added by the scan ports,
+against 15 in release-1.4b, where only ``u_select.result_fields[39]`` is.
+None of these registers is among the three that failed release-1.4b.
+
+.. list-table:: Chain ends, in bold where only the scan port makes them port registers
+   :header-rows: 1
+
+   * - Chain
+     - First flop, release-1.4e
+     - First flop, release-1.4b
+     - Last flop, release-1.4e
+     - Last flop, release-1.4b
+   * - 0
+     - ``u_luma_map.port_data[1]``
+     - **u_param.lambda[0]**
+     - ``u_node_buffer.port_data[186]``
+     - **u_param.context_costs[104]**
+   * - 1
+     - **u_param.ctu_y[2]**
+     - **g_group[0].g_lane[1].u_lane.distortion_multiply_1[5]**
+     - **u_context.neighbour_distortion[163]**
+     - **u_param.context_costs[42]**
+   * - 2
+     - **u_param.room_y[5]**
+     - **g_group[0].g_lane[3].u_lane.distortion_bin[22]**
+     - **u_context.neighbour_distortion[32]**
+     - **u_param.context_costs[201]**
+   * - 3
+     - ``u_luma_map.port_data[9]``
+     - **g_group[0].g_lane[3].u_lane.distortion_bin[23]**
+     - **u_param.context_costs[321]**
+     - **u_param.context_costs[576]**
+   * - 4
+     - **g_group[1].g_lane[1].u_lane.legal_bin**
+     - **g_group[0].g_lane[3].u_lane.legal_bin**
+     - **g_group[0].g_lane[0].u_lane.distortion_multiply_1[3]**
+     - **g_group[0].g_lane[1].u_lane.rate[10]**
+   * - 5
+     - **g_group[0].g_lane[1].u_lane.rate_cost[7]**
+     - **u_context.node_dm[6]**
+     - **g_group[0].g_lane[3].u_lane.legal_multiply_1**
+     - **g_group[0].g_lane[1].u_lane.legal_bin**
+   * - 6
+     - **g_group[0].g_lane[0].u_lane.lambda_bin[9]**
+     - **g_group[0].g_lane[3].u_lane.lambda_bin[16]**
+     - **g_group[0].g_lane[2].u_lane.rate[1]**
+     - **g_group[1].g_lane[1].u_lane.product[39]**
+   * - 7
+     - ``u_select.result_fields[39]``
+     - ``u_select.result_fields[39]``
+     - **g_group[0].g_lane[3].u_lane.product[45]**
+     - **g_group[1].g_lane[1].u_lane.product[9]**

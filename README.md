@@ -156,8 +156,10 @@ outline of growth 1.197 and read 52.09% utilization, under the floor of
   to 20 ps from their targets at the tree stage and set most of the skew
   (59.5 ps in the clock check). The clock check's worst clock-pin slew at TT
   is 56.3 ps, on a clock gate that the balance moved two levels up.
-- The sign-off command counts 477 port registers in release 1.4 and 480 in
-  the first release run; the difference was not traced.
+- The port-skew check also holds the first and last flop of every scan chain,
+  which function mode times from `scan_in` and to `scan_out`. These change
+  with the chain order by clock branch, so the sign-off command counts 477
+  port registers in release 1.4 and 480 in the first release run.
 - The power and the static drop rest on the SRAMs' typical-only views, whose
   clock pins draw 20.5 mW beyond the power that the specification assigns.
 - The timing models leave out the derates and the clock uncertainty of the
