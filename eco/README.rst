@@ -18,7 +18,10 @@ section *Spare cells*). Release 1.2 has none, so a change to it can only move
 pins between existing nets. ``eco/meco-1.txt`` is a change on release 1.3
 that takes one spare buffer. Release 1.4 has the same 82 clusters, and
 ``eco/meco-2.txt`` is a change on it that puts sixteen spare buffers ahead of
-its thinnest hold endpoints. The ECO configuration freezes the release's
+its thinnest hold endpoints. ``eco/meco-3.txt`` is the change of release 1.5,
+a change of the RTL: lanes 6 and 7 stop their BIN registers in pass 1, and
+three spare gates on release 1.4 build the new enable of their two clock
+gates. The ECO configuration freezes the release's
 clock tree, so a change that touches the tree must name its cells under
 ``except`` in the frozen table of ``signoff/cabourg_cre_meco.toml``, with the
 reason.
@@ -38,6 +41,43 @@ settings, and is committed as written. The target fails when the database or
 the SPEF is missing, when no spare buffer exists and when no endpoint lies
 under the threshold; the first and the last were each run once on such an
 input and failed.
+
+A change of the function starts from the RTL. You change the RTL, let the
+flow synthesize it (``make synth``) and write the change file with::
+
+    make meco-function-change MECO=meco-3 MECO_BASE=... MECO_PLATFORM=...
+
+``scripts/meco_function_change.py`` reads the Liberty of the platform files,
+the release's synthesized netlist (``1_2_yosys.v`` in ``MECO_BASE``), the
+new one (``MECO_NEW_NETLIST``, by default this checkout's) and the release's
+``6_final.odb``. It evaluates every register, clock-gate and macro input and
+every output port of both netlists on 2,048 random patterns, with the same
+value on every register output, macro output and input port of the same
+name, and takes each endpoint whose value differs. The endpoint's cone in the
+new netlist, back to register outputs and ports, becomes a truth table of at
+most eight leaves, which ABC maps onto the spare kinds (INV, NAND2, NOR2,
+AOI21, OAI21 and XOR2), and the mapping is checked against the table.
+Endpoints with the same function share one cone when they lie within the
+reach of each other. Each gate takes the free spare of its kind nearest its
+load, within ``MECO_FUNCTION_REACH`` µm (20). Each leaf is taken from the copy
+of the register's net, through the layout's buffers and inverters, that lies
+nearest the spare, and an inverter of a leaf is dropped where an inverted
+copy exists. The file names the endpoints, the function and its leaves, and
+the distance of every spare to its load and of every input net.
+
+The generator fails when a file is missing, when an endpoint exists in only
+one netlist (a register added or removed, which spares cannot follow), when
+no endpoint differs, when a cone has more than eight leaves or starts at a
+register the release lacks, and when no free spare of a kind lies within
+reach. The missing netlist and a reach of 0.5 µm were each run once on
+release-1.4e and failed::
+
+    meco_function_change: FAIL /tmp/none.v is missing
+    meco_function_change: FAIL the nearest free oai21 spare, spare_c18_oai21, stands 9.2 um from (36.2, 27.7), beyond the reach of 0.5 um
+
+A change of the function also needs the new synthesized netlist in the
+change's results folder, because sign-off proves the layout against it:
+give it to ``make meco`` as ``MECO_SYNTH``.
 
 Change files
 ------------
@@ -126,6 +166,9 @@ You run a change with::
    * - ``MECO_CLONES``
      - Clone list of the release, read by the views
      - ``reports/4_2_clones.txt`` beside ``MECO_BASE``
+   * - ``MECO_SYNTH``
+     - Synthesized netlist that sign-off proves the layout against
+     - ``1_2_yosys.v`` in ``MECO_BASE``
    * - ``THREADS``, ``SIGNOFF_JOBS``
      - OpenROAD threads and sign-off jobs
      - 8 and 4
@@ -172,6 +215,12 @@ The target runs these steps:
           the stage table and the clone table are written from the new
           layout, and the view check finds them consistent with the
           netlist's ports
+      * - ``hold-causes``
+        - the hold buffers of the new layout are sorted by the cause of
+          their paths at the fast corner
+      * - ``power-causes``
+        - the sign-off's power of the change splits by class, unit, clock
+          gate and SRAM port, and the total is within the power target
 
 The first step runs again only when the change file, the release database,
 the platform files, the stage's scripts or the routing and fill settings
@@ -216,17 +265,18 @@ Sign-off
 ``signoff/cabourg_cre_meco.toml`` includes the main configuration, so the
 limits, modes, macros and goals are those of the block. Its ``[frozen]``
 table compares the new layout with the release's ``6_final.odb`` and keeps
-the logic, base layers, placement, pins, pin order, outline and clock tree.
+the base layers, placement, pins, pin order, outline and clock tree. It does
+not keep the logic, because a change of the function gives the netlist new
+gates and connections. ``equiv`` proves the layout against ``MECO_SYNTH``
+and ``rtl`` against the checkout's RTL instead.
 It also holds V7, M8, V8 and M9, which carry only the power grid, so wires
 and vias may change on M1 to M7 only. Its own goals hold the added, removed,
 resized and moved cells at zero and record the number of rerouted nets.
 
 The clock tree is kept because a change of logic leaves it alone. A change
 that clocks a spare flop or clock gate adds a sink to the tree and needs its
-own configuration without ``clock_tree``, with the reason. Equivalence is
-proved against the release's synthesized netlist, so a change that alters the
-function fails ``equiv`` until the netlist of the changed RTL takes its place
-in the results folder.
+own configuration without ``clock_tree``, with the reason. A new enable on
+an existing clock gate, as in meco-3, moves no clock cell or sink.
 
 The ``record`` check compares the run's figures with the rows of
 ``cabourg_cre_meco`` in ``runs/signoff.csv``. The first run of a change
@@ -284,3 +334,24 @@ the rerouted nets only, so it does not steer around crowded regions.
 
 OpenROAD reads a stage script while it runs it. Do not edit
 ``8_meco.tcl`` or ``6_final.tcl`` while a change is being built.
+
+Release 1.5
+-----------
+
+Release 1.5 is meco-3 on release 1.4, and it is built from a clean checkout
+with::
+
+    make release
+
+The target extracts release 1.4's commit (``RELEASE_BASE_COMMIT``, ca6181d)
+from the repository's history into ``build/release-base`` and builds it to
+GDS there with release 1.4's own flow at its thread count (8). The base
+layers of that GDS must match the digest of run release-1.4e in
+``eco/release-1.4-base-layers.txt`` (``make base-layer-digest``). The target
+then synthesizes this checkout's RTL, writes the change file again from the
+rebuilt base and stops unless it equals ``eco/meco-3.txt``. ``make meco``
+builds the change with the new synthesized netlist as ``MECO_SYNTH``, signs it
+off and runs the own checks, and the last step is the sign-off's release run
+of the change into ``build/signoff/release``. The base takes about 70
+minutes at 8 threads, which is most of the run.
+
