@@ -26,6 +26,7 @@ OTHER_LAYERS = {"TEXT": "annotation text, not a mask layer"}
 # and the GDS writer gives it the next free number, 31/0 in this flow. It is accepted only in the top cell.
 UNMAPPED_LAYERS = {(31, 0): "placement blockages of the DEF, not a mask layer"}
 
+program = "check_base_layers"
 report_lines = []
 failures = []
 
@@ -35,14 +36,18 @@ def say(line):
     report_lines.append(line)
 
 
+def note(text):
+    say(f"{program}: {text}")
+
+
 def fail(message):
-    say(f"check_base_layers: FAIL {message}")
+    note(f"FAIL {message}")
     failures.append(message)
 
 
 def finish(report, started):
     verdict = "FAIL" if failures else "PASS"
-    say(f"check_base_layers: {verdict} after {time.time() - started:.0f} s")
+    note(f"{verdict} after {time.time() - started:.0f} s")
     if report:
         with open(report, "w") as handle:
             handle.write("\n".join(report_lines) + "\n")
@@ -149,21 +154,23 @@ def classify_map(kit_map):
             fail(f"layer {name} of the kit's map is neither a base, a metal nor a listed layer")
 
 
-def read_layout(path, role):
+def read_layout(path, role, top_name):
     if not os.path.isfile(path):
         raise ValueError(f"{role} {path} is missing")
     if os.path.getsize(path) == 0:
         raise ValueError(f"{role} {path} is empty")
-    say(f"check_base_layers: reading {role} {path}")
+    note(f"reading {role} {path}")
     began = time.time()
     layout = db.Layout()
     try:
         layout.read(path)
     except RuntimeError as error:
         raise ValueError(f"{role} {path} can't be read: {error}")
-    say(f"check_base_layers: {role} read in {time.time() - began:.1f} s, {layout.cells()} cells, "
-        f"database unit {layout.dbu} um")
-    return layout
+    note(f"{role} read in {time.time() - began:.1f} s, {layout.cells()} cells, database unit {layout.dbu} um")
+    top = layout.cell(top_name)
+    if top is None:
+        raise ValueError(f"{role} {path} has no cell {top_name}")
+    return layout, top
 
 
 def layers_with_shapes(layout):
@@ -191,6 +198,57 @@ def text_keys(layout, top, number):
     return keys
 
 
+def add_map_arguments(parser):
+    parser.add_argument("--top", default="cabourg_cre")
+    parser.add_argument("--report", help="copy of the printed lines")
+    parser.add_argument("--layer-map",
+                        default=default_path("PDK_ROOT", "asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap"))
+    parser.add_argument("--layer-properties",
+                        default=default_path("FLOW_HOME", "platforms/asap7/KLayout/asap7.lyp"))
+    parser.add_argument("--tech", default=default_path("FLOW_HOME", "platforms/asap7/KLayout/asap7.lyt"))
+    parser.add_argument("--threads", type=int, default=2)
+
+
+def read_maps(args, started):
+    """Kit map, platform properties, LEF/DEF map and base layers, or the end of the run"""
+    try:
+        kit_map = read_kit_map(args.layer_map)
+        properties = read_layer_properties(args.layer_properties)
+        stream_map = read_stream_map(args.tech)
+    except ValueError as error:
+        fail(str(error))
+        finish(args.report, started)
+    note(f"kit layer map {args.layer_map}, {len(kit_map)} layers")
+    note(f"platform layer properties {args.layer_properties}, {len(properties)} layers")
+    note(f"platform LEF/DEF layer map {args.tech}, {len(stream_map)} layers")
+    classify_map(kit_map)
+    base = base_entries(kit_map, properties)
+    note(f"{len(base)} base layers, because {BASE_REASON}")
+    if failures:
+        finish(args.report, started)
+    return kit_map, properties, stream_map, base
+
+
+def note_empty_cells(role, layout, top):
+    empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
+    if empty:
+        note(f"note: {role} cells without shapes, so nothing under them is compared: " + ", ".join(empty))
+
+
+def hold_to_maps(role, layout, top, known):
+    """Fail a layer with shapes that no map names, except the DEF's placement blockages in the top cell"""
+    for number in sorted(layers_with_shapes(layout)):
+        if number in known:
+            continue
+        label = f"{number[0]}/{number[1]}"
+        if number in UNMAPPED_LAYERS and only_in_top(layout, top, number):
+            note(f"{role} layer {label} is not in the maps and is not compared: {UNMAPPED_LAYERS[number]}")
+        elif number in UNMAPPED_LAYERS:
+            fail(f"{role} layer {label} has shapes in cells below {top.name}")
+        else:
+            fail(f"{role} layer {label} has shapes and is not in the maps")
+
+
 def deep_region(layout, top, number, store):
     index = layout.find_layer(*number)
     if index is None:
@@ -202,43 +260,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="GDS of the release")
     parser.add_argument("--candidate", required=True, help="GDS after the metal-only change")
-    parser.add_argument("--top", default="cabourg_cre")
-    parser.add_argument("--report", help="copy of the printed lines")
-    parser.add_argument("--layer-map",
-                        default=default_path("PDK_ROOT", "asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap"))
-    parser.add_argument("--layer-properties",
-                        default=default_path("FLOW_HOME", "platforms/asap7/KLayout/asap7.lyp"))
-    parser.add_argument("--tech", default=default_path("FLOW_HOME", "platforms/asap7/KLayout/asap7.lyt"))
-    parser.add_argument("--threads", type=int, default=2)
+    add_map_arguments(parser)
     args = parser.parse_args()
     started = time.time()
 
     # Read the layer maps
-    try:
-        kit_map = read_kit_map(args.layer_map)
-        properties = read_layer_properties(args.layer_properties)
-        stream_map = read_stream_map(args.tech)
-    except ValueError as error:
-        fail(str(error))
-        finish(args.report, started)
-    say(f"check_base_layers: kit layer map {args.layer_map}, {len(kit_map)} layers")
-    say(f"check_base_layers: platform layer properties {args.layer_properties}, {len(properties)} layers")
-    say(f"check_base_layers: platform LEF/DEF layer map {args.tech}, {len(stream_map)} layers")
-    classify_map(kit_map)
-    base = base_entries(kit_map, properties)
-    say(f"check_base_layers: {len(base)} base layers, because {BASE_REASON}")
-    if failures:
-        finish(args.report, started)
+    kit_map, properties, stream_map, base = read_maps(args, started)
 
     # Read both layouts
     layouts = {}
     tops = {}
     try:
         for role, path in (("reference", args.reference), ("candidate", args.candidate)):
-            layouts[role] = read_layout(path, role)
-            tops[role] = layouts[role].cell(args.top)
-            if tops[role] is None:
-                raise ValueError(f"{role} {path} has no cell {args.top}")
+            layouts[role], tops[role] = read_layout(path, role, args.top)
     except ValueError as error:
         fail(str(error))
         finish(args.report, started)
@@ -249,30 +283,15 @@ def main():
 
     # Note the empty cells, such as the SRAM models
     for role in ("reference", "candidate"):
-        layout, top = layouts[role], tops[role]
-        empty = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
-        if empty:
-            say(f"check_base_layers: note: {role} cells without shapes, so nothing under them is compared: "
-                + ", ".join(empty))
+        note_empty_cells(role, layouts[role], tops[role])
 
     # Hold every layer with shapes to the maps
     known = set(kit_map) | set(properties) | set(stream_map)
     for role in ("reference", "candidate"):
-        layout, top = layouts[role], tops[role]
-        for number in sorted(layers_with_shapes(layout)):
-            if number in known:
-                continue
-            label = f"{number[0]}/{number[1]}"
-            if number in UNMAPPED_LAYERS and only_in_top(layout, top, number):
-                say(f"check_base_layers: {role} layer {label} is not in the maps and is not compared: "
-                    f"{UNMAPPED_LAYERS[number]}")
-            elif number in UNMAPPED_LAYERS:
-                fail(f"{role} layer {label} has shapes in cells below {args.top}")
-            else:
-                fail(f"{role} layer {label} has shapes and is not in the maps")
+        hold_to_maps(role, layouts[role], tops[role], known)
 
     # Compare each base layer
-    say(f"check_base_layers: comparing base layers of {args.top} in deep mode on {args.threads} threads")
+    note(f"comparing base layers of {args.top} in deep mode on {args.threads} threads")
     store = db.DeepShapeStore()
     store.threads = args.threads
     say(f"{'layer':20} {'gds':>7} {'reference':>10} {'candidate':>10}  result")
@@ -317,7 +336,7 @@ def main():
             left_out.append(f"{name_purpose[0]} {name_purpose[1]} {number[0]}/{number[1]}")
         elif number in stream_map:
             left_out.append(f"{stream_map[number]} {number[0]}/{number[1]}")
-    say("check_base_layers: not compared, metal, via and flow layers: " + ", ".join(left_out))
+    note("not compared, metal, via and flow layers: " + ", ".join(left_out))
     finish(args.report, started)
 
 
