@@ -7,7 +7,8 @@ BACKEND_PLATFORM := $(OBJECTS)/backend_platform.tcl
 CLOCK_CHECK := $(PROJECT_DIR)/scripts/clock_check.tcl
 
 .PHONY: cts route eco final gds clock-check routed-image floorplan-image congestion-map clock-tree vt-mix hold-causes \
-	power-causes test-power-causes test-backend-checks base-layer-check test-base-layer-check worst-paths
+	power-causes test-power-causes test-backend-checks base-layer-check test-base-layer-check \
+	base-layer-digest write-base-layer-digest test-base-layer-digest worst-paths
 
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_fill.odb
@@ -235,6 +236,27 @@ base-layer-check:
 # The base-layer check must fail a Vt swap and a cell moved by one site, and pass an added M3 rectangle
 test-base-layer-check:
 	PYTHON_EXE=$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/test_check_base_layers.sh $(BASE_GDS) $(BUILD)/base_layer_test
+
+# Base layers of a GDS against the committed digest of release 1.4
+# The digest stands in for release-1.4e's GDS, which is not kept with the repository.
+BASE_DIGEST ?= $(PROJECT_DIR)/eco/release-1.4-base-layers.txt
+BASE_DIGEST_GDS ?= $(RESULTS)/6_final.gds
+BASE_DIGEST_REPORT ?= $(REPORTS)/base_layer_digest.txt
+base-layer-digest:
+	@mkdir -p $(dir $(BASE_DIGEST_REPORT))
+	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/base_layer_digest.py check --gds $(BASE_DIGEST_GDS) --digest $(BASE_DIGEST) \
+		--top $(DESIGN) --threads 2 --report $(BASE_DIGEST_REPORT)
+
+write-base-layer-digest:
+	@[ -n "$(BASE_DIGEST_RUN)" ] || { echo "write-base-layer-digest: FAIL BASE_DIGEST_RUN must name the GDS's run"; exit 1; }
+	$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/base_layer_digest.py write --gds $(BASE_DIGEST_GDS) --digest $(BASE_DIGEST) \
+		--run $(BASE_DIGEST_RUN) --top $(DESIGN) --threads 2
+
+# The digest must pass a renamed and flattened cell and an added M3 rectangle, and fail a cell moved by one site
+# and an added Active rectangle
+test-base-layer-digest:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) $(PROJECT_DIR)/scripts/test_base_layer_digest.sh $(BASE_DIGEST_GDS) $(BASE_DIGEST) \
+		$(BUILD)/base_layer_digest_test
 
 # Hand-off views
 # The database and the netlist, SPEF, GDS and clone list of its build are taken as files, so this target
