@@ -259,6 +259,54 @@ built from the release's clone list, which ``MECO_CLONES`` names.
    * - ``build/signoff/NAME``
      - the sign-off run
 
+Base layers of release 1.4
+--------------------------
+
+Release 1.5 is a metal-only change on a rebuilt copy of release 1.4's
+layout, so the rebuilt layout must carry the base layers of run
+release-1.4e. Because that run's GDS is not kept with the repository,
+``eco/release-1.4-base-layers.txt`` holds a digest of its base layers,
+written by ``scripts/base_layer_digest.py``. It covers the same 33 layer and
+datatype pairs as the base-layer check. You hold a GDS to it with::
+
+    make base-layer-digest BASE_DIGEST_GDS=build/cabourg_cre/results/6_final.gds
+
+For each base layer, the script flattens the shapes into the top cell,
+merges them and takes a SHA-256 over the sorted polygons and texts. The
+file gives each layer's merged polygon count, text count and hash. The
+digest therefore does not depend on shape order, cell names or hierarchy,
+and it changes wherever an XOR with release-1.4e's GDS would find a
+difference. The check fails with the names of the layers that differ. It
+also fails on a missing GDS or digest file, a digest line that it cannot
+parse and a base layer that the digest does not list. On release-1.4e's GDS
+it takes about 90 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Effect
+   * - ``base-layer-digest``
+     - checks ``BASE_DIGEST_GDS`` against ``BASE_DIGEST``
+       (``eco/release-1.4-base-layers.txt``) and writes its lines to
+       ``reports/base_layer_digest.txt``
+   * - ``write-base-layer-digest``
+     - writes ``BASE_DIGEST`` from ``BASE_DIGEST_GDS``, with the run named
+       by ``BASE_DIGEST_RUN`` in its first line
+   * - ``test-base-layer-digest``
+     - must pass the release GDS, an added M3 rectangle, and a copy with a
+       renamed cell and a flattened instance, and must fail a cell moved by
+       one site, an added Active rectangle and a broken digest file
+
+On release-1.4e's GDS, the moved cell changed 15 of the 33 layers and the
+Active rectangle changed Active alone. The SRAM models have no shapes in the
+GDS, so their placement is not part of the digest and is held by the
+sign-off's frozen table instead. The hash depends on how KLayout writes a
+merged polygon, so the file records the KLayout version (0.30.12) and the
+check notes a different one. A change in that output can only show up as a
+difference, never hide one.
+
 Sign-off
 --------
 

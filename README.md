@@ -225,12 +225,16 @@ signs it off with `signoff/cabourg_cre_meco.toml` (*Cabourg-CRE metal-only
 ECOs*). `make meco-hold-change MECO=NAME` writes such a change file from the
 release's database: a spare buffer ahead of every hold endpoint at FF under
 `MECO_HOLD_BELOW` (3.2 ps), from the nearest free spare within 20 um.
+`make base-layer-digest BASE_DIGEST_GDS=...` holds a GDS to the committed
+digest of release-1.4e's base layers, `eco/release-1.4-base-layers.txt`,
+which the base of release 1.5 must match.
 
 Other targets: `make place`, `make report` (placed timing and the picture),
 `make stage-slack`, `make cases` (regenerates the vectors in tests/cases),
 `make test-formal` (each proof must fail on a broken copy),
 `make test-base-layer-check` (the base-layer check must fail a Vt swap and
-a moved cell). Results land in `build/`, which is not committed.
+a moved cell), `make test-base-layer-digest` (the digest check must fail a
+moved cell and an added Active shape). Results land in `build/`, which is not committed.
 
 | Folder | Contents |
 |---|---|
