@@ -256,6 +256,32 @@ def deep_region(layout, top, number, store):
     return db.Region(top.begin_shapes_rec(index), store)
 
 
+def compare_layer(layouts, tops, number, label, store, dbu):
+    """XOR and texts of one layer in both layouts, printed; the differences, or None if it can't be computed"""
+    began = time.time()
+    try:
+        regions = {role: deep_region(layouts[role], tops[role], number, store) for role in layouts}
+        counts = {role: regions[role].count() for role in regions}
+        difference = regions["reference"] ^ regions["candidate"]
+        area = difference.area() * dbu * dbu
+        empty = difference.is_empty()
+        texts = {role: text_keys(layouts[role], tops[role], number) for role in layouts}
+    except (RuntimeError, MemoryError):
+        return None
+    missing_texts = texts["reference"] - texts["candidate"]
+    extra_texts = texts["candidate"] - texts["reference"]
+    text_difference = sum(missing_texts.values()) + sum(extra_texts.values())
+    results = []
+    if not empty:
+        results.append(f"XOR {area:.6f} um2")
+    if text_difference:
+        results.append(f"{text_difference} texts differ")
+    shapes = {role: counts[role] + sum(texts[role].values()) for role in layouts}
+    say(f"{label:20} {number[0]:>3}/{number[1]:<3} {shapes['reference']:>10} "
+        f"{shapes['candidate']:>10}  {', '.join(results) or 'same'} ({time.time() - began:.1f} s)")
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reference", required=True, help="GDS of the release")
@@ -297,46 +323,32 @@ def main():
     say(f"{'layer':20} {'gds':>7} {'reference':>10} {'candidate':>10}  result")
     differing = 0
     for number, (name, purpose) in base.items():
-        began = time.time()
-        try:
-            regions = {role: deep_region(layouts[role], tops[role], number, store) for role in layouts}
-            counts = {role: regions[role].count() for role in regions}
-            difference = regions["reference"] ^ regions["candidate"]
-            area = difference.area() * dbu * dbu
-            empty = difference.is_empty()
-            texts = {role: text_keys(layouts[role], tops[role], number) for role in layouts}
-        except (RuntimeError, MemoryError) as error:
-            fail(f"{name} {purpose} {number[0]}/{number[1]}: XOR can't be computed: {error}")
-            continue
-        missing_texts = texts["reference"] - texts["candidate"]
-        extra_texts = texts["candidate"] - texts["reference"]
-        text_difference = sum(missing_texts.values()) + sum(extra_texts.values())
-        results = []
-        if not empty:
-            results.append(f"XOR {area:.6f} um2")
-        if text_difference:
-            results.append(f"{text_difference} texts differ")
-        shapes = {role: counts[role] + sum(texts[role].values()) for role in layouts}
-        say(f"{name + ' ' + purpose:20} {number[0]:>3}/{number[1]:<3} {shapes['reference']:>10} "
-            f"{shapes['candidate']:>10}  {', '.join(results) or 'same'} ({time.time() - began:.1f} s)")
-        if results:
+        results = compare_layer(layouts, tops, number, f"{name} {purpose}", store, dbu)
+        if results is None:
+            fail(f"{name} {purpose} {number[0]}/{number[1]}: XOR can't be computed")
+        elif results:
             differing += 1
     if differing:
         fail(f"{differing} of {len(base)} base layers differ")
 
-    # List what was left out
+    # Compare the metal, via and flow layers too, to name the masks that the change made anew
     present = layers_with_shapes(layouts["reference"]) | layers_with_shapes(layouts["candidate"])
-    left_out = []
+    note("metal, via and flow layers, compared to name the changed masks and not judged:")
+    changed = []
     for number in sorted(present - set(base)):
         name_purpose = kit_map.get(number) or properties.get(number)
-        if name_purpose and name_purpose[0] in OTHER_LAYERS:
-            left_out.append(f"{name_purpose[0]} {name_purpose[1]} {number[0]}/{number[1]} "
-                            f"({OTHER_LAYERS[name_purpose[0]]})")
-        elif name_purpose:
-            left_out.append(f"{name_purpose[0]} {name_purpose[1]} {number[0]}/{number[1]}")
+        if name_purpose:
+            label = f"{name_purpose[0]} {name_purpose[1]}"
         elif number in stream_map:
-            left_out.append(f"{stream_map[number]} {number[0]}/{number[1]}")
-    note("not compared, metal, via and flow layers: " + ", ".join(left_out))
+            label = stream_map[number]
+        else:
+            continue
+        results = compare_layer(layouts, tops, number, label, store, dbu)
+        if results is None:
+            fail(f"{label} {number[0]}/{number[1]}: XOR can't be computed")
+        elif results:
+            changed.append(f"{label} {number[0]}/{number[1]}")
+    note(f"changed metal, via and flow layers: {', '.join(changed) or 'none'}")
     finish(args.report, started)
 
 
