@@ -117,12 +117,14 @@ routed-image:
 # Floorplan picture of the final database, cells coloured by unit
 # The database is not made a prerequisite, so this target never starts a flow stage.
 FLOORPLAN_DB ?= $(RESULTS)/6_final.odb
+FLOORPLAN_MARKED ?=
 floorplan-image:
 	@rm -f $(REPORTS)/6_final_floorplan.png
 	@[ -f $(FLOORPLAN_DB) ] || { echo "floorplan-image: FAIL $(FLOORPLAN_DB) is missing"; exit 1; }
 	@mkdir -p $(OBJECTS) $(REPORTS) $(LOGS)
 	@echo "== floorplan-image: $(FLOORPLAN_DB)"
-	env ODB=$(FLOORPLAN_DB) BOXES=$(OBJECTS)/6_final_boxes.txt $(OPENROAD) $(FLOW_DIR)/scripts/save_image.tcl \
+	env ODB=$(FLOORPLAN_DB) BOXES=$(OBJECTS)/6_final_boxes.txt MARKED=$(FLOORPLAN_MARKED) \
+		$(OPENROAD) $(FLOW_DIR)/scripts/save_image.tcl \
 		2>&1 | tee $(LOGS)/floorplan_image.log
 	$(KLAYOUT_PYTHON) $(FLOW_DIR)/scripts/render_layout.py --floorplan $(OBJECTS)/6_final_boxes.txt \
 		$(REPORTS)/6_final_floorplan.png

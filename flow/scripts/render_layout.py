@@ -27,6 +27,7 @@ ADDED_GROUPS = {
     "added_cell": (0x8c8c8c, "other added cells"),
     "spare_cell": (0x00c8f0, "spare cells"),
 }
+MARKED_COLOR = 0xd0008c
 CORE_COLOR = 0xf2f2f2
 MACRO_COLOR = 0x3c4650
 MACRO_PIN_COLOR = 0xf0a030
@@ -53,6 +54,7 @@ class Boxes:
         self.macro_pins = []
         self.pins = []
         self.straps = []
+        self.marked = []
         with open(path) as boxes:
             for line in boxes:
                 words = line.split()
@@ -73,6 +75,8 @@ class Boxes:
                     self.pins.append((*fields, box))
                 elif words[0] == "strap":
                     self.straps.append((*fields, box))
+                elif words[0] == "marked":
+                    self.marked.append(box)
         if self.die is None or not self.cells:
             sys.exit(f"render_layout: FAIL {path} holds no die or no cells")
         print(f"render_layout: {len(self.cells)} cells, {len(self.macros)} macros, {len(self.pins)} pin shapes")
@@ -300,6 +304,15 @@ def draw_floorplan(boxes, image_path):
     draw_straps(canvas, boxes)
     draw_macros(canvas, boxes)
     draw_pins(canvas, boxes)
+
+    # Ring the cells of a change, which are too small to see on their own
+    if boxes.marked:
+        fill = canvas.layer(MARKED_COLOR)
+        ring = canvas.layer(MARKED_COLOR, fill=False, width=3)
+        for box in boxes.marked:
+            fill.insert(box)
+            ring.insert(box.enlarged(2.5, 2.5))
+        added_entries.append((MARKED_COLOR, f"cells of the change ({len(boxes.marked)})"))
 
     # Frame the die and write the title and the scale
     canvas.layer(INK, fill=False, width=2).insert(die)

@@ -41,6 +41,21 @@ foreach inst $insts {
   write_box $out "cell $kind $cell_group" [$inst getBBox]
 }
 
+# Mark the spares that a change file takes
+if {[info exists ::env(MARKED)] && $::env(MARKED) ne ""} {
+  set change [open $::env(MARKED)]
+  foreach line [split [read $change] "\n"] {
+    if {[lindex $line 0] eq "spare"} {
+      set inst [$block findInst [lindex $line 1]]
+      if {$inst eq "NULL"} {
+        error "[lindex $line 1] of $::env(MARKED) is not in the database"
+      }
+      write_box $out "marked [$inst getName]" [$inst getBBox]
+    }
+  }
+  close $change
+}
+
 # Write the pins and the straps
 foreach bterm [$block getBTerms] {
   set role signal
