@@ -14,7 +14,9 @@ from collections import defaultdict
 
 from openroad import Design, Tech
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_chains import TOKEN, read_instance  # noqa: E402
+
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
 
@@ -119,6 +121,8 @@ class Netlist:
     def bits(self, tokens, position):
         """Nets of one connection, most significant first"""
         token = tokens[position]
+        if token == ")":
+            return [], position
         if token == "{":
             nets = []
             position += 1
@@ -143,7 +147,6 @@ class Netlist:
         while tokens[position + 1] != top:
             position = tokens.index("module", position + 1)
         position = tokens.index(";", position) + 1
-        widths = {}
         while tokens[position] != "endmodule":
             token = tokens[position]
             if token in ("input", "output", "wire"):
@@ -157,34 +160,13 @@ class Netlist:
                     if token == "wire":
                         continue
                     bits = [name] if high is None else [f"{name}[{bit}]" for bit in range(min(low, high), max(low, high) + 1)]
-                    widths[name] = len(bits)
                     (self.inputs if token == "input" else self.outputs).extend(bits)
                 position = end + 1
                 continue
             if token == "assign":
                 fail(f"{self.path} has an assign statement, which this reader does not take")
-            master, name = token, tokens[position + 1]
-            position += 2
-            if tokens[position] != "(":
-                fail(f"cannot read the instance {name} of {self.path}")
-            position += 1
-            pins = {}
-            while tokens[position] != ")":
-                if tokens[position] == ",":
-                    position += 1
-                    continue
-                if tokens[position] != ".":
-                    fail(f"cannot read a pin of {name} in {self.path}")
-                pin = tokens[position + 1]
-                if tokens[position + 3] == ")":
-                    pins[pin] = []
-                    position += 4
-                    continue
-                nets, position = self.bits(tokens, position + 3)
-                pins[pin] = nets
-                position += 1
+            master, name, pins, position = read_instance(tokens, position, self.bits)
             self.instances[name] = (master, pins)
-            position += 2
 
     def index(self):
         self.driver = {}

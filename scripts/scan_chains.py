@@ -27,6 +27,31 @@ def tokenize(text):
         yield token
 
 
+def read_instance(tokens, position, expression):
+    """Master, name and pin connections of the cell instance at a position, and the position after it"""
+    master = tokens[position]
+    name = tokens[position + 1]
+    if tokens[position + 2] != "(":
+        fail(f"unexpected text near {master} {name}")
+    position += 3
+    pins = {}
+    while tokens[position] != ")":
+        if tokens[position] == ",":
+            position += 1
+            continue
+        if tokens[position] != ".":
+            fail(f"{name}: connections by order are not supported")
+        pin = tokens[position + 1]
+        pins[pin], position = expression(tokens, position + 3)
+        if tokens[position] != ")":
+            fail(f"{name}: cannot read the connection of pin {pin}")
+        position += 1
+    position += 1
+    if tokens[position] != ";":
+        fail(f"{name}: missing semicolon")
+    return master, name, pins, position + 1
+
+
 class Netlist:
     def __init__(self, path, top):
         self.cells = {}
@@ -128,29 +153,8 @@ class Netlist:
                 continue
 
             # Read one cell instance
-            master = token
-            name = tokens[position + 1]
-            if tokens[position + 2] != "(":
-                fail(f"unexpected text near {master} {name}")
-            position += 3
-            pins = {}
-            while tokens[position] != ")":
-                if tokens[position] == ",":
-                    position += 1
-                    continue
-                if tokens[position] != ".":
-                    fail(f"{name}: connections by order are not supported")
-                pin = tokens[position + 1]
-                net, position = self.expression(tokens, position + 3)
-                if tokens[position] != ")":
-                    fail(f"{name}: cannot read the connection of pin {pin}")
-                position += 1
-                if net:
-                    pins[pin] = net
-            position += 1
-            if tokens[position] != ";":
-                fail(f"{name}: missing semicolon")
-            position += 1
+            master, name, pins, position = read_instance(tokens, position, self.expression)
+            pins = {pin: net for pin, net in pins.items() if net}
             if name in self.cells:
                 fail(f"instance {name} appears twice")
             self.cells[name] = (master, pins)
