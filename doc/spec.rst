@@ -1071,8 +1071,8 @@ only with a strictly lower key, so the repeated key can never be taken. It
 also never hides a candidate of pass 1 that could win, because any key that
 it beats in its group's minimum is at least the running minimum as well. An
 idle candidate therefore never becomes legal in the result, the running
-minimum and its index are those of release 1.4, and only the group minimum
-registers of pass 1 differ inside the block.
+minimum and its index are those of release 1.4. Inside the block only the
+pass-1 values of lanes 6 and 7 and of group 1's minimum registers differ.
 
 Only BIN is stopped. The choice rests on the power of release 1.4 (run
 release-1.4e at TT on the sustained workload) and on the clock tree of that
