@@ -482,7 +482,8 @@ Three records read a finished run rather than make one: hold-causes.rst counts
 the hold cells of release-1.0 and release-1.1 by cause, power-causes.rst
 splits the power of release-1.1 by cause, with the saving predicted for each
 SRAM port before the port gates were built, and power-prediction-1.5.rst
-predicts from release-1.4e what stopping lanes 6 and 7 in pass 1 saves.
+predicts from release-1.4e what stopping lanes 6 and 7 in pass 1 saves and
+measures it on trial t16.
 
 runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
 it from the final database of release-1.4 (run release-1.4e,

@@ -7,8 +7,9 @@ registers of those two lanes in that pass, so they hold the candidate of
 pass 0. MUL1, MUL2 and COST stay on the group's shared gates and compute the
 same key again. This record predicts what that change saves at TT on the
 sustained workload, and what stopping each later stage as well would add,
-against release-1.4e (51.901 mW). No layout of 557b39e has been run, so every
-saving below is a prediction.
+against release-1.4e (51.901 mW). It was made before any layout of 557b39e.
+The last section compares it with trial t16, which made the change on
+release-1.4e's own database.
 
 How the prediction is made
 --------------------------
@@ -248,4 +249,176 @@ Limits of the method
 - The layout of the change will move placement, repair and hold cells, which
   this prediction does not cover. Only TT and the workload were used, and the
   SRAM figures of the total are the estimates of the specification.
-- The prediction has not been checked against a layout of 557b39e.
+- The prediction has been checked on trial t16 only, not on the release run.
+
+Measured on trial t16
+---------------------
+
+Trial t16 made the change as meco-3 on release-1.4e's database. The enable
+of both BIN gates comes from one net, built on three spare cells
+(``spare_c18_oai21``, ``spare_c18_nor2`` and ``spare_c18_inv``). Its sign-off
+run reports 50.812 mW against 51.901 mW for release-1.4e, at TT on the same
+workload.
+
+The options ``--measured`` and ``--measured-netlist`` take the power of both
+runs cell by cell, with the partition of the prediction. The partition is
+found once, on the release's netlist and labels, and then applied to both
+power tables by instance name. Both runs list the same 80,624 instances. A
+tree cell counts toward a stage with the share of its registers in that stage,
+and a gate with its switching power alone. What is left of every cell goes to
+the rest of the block, grouped by unit. Two groups are kept apart: the spare
+cells that the change connected, which form the enable gates row, and the
+cells whose loads the change moved. The SRAM power of the specification is
+then added as the sign-off adds it, and the script fails unless both totals
+match the sign-off reports to 1 µW. Run it with::
+
+    scripts/lane_stop_prediction.py \
+        --instances <release-1.4e build>/signoff/full/power/instances.tsv \
+        --netlist <release-1.4e build>/cabourg_cre/results/6_final.v \
+        --labels <release-1.4e build>/cabourg_cre/objects/power_labels.tsv \
+        --activity <release-1.4e build>/signoff/full/activity/activity.tcl \
+        --old build/lane_toggles/ca6181d/toggles.txt --new build/lane_toggles/557b39e/toggles.txt \
+        --measured <t16 build>/signoff/meco-3/power/instances.tsv \
+        --measured-netlist <t16 layout>/meco/meco-3/results/6_final.v
+
+The toggles were made again with ``scripts/lane_toggles.sh`` as above. The
+prediction came out unchanged at 0.9765 mW, and the script ends with::
+
+    lane_stop_prediction: parts add up to 51.901 mW, as the sign-off of .../signoff/full/power/instances.tsv reports
+    lane_stop_prediction: parts add up to 50.812 mW, as the sign-off of .../signoff/meco-3/power/instances.tsv reports
+
+.. list-table:: Measured against predicted saving, release-1.4e against trial t16 meco-3, TT, workload (mW)
+   :header-rows: 1
+
+   * - Part
+     - Release-1.4e
+     - Trial t16
+     - Measured saving
+     - Predicted saving
+     - Measured / predicted
+   * - BIN
+     - 0.5027
+     - 0.3092
+     - 0.1935
+     - 0.2032
+     - 0.95
+   * - MUL1
+     - 1.0094
+     - 0.6938
+     - 0.3155
+     - 0.2997
+     - 1.05
+   * - MUL2
+     - 0.5379
+     - 0.3587
+     - 0.1792
+     - 0.1727
+     - 1.04
+   * - COST
+     - 0.3431
+     - 0.1822
+     - 0.1609
+     - 0.1597
+     - 1.01
+   * - Select cells fed by keys 6 and 7
+     - 0.2467
+     - 0.0755
+     - 0.1712
+     - 0.1491
+     - 1.15
+   * - Enable gates
+     - 0.0000
+     - 0.0018
+     - −0.0018
+     - −0.0080
+     - 0.22
+   * - Lanes 6 and 7, select cells and enable
+     - 2.6397
+     - 1.6212
+     - 1.0185
+     - 0.9765
+     - 1.04
+   * - Rest of ``u_select``
+     - 2.3674
+     - 2.2993
+     - 0.0681
+     - 0
+     -
+   * - Clock tree outside the lane trees
+     - 3.5115
+     - 3.5122
+     - −0.0007
+     - 0
+     -
+   * - Cells whose loads the change moved
+     - 0.0062
+     - 0.0070
+     - −0.0008
+     - 0
+     -
+   * - Other units, spare cells and SRAM
+     - 43.3761
+     - 43.3721
+     - 0.0040
+     - 0
+     -
+   * - Block
+     - 51.9010
+     - 50.8117
+     - 1.0893
+     - 0.9765
+     - 1.12
+
+Every stage lands within 5% of its prediction. The BIN tree saves 0.0762 mW,
+which is exactly half of its 0.1524 mW, so the stopped clock behaves as
+predicted. The rest of the saving by part is shown below.
+
+.. list-table:: Measured saving of each stage by part, trial t16 (mW)
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Tree
+     - Own cone
+     - Shared cone
+   * - BIN
+     - 0.1173
+     - 0.0762
+     - 0.0000
+     - 0.0000
+   * - MUL1
+     - 0.0710
+     - 0.0000
+     - 0.2443
+     - 0.0003
+   * - MUL2
+     - 0.0471
+     - 0.0000
+     - 0.1321
+     - 0.0000
+   * - COST
+     - 0.0873
+     - 0.0000
+     - 0.0737
+     - 0.0000
+
+Outside the lanes, only the rest of ``u_select`` moved by more than 0.02 mW.
+It saves 0.068 mW. Of that, 0.030 mW is in the ``g_group[1].minimum_key`` and
+``minimum_index`` registers and the rest is in the logic that they feed. The
+prediction does not count them, because the forward cone of the keys stops
+at the first registers. With that, the select unit saves 0.239 mW against
+0.149 mW predicted, and the block saves 12% more than predicted.
+
+The enable gates cost 1.8 µW instead of 8 µW, because one net of three spare
+cells enables both gates, where the prediction took four gates at 2 µW. The
+clock tree outside the lane trees rose by 0.7 µW, which includes the internal
+power of the two BIN gates. Besides the three spare cells, the change moved
+the loads of six cells. The spare tie cell lost six loads, and ``wire5305``,
+which drove the enable of three BIN gates, now drives one. Four drivers
+gained one load each, the inputs of the new enable. None was left without a
+load, and together the six rose by 0.8 µW. Every other unit moved by less
+than 2 µW.
+
+Only TT and the workload were measured, and the SRAM figures of both totals
+are the estimates of the specification. Trial t16 is not the release run of
+1.5, and that run has not been measured here.

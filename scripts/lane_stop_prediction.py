@@ -4,9 +4,11 @@
 import argparse
 import glob
 import gzip
+import json
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -187,6 +189,94 @@ def fan_out(start_nets, instances, loads, outputs):
     return cone
 
 
+# Registers reached through buffers alone from each clock tree cell of a gated tree
+def gated_trees(instances, labels, loads, outputs):
+    trees = {}
+    for name, (master, pins) in instances.items():
+        if labels.get(name, ("", "", ""))[1] != "clock_tree":
+            continue
+        below = []
+        queue = deque(net for pin, net in pins.items() if pin in outputs.get(master, ()))
+        while queue:
+            net = queue.popleft()
+            for load in loads.get(net, []):
+                load_master, load_pins = instances[load]
+                if is_register(load_master):
+                    below.append(load)
+                elif labels.get(load, ("", "", ""))[1] == "clock_tree" and not load_master.startswith("ICG"):
+                    queue.extend(n for p, n in load_pins.items() if p in outputs.get(load_master, ()))
+        if below and labels[below[0]][2] not in ("free", "none", ""):
+            trees[name] = below
+    return trees
+
+
+# Gates share only their switching, because their internal power follows the enable
+def tree_part(power, cell):
+    row = power.get(cell)
+    if row is None:
+        return 0.0
+    return row[2] if row[0].startswith("ICG") else row[1] + row[2]
+
+
+# Each cell's share in the parts of lanes 6 and 7, split as the prediction splits them
+def partition(registers, trees, reach, select_cone):
+    shares = []
+    stage_of = {}
+    for (_lane, stage), members in registers.items():
+        for name, _register, _index in members:
+            shares.append(((stage, "registers"), name, 1.0, "total"))
+            stage_of[name] = stage
+    for cell, below in trees.items():
+        counts = defaultdict(int)
+        for register in below:
+            if register in stage_of:
+                counts[stage_of[register]] += 1
+        for stage, count in counts.items():
+            shares.append(((stage, "tree"), cell, count / len(below), "tree"))
+    for cell, targets in reach.items():
+        lanes = [target for target in targets if target != "other"]
+        part = "shared cone" if "other" in targets else "cone"
+        for _lane, stage in lanes:
+            shares.append(((stage, part), cell, 1.0 / len(lanes), "total"))
+    for cell in select_cone:
+        shares.append((("select", ""), cell, 1.0, "total"))
+    return shares
+
+
+# Power of each part in one run, and what is left of each cell outside the parts
+def part_power(shares, power):
+    parts = defaultdict(float)
+    left = {name: row[4] for name, row in power.items()}
+    for part, cell, weight, kind in shares:
+        if cell not in power:
+            continue
+        value = weight * (tree_part(power, cell) if kind == "tree" else power[cell][4])
+        parts[part] += value
+        left[cell] -= value
+    for cell, value in left.items():
+        if value < -1e-9:
+            fail(f"{cell} is counted {-value:.6f} mW more than its power")
+    return parts, left
+
+
+# Loads of a cell's outputs
+def load_set(instances, loads, outputs, name):
+    master, pins = instances[name]
+    return sorted(load for pin, net in pins.items() if pin in outputs.get(master, ()) for load in loads.get(net, []))
+
+
+def report_total(instances_path):
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(instances_path))), "report.json")
+    if not os.path.exists(path):
+        fail(f"no sign-off report next to {instances_path}")
+    with open(path) as handle:
+        return json.load(handle)["figures"]["power_mw"]
+
+
+def ratio_text(measured, predicted):
+    return f"{measured / predicted:6.2f}" if abs(predicted) > 1e-9 else f"{'-':>6s}"
+
+
 # Toggles of every lane register bit, the enabled cycles by stage and pass, and the comparators
 def read_toggles(path):
     bits = {}
@@ -216,6 +306,124 @@ def read_toggles(path):
     return {"bits": bits, "stages": stages, "compare": compare, "cycles": cycles}
 
 
+# Power of the same parts in the release run and the changed run, cell by cell
+def measure(args, shares, predicted, power, labels, instances, loads, outputs):
+    measured = read_instances(args.measured)
+    if set(measured) != set(power):
+        fail(f"{args.measured} and {args.instances} list different instances")
+    changed, _ports, aliases = read_netlist(args.measured_netlist)
+    _driver, changed_loads = build_graph(changed, outputs)
+    for left, right in aliases:
+        changed_loads[right].extend(changed_loads.get(left, []))
+    progress(f"{len(measured)} instances with power and {len(changed)} in the netlist of the changed run")
+
+    # Find the spare cells that the change connected and the drivers whose loads it moved
+    groups = {}
+    for name in instances:
+        if name not in changed:
+            continue
+        before = load_set(instances, loads, outputs, name)
+        after = load_set(changed, changed_loads, outputs, name)
+        if before == after:
+            continue
+        if labels.get(name, ("", "", ""))[1] == "spare_cell" and not before:
+            groups[name] = "spare cells the change connected"
+        else:
+            groups[name] = "drivers whose loads the change moved"
+        progress(f"{name} ({instances[name][0]}) drives {len(before)} loads in the release, {len(after)} after")
+
+    # Group what is left outside lanes 6 and 7 by unit, with the clock tree and spare cells apart
+    for name, (master, *_rest) in power.items():
+        if name in groups:
+            continue
+        unit, group, _clock = labels.get(name, ("none", "none", ""))
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            groups[name] = "taps and fill"
+        elif master not in outputs:
+            groups[name] = "SRAM macros"
+        elif group == "clock_tree":
+            groups[name] = "clock tree"
+        elif group == "spare_cell":
+            groups[name] = "unused spare cells"
+        elif unit == "none":
+            groups[name] = "cells of no unit"
+        else:
+            groups[name] = f"rest of {unit}"
+
+    # Add the SRAM power of the specification, as the sign-off does
+    with open(args.limits, "rb") as handle:
+        assigned = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    macros = [power[name][0] for name, group in groups.items() if group == "SRAM macros"]
+    if any(master not in assigned for master in macros):
+        fail(f"{args.limits} gives no power for some of {sorted(set(macros))}")
+    sram = sum(assigned[master] for master in macros)
+
+    runs = []
+    for table in (power, measured):
+        parts, left = part_power(shares, table)
+        rest = defaultdict(float)
+        for name, value in left.items():
+            rest[groups[name]] += value
+        rest["SRAM power of the specification"] = sram
+        runs.append((parts, rest, left))
+    (parts, rest, left), (changed_parts, changed_rest, changed_left) = runs
+
+    print()
+    print("Measured against predicted saving, lanes 6 and 7 at TT on the workload (mW)")
+    print(f"{'part':40s} {'release':>8s} {'changed':>8s} {'saving':>8s} {'predicted':>9s} {'ratio':>6s}")
+    lane_rows = [(stage, [key for key in parts if key[0] == stage]) for stage in STAGES]
+    lane_rows += [("select", [("select", "")])]
+    lane_release = lane_changed = lane_predicted = 0.0
+    for label, keys in lane_rows:
+        release = sum(parts[key] for key in keys)
+        after = sum(changed_parts[key] for key in keys)
+        lane_release += release
+        lane_changed += after
+        lane_predicted += predicted[label]
+        print(f"{label:40s} {release:8.4f} {after:8.4f} {release - after:8.4f} {predicted[label]:9.4f} "
+              f"{ratio_text(release - after, predicted[label])}")
+    enable = "spare cells the change connected"
+    enable_release, enable_changed = rest.pop(enable, 0.0), changed_rest.pop(enable, 0.0)
+    lane_release += enable_release
+    lane_changed += enable_changed
+    lane_predicted += predicted["enable"]
+    print(f"{'enable gates':40s} {enable_release:8.4f} {enable_changed:8.4f} {enable_release - enable_changed:8.4f} "
+          f"{predicted['enable']:9.4f} {ratio_text(enable_release - enable_changed, predicted['enable'])}")
+    saving = lane_release - lane_changed
+    print(f"{'lanes 6 and 7, select cells and enable':40s} {lane_release:8.4f} {lane_changed:8.4f} {saving:8.4f} "
+          f"{lane_predicted:9.4f} {ratio_text(saving, lane_predicted)}")
+
+    # Name every part outside the lanes that moved by more than the margin
+    for group in sorted(rest, key=lambda key: -rest[key]):
+        change = rest[group] - changed_rest[group]
+        flag = "  moved" if abs(change) > args.moved_mw else ""
+        print(f"{group:40s} {rest[group]:8.4f} {changed_rest[group]:8.4f} {change:8.4f}{flag}")
+    release_total = sum(parts.values()) + sum(rest.values()) + enable_release
+    changed_total = sum(changed_parts.values()) + sum(changed_rest.values()) + enable_changed
+    print(f"{'block':40s} {release_total:8.4f} {changed_total:8.4f} {release_total - changed_total:8.4f}")
+
+    print()
+    print("Measured saving of each stage by part (mW)")
+    kinds = ["registers", "tree", "cone", "shared cone"]
+    print(f"{'stage':6s} " + " ".join(f"{kind:>11s}" for kind in kinds))
+    for stage in STAGES:
+        print(f"{stage:6s} " + " ".join(f"{parts[(stage, kind)] - changed_parts[(stage, kind)]:11.4f}"
+                                        for kind in kinds))
+
+    print()
+    print("Cells outside the parts that moved most (mW)")
+    movers = sorted(left, key=lambda name: -abs(left[name] - changed_left[name]))
+    for name in movers[:args.movers]:
+        print(f"{name:60s} {power[name][0]:24s} {groups[name]:30s} {left[name]:8.4f} {changed_left[name]:8.4f}")
+
+    # Check the totals against the sign-off reports
+    for path, total in ((args.instances, release_total), (args.measured, changed_total)):
+        reported = report_total(path)
+        if abs(reported - total) > 0.001:
+            fail(f"the parts add up to {total:.4f} mW, the sign-off of {path} reports {reported:.4f} mW")
+        progress(f"parts add up to {total:.3f} mW, as the sign-off of {path} reports")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--instances", required=True, help="power/instances.tsv of the release's sign-off run")
@@ -230,7 +438,16 @@ def main():
                         help="power of one spare gate on an enable that toggles every cycle, in uW")
     parser.add_argument("--new-gate-uw", type=float, default=1.7,
                         help="internal power of a new ICGx1 whose enable toggles every cycle, in uW")
+    parser.add_argument("--measured", help="power/instances.tsv of the changed layout's sign-off run")
+    parser.add_argument("--measured-netlist", help="the changed layout's final netlist")
+    parser.add_argument("--limits", default=os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                                                         "signoff", "cabourg_cre.limits.toml"))
+    parser.add_argument("--moved-mw", type=float, default=0.02,
+                        help="flag a part outside lanes 6 and 7 that moves by more than this, in mW")
+    parser.add_argument("--movers", type=int, default=8, help="cells outside the parts to list")
     args = parser.parse_args()
+    if bool(args.measured) != bool(args.measured_netlist):
+        fail("--measured and --measured-netlist go together")
 
     power = read_instances(args.instances)
     labels = read_labels(args.labels)
@@ -283,24 +500,11 @@ def main():
 
     # Share each gated tree's buffers, and the switching of its gate, evenly
     # over the registers below them
+    trees = gated_trees(instances, labels, loads, outputs)
     tree_share = defaultdict(float)
-    for name, (master, pins) in instances.items():
-        if name in labels and labels[name][1] == "clock_tree" and name in power:
-            part = power[name][2] if master.startswith("ICG") else power[name][1] + power[name][2]
-            below = []
-            queue = deque(net for pin, net in pins.items() if pin in outputs.get(master, ()))
-            while queue:
-                net = queue.popleft()
-                for load in loads.get(net, []):
-                    load_master, load_pins = instances[load]
-                    if is_register(load_master):
-                        below.append(load)
-                    elif labels.get(load, ("", "", ""))[1] == "clock_tree" and not load_master.startswith("ICG"):
-                        queue.extend(n for p, n in load_pins.items() if p in outputs.get(load_master, ()))
-            gate = labels[below[0]][2] if below else ""
-            if below and gate not in ("free", "none", ""):
-                for register in below:
-                    tree_share[register] += part / len(below)
+    for cell, below in trees.items():
+        for register in below:
+            tree_share[register] += tree_part(power, cell) / len(below)
     progress("clock parts and gated tree shares found")
 
     # Find each stage's fan-in cone and what else reaches its cells
@@ -457,6 +661,12 @@ def main():
           f"{sum(row['made'] for row in rows) - rows[0]['stop_clock']:.4f}, select {select_saving:.4f}, "
           f"enable gates {-enable_cost:.4f}")
     print(f"saving of BIN stopped: {change_made:.4f} mW, of every stage stopped: {total:.4f} mW")
+
+    if args.measured:
+        predicted = {row["stage"]: row["made"] for row in rows}
+        predicted.update(select=select_saving, enable=-enable_cost)
+        shares = partition(registers, trees, reach, select_cone)
+        measure(args, shares, predicted, power, labels, instances, loads, outputs)
 
 
 if __name__ == "__main__":
