@@ -12,7 +12,7 @@ import tomllib
 from collections import defaultdict, deque
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from power_causes import read_activity  # noqa: E402
+from power_causes import read_activity, read_instances as read_power  # noqa: E402
 
 
 STAGES = ["BIN", "MUL1", "MUL2", "COST"]
@@ -47,16 +47,10 @@ def is_register(master):
     return re.match(r"^(SDF|DFF)", master) is not None
 
 
+# Power of each instance in mW
 def read_instances(path):
-    rows = {}
-    with open(path) as handle:
-        header = handle.readline().rstrip("\n").split("\t")
-        if header[:6] != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
-            fail(f"{path} has an unknown header {header}")
-        for line in handle:
-            fields = line.rstrip("\n").split("\t")
-            rows[fields[0]] = (fields[1], *[float(value) * 1e3 for value in fields[2:6]])
-    return rows
+    return {name: (master, *[value * 1e3 for value in values])
+            for name, (master, *values) in read_power(path).items()}
 
 
 def read_labels(path):
