@@ -526,11 +526,14 @@ connect. The stage moves, adds, removes and swaps no cell. It routes the
 touched nets again, checks that the filler placement adds nothing, writes
 the final views and the GDS into a folder of its own, compares every layer
 under M1 of the new GDS with the release's, and runs the sign-off with a
-configuration of its own whose frozen table holds the logic, base layers,
-placement, pins, outline and clock tree of the release. It then runs the
-project's own checks of a release on the change's layout (floorplan and
-spares, scan shift, clock tree and views), writing only into the change's
-folder. *Cabourg-CRE metal-only ECOs* describes the file and the target.
+configuration of its own whose frozen table holds the base layers,
+placement, pins, outline and clock tree of the release. The logic is not
+held, because a change of the function gives the netlist new gates, and the
+sign-off then proves the layout against the synthesized netlist of the
+changed RTL. It then runs the project's own checks of a release on the
+change's layout (floorplan and spares, scan shift, clock tree, views, hold
+and power causes), writing only into the change's folder. *Cabourg-CRE
+metal-only ECOs* describes the file and the target.
 
 A change that you ask for reaches you as the new GDS, netlist, SPEF and
 timing models of the block, with the same LEF, pins and outline. Only the

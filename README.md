@@ -225,9 +225,20 @@ signs it off with `signoff/cabourg_cre_meco.toml` (*Cabourg-CRE metal-only
 ECOs*). `make meco-hold-change MECO=NAME` writes such a change file from the
 release's database: a spare buffer ahead of every hold endpoint at FF under
 `MECO_HOLD_BELOW` (3.2 ps), from the nearest free spare within 20 um.
-`make base-layer-digest BASE_DIGEST_GDS=...` holds a GDS to the committed
-digest of release-1.4e's base layers, `eco/release-1.4-base-layers.txt`,
-which the base of release 1.5 must match.
+`make meco-function-change MECO=NAME` writes the change file of a change of
+the RTL: the cones of the endpoints whose function differs between the
+release's synthesized netlist and this checkout's, on the release's free
+spares. `make base-layer-digest BASE_DIGEST_GDS=...` holds a GDS to the
+committed digest of release-1.4e's base layers,
+`eco/release-1.4-base-layers.txt`, which the base of release 1.5 must match.
+
+`make release` builds release 1.5 from a clean checkout: it extracts release
+1.4's commit from the history into `build/release-base` and builds it to GDS
+there at 8 threads, holds its base layers to the digest, synthesizes this
+checkout's RTL, writes the change file again and stops unless it equals
+`eco/meco-3.txt`, runs `make meco MECO=meco-3` on the rebuilt base, and ends
+with `signoff run signoff/cabourg_cre_meco.toml --release`. It takes about
+three hours, most of it the base.
 
 Other targets: `make place`, `make report` (placed timing and the picture),
 `make stage-slack`, `make cases` (regenerates the vectors in tests/cases),
