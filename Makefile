@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cabourg_cre.toml
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-function ci-flow model cases bench mutants coverage xcheck formal test-formal
+.PHONY: ci ci-function ci-flow model cases bench mutants coverage xcheck formal test-formal formal-idle test-formal-idle
 
 # Run what CI runs: the function checks beside the flow through placement
 ci:
@@ -52,6 +52,14 @@ test-formal:
 	scripts/test_depth_hold.sh || status=1; \
 	scripts/test_left_column.sh || status=1; \
 	exit $$status
+
+# Miter of the idle-lane BIN gating against release 1.4. It is kept out of
+# formal and test-formal, and so out of CI, while its induction is undecided.
+formal-idle:
+	scripts/idle_lanes.sh
+
+test-formal-idle:
+	scripts/test_idle_lanes.sh
 
 include flow/flow.mk
 -include flow/backend.mk
