@@ -213,3 +213,21 @@ the registers toward the lanes. ``make test-formal`` sees it fail on
 mutant 90 (entry 22), which the bench catches. runs/formal-93.rst gives the
 property, the assumptions and the run. The sign-off command still counts
 both survivors, so its score stays at 96.7%.
+
+After the idle-lane BIN gating
+------------------------------
+
+``make mutants`` on commit 557b39e, which stops BIN of lanes 6 and 7 in
+pass 1, drew the same two survivors at the same places, with the same
+numbers::
+
+    PASS  mutants      2 of 2 items passed, 145 s
+            note: survivor 10 (all): rtl/cre_sram_2p_128x64.sv:36: u_depth_line.u_sram.u_gate_read.enable stuck at 1 at pin ren_in of u_depth_line.u_sram.u_macro
+            note: survivor 93 (control): rtl/cre_depth_line.sv:145: '3'(line_beat - 3'd2) == 3'(e / 8)' stuck at 1, in the logic of u_depth_line.left_column
+
+The scores are 29 of 30 (96.7%) and 19 of 20 (95%) as before. None of the
+52 mutants in ``mutants/mutants.csv`` lies in ``bin_enable``,
+``IDLE_PASSES`` or ``lane_idle_passes``, so there is no survivor of the new
+gating logic to prove, and this run says nothing about that logic either. The
+record *formal-idle: held BIN of the idle lanes against release 1.4* gives the
+miter that is meant to cover it.
