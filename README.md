@@ -251,7 +251,7 @@ moved cell and an added Active shape). Results land in `build/`, which is not co
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, four-state simulation, register-file models |
-| `formal/` | SBY proofs of the depth-line read path and the left column |
+| `formal/` | SBY proofs of the depth-line read path and the left column, and a miter of the idle-lane BIN gating against release 1.4 whose proof is still undecided (runs/formal-idle.rst) |
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC for the func and shift modes and for the flow |
