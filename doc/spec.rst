@@ -304,7 +304,8 @@ Passes
 Pass p enters BIN p cycles after pass 0, so the passes of a node follow each
 other through BIN to RES one cycle apart. Lane l of pass p costs candidate
 p NUM_LANES + l. A lane whose candidate number would be above 13 is idle in
-that pass and does not enter the minimum. Candidate 0 (NO_SPLIT) is priced in
+that pass. Its BIN registers hold the candidate of the pass before, whose key
+the minimum has already ranked and cannot take again (*Idle lanes*). Candidate 0 (NO_SPLIT) is priced in
 lane 0 of pass 0 and never enters the minimum. Its rate N is formed once at
 CTX, because the chroma-mode candidates of pass 0 need it in the same cycle as
 lane 0.

@@ -319,9 +319,9 @@ module cabourg_cre
       // their lambda copies merged back into one register by synthesis.
       // A lane that has no candidate in some pass stops BIN in that pass. Its
       // BIN registers then keep the candidate of the pass before, so the later
-      // stages compute that candidate's key again, which the select unit has
-      // already ranked and only a strictly lower key can replace (specification,
-      // section Clock gating). The other lanes keep bin_valid as their enable.
+      // stages compute that candidate's key again. The select unit has already
+      // ranked that key and replaces the running minimum only with a strictly
+      // lower one, so the repeat never wins.
       logic clk_bin;
       logic bin_enable;
 

@@ -72,9 +72,7 @@ package cre_pkg;
   localparam int TERM_BYPASS_2 = 18;
   localparam int NUM_TERMS = 4;
 
-  // Source of each of the four rate terms of a candidate
-  // Passes of a lane that carry no candidate, one bit for each value of the
-  // pass counter; a pass at or above NUM_PASSES never reaches the lanes
+  // Passes of a lane without a candidate, a bit for each pass counter value
   function automatic logic [2**PASS_BITS-1:0] lane_idle_passes(int lane);
     logic [2**PASS_BITS-1:0] idle;
     idle = '0;
@@ -84,6 +82,7 @@ package cre_pkg;
     return idle;
   endfunction
 
+  // Source of each of the four rate terms of a candidate
   function automatic int rate_term_source(int candidate, int term);
     int source;
     source = TERM_ZERO;
