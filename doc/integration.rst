@@ -6,13 +6,14 @@ input streams and one result stream. Each tile of the encoder has its own
 instance. This page tells you what the block needs from the encoder around
 it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
-*Cabourg-CRE specification*. Release 1.4 is commit ca6181d, and the figures
-come from release-1.4e, the run of ``make signoff`` on a clean checkout of
-that commit. In that run every sign-off target was met and every check of the
-project's own passed, so release 1.4 is signed off. What changed since
-release 1.3 is listed under *Changes since release 1.3*, and what changed
-before that under *Changes since release 1.2*, *Changes since release 1.1*
-and *Changes since release 1.0*.
+*Cabourg-CRE specification*. Release 1.5 is release 1.4 with a change made
+in the metal layers alone, and what changed is listed under *Changes since
+release 1.4*. Release 1.4 is commit ca6181d, and the figures below come from
+release-1.4e, the run of ``make signoff`` on a clean checkout of that commit,
+unless they name release 1.5. In that run every sign-off target was met and
+every check of the project's own passed, so release 1.4 is signed off. What
+changed before is listed under *Changes since release 1.3*, *Changes since
+release 1.2*, *Changes since release 1.1* and *Changes since release 1.0*.
 
 Streams
 -------
@@ -727,6 +728,63 @@ Release 1.2 halved a register's loads until each group was under 48, which
 left 25 or 26 loads on each copy. The copies now take the loads in equal
 groups of at most 20 (*Cabourg-CRE specification*, section *Cloning and
 slew*).
+
+Changes since release 1.4
+-------------------------
+
+Release 1.5 is release 1.4 with one change of the RTL made in the metal
+layers alone. Lanes 6 and 7 no longer clock their BIN registers in pass 1,
+where they carry no candidate (*Cabourg-CRE specification*, section *Idle
+lanes*). The function at the ports is that of release 1.4: the testbench and
+its vectors pass unchanged, and the results, ``result_valid`` and the ready
+signals are those of release 1.4 in every cycle. Every cell, its place, the
+pins, the outline, the clock tree and the base layers under M1 are those of
+release 1.4. Three spare cells of cluster 18 (``spare_c18_oai21``,
+``spare_c18_nor2`` and ``spare_c18_inv``) now build the enable of the two
+lanes' BIN clock gates, and nine nets were routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Sign-off
+     - passed
+     - passed
+   * - Function at the ports
+     - as specified
+     - unchanged
+   * - Masks made anew
+     - all
+     - M1 to M6 and V1 to V5, named by the base-layer check's comparison of
+       the two GDS files. The layers under M1, V6, M7 and the grid layers V7
+       to M9 are those of release 1.4.
+   * - LEF and pins
+     - as listed under *Pins*
+     - the same file, byte for byte
+   * - Netlist
+     - as released
+     - the enables of ``g_group[1].g_lane[2].u_gate_bin`` and
+       ``g_group[1].g_lane[3].u_gate_bin`` come from three spare cells, and
+       the buffer that drove them keeps its other loads
+   * - Power at TT, sustained workload
+     - 51.9 mW
+     - 50.8 mW
+   * - Setup and hold slack at SS and FF
+     - +10.1 ps, +2.1 ps
+     - +10.1 ps, +2.1 ps
+   * - Timing models
+     - as released
+     - every arc within 0.6 ps of release 1.4's
+   * - Clock tree, scan chains, SDC
+     - as released
+     - unchanged
+
+Replace the GDS, netlist, SPEF and timing models of release 1.4 with those of
+release 1.5. Your LEF, abutment, clock tree and scan patterns stay as they
+are, because the pins, the tree and the chains did not change.
 
 Changes since release 1.3
 -------------------------
