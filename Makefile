@@ -38,12 +38,14 @@ coverage:
 xcheck:
 	bash tb/xcheck.sh
 
-# Proofs that the neighbour stage never takes a held depth-line word, and
-# that no port shows left-column entry 30 written at every beat
+# Proofs that the neighbour stage never takes a held depth-line word, that
+# no port shows left-column entry 30 written at every beat, and that the
+# idle-lane BIN gating leaves the ports of release 1.4 unchanged
 formal:
 	status=0; \
 	scripts/depth_hold.sh || status=1; \
 	scripts/left_column.sh || status=1; \
+	scripts/idle_lanes.sh || status=1; \
 	exit $$status
 
 # Each proof must pass and fail a broken copy
@@ -51,10 +53,10 @@ test-formal:
 	status=0; \
 	scripts/test_depth_hold.sh || status=1; \
 	scripts/test_left_column.sh || status=1; \
+	scripts/test_idle_lanes.sh || status=1; \
 	exit $$status
 
-# Miter of the idle-lane BIN gating against release 1.4. It is kept out of
-# formal and test-formal, and so out of CI, while its induction is undecided.
+# The idle-lane proofs alone
 formal-idle:
 	scripts/idle_lanes.sh
 

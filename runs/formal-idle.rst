@@ -7,189 +7,273 @@ candidate. At eight lanes these are lanes 6 and 7 (``g_group[1]`` lanes 2 and
 COST compute that key again, and the select unit ranks it a second time in
 pass 1, where only a key strictly lower than the running minimum can replace
 it. The outputs should therefore equal those of release 1.4 (commit ca6181d).
-``make formal-idle`` runs an SBY miter of the two tops to show this. The miter
-is built and runs, but its proof is not decided, so the change has no proof
-yet. This record gives what was run.
 
-The miter
+``make formal-idle`` now shows this in four parts, split at the select unit's
+lane inputs (``lane_key`` and ``lane_rate``), so that no proof compares two
+copies of a lane datapath. Three parts are SBY proofs by k-induction and one
+is a Yosys equivalence check. Two steps between them rest on a written
+argument, given below. The whole run takes about 2 min (106 s to 136 s in
+the runs below) and is part of ``make formal`` and ``make test-formal``, and
+so of CI.
+
+A first attempt built a miter of both whole tops. It never decided, and it is
+described at the end for comparison.
+
+The parts
 ---------
 
 ``scripts/idle_lanes.sh`` copies ``rtl/`` into the run folder, extracts every
-``.sv`` file of release 1.4 from the history with ``git show``, and renames its
-modules and package with a ``release_`` prefix. No copy of the release is
-committed. ``formal/idle_lanes.sv`` builds both tops on the same ports, and
-``formal/idle_lanes.sby`` cuts them at the context stage. The nets from
-``cre_context`` to the lanes and the select unit (``node_enter``, the result
-fields, ``cost_vector``, ``candidate_legal``, ``distortion`` and
-``node_lambda``) of both tops are driven with ``connect -set`` from one set of
-free inputs of the miter. The context stage and the units before it then drive
-nothing that is compared and drop out, together with their macros.
-
-The cut is sound only because no unit before it reads the lanes or the select
-unit. The SBY script checks this in both tops after ``memory_map``: the input
-cone of every wire of ``u_issue``, ``u_node_buffer``, ``u_param``,
-``u_luma_map``, ``u_depth_line`` and ``u_context`` must contain no wire of
-``u_select`` or of the lanes (``select -assert-none``), and the cone of
-``u_select`` must reach ``u_context``, so that the selection cannot pass by
-matching nothing. The script also fails when any of those units' files differs
-from release 1.4. ``node_ready``, ``luma_ready`` and ``depth_ready`` come from
-these units alone, so they are not compared.
-
-Properties
-----------
+``.sv`` file of release 1.4 from the history with ``git show``, and renames
+the release modules and package with a ``release_`` prefix. No copy of the
+release is committed, so the check needs a checkout with its history. The
+script fails when any unit before the context cut, ``cre_select``,
+``cre_cost_lane`` or ``cre_clock_gate`` differs from release 1.4, so the
+select unit in the miter below is the one of both releases.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 14 40 22 24
 
-   * - Property
-     - Checked
-   * - ``result_valid`` and ``scan_out`` equal
-     - from the first edge
-   * - ``result_data`` equal
-     - from the first result after power-up, in every cycle, since the
-       interface leaves it undefined before that and holds it through a reset
-   * - ``running_key`` and ``running_index`` equal
-     - whenever RES holds a pass other than pass 0, which is where the select
-       unit compares with them
-   * - ``best_index`` below 14 in the new top
-     - whenever RES holds a valid pass
-   * - No pass taken through group 1 when a held lane wins it
-     - in pass 1 at RES
+   * - Part
+     - What it shows
+     - Method
+     - Result on 557b39e
+   * - structure
+     - Both flattened tops are the same net by net, except the BIN clock gate
+       enables of lanes 6 and 7
+     - Yosys ``equiv_make``, ``equiv_struct``, ``equiv_simple -seq 2``
+     - 7,734 of 7,736 nets proven, the two enables unproven, as required
+       (30 s)
+   * - keys_release
+     - In release 1.4, the keys of lanes 6 and 7 are all ones whenever MIN
+       holds a valid pass 1
+     - SBY, smtbmc yices, k-induction, 12 steps
+     - PASS (12 s to 15 s)
+   * - keys_new
+     - In 557b39e, the BIN enable of lanes 6 and 7 is 1 when BIN holds a
+       valid pass 0 and 0 when it holds a valid pass 1, and their BIN
+       registers at MUL1 of a valid pass 1 equal their values one cycle
+       before
+     - SBY, smtbmc yices, k-induction, 12 steps
+     - PASS (11 s to 13 s)
+   * - select
+     - Two copies of ``cre_select`` give equal ``result_valid`` and
+       ``result_data`` when their lane inputs differ only as the three parts
+       above allow
+     - SBY, smtbmc yices, k-induction, 24 steps
+     - PASS (58 s to 81 s)
 
-The induction also needs invariants of its own, which are asserted with the
-rest. The pass tokens, slots, split rates and group 0 minimum are equal in both
-tops wherever a valid token uses them. Every lane register is equal for the
-token that it holds, except in pass 1 of a held lane. There the new lane's
-MUL1, MUL2 and COST registers are the function of the stage before (it
-computes the same key again), release 1.4's lane carries the illegal flag, and
-the group 1 minimum of pass 0 and the pass 0 winner are no higher than the
-kept key. At RES in pass 1 the group 1 winners are either equal, or the new
-top's winner is a held lane whose key is no lower than the running minimum
-and strictly lower than release 1.4's winner.
+Every SBY run uses Yosys 0.69 and SBY 0.68, with two solver steps for each
+clock cycle (``formal/step_clock.v``), so 24 steps are 12 cycles. Every proof
+assumes that ``rst_n`` is low at the first two edges, as the specification's
+section *Reset* requires, and that ``scan_en`` is 0. Every later input, a
+reset included, is free, and each design starts from a free power-up state.
 
-The miter assumes that ``rst_n`` is low at the first two edges, as the
-specification's section *Reset* requires, and that ``scan_en`` is 0. Every
-later input, a reset included, is free, and so are the cut nets at every
-solver step. Both tops start from their own free power-up states.
+Structure
+~~~~~~~~~
 
-Runs
-----
+``formal/idle_structure.ys`` reads both tops with the macros and the clock
+gate cell as black boxes, flattens them, maps the arrays to registers and
+matches every net of the same name. ``equiv_simple`` proves each match from
+the matched nets before it, and ``equiv_struct`` merges the black boxes whose
+inputs match. The script passes only when the unproven nets are exactly
+``g_group[1].g_lane[2].u_gate_bin.enable`` and
+``g_group[1].g_lane[3].u_gate_bin.enable``::
 
-Every run used Yosys 0.69 and SBY 0.68, with two solver steps for each clock
-cycle (``formal/step_clock.v``). A step count below is in solver steps.
+    idle_lanes: structure of both tops
+      Of those cells 7734 are proven and 2 are unproven.
+    idle_lanes: structure PASS, only the BIN enables of lanes 6 and 7 differ
+
+Lane keys
+~~~~~~~~~
+
+``formal/idle_keys.sv`` holds one top, release 1.4 with the define
+``RELEASE_SIDE`` or the RTL under test without it, and ``formal/idle_keys.sby``
+cuts it at the context stage as the first attempt did. The nets from
+``cre_context`` to the lanes and the select unit are driven with ``connect
+-set`` from free inputs, and the context stage and the units before it drop
+out with their macros. The cut is sound only because no unit before it reads
+the lanes or the select unit. The script checks this after ``memory_map``
+(``select -assert-none`` on the input cone of those units), and checks that
+the select unit's cone reaches ``u_context``, so that the check cannot pass by
+matching nothing.
+
+The release proof carries the idle candidate's illegal flag from
+``legal_bin`` through ``legal_multiply_1`` and ``legal_multiply_2`` to the
+key. The new proof records the four BIN registers of each held lane one cycle
+back. Both need only that a valid later pass follows its pass 0 one stage
+behind, which is asserted with the rest.
+
+Select miter
+~~~~~~~~~~~~
+
+``formal/idle_select.sv`` builds two copies of ``cre_select`` on shared node
+fields, clock and reset. MIN holds a valid pass 1 when the release copy's
+``stage_valid`` and ``stage_pass`` of that stage say so. The lane inputs are
+driven as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 12 38
+   :widths: 36 32 32
 
-   * - Properties
-     - Engine
-     - Steps
-     - Result
-   * - Ports only
-     - smtbmc yices
-     - 24
-     - Undecided. The induction failed at step 0 after 64 s (a start state
-       with unequal pipelines), and the base case waited at step 19 until
-       the 30 min time-out
-   * - Ports only
-     - abc pdr
-     - none
-     - Undecided, stopped after 27 min at frame 19
-   * - All, base case and induction
-     - smtbmc yices
-     - 6
-     - Base case passed in 66 s. The induction waited at step 3 until it
-       was stopped at 20 min
-   * - Pass tokens and slots only
-     - smtbmc yices
-     - 6
-     - Passed (k-induction) in 187 s
-   * - Pass tokens, slots and lane registers
-     - smtbmc yices
-     - 6
-     - Undecided, induction waiting at step 3 at the 400 s time-out
-   * - All but the ports
-     - smtbmc yices
-     - 6
-     - Undecided, induction waiting at step 3 at the 600 s time-out
-   * - All
-     - abc bmc3
-     - 24
-     - Stopped by hand at frame 11, about 3 min after the start
-   * - All, with both tops started from one power-up state and the
-       untouched registers asserted equal in every cycle
-     - smtbmc yices
-     - 6
-     - Undecided at the 900 s time-out, induction at step 3. This variant
-       is not committed
-   * - All, as committed (``make formal-idle``)
-     - smtbmc yices
-     - 12
-     - Undecided at the 900 s time-out. The base case waits from step 11,
-       the first step that compares MUL1 registers, and the induction from
-       step 9
+   * - Input and cycle
+     - Release copy
+     - New copy
+   * - Keys of lanes 6 and 7, MIN holds a valid pass 1
+     - all ones
+     - the new copy's own key of the cycle before
+   * - Every other key, MIN holds a valid pass
+     - shared free key
+     - the same shared free key
+   * - Any key, MIN holds no valid pass
+     - free
+     - free, independent of the release copy
+   * - Rates of lanes 0 to 5, MUL1 holds a valid pass 0
+     - shared free rate
+     - the same shared free rate
+   * - Any other rate, lanes 6 and 7 included
+     - free
+     - free, independent of the release copy
 
-The committed run ends as follows::
+Since the proof passes with independent rates for lanes 6 and 7, those rates
+are shown to be unused. ``result_valid`` is compared from the first edge and
+``result_data`` from the first result, since the interface leaves it
+undefined before that. The induction needs these invariants, asserted with
+the ports:
 
-    idle_lanes: proving /work/h1/rtl against release 1.4
-      Elapsed clock time [H:MM:SS (secs)]: 0:15:01 (901)
-      engine_0 (smtbmc yices) did not return a status
-      engine_0 did not produce any traces
-    idle_lanes: FAIL TIMEOUT (sby exit 8) after 902 s, see /var/cache/cabourg-h1/formal/idle_lanes/sby.log
+- the pass tokens, slots and ``next_slot`` are equal in both copies, and a
+  later pass follows its pass 0 one stage behind in the same slot;
+- the result fields of every slot that a valid token uses are equal, and its
+  split rates once its pass 0 has left MUL1;
+- at MIN of pass 1, group 1's minimum and ``best_key`` of pass 0 (then at
+  RES) are no higher than the held keys;
+- at RES, group 0's minimum is equal in both copies, group 1's minimum is
+  equal in pass 0, and in pass 1 it is either equal or the new copy's winner
+  is a held lane whose key is no lower than the running minimum and strictly
+  lower than the release copy's winner. The running minimum is equal in
+  pass 1.
 
-The runs that pass or fail quickly have no lane registers in the comparison.
-Every run that compares them waits in the solver, and the pass tokens and
-slots alone prove in about three minutes. The likely cause is that two copies
-of the same multipliers and adders (MUL1, MUL2) must be shown equal under
-equal inputs that the hypothesis gives only inside an implication, which Yices
-does not solve by substitution. This was not confirmed further.
+The slot arrays are mapped to registers before ``prep``. Without
+``memory_map`` the induction of the token and slot invariants alone was still
+waiting at step 3 at the 300 s time-out, and with it the whole miter proves at
+4 steps in 15 s. The committed 24 steps let the base case run through the
+first results from reset (the first can appear at step 21).
 
-The committed base case reaches only step 12 (six cycles), which ends before
-the first node can reach RES, so not even a bounded proof of the ports from
-reset comes out of it. After the two reset edges, the first token can enter
-BIN at step 7, so the first result can appear at step 21, and a bounded
-proof of the ports would need at least 22 steps.
+What rests on argument
+----------------------
+
+The parts above are joined as follows. Two steps are argued, not proven.
+
+1. Repeated key in 557b39e. ``keys_new`` proves that the BIN registers of
+   lanes 6 and 7 hold through pass 1. That MUL1, MUL2 and COST then compute
+   the same key again is argued from ``cre_cost_lane``, whose three later
+   stages load only a function of the stage before, on the group gates
+   (``multiply_1_valid``, ``multiply_2_valid``, ``cost_valid``), which are
+   open for pass 0 and for the pass 1 one cycle behind it. A direct proof was
+   tried with the stage registers and the key asserted equal to their values
+   one cycle before (8 steps). Its base case passed, but its induction was
+   undecided with yices (stopped by hand after 390 s) and with z3 (300 s
+   time-out), as in the first attempt, since it compares two evaluations of
+   the same multipliers. It is not part of ``make formal-idle``.
+2. Equal keys elsewhere. The keys of lanes 0 to 5, and of lanes 6 and 7 at MIN
+   of pass 0, are the same function of the same cut inputs in both tops. This
+   rests on the structure check, on ``keys_new`` (the BIN enable of lanes 6
+   and 7 is 1 in pass 0, where release 1.4's is ``bin_valid``), and on the
+   pass tokens being equal in both tops for every valid stage. These tokens
+   come from ``node_enter`` and the reset alone, which the select miter
+   proves for its two copies.
+
+The select miter then covers every pair of key sequences that these facts
+allow, so the ports of both tops are equal. ``node_ready``, ``luma_ready``,
+``depth_ready`` and ``scan_out`` come from units whose files are identical in
+both releases and which the structure check matches, so they are not compared
+by a proof.
 
 Test
 ----
 
-``make test-formal-idle`` runs the miter on a copy of the RTL whose held lanes
-stop BIN in pass 0 instead of pass 1 (``IDLE_PASSES[bin_pass + 2'd1]``). Its
-base case fails in 65 s::
+``make test-formal-idle`` runs the script on three broken inputs, and each
+must be rejected by the part named, the SBY parts with a counterexample from
+reset. It then runs the script on ``rtl/``.
 
-    idle_lanes: proving /var/cache/cabourg-h1/formal/manual against release 1.4
-      engine_0 (smtbmc yices) returned FAIL for basecase
-        failed assertion idle_lanes_miter._witness_.check_6564 at idle_lanes.sv:218.11-218.131 step 9
-    idle_lanes: FAIL FAIL (sby exit 2) after 65 s, see /var/cache/cabourg-h1/formal/stop_first/sby.log
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
 
-The failed assertion is the lane invariant on ``legal_bin`` of a held lane in
-pass 0, not a port. The test then runs the miter on ``rtl/`` and fails, since
-that proof is undecided. A copy whose select unit takes ties in pass 1 was
-planned as a second broken input. It was not run, because its difference
-first shows at RES, beyond the depth that the base case reaches.
+   * - Broken input
+     - Rejected by
+     - Failure
+   * - Lanes 6 and 7 stop BIN in pass 0 instead of pass 1
+       (``IDLE_PASSES[bin_pass + 2'd1]``)
+     - keys_new
+     - the BIN enable is 0 in pass 0 (``idle_keys.sv`` line 158, step 7)
+   * - Both releases' select unit takes a key equal to the running minimum
+       in pass 1 (``<=`` in ``first_beats_running`` and
+       ``second_beats_running``)
+     - select
+     - ``result_data`` differs (``idle_select.sv`` line 185, step 21)
+   * - The COST gates of 557b39e open on ``multiply_2_valid``
+     - structure
+     - five nets unproven: both BIN enables as always, ``u_select.stage_valid``
+       bit 3 against bit 2, and two unnamed nets
 
-Both targets stay out of ``make formal`` and ``make test-formal``, and so out
-of CI, because an undecided proof fails and each run takes 15 min. Add them
-there once the proof passes.
+The copy with ties passes the structure check and both lane proofs, and only
+the select miter rejects it, since the strict comparison is what the argument
+needs::
 
-Other checks on 557b39e
------------------------
+    idle_lanes: keys_release PASS in 12 s
+    idle_lanes: keys_new PASS in 11 s
+    idle_lanes: select FAIL FAIL after 35 s, see .../select_ties_run/select.log
+      failed assertion idle_select_miter._witness_.check_1370 at idle_select.sv:185.37-185.85 step 21
 
-``make bench`` passed (lock 3 of 3, design 14 of 14, bench 15 of 15 in 35 s)
-with latency 13 cycles and 16,704 cycles per CTU, as before. ``make
-test-formal`` passed in 3 min 29 s: the held depth-word proof passed in 10 s
-and failed its broken copy at step 11, and the left-column proof passed in 91 s
-and failed mutant 90 at step 25. ``make mutants`` is recorded in *mutants-1:
-the two surviving mutants*, section *After the idle-lane BIN gating*.
+The last run of ``make test-formal-idle`` passed in 8 min 0 s, and ``make
+test-formal`` with it passed in 9 min 9 s. ``make formal`` passed in 2 min
+40 s, with the idle-lane part at 106 s.
+
+The first attempt
+-----------------
+
+The first attempt (commit 6eb31f8) was a miter of both whole tops cut at the
+context stage, with every lane register of both tops compared for the token
+that it holds. Every run that compared the lane registers waited in the
+solver, and the committed one ended undecided::
+
+    idle_lanes: proving /work/h1/rtl against release 1.4
+      Elapsed clock time [H:MM:SS (secs)]: 0:15:01 (901)
+      engine_0 (smtbmc yices) did not return a status
+    idle_lanes: FAIL TIMEOUT (sby exit 8) after 902 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - First attempt (6eb31f8)
+     - Split proof
+   * - Datapaths compared by SAT
+     - eight lanes, two copies each
+     - none
+   * - Base case
+     - 12 steps, ends before the first result
+     - 24 steps for the select unit, through the first results
+   * - Result
+     - undecided at the 900 s time-out
+     - PASS, with two steps argued
+   * - Time of ``make formal-idle``
+     - 15 min
+     - about 2 min
+
+Its miter and script were replaced by the files above. The remaining runs of
+the first attempt (ports only, abc pdr, abc bmc3, partial invariant sets)
+were all undecided except the pass tokens and slots alone, which proved in
+187 s.
 
 What is not covered
 -------------------
 
-No tool has shown that the outputs of 557b39e equal those of release 1.4. The
-written argument in the RTL comment and the locked bench, which passes
-unchanged (``make bench``: latency 13 cycles, 16,704 cycles per CTU), are all
-that support the change. The proof, once decided, would cover eight lanes in
-function mode. It would not cover other lane counts, the shift mode, or the
-units before the cut, which it takes as unchanged from their source text.
+The two argued steps above have no proof. The proofs cover eight lanes in
+function mode. They do not cover other lane counts, the shift mode, or the
+units before the cut, which are taken as unchanged from their source text.
+``make bench`` on 557b39e passed before this work (lock 3 of 3, design 14 of
+14, bench 15 of 15, latency 13 cycles, 16,704 cycles per CTU), and was not run
+again, since no RTL changed.

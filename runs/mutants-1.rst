@@ -230,4 +230,4 @@ The scores are 29 of 30 (96.7%) and 19 of 20 (95%) as before. None of the
 ``IDLE_PASSES`` or ``lane_idle_passes``, so there is no survivor of the new
 gating logic to prove, and this run says nothing about that logic either. The
 record *formal-idle: held BIN of the idle lanes against release 1.4* gives the
-miter that is meant to cover it.
+proofs that cover it.

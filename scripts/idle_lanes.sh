@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Idle-lane miter against release 1.4
+# Idle-lane proofs against release 1.4
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -45,9 +45,11 @@ else
 fi
 
 # Check that the units before the cut are the same in both, so that node_ready,
-# luma_ready and depth_ready need no proof
+# luma_ready and depth_ready need no proof. The select miter uses one select
+# unit for both sides, so it must be the same file too.
 for unit in cre_issue cre_node_buffer cre_param cre_luma_map cre_depth_line cre_context \
-            cre_bin_cost_rom cre_sram_1p_256x32 cre_sram_2p_64x64 cre_sram_2p_128x64; do
+            cre_bin_cost_rom cre_sram_1p_256x32 cre_sram_2p_64x64 cre_sram_2p_128x64 \
+            cre_select cre_cost_lane cre_clock_gate; do
   cmp -s "$run_dir/new/$unit.sv" "$run_dir/release/$unit.sv" || fail "$unit.sv differs from release 1.4"
 done
 
@@ -56,29 +58,67 @@ sed -E -i 's/\b(cre_[a-z0-9_]+|cabourg_cre)\b/release_\1/g' "$run_dir"/release/*
 grep -q '^module release_cabourg_cre' "$run_dir/release/cabourg_cre.sv" || fail "renaming the release modules failed"
 grep -l -E '^(module|package) cre_' "$run_dir"/release/*.sv && fail "a release module kept its name"
 
-# Strip the timing block of the macro model, which the Verilog frontend rejects
+# Copy the cell models, without the timing block that the Verilog frontend rejects
 sed '/^ *specify/,/^ *endspecify/d' "$macro_model" > "$run_dir/fakeram7_256x32.v"
+cp "$root"/tb/models/fakeregfile_64x64.v "$root"/tb/models/fakeregfile_128x64.v \
+   "$root"/tb/models/icg_model.v "$run_dir/"
 
-# Point the proof at both sides
+status=0
+
+# Match both tops net by net. Only the BIN clock gate enables of lanes 6 and
+# 7 may stay unproven.
+echo "idle_lanes: structure of both tops"
+structure_start=$(date +%s)
+(cd "$run_dir" && yosys -q -l structure.log "$root/formal/idle_structure.ys") > /dev/null 2>&1
+grep -E 'Of those cells' "$run_dir/equiv_status.txt" | sed 's/^ */  /'
+unproven=$(awk '/^ *Unproven/ { sub(/^.*: /, ""); name = $1; if ($2 ~ /^\[/) name = name " " $2; sub(/^\\/, "", name); sub(/_gold/, "", name); print name }' \
+             "$run_dir/equiv_status.txt" | sort)
+expected=$(printf '%s\n' 'g_group[1].g_lane[2].u_gate_bin.enable' 'g_group[1].g_lane[3].u_gate_bin.enable')
+if ! grep -q 'Of those cells' "$run_dir/equiv_status.txt"; then
+  echo "idle_lanes: structure FAIL, no equivalence status (see $run_dir/structure.log)"
+  status=1
+elif [ "$unproven" != "$expected" ]; then
+  echo "idle_lanes: structure FAIL, unproven nets:"
+  echo "${unproven:-  none}" | sed 's/^/    /'
+  status=1
+else
+  echo "idle_lanes: structure PASS in $(( $(date +%s) - structure_start )) s, only the BIN enables of lanes 6 and 7 differ"
+fi
+
+# Run one SBY proof from the folder that the relative paths start from
+prove() {
+  local name=$1 sby_file=$2 task=${3:-}
+  local proof_start log verdict
+  proof_start=$(date +%s)
+  log=$run_dir/$name.log
+  echo "idle_lanes: proving $name"
+  (cd "$root/formal" && sby -f "$sby_file" -d "$run_dir/$name" $task) > "$log" 2>&1
+  grep -E 'summary: ' "$log" | grep -v 'Elapsed' | sed 's/.*summary: /  /'
+  verdict=$(grep -o 'DONE ([A-Z]*' "$log" | tail -1 | cut -c7-)
+  if [ "$verdict" = PASS ]; then
+    echo "idle_lanes: $name PASS in $(( $(date +%s) - proof_start )) s"
+  else
+    echo "idle_lanes: $name FAIL ${verdict:-no verdict} after $(( $(date +%s) - proof_start )) s, see $log"
+    status=1
+  fi
+}
+
+# Point the proofs at both sides
 sed -e "s#^new \.\./rtl\$#new $run_dir/new#" \
     -e "s#^release release\$#release $run_dir/release#" \
     -e "s#^fakeram7_256x32\.v\$#$run_dir/fakeram7_256x32.v#" \
-    "$root/formal/idle_lanes.sby" > "$run_dir/idle_lanes.sby"
+    "$root/formal/idle_keys.sby" > "$run_dir/idle_keys.sby"
+sed -e "s#^new \.\./rtl\$#new $run_dir/new#" "$root/formal/idle_select.sby" > "$run_dir/idle_select.sby"
 for line in "new $run_dir/new" "release $run_dir/release" "$run_dir/fakeram7_256x32.v"; do
-  grep -qxF "$line" "$run_dir/idle_lanes.sby" || fail "no line for $line in formal/idle_lanes.sby"
+  grep -qxF "$line" "$run_dir/idle_keys.sby" || fail "no line for $line in formal/idle_keys.sby"
 done
+grep -qxF "new $run_dir/new" "$run_dir/idle_select.sby" || fail "no line for the RTL in formal/idle_select.sby"
 
-# Run SBY from the folder that the relative paths start from
-echo "idle_lanes: proving $rtl against release 1.4"
-(cd "$root/formal" && sby -f "$run_dir/idle_lanes.sby" -d "$run_dir/proof") > "$run_dir/sby.log" 2>&1
-status=$?
+# Prove the keys of the held lanes on each top, then the select miter
+prove keys_release "$run_dir/idle_keys.sby" release
+prove keys_new "$run_dir/idle_keys.sby" new
+prove select "$run_dir/idle_select.sby"
+
 elapsed="$(( $(date +%s) - start )) s"
-
-# Accept only a finished proof
-grep -E 'summary: ' "$run_dir/sby.log" | sed 's/.*summary: /  /'
-if [ $status -eq 0 ] && grep -q 'DONE (PASS' "$run_dir/sby.log"; then
-  echo "idle_lanes: PASS in $elapsed"
-  exit 0
-fi
-verdict=$(grep -o 'DONE ([A-Z]*' "$run_dir/sby.log" | tail -1 | cut -c7-)
-fail "${verdict:-no verdict} (sby exit $status) after $elapsed, see $run_dir/sby.log"
+[ $status -eq 0 ] || fail "after $elapsed"
+echo "idle_lanes: PASS in $elapsed"

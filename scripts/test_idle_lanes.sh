@@ -1,42 +1,82 @@
 #!/usr/bin/env bash
-# Idle-lane miter on a broken copy and on the real RTL
+# Idle-lane proofs on broken copies and on the real RTL
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 test_dir=$(realpath -m "${1:-$root/build/formal/test_idle_lanes}")
+release_commit=ca6181d
 rm -rf "$test_dir"
-mkdir -p "$test_dir/stop_first"
+mkdir -p "$test_dir"
+status=0
 
 fail() {
   echo "test_idle_lanes: FAIL $*"
   exit 1
 }
 
-# Stop the held lanes in pass 0 instead of pass 1, so that BIN keeps the
-# previous node's candidate 6 or 7 where release 1.4 loads the new one
-cp "$root"/rtl/*.sv "$test_dir/stop_first/"
-enable="assign bin_enable = bin_valid \&\& !IDLE_PASSES\[bin_pass\];"
-shifted="assign bin_enable = bin_valid \&\& !IDLE_PASSES[bin_pass + 2'd1];"
-sed -i "s/$enable/$shifted/" "$test_dir/stop_first/cabourg_cre.sv"
-cmp -s "$root/rtl/cabourg_cre.sv" "$test_dir/stop_first/cabourg_cre.sv" \
-  && fail "no bin_enable line in rtl/cabourg_cre.sv"
+# Copy the RTL, apply one sed expression to one file, and check that it changed
+broken_copy() {
+  local name=$1 file=$2 expression=$3 source=${4:-$root/rtl}
+  mkdir -p "$test_dir/$name"
+  cp "$source"/*.sv "$test_dir/$name/"
+  sed -i "$expression" "$test_dir/$name/$file"
+  cmp -s "$source/$file" "$test_dir/$name/$file" && fail "$name: the edit matched nothing in $file"
+}
 
-# Expect a counterexample from the base case, not an error or an undecided induction
-echo "test_idle_lanes: miter on a copy whose held lanes stop in pass 0"
-"$root/scripts/idle_lanes.sh" "$test_dir/stop_first" "$test_dir/stop_first_run" > "$test_dir/stop_first.log" 2>&1
-log=$test_dir/stop_first_run/sby.log
-if ! grep -q 'DONE (FAIL' "$log" || ! grep -q 'counterexample trace \[basecase\]' "$log"; then
-  tail -5 "$test_dir/stop_first.log"
-  fail "the miter did not reject the copy that stops in pass 0 (see $log)"
-fi
-grep -m1 'failed assertion' "$log" | sed 's/.*summary: */  /'
-echo "test_idle_lanes: the broken copy fails as expected"
+# Expect one step of the proofs to fail with a counterexample from reset
+expect_failure() {
+  local name=$1 step=$2 release=${3:-}
+  local log=$test_dir/$name.log
+  echo "test_idle_lanes: $name, expecting $step to fail"
+  "$root/scripts/idle_lanes.sh" "$test_dir/$name" "$test_dir/${name}_run" $release > "$log" 2>&1
+  if ! grep -q "^idle_lanes: $step FAIL" "$log"; then
+    tail -4 "$log"
+    echo "test_idle_lanes: $name was not rejected by $step (see $log)"
+    status=1
+    return
+  fi
+  if [ "$step" != structure ]; then
+    if ! grep -q 'counterexample trace \[basecase\]' "$test_dir/${name}_run/$step.log"; then
+      echo "test_idle_lanes: $name failed $step without a counterexample (see $log)"
+      status=1
+      return
+    fi
+    grep -m1 'failed assertion' "$test_dir/${name}_run/$step.log" | sed 's/.*summary: */  /'
+  else
+    sed -n '/^idle_lanes: structure FAIL/,/^idle_lanes: proving/p' "$log" | grep -v 'proving' | sed 's/^/  /'
+  fi
+  echo "test_idle_lanes: $name fails as expected"
+}
+
+# Stop the held lanes in pass 0 instead of pass 1
+broken_copy stop_first cabourg_cre.sv \
+  "s/assign bin_enable = bin_valid \&\& !IDLE_PASSES\[bin_pass\];/assign bin_enable = bin_valid \&\& !IDLE_PASSES[bin_pass + 2'd1];/"
+expect_failure stop_first keys_new
+
+# Let a later pass take a key equal to the running minimum, in both releases
+ties="s/_beats_running = group_key\[\([01]\)\] < running_key;/_beats_running = group_key[\1] <= running_key;/"
+mkdir -p "$test_dir/release"
+for file in $(git -C "$root" ls-tree --name-only "$release_commit" rtl/ | grep '\.sv$'); do
+  git -C "$root" show "$release_commit:$file" > "$test_dir/release/$(basename "$file")" \
+    || fail "cannot read $file at $release_commit"
+done
+broken_copy release_ties cre_select.sv "$ties" "$test_dir/release"
+broken_copy select_ties cre_select.sv "$ties"
+expect_failure select_ties select "$test_dir/release_ties"
+
+# Open the COST gates with the MUL2 valid, a change outside the held lanes
+broken_copy cost_gate cabourg_cre.sv "s/\.enable    (cost_valid),/.enable    (multiply_2_valid),/"
+expect_failure cost_gate structure
 
 # Prove the real RTL
-echo "test_idle_lanes: miter on rtl/"
-if ! "$root/scripts/idle_lanes.sh" "$root/rtl" "$test_dir/real" > "$test_dir/real.log" 2>&1; then
+echo "test_idle_lanes: rtl/, expecting every step to pass"
+if "$root/scripts/idle_lanes.sh" "$root/rtl" "$test_dir/real" > "$test_dir/real.log" 2>&1; then
+  grep -E '^idle_lanes: (PASS|[a-z_]+ PASS)' "$test_dir/real.log"
+else
   tail -6 "$test_dir/real.log"
-  fail "the miter did not pass the real RTL (see $test_dir/real.log)"
+  echo "test_idle_lanes: the proofs did not pass the real RTL (see $test_dir/real.log)"
+  status=1
 fi
-grep -E '^idle_lanes: PASS' "$test_dir/real.log"
+
+[ $status -eq 0 ] || fail "see above"
 echo "test_idle_lanes: PASS"

@@ -200,7 +200,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, `signoff run --only lock,design,bench`, mutants,
 coverage, the four-state Icarus simulation, the SBY proofs of both mutant
-survivors (`make formal`), and in parallel `make flow-check`: synthesis,
+survivors and of the idle-lane BIN gating against release 1.4 (`make
+formal`, which reads release 1.4 from the history, so the checkout must
+have it), and in parallel `make flow-check`: synthesis,
 floorplan, power grid, scan, placement with the spare cells, the floorplan,
 spare-cell and scan check with its broken-input test, and
 `signoff run --early` on the placed database.
@@ -251,7 +253,7 @@ moved cell and an added Active shape). Results land in `build/`, which is not co
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, four-state simulation, register-file models |
-| `formal/` | SBY proofs of the depth-line read path and the left column, and a miter of the idle-lane BIN gating against release 1.4 whose proof is still undecided (runs/formal-idle.rst) |
+| `formal/` | SBY proofs of the depth-line read path, the left column and the idle-lane BIN gating against release 1.4, and the Yosys structure check of both releases that the last one uses |
 | `model/` | Python reference model and vector generator |
 | `tests/cases/` | vectors written by the model |
 | `constraints/` | SDC for the func and shift modes and for the flow |
