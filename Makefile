@@ -38,14 +38,12 @@ coverage:
 xcheck:
 	bash tb/xcheck.sh
 
-# Proofs that the neighbour stage never takes a held depth-line word, that
-# no port shows left-column entry 30 written at every beat, and that the
-# idle-lane BIN gating leaves the ports of release 1.4 unchanged
+# Proofs that the neighbour stage never takes a held depth-line word and that
+# no port shows left-column entry 30 written at every beat
 formal:
 	status=0; \
 	scripts/depth_hold.sh || status=1; \
 	scripts/left_column.sh || status=1; \
-	scripts/idle_lanes.sh || status=1; \
 	exit $$status
 
 # Each proof must pass and fail a broken copy
@@ -53,10 +51,11 @@ test-formal:
 	status=0; \
 	scripts/test_depth_hold.sh || status=1; \
 	scripts/test_left_column.sh || status=1; \
-	scripts/test_idle_lanes.sh || status=1; \
 	exit $$status
 
-# The idle-lane proofs alone
+# Proofs that the idle-lane BIN gating leaves the ports of release 1.4 unchanged
+# They read release 1.4's RTL from the repository's history, so CI, whose
+# checkout need not hold it, leaves them out.
 formal-idle:
 	scripts/idle_lanes.sh
 

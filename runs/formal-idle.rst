@@ -13,8 +13,10 @@ lane inputs (``lane_key`` and ``lane_rate``), so that no proof compares two
 copies of a lane datapath. Three parts are SBY proofs by k-induction and one
 is a Yosys equivalence check. Two steps between them rest on a written
 argument, given below. The whole run takes about 2 min (106 s to 136 s in
-the runs below) and is part of ``make formal`` and ``make test-formal``, and
-so of CI.
+the runs below). It reads release 1.4's RTL from the repository's history,
+which a checkout for CI need not hold, so it stays out of ``make formal``
+and CI and runs on its own with ``make formal-idle`` and ``make
+test-formal-idle``.
 
 A first attempt built a miter of both whole tops. It never decided, and it is
 described at the end for comparison.
@@ -226,9 +228,10 @@ needs::
     idle_lanes: select FAIL FAIL after 35 s, see .../select_ties_run/select.log
       failed assertion idle_select_miter._witness_.check_1370 at idle_select.sv:185.37-185.85 step 21
 
-The last run of ``make test-formal-idle`` passed in 8 min 0 s, and ``make
-test-formal`` with it passed in 9 min 9 s. ``make formal`` passed in 2 min
-40 s, with the idle-lane part at 106 s.
+The last run of ``make test-formal-idle`` passed in 8 min 0 s. With the
+idle-lane proofs inside ``make formal`` and ``make test-formal``, as they
+were for that run, those took 2 min 40 s (106 s of it the idle lanes) and
+9 min 9 s.
 
 The first attempt
 -----------------

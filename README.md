@@ -200,9 +200,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the model's tests, `signoff run --only lock,design,bench`, mutants,
 coverage, the four-state Icarus simulation, the SBY proofs of both mutant
-survivors and of the idle-lane BIN gating against release 1.4 (`make
-formal`, which reads release 1.4 from the history, so the checkout must
-have it), and in parallel `make flow-check`: synthesis,
+survivors (`make formal`), and in parallel `make flow-check`: synthesis,
 floorplan, power grid, scan, placement with the spare cells, the floorplan,
 spare-cell and scan check with its broken-input test, and
 `signoff run --early` on the placed database.
