@@ -160,6 +160,30 @@ module idle_keys_proof
       end
     end
 
+    // Record the gate enables of the last four cycles
+    logic [3:0] bin_history;
+    logic [3:0] multiply_1_history;
+    logic [3:0] multiply_2_history;
+    logic [3:0] cost_history;
+
+    always_ff @(posedge clk) begin
+      bin_history <= {bin_history[2:0], u_dut.g_group[GROUP].g_lane[INDEX].u_gate_bin.u_icg.ENA};
+      multiply_1_history <= {multiply_1_history[2:0], u_dut.g_group[GROUP].u_gate_multiply_1.u_icg.ENA};
+      multiply_2_history <= {multiply_2_history[2:0], u_dut.g_group[GROUP].u_gate_multiply_2.u_icg.ENA};
+      cost_history <= {cost_history[2:0], u_dut.g_group[GROUP].u_gate_cost.u_icg.ENA};
+    end
+
+    // Close BIN four cycles before MIN of pass 1, and open MUL1, MUL2 and
+    // COST for both passes, as formal/idle_repeat.sv assumes
+    always_comb begin
+      if (cleared && valid[STAGE_MINIMUM] && pass[STAGE_MINIMUM] != '0) begin
+        assert (!bin_history[3]);
+        assert (multiply_1_history[3] && multiply_1_history[2]);
+        assert (multiply_2_history[2] && multiply_2_history[1]);
+        assert (cost_history[1] && cost_history[0]);
+      end
+    end
+
     // Keep the BIN registers through pass 1
     always_comb begin
       if (cleared) begin

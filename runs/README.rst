@@ -472,13 +472,13 @@ parasitics at every corner.
      - sixteen spare buffers ahead of the hold endpoints under 3.2 ps at FF; hold at FF +2.1 to +3.1 ps; 43 nets rerouted, base layers the same; SIGNOFF PASS; every own check passes; see `meco-2 <meco-2.rst>`_
    * - formal-idle
      - 557b39e
-     - make bench, make mutants, the idle-lane proofs against release 1.4 (structure check, lane keys of each top, select miter) and their test
+     - make bench, make mutants, the idle-lane proofs against release 1.4 (structure check, lane keys of each top, repeated key of one lane, select miter) and their test
      -
      -
      -
      -
      -
-     - bench passes unchanged; mutants 29 of 30 and 19 of 20, survivors 10 and 93 as before; the split proof passes in about 2 min and rejects three broken copies, with the repeated key of MUL1 to COST and the joining of the parts argued; see `formal-idle <formal-idle.rst>`_
+     - bench passes unchanged; mutants 29 of 30 and 19 of 20, survivors 10 and 93 as before; the split proof passes in about 2 min and rejects five broken copies; the repeated key of lanes 6 and 7 is proven on one lane with ABC, and the equal keys of the other lanes are argued; see `formal-idle <formal-idle.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff

@@ -8,15 +8,15 @@ COST compute that key again, and the select unit ranks it a second time in
 pass 1, where only a key strictly lower than the running minimum can replace
 it. The outputs should therefore equal those of release 1.4 (commit ca6181d).
 
-``make formal-idle`` now shows this in four parts, split at the select unit's
-lane inputs (``lane_key`` and ``lane_rate``), so that no proof compares two
-copies of a lane datapath. Three parts are SBY proofs by k-induction and one
-is a Yosys equivalence check. Two steps between them rest on a written
-argument, given below. The whole run takes about 2 min (106 s to 136 s in
-the runs below). It reads release 1.4's RTL from the repository's history,
-which a checkout for CI need not hold, so it stays out of ``make formal``
-and CI and runs on its own with ``make formal-idle`` and ``make
-test-formal-idle``.
+``make formal-idle`` now shows this in five parts, split at the select unit's
+lane inputs (``lane_key`` and ``lane_rate``), so that no SMT proof compares
+two copies of a lane datapath. Three parts are SBY proofs by k-induction, one
+is an SBY bounded model check of a single lane with ABC, and one is a Yosys
+equivalence check. One step between them rests on a written argument, given
+below. The whole run takes about 2 min (106 s to 136 s in the runs below).
+It reads release 1.4's RTL from the repository's history, which a checkout
+for CI need not hold, so it stays out of ``make formal`` and CI and runs on
+its own with ``make formal-idle`` and ``make test-formal-idle``.
 
 A first attempt built a miter of both whole tops. It never decided, and it is
 described at the end for comparison.
@@ -55,9 +55,16 @@ select unit in the miter below is the one of both releases.
      - In 557b39e, the BIN enable of lanes 6 and 7 is 1 when BIN holds a
        valid pass 0 and 0 when it holds a valid pass 1, and their BIN
        registers at MUL1 of a valid pass 1 equal their values one cycle
-       before
+       before. When MIN holds a valid pass 1, their gates had the pattern
+       that the repeat part assumes.
      - SBY, smtbmc yices, k-induction, 12 steps
-     - PASS (11 s to 13 s)
+     - PASS (11 s to 14 s)
+   * - repeat
+     - In one ``cre_cost_lane`` with its four clock gates, a BIN gate closed
+       for one cycle while MUL1, MUL2 and COST tick twice gives a key equal
+       to its value one cycle before
+     - SBY, abc bmc3, 12 steps from a free lane state
+     - PASS (1 s)
    * - select
      - Two copies of ``cre_select`` give equal ``result_valid`` and
        ``result_data`` when their lane inputs differ only as the three parts
@@ -67,7 +74,7 @@ select unit in the miter below is the one of both releases.
 
 Every SBY run uses Yosys 0.69 and SBY 0.68, with two solver steps for each
 clock cycle (``formal/step_clock.v``), so 24 steps are 12 cycles. Every proof
-assumes that ``rst_n`` is low at the first two edges, as the specification's
+of a top assumes that ``rst_n`` is low at the first two edges, as the specification's
 section *Reset* requires, and that ``scan_en`` is 0. Every later input, a
 reset included, is free, and each design starts from a free power-up state.
 
@@ -103,8 +110,64 @@ matching nothing.
 The release proof carries the idle candidate's illegal flag from
 ``legal_bin`` through ``legal_multiply_1`` and ``legal_multiply_2`` to the
 key. The new proof records the four BIN registers of each held lane one cycle
-back. Both need only that a valid later pass follows its pass 0 one stage
+back, and the ``ENA`` pins of its four clock gate cells four cycles back.
+``ENA`` includes the gate's reset, so the pattern that it proves holds at the
+cell. Both need only that a valid later pass follows its pass 0 one stage
 behind, which is asserted with the rest.
+
+Repeated key
+~~~~~~~~~~~~
+
+``formal/idle_repeat.sv`` holds one ``cre_cost_lane`` and four
+``cre_clock_gate`` instances with the clock gate model, all on one clock,
+with ``reset`` and ``scan_en`` of the gates tied to 0. The lane registers and
+the gate latches start from a free state, and every lane input is free in
+every step. A cycle counter starts at 0 and stops at 5. The gate enables are
+free inputs except in the window below, which is the pattern that
+``keys_new`` proves for lanes 6 and 7 whenever MIN holds a valid pass 1
+(cycle 0 of the window is four cycles before).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Gate
+     - Cycles
+     - Enable
+   * - BIN
+     - 0
+     - 0 (BIN holds pass 1)
+   * - MUL1
+     - 0 and 1
+     - 1 (pass 0, then pass 1)
+   * - MUL2
+     - 1 and 2
+     - 1
+   * - COST
+     - 2 and 3
+     - 1
+
+The only assertion is that ``key`` in cycle 4 (MIN of pass 1) equals its
+value in cycle 3 (MIN of pass 0). Because the lane starts from any state and
+no other cycle asserts, a bounded check through cycle 4 covers every window
+of the design, so the BMC result is a complete proof. Its 12 steps reach
+cycle 5.
+
+You must use ABC here. Its ``bmc3`` unrolls the lane with structural hashing.
+With the BIN enable a constant 0 in cycle 0, the BIN registers of cycle 1 are
+the same nodes as those of cycle 0, so both passes' multipliers and adders
+become the same logic and only a few steps need the SAT solver::
+
+    Running "bmc3". PI/PO/Reg = 441/1/546. And =   4899. Lev =    56. ObjNums =  4034.
+    7 + : Var =    7437. Cla =    18958. Conf =     32. Learn =     19.    0 MB   4 MB     0.04 sec
+    8 + : Var =    9543. Cla =    25105. Conf =     32. Learn =     19.    0 MB   5 MB     0.04 sec
+    No output asserted in 12 frames. Resource limit reached (conf limit 0). Time =     0.05 sec
+
+The same model with ``smtbmc yices`` in prove mode was still waiting in
+the base case at step 7 when it reached the 300 s time-out. ``abc pdr``
+was stopped by hand at frame 8 after 30 s, and ABC's ``dprove`` on the same AIGER file
+ended undecided at its 60 s PDR limit. The enables must be constants in the
+window, not assumptions on free inputs, because ABC folds only constants.
 
 Select miter
 ~~~~~~~~~~~~
@@ -164,26 +227,22 @@ first results from reset (the first can appear at step 21).
 What rests on argument
 ----------------------
 
-The parts above are joined as follows. Two steps are argued, not proven.
+The parts above are joined as follows. The repeated key of lanes 6 and 7 in
+pass 1, which the select miter takes as the new copy's own key of the cycle
+before, is proven by ``keys_new`` and ``repeat`` together. ``keys_new``
+shows that the gates of those lanes follow the window of the repeat part
+whenever MIN holds a valid pass 1, and ``repeat`` shows that the lane then
+gives its previous key. The lane model connects to the design only through
+the lane's own ports and gate enables, and it reads the same
+``cre_cost_lane.sv`` and ``cre_clock_gate.sv`` as the top.
 
-1. Repeated key in 557b39e. ``keys_new`` proves that the BIN registers of
-   lanes 6 and 7 hold through pass 1. That MUL1, MUL2 and COST then compute
-   the same key again is argued from ``cre_cost_lane``, whose three later
-   stages load only a function of the stage before, on the group gates
-   (``multiply_1_valid``, ``multiply_2_valid``, ``cost_valid``), which are
-   open for pass 0 and for the pass 1 one cycle behind it. A direct proof was
-   tried with the stage registers and the key asserted equal to their values
-   one cycle before (8 steps). Its base case passed, but its induction was
-   undecided with yices (stopped by hand after 390 s) and with z3 (300 s
-   time-out), as in the first attempt, since it compares two evaluations of
-   the same multipliers. It is not part of ``make formal-idle``.
-2. Equal keys elsewhere. The keys of lanes 0 to 5, and of lanes 6 and 7 at MIN
-   of pass 0, are the same function of the same cut inputs in both tops. This
-   rests on the structure check, on ``keys_new`` (the BIN enable of lanes 6
-   and 7 is 1 in pass 0, where release 1.4's is ``bin_valid``), and on the
-   pass tokens being equal in both tops for every valid stage. These tokens
-   come from ``node_enter`` and the reset alone, which the select miter
-   proves for its two copies.
+One step is argued, not proven. The keys of lanes 0 to 5, and of lanes 6 and
+7 at MIN of pass 0, are the same function of the same cut inputs in both
+tops. This rests on the structure check, on ``keys_new`` (the BIN enable of
+lanes 6 and 7 is 1 in pass 0, where release 1.4's is ``bin_valid``), and on
+the pass tokens being equal in both tops for every valid stage. These tokens
+come from ``node_enter`` and the reset alone, which the select miter proves
+for its two copies.
 
 The select miter then covers every pair of key sequences that these facts
 allow, so the ports of both tops are equal. ``node_ready``, ``luma_ready``,
@@ -194,9 +253,12 @@ by a proof.
 Test
 ----
 
-``make test-formal-idle`` runs the script on three broken inputs, and each
-must be rejected by the part named, the SBY parts with a counterexample from
-reset. It then runs the script on ``rtl/``.
+``make test-formal-idle`` runs the script on five broken inputs, and each
+must be rejected by the part named, the SBY parts with a counterexample (from
+reset for the tops, from a free lane state for the repeat part). A changed
+lane also fails the source comparison with release 1.4, which is reported
+without stopping the script, so that the repeat part still runs. The test
+then runs the script on ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -218,20 +280,40 @@ reset. It then runs the script on ``rtl/``.
      - structure
      - five nets unproven: both BIN enables as always, ``u_select.stage_valid``
        bit 3 against bit 2, and two unnamed nets
+   * - MUL2 adds the low bit of its own previous ``rate_cost`` to the sum
+     - repeat
+     - ``key`` differs from the cycle before (``idle_repeat.sv`` line 107,
+       step 7)
+   * - The BIN registers of the lane are clocked by ``clk_multiply_1``
+     - repeat
+     - ``key`` differs from the cycle before (``idle_repeat.sv`` line 107,
+       step 7)
 
 The copy with ties passes the structure check and both lane proofs, and only
 the select miter rejects it, since the strict comparison is what the argument
 needs::
 
-    idle_lanes: keys_release PASS in 12 s
-    idle_lanes: keys_new PASS in 11 s
-    idle_lanes: select FAIL FAIL after 35 s, see .../select_ties_run/select.log
-      failed assertion idle_select_miter._witness_.check_1370 at idle_select.sv:185.37-185.85 step 21
+    idle_lanes: keys_release PASS in 13 s
+    idle_lanes: keys_new PASS in 13 s
+    idle_lanes: repeat PASS in 2 s
+    idle_lanes: select FAIL FAIL after 45 s, see .../select_ties_run/select.log
+        failed assertion idle_select_miter._witness_.check_1370 at idle_select.sv:185.37-185.85 step 21
 
-The last run of ``make test-formal-idle`` passed in 8 min 0 s. With the
-idle-lane proofs inside ``make formal`` and ``make test-formal``, as they
-were for that run, those took 2 min 40 s (106 s of it the idle lanes) and
-9 min 9 s.
+The two broken lanes are also rejected by the source comparison and the
+structure check, and the lane whose BIN registers run on ``clk_multiply_1``
+by ``keys_new`` as well. Only the repeat part looks at the lane on its own::
+
+    idle_lanes: sources FAIL, cre_cost_lane.sv differs from release 1.4
+    idle_lanes: repeat FAIL FAIL after 2 s, see .../rate_cost_feedback_run/repeat.log
+    idle_lanes: select PASS in 77 s
+    idle_lanes: FAIL after 149 s
+
+The last run of ``make test-formal-idle``, with all five broken inputs,
+passed in 12 min 34 s, and its run on ``rtl/`` in 133 s (structure 27 s,
+keys 14 s each, repeat 1 s, select 77 s). An earlier run with three broken
+inputs passed in 8 min 0 s. With the idle-lane proofs inside ``make formal``
+and ``make test-formal``, as they were for that run, those took 2 min 40 s
+(106 s of it the idle lanes) and 9 min 9 s.
 
 The first attempt
 -----------------
@@ -261,7 +343,7 @@ solver, and the committed one ended undecided::
      - 24 steps for the select unit, through the first results
    * - Result
      - undecided at the 900 s time-out
-     - PASS, with two steps argued
+     - PASS, with one step argued
    * - Time of ``make formal-idle``
      - 15 min
      - about 2 min
@@ -274,7 +356,8 @@ were all undecided except the pass tokens and slots alone, which proved in
 What is not covered
 -------------------
 
-The two argued steps above have no proof. The proofs cover eight lanes in
+The argued step above has no proof. The repeat part covers the lane in
+function mode with the clock gate model, not the gate cell of the netlist. The proofs cover eight lanes in
 function mode. They do not cover other lane counts, the shift mode, or the
 units before the cut, which are taken as unchanged from their source text.
 ``make bench`` on 557b39e passed before this work (lock 3 of 3, design 14 of

@@ -16,7 +16,7 @@ fail() {
 }
 
 # Check the tools and the sources
-for tool in sby yosys yices-smt2 git realpath; do
+for tool in sby yosys yosys-abc yices-smt2 git realpath; do
   command -v "$tool" > /dev/null || fail "$tool is not installed"
 done
 [ -f "$rtl/cabourg_cre.sv" ] || fail "no cabourg_cre.sv in $rtl"
@@ -46,11 +46,16 @@ fi
 
 # Check that the units before the cut are the same in both, so that node_ready,
 # luma_ready and depth_ready need no proof. The select miter uses one select
-# unit for both sides, so it must be the same file too.
+# unit for both sides, so it must be the same file too. Go on after a
+# difference, so that a changed lane still gets its own proof below.
+status=0
 for unit in cre_issue cre_node_buffer cre_param cre_luma_map cre_depth_line cre_context \
             cre_bin_cost_rom cre_sram_1p_256x32 cre_sram_2p_64x64 cre_sram_2p_128x64 \
             cre_select cre_cost_lane cre_clock_gate; do
-  cmp -s "$run_dir/new/$unit.sv" "$run_dir/release/$unit.sv" || fail "$unit.sv differs from release 1.4"
+  if ! cmp -s "$run_dir/new/$unit.sv" "$run_dir/release/$unit.sv"; then
+    echo "idle_lanes: sources FAIL, $unit.sv differs from release 1.4"
+    status=1
+  fi
 done
 
 # Rename every module and the package of the release side
@@ -62,8 +67,6 @@ grep -l -E '^(module|package) cre_' "$run_dir"/release/*.sv && fail "a release m
 sed '/^ *specify/,/^ *endspecify/d' "$macro_model" > "$run_dir/fakeram7_256x32.v"
 cp "$root"/tb/models/fakeregfile_64x64.v "$root"/tb/models/fakeregfile_128x64.v \
    "$root"/tb/models/icg_model.v "$run_dir/"
-
-status=0
 
 # Match both tops net by net. Only the BIN clock gate enables of lanes 6 and
 # 7 may stay unproven.
@@ -109,14 +112,19 @@ sed -e "s#^new \.\./rtl\$#new $run_dir/new#" \
     -e "s#^fakeram7_256x32\.v\$#$run_dir/fakeram7_256x32.v#" \
     "$root/formal/idle_keys.sby" > "$run_dir/idle_keys.sby"
 sed -e "s#^new \.\./rtl\$#new $run_dir/new#" "$root/formal/idle_select.sby" > "$run_dir/idle_select.sby"
+sed -e "s#^new \.\./rtl\$#new $run_dir/new#" "$root/formal/idle_repeat.sby" > "$run_dir/idle_repeat.sby"
 for line in "new $run_dir/new" "release $run_dir/release" "$run_dir/fakeram7_256x32.v"; do
   grep -qxF "$line" "$run_dir/idle_keys.sby" || fail "no line for $line in formal/idle_keys.sby"
 done
-grep -qxF "new $run_dir/new" "$run_dir/idle_select.sby" || fail "no line for the RTL in formal/idle_select.sby"
+for name in idle_select idle_repeat; do
+  grep -qxF "new $run_dir/new" "$run_dir/$name.sby" || fail "no line for the RTL in formal/$name.sby"
+done
 
-# Prove the keys of the held lanes on each top, then the select miter
+# Prove the keys of the held lanes on each top, the repeated key of one lane,
+# then the select miter
 prove keys_release "$run_dir/idle_keys.sby" release
 prove keys_new "$run_dir/idle_keys.sby" new
+prove repeat "$run_dir/idle_repeat.sby"
 prove select "$run_dir/idle_select.sby"
 
 elapsed="$(( $(date +%s) - start )) s"

@@ -23,7 +23,7 @@ broken_copy() {
   cmp -s "$source/$file" "$test_dir/$name/$file" && fail "$name: the edit matched nothing in $file"
 }
 
-# Expect one step of the proofs to fail with a counterexample from reset
+# Expect one part of the proofs to fail with a counterexample
 expect_failure() {
   local name=$1 step=$2 release=${3:-}
   local log=$test_dir/$name.log
@@ -36,7 +36,7 @@ expect_failure() {
     return
   fi
   if [ "$step" != structure ]; then
-    if ! grep -q 'counterexample trace \[basecase\]' "$test_dir/${name}_run/$step.log"; then
+    if ! grep -qE 'counterexample trace( \[basecase\])?:' "$test_dir/${name}_run/$step.log"; then
       echo "test_idle_lanes: $name failed $step without a counterexample (see $log)"
       status=1
       return
@@ -67,6 +67,16 @@ expect_failure select_ties select "$test_dir/release_ties"
 # Open the COST gates with the MUL2 valid, a change outside the held lanes
 broken_copy cost_gate cabourg_cre.sv "s/\.enable    (cost_valid),/.enable    (multiply_2_valid),/"
 expect_failure cost_gate structure
+
+# Feed MUL2's own low bit back into its sum
+broken_copy rate_cost_feedback cre_cost_lane.sv \
+  "s/    rate_cost <= rate_cost_sum;/    rate_cost <= rate_cost_sum + 17'(rate_cost[0]);/"
+expect_failure rate_cost_feedback repeat
+
+# Clock the BIN registers with MUL1, so that they load in pass 1
+broken_copy bin_on_multiply_1 cre_cost_lane.sv \
+  "s/always_ff @(posedge clk_bin) begin/always_ff @(posedge clk_multiply_1) begin/"
+expect_failure bin_on_multiply_1 repeat
 
 # Prove the real RTL
 echo "test_idle_lanes: rtl/, expecting every step to pass"
