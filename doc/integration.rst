@@ -736,8 +736,10 @@ Release 1.5 is release 1.4 with one change of the RTL made in the metal
 layers alone. Lanes 6 and 7 no longer clock their BIN registers in pass 1,
 where they carry no candidate (*Cabourg-CRE specification*, section *Idle
 lanes*). The function at the ports is that of release 1.4: the testbench and
-its vectors pass unchanged, and the results, ``result_valid`` and the ready
-signals are those of release 1.4 in every cycle. Every cell, its place, the
+its vectors pass unchanged, the outputs of both RTL versions are the same in
+every cycle of the sustained workload, and ``make formal-idle`` proves the
+change in parts, with one step argued in its record (formal-idle in the runs
+folder). Every cell, its place, the
 pins, the outline, the clock tree and the base layers under M1 are those of
 release 1.4. Three spare cells of cluster 18 (``spare_c18_oai21``,
 ``spare_c18_nor2`` and ``spare_c18_inv``) now build the enable of the two

@@ -1045,7 +1045,8 @@ spread over a box of 76 x 51 µm, and lane 6's gate lies 45 µm from the
 buffer at the net's far end, so its pin sees the net's slowest edge. The
 registers, which the sign-off judges, stay at 50.5 ps. A metal-only change
 leaves the tree as it is, so the clock check of each such change reports this
-pin again.
+pin again. Release 1.5, which reroutes that gate's enable, reads 56.4 ps
+there.
 
 In the first run of release 1.4 (release-1.4b) a gate was settled as soon as
 the steps of other gates carried its branch past the mean, without a step of
@@ -1149,7 +1150,9 @@ Stopping BIN is predicted to save 0.98 mW, from 51.90 mW to about
 without a gate of their own. Stopping them too would save another 0.41 mW,
 for an exception in the frozen tree, three spare clock gates and 30 to 45 ps
 on the MUL1 and MUL2 paths at a setup slack of +10.1 ps, so they are not
-taken.
+taken. Run release-1.5 measured a saving of 1.09 mW, from 51.90 to
+50.81 mW, with the prediction's partition of the cells (runs folder,
+release-1.5).
 
 Input-port registers
 ~~~~~~~~~~~~~~~~~~~~

@@ -479,6 +479,33 @@ parasitics at every corner.
      -
      -
      - bench passes unchanged; mutants 29 of 30 and 19 of 20, survivors 10 and 93 as before; the split proof passes in about 2 min and rejects five broken copies; the repeated key of lanes 6 and 7 is proven on one lane with ABC, and the equal keys of the other lanes are argued; see `formal-idle <formal-idle.rst>`_
+   * - base-1.4a
+     - 8ec0fb1
+     - release 1.4's commit ca6181d extracted from the history, make final at 8 threads, base-layer digest
+     -
+     -
+     -
+     - 0
+     - 0
+     - DEF and final netlist byte for byte those of release-1.4e; digest PASS; the change file written from it equals eco/meco-3.txt; see `release-1.5 <release-1.5.rst>`_
+   * - t16
+     - 557b39e
+     - make meco MECO=meco-3 on release-1.4e's database at 4 threads, sign-off of the ECO configuration, own checks
+     - +10.1
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - first attempt stopped at line 18 (a net used before its line); second: every item but record (meco-2's rows) and every own check pass, 50.81 mW; DEF the same as release-1.5's; see `release-1.5 <release-1.5.rst>`_
+   * - release-1.5
+     - 557b39e
+     - make release from a clean checkout of 56bc454: release 1.4 rebuilt, digest, change file written again, make meco, --release
+     - +10.1
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - 3 spares, 9 nets rerouted, masks M1 to M6 and V1 to V5 anew, base layers those of release 1.4; 50.81 mW (1.09 mW saved, 0.98 predicted); SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed, record 16 of 16); see `release-1.5 <release-1.5.rst>`_
 
 runs/signoff.csv holds the main figures of the last full sign-off run, as the
 sign-off command wrote them with ``--record`` (``make signoff
@@ -492,11 +519,11 @@ the hold cells of release-1.0 and release-1.1 by cause, power-causes.rst
 splits the power of release-1.1 by cause, with the saving predicted for each
 SRAM port before the port gates were built, and power-prediction-1.5.rst
 predicts from release-1.4e what stopping lanes 6 and 7 in pass 1 saves and
-measures it on trial t16.
+measures it on trial t16 and run release-1.5.
 
-runs/img/floorplan.png is a generated picture. ``make floorplan-image`` drew
-it from the final database of release-1.4 (run release-1.4e,
-``results/6_final.odb``), and every
+runs/img/floorplan.png is a generated picture. ``make floorplan-image
+FLOORPLAN_MARKED=eco/meco-3.txt`` drew it from the final database of release
+1.5 (run release-1.5, ``meco/meco-3/results/6_final.odb``), and every
 ``make signoff`` draws it again as ``reports/6_final_floorplan.png`` in the
 build area.
 

@@ -10,50 +10,66 @@ the two tiles of an 8K60 10-bit 4:2:0 intra-only encoder.
 
 <img src="runs/img/floorplan.png" alt="Floorplan of the final layout, cells coloured by unit" width="600">
 
-Floorplan of the final database of release 1.4 (run release-1.4e), with the
+Floorplan of the final database of release 1.5 (run release-1.5), with the
 standard cells coloured by unit, the clock tree and added cells in grey and
-black, the spare cells in cyan and the M8 and M9 power straps as thin lines.
-The node-buffer SRAMs stand on the west edge, the luma banks and the depth
-line form a second column, and the two groups of four cost lanes
-(g_group[0] and g_group[1]) fill most of the area east of it. `make
-floorplan-image` draws it. The full routed plot, signal layers M3 to M7 with
-the power grid, is runs/img/routed.png, the global-route demand map
+black, the spare cells in cyan, the three spares that release 1.5 takes
+ringed in magenta, and the M8 and M9 power straps as thin lines. The
+node-buffer SRAMs stand on the west edge, the luma banks and the depth line
+form a second column, and the two groups of four cost lanes (g_group[0] and
+g_group[1]) fill most of the area east of it. `make floorplan-image` draws
+it. The full routed plot of release 1.4, signal layers M3 to M7 with the
+power grid, is runs/img/routed.png, the global-route demand map
 runs/img/congestion.png and the routed clock tree
-runs/img/release-1.4-clock-tree.png (`make clock-tree`).
+runs/img/release-1.4-clock-tree.png (`make clock-tree`). Release 1.5 keeps
+release 1.4's cells, tree and base layers.
 
-**Release 1.4 is commit ca6181d** (local tag `release-1.4`), **signed off**.
-`make signoff` on a clean checkout of that commit (run release-1.4e,
-8 threads) rebuilt the block from synthesis to GDS. Every sign-off item
-passed, and the command's one failure was the pending row that the first
-release run's port-skew miss had left, which it fails once the item passes.
-Commit 018d4e2 removed that row and changes nothing that the flow reads, and
-`signoff run signoff/cabourg_cre.toml --release` on the same build then ended
-with `SIGNOFF PASS cabourg_cre: 29 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults` (record 16 of 16). Every own check of the project passed on that layout.
-One target stands in `signoff/pending` with its cause: the 312 hold cells on
-input-port paths against the release's target of 160.
+**Release 1.5 is commit 56bc454** (local tag `release-1.5`), **signed off**.
+It is release 1.4 with one change of the RTL made in the metal layers
+alone: lanes 6 and 7, which carry no candidate in pass 1, no longer clock
+their BIN registers in that pass (commit 557b39e, the specification's
+section *Idle lanes*). `make release` on a clean checkout of that commit (run
+release-1.5, 8 threads, 2 h 15 min) rebuilt release 1.4 from its own commit,
+found its base layers equal to the committed digest of release-1.4e, wrote
+the change file again from the synthesized new RTL (the same as
+`eco/meco-3.txt`: three spare gates build the new enable of the two lanes'
+clock gates), made the change with `make meco` and signed it off:
+`SIGNOFF PASS cabourg_cre_meco: 29 passed`, with every cell, place, pin, the
+outline, the clock tree and the base layers unchanged and the layout proved
+equal to the new RTL. The sign-off's release run on the same build ended
+with `SIGNOFF PASS cabourg_cre_meco: 30 passed; not applicable: antenna,
+rebuilt, levels, faults` (record 16 of 16). Every own check of the project passed on the new
+layout. The block draws 50.81 mW at TT on the sustained workload instead of
+51.90 mW, 1.09 mW less, against 0.98 mW predicted from release 1.4 before the
+change was made. Setup at SS (+10.1 ps), hold (+2.1 ps at FF) and every other
+figure stay those of release 1.4. runs/release-1.5.rst records the run, and
+the masks made anew are M1 to M6 and V1 to V5. The target of 160 hold cells
+on input-port paths stays open in `signoff/pending` as release 1.4 left it.
 
-Release 1.4 designs the clock tree. The tree stage sizes every buffer by its
-load (BUFx6f and BUFx12f leaves, BUFx12f upper levels, where the tree builder
-used BUFx16f throughout), splits every parent of more than eight leaves or
-40 fF, clocks the node buffer's input-port registers a level earlier and
-balances the gated branches against the free registers, and the outline
-shrank to 102.870 x 133.731 um with the cell area. Against release 1.3 the
-clock buffers draw 3.80 mW instead of 5.67 mW, the block 51.90 mW instead of
-53.76 mW, setup at SS ends at +10.1 ps instead of +3.8 ps, the skew at SS is
-50.5 ps instead of 64.8 ps, and the hold cells take 69.5 um2 instead of
-89.0 um2. The plan of the tree, with its predicted and routed insertion by
-branch, is the specification's section *Clocking*, and runs/release-1.4.rst
-records the run and the trials before it. The first release run of this
-plan, release-1.4b on commit 379ae26, failed the port skew at SS by 0.1 ps
-because the balance had settled the select unit's output branch 43 ps late;
-trial t15a traced it, and ca6181d mends the balance. The shift-mode timing
-models now carry setup and hold arcs on `scan_en`, and `make meco` runs the
-project's own checks on a change's layout. The metal-only trial meco-2 on
-release 1.4's database puts sixteen spare buffers ahead of its thinnest hold
-endpoints, raises hold at FF from +2.1 to +3.1 ps and is signed off
-(runs/meco-2.rst). The function, latency and constraints
-are those of release 1.2.
+The new RTL keeps release 1.4's ports: the locked bench and its vectors pass
+unchanged, and `make formal-idle` proves the change in parts (a structure
+check of both tops, the keys of the idle lanes in each, the held lane's
+repeated key, and a miter of the select unit). One step between the parts is
+argued rather than proved: that the other lanes, and lanes 6 and 7 in pass 0,
+give the same keys in both tops, which rests on the structure check
+(runs/formal-idle.rst). Later commits than 56bc454 change documents,
+records, the proofs, comments of the RTL and the floorplan picture's marking
+of a change's spares, and move the netlist reader of the change generator
+into the scan trace's own, which leaves the change file and the scan shift
+of release 1.5 as they were.
+
+**Release 1.4 is commit ca6181d** (local tag `release-1.4`), signed off by
+run release-1.4e at 51.90 mW. It designs the clock tree: buffers sized by
+load, the node buffer's port registers a level earlier and the gated branches
+balanced against the free registers (runs/release-1.4.rst). `make signoff` on
+ca6181d itself passes every sign-off item but ends SIGNOFF FAIL on the stale
+pending row of the port skew, which the command fails once its item passes.
+Commit 018d4e2 removed that row and has the flow inputs of ca6181d, so it is
+the commit at which `make signoff` ends SIGNOFF PASS: the sign-off of
+release-1.4e's build at 018d4e2 (`signoff run --release`) passed, and the
+rebuild of ca6181d in run release-1.5 gave release-1.4e's DEF byte for byte.
+`make signoff` itself was not run again at 018d4e2. Release 1.4 stays
+buildable from its own checkout, and `make release` builds it again as the
+base of release 1.5.
 
 **Release 1.3 is commit 1f9f405** (local tag `release-1.3`), signed off by
 run release-1.3 at 53.76 mW, with the spare cells and the metal-only ECO
@@ -63,46 +79,44 @@ tag `release-1.1`), signed off by run release-1.1 with 65.2 mW. **Release 1.0
 is commit e3ce6dd** (local tag `release-1.0`), signed off by run release-1.0.
 Each stays buildable from its own checkout with `make signoff`. Release 1.0's
 clock check read the routed design without the wires' parasitics, and
-runs/release-1.0.rst gives the corrected figures. Later commits than ca6181d
-change records, documents, the pending list, the ECO configuration's frozen
-table and the change file meco-2, and add the generator of that change
-(`make meco-hold-change`); the flow's scripts and settings are those of the
-release.
+runs/release-1.0.rst gives the corrected figures.
 
 ## Targets against measured results
 
-The figures come from run release-1.4e on commit ca6181d, and the ECO row
-from trial meco-2 on commit 905ffe5 with that run's database as its base.
+The figures come from run release-1.5, `make release` on commit 56bc454.
+Rows that name release-1.4e rest on cells or a tree that release 1.5 keeps
+unchanged and were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, release-1.4e |
-| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, release-1.4e |
-| Power, sustained workload at TT | at most 58.6 mW, and for release 1.4 at most release 1.3's 53.76 mW | 51.90 mW, 34.0 mW of it in the SRAMs, an estimate | release-1.4e, `make power-causes` |
-| Clock-buffer power at TT | at most 4.3 mW (release 1.4) | 3.80 mW (5.67 mW in release 1.3) | release-1.4e, `make power-causes` |
-| Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode for release 1.4 | +10.1 ps at SS (func), +148.5 at TT, +213.4 at FF; +5.59 ns in shift | release-1.4e |
-| Hold slack, func and shift, SS/TT/FF | at least 0 | +2.1 ps at FF, +5.4 at TT, +9.8 at SS | release-1.4e |
-| Port skew at SS (sign-off) | at most 42.085 ps | 23.4 ps (42.19 ps in the first release run, release-1.4b) | release-1.4e, sign-off `clocks` |
-| Data slew at SS, every pin | at most 288 ps (90% of the 320 ps limit) | 255.8 ps | release-1.4e, sign-off `electrical` |
-| Stages RD to RES, routed | 60% to 100% of the period, none negative | RD 77.7%, HDR to RES 89.4% to 98.8% | release-1.4e, `make views` |
-| Clock insertion at SS | at most 350 ps | 229.6 to 289.1 ps (clock check) | release-1.4e, `make clock-check` |
-| Clock skew at SS | at most 80 ps | 59.5 ps (clock check), 50.5 ps (sign-off) | release-1.4e |
-| Clock-pin slew | at most 60 ps at TT | 56.3 ps at TT (clock check, clock gates included), 50.5 ps (sign-off, registers) | release-1.4e, `make clock-check` |
+| Cycles per CTU, 8,192 nodes | at most 19,400 | 16,704 | `+test=workload`, release-1.5 |
+| Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, release-1.5 |
+| Power, sustained workload at TT | at most 58.6 mW, and for release 1.5 below release 1.4's 51.90 mW | 50.81 mW, 34.0 mW of it in the SRAMs, an estimate; 1.09 mW saved against 0.98 mW predicted | release-1.5, `make power-causes` |
+| Clock-buffer power at TT | at most 4.3 mW (release 1.4) | 3.73 mW (3.80 mW in release 1.4) | release-1.5, `make power-causes` |
+| Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode | +10.1 ps at SS (func), +148.8 at TT, +213.3 at FF; +5.59 ns in shift; the new enable paths +311.8 ps at SS | release-1.5 |
+| Hold slack, func and shift, SS/TT/FF | at least 0 | +2.1 ps at FF, +5.4 at TT, +9.9 at SS | release-1.5 |
+| Port skew at SS (sign-off) | at most 42.085 ps | 23.5 ps over 477 port registers | release-1.5, sign-off `clocks` |
+| Data slew at SS, every pin | at most 288 ps (90% of the 320 ps limit) | 255.8 ps | release-1.5, sign-off `electrical` |
+| Stages RD to RES, routed | 60% to 100% of the period, none negative | RD 77.7%, HDR to RES 89.4% to 98.8% | release-1.5, `make views` |
+| Clock insertion at SS | at most 350 ps | 229.6 to 289.2 ps (clock check) | release-1.5, `make clock-check` |
+| Clock skew at SS | at most 80 ps | 59.6 ps (clock check), 50.5 ps (sign-off) | release-1.5 |
+| Clock-pin slew | at most 60 ps at TT | 56.4 ps at TT (clock check, clock gates included), 50.5 ps (sign-off, registers) | release-1.5, `make clock-check` |
 | Insertion by branch | predicted and measured in the specification | seven branches, predicted, at the tree stage and routed (*Clocking*, *Insertion by branch*) | release-1.4e, `make clock-tree` |
-| Static IR drop | at most 2% per rail | 1.29% (9.00 mV), an estimate | release-1.4e |
-| Outline | H = 1.3 W, at most 14,300 um2 | 102.870 x 133.731 um die, 13,757 um2 | release-1.4e |
-| Utilization | 53%, at least 52.5% and under 53.5% | 52.63% routed, spares included | release-1.4e, `make check-floorplan-final` |
-| Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.69%), worst reach 14.39 um, all unchanged since placement | release-1.4e, `make check-floorplan-final` |
-| Hold-repair area | at most release 1.3's 89.0 um2 | 681 cells, 69.5 um2 | release-1.4e, `make hold-causes` |
-| Hold cells on input-port paths | at most 160 (release 1.4) | **312, missed** (323 in release 1.3) | release-1.4e, `make hold-causes` |
-| `scan_en` arcs in the shift-mode models | setup and hold to `clk` in both, checked | present in both, `check_views` fails a model without them | release-1.4e, `make views` |
-| Metal-only ECO | trial ends with SIGNOFF PASS, the base-layer check and the own checks passing | meco-2: SIGNOFF PASS with the frozen table, base layers the same, every own check passes; hold at FF +2.1 to +3.1 ps | meco-2, `make meco` |
-| Cells | about 50,000 | 31,842 synthesized, 34,653 placed, NUM_LANES = 8 | release-1.4e |
-| SLVT share | at most 25% of cells, and release 1.3's 14.3% for release 1.4 | 13.9% | release-1.4e, `make vt-mix` |
-| Scan | eight chains, every flop | 640 flops in each chain, shift simulation passes | release-1.4e, `make scan-shift` |
-| Four-state reset check, final netlist | no unknown control output | passes | release-1.4e, `make netlist-xcheck` |
-| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass; detailed routing at 0 violations in 5 iterations | release-1.4e |
-| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught; both survivors proved invisible at the ports by `make formal`) | release-1.4e |
+| Static IR drop | at most 2% per rail | 1.29% (9.00 mV), an estimate | release-1.5 |
+| Outline | H = 1.3 W, at most 14,300 um2 | 102.870 x 133.731 um die, 13,757 um2 | release-1.5 |
+| Utilization | 53%, at least 52.5% and under 53.5% | 52.63% routed, spares included | release-1.5, `make check-floorplan-final` |
+| Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.69%), worst reach 14.39 um as placed; release 1.5 takes 3, and the reach to a free spare of every kind is then 15.26 um (not a target) | release-1.5, `make check-floorplan-final` |
+| Hold-repair area | at most release 1.3's 89.0 um2 | 681 cells, 69.5 um2 | release-1.5, `make hold-causes` |
+| Hold cells on input-port paths | at most 160 (release 1.4) | **312, missed** (323 in release 1.3) | release-1.5, `make hold-causes` |
+| `scan_en` arcs in the shift-mode models | setup and hold to `clk` in both, checked | present in both, `check_views` fails a model without them | release-1.5, `make views` |
+| Metal-only change of the RTL | SIGNOFF PASS of the ECO configuration and of its release run, base layers of release 1.4, own checks passing | SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed (record 16 of 16); base layers equal to release-1.4e's digest and to the rebuilt base; 3 spares taken, 9 nets routed again, masks M1 to M6 and V1 to V5 made anew | release-1.5, `make release` |
+| RTL change against release 1.4 | outputs proved equal from reset | `make formal-idle` passes in five parts (119 s); one step argued (runs/formal-idle.rst) | formal-idle on 11e15db |
+| Cells | about 50,000 | 31,841 synthesized, 34,653 placed, NUM_LANES = 8 | release-1.5 |
+| SLVT share | at most 25% of cells, and release 1.3's 14.3% for release 1.4 | 13.9% | release-1.5, `make vt-mix` |
+| Scan | eight chains, every flop | 640 flops in each chain, shift simulation passes | release-1.5, `make scan-shift` |
+| Four-state reset check, final netlist | no unknown control output | passes | release-1.5, `make netlist-xcheck` |
+| DRC, LVS, routing, equivalence, gate-level simulation | clean | pass; equivalence against the synthesized new RTL; detailed routing at 0 violations | release-1.5 |
+| Bench, coverage, mutants | pass | pass (99.8% lines, 99.7% branches, 96.7% of mutants caught; both survivors proved invisible at the ports by `make formal`) | release-1.5 |
 
 NUM_LANES is 8, the top of the accepted range of 5 to 8 and the value that
 comes nearest the planned 50,000 cells. The cell count stays below that plan
@@ -124,7 +138,11 @@ function and shift mode at SS and FF (each written in an OpenROAD session of
 its own), the netlist, the SPEF, the SDC of both modes, the per-stage slack
 table from RD to RES and the table of registers cloned after the clock tree.
 *Cabourg-CRE integration notes* describe them, with the pins by edge, the
-clock, reset, scan chains, supplies and what rests on estimates.
+clock, reset, scan chains, supplies and what rests on estimates. The views of
+release 1.5 are those that `make release` writes with `make views` on the
+change's database, into `build/meco/meco-3/views`: the same set, with release
+1.4's LEF byte for byte and timing models within 0.6 ps of release 1.4's
+(*Changes since release 1.4* in the integration notes).
 
 ## RTL freeze
 
@@ -137,7 +155,12 @@ The specification's section *RTL freeze* records it with the areas and the
 outline. Release 1.4 made none. Its outline takes a growth from synthesis to
 routing of 1.175, since run release-1.4a routed 5,018 um2 of cells into the
 outline of growth 1.197 and read 52.09% utilization, under the floor of
-52.5%. The die is 102.870 x 133.731 um.
+52.5%. The die is 102.870 x 133.731 um. Release 1.5 makes one change
+(commit 557b39e): lanes 6 and 7 stop their BIN registers in pass 1, where
+they carry no candidate. Its reason is the power of release 1.4 split by
+cause, which showed those lanes clocked in a pass without a candidate, and
+the saving by stage was predicted before the change was made
+(runs/power-prediction-1.5.rst).
 
 ## What is open
 
@@ -154,8 +177,10 @@ outline of growth 1.197 and read 52.09% utilization, under the floor of
 - The gated-branch balance settles a branch on the nearer of its last two
   states, and a step is 15 to 50 ps, so four branches of release 1.4 end 11
   to 20 ps from their targets at the tree stage and set most of the skew
-  (59.5 ps in the clock check). The clock check's worst clock-pin slew at TT
-  is 56.3 ps, on a clock gate that the balance moved two levels up.
+  (59.6 ps in the clock check). The clock check's worst clock-pin slew at TT
+  is 56.4 ps in release 1.5 (56.3 ps in release 1.4), 3.6 ps under the
+  limit, on lane 6's BIN gate, which the balance moved two levels up onto a
+  nine-gate net.
 - The port-skew check also holds the first and last flop of every scan chain,
   which function mode times from `scan_in` and to `scan_out`. These change
   with the chain order by clock branch, so the sign-off command counts 477
@@ -166,9 +191,16 @@ outline of growth 1.197 and read 52.09% utilization, under the floor of
   constraints, which `write_timing_model` does not apply, and one SPEF serves
   every corner (*Cabourg-CRE integration notes*, section *Shift-mode timing
   models*).
-- The two lanes that carry no candidate in pass 1 are still clocked in it
-  (at most about 0.95 mW). A spare clock gate can take them in a metal-only
-  change, which was not made.
+- MUL1, MUL2 and COST of lanes 6 and 7 still run in pass 1, 0.41 mW by the
+  prediction. Stopping them takes a spare clock gate for each stage ahead of
+  the leaves of those lanes and an exception in the frozen clock tree, and
+  the gate's delay would come off the MUL1 to MUL2 paths at +10.1 ps of
+  setup, so release 1.5 stops BIN only.
+- One step of the idle-lane proof rests on a written argument and the
+  structure check: that lanes 0 to 5, and lanes 6 and 7 in pass 0, give the
+  same keys in both tops (runs/formal-idle.rst). `make formal-idle` reads
+  release 1.4's RTL from the history, so it runs outside `make formal` and
+  CI.
 - The proofs of both mutant survivors end at the registers toward the lanes.
   The stages after them rest on the written table in runs/mutants-1.rst,
   and the sign-off command still counts both survivors (96.7% caught).
