@@ -280,8 +280,16 @@ Before and after
      - 13, 16,704
      - 13, 16,704
 
-The worst setup paths at SS (``make worst-paths``) are release 1.4's, within
-0.1 ps of launch time. The worst clock-pin slew at TT stays on lane 6's BIN
+The worst setup paths at SS (``make worst-paths`` on this run's database)
+are release 1.4's, within 0.1 ps of launch time::
+
+      slack  launch capture  startpoint                                                   endpoint
+       10.1   251.9   206.0  g_group[0].g_lane[2].u_lane.lambda_bin[2]$_DFF_P_/QN         g_group[0].g_lane[2].u_lane.product[42]$_DFF_P_/D
+       10.2   264.3   213.8  g_group[1].g_lane[1].u_lane.key[2]$_SDFF_PN1_/QN             u_select.g_group[1].minimum_key[14]$_DFF_P_/D
+       10.4   264.3   212.5  g_group[1].g_lane[1].u_lane.key[2]$_SDFF_PN1_/QN             u_select.g_group[1].minimum_key[9]$_DFF_P_/D
+       10.4   258.3   203.7  g_group[0].g_lane[3].u_lane.lambda_bin[2]$_DFF_P_/QN         g_group[0].g_lane[3].u_lane.product[65]$_DFF_P_/D
+
+None of them passes through the change. The worst clock-pin slew at TT stays on lane 6's BIN
 gate (*Cabourg-CRE specification*, section *Clock gates and balance*), and
 the rerouted enable of that gate raised it by 0.1 ps.
 
