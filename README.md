@@ -45,8 +45,8 @@ figure stay those of release 1.4. runs/release-1.5.rst records the run, and
 the masks made anew are M1 to M6 and V1 to V5. The target of 160 hold cells
 on input-port paths stays open in `signoff/pending` as release 1.4 left it.
 
-The new RTL keeps release 1.4's ports: the locked bench and its vectors pass
-unchanged, and `make formal-idle` proves the change in parts (a structure
+The new RTL keeps release 1.4's function at the ports: the locked bench and
+its vectors pass unchanged, and `make formal-idle` proves the change in parts (a structure
 check of both tops, the keys of the idle lanes in each, the held lane's
 repeated key, and a miter of the select unit). One step between the parts is
 argued rather than proved: that the other lanes, and lanes 6 and 7 in pass 0,
