@@ -20,17 +20,16 @@ from scan_chains import TOKEN, read_instance  # noqa: E402
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(L|R|SL)$")
 
-# Spare kinds by the Yosys gate that ABC maps to, with the cell's inputs in the gate's order
+# Yosys gates that ABC maps to: the spare kind, the gate's inputs, the cell's inputs in that order and
+# the gate's function
 SPARE_GATES = {
-    "$_NOT_": ("inv", ["A"]),
-    "$_NAND_": ("nand2", ["A", "B"]),
-    "$_NOR_": ("nor2", ["A", "B"]),
-    "$_AOI3_": ("aoi21", ["A1", "A2", "B"]),
-    "$_OAI3_": ("oai21", ["A1", "A2", "B"]),
-    "$_XOR_": ("xor2", ["A", "B"]),
+    "$_NOT_": ("inv", ["A"], ["A"], lambda a: ~a[0]),
+    "$_NAND_": ("nand2", ["A", "B"], ["A", "B"], lambda a: ~(a[0] & a[1])),
+    "$_NOR_": ("nor2", ["A", "B"], ["A", "B"], lambda a: ~(a[0] | a[1])),
+    "$_AOI3_": ("aoi21", ["A", "B", "C"], ["A1", "A2", "B"], lambda a: ~((a[0] & a[1]) | a[2])),
+    "$_OAI3_": ("oai21", ["A", "B", "C"], ["A1", "A2", "B"], lambda a: ~((a[0] | a[1]) & a[2])),
+    "$_XOR_": ("xor2", ["A", "B"], ["A", "B"], lambda a: a[0] ^ a[1]),
 }
-GATE_PORTS = {"$_NOT_": ["A"], "$_NAND_": ["A", "B"], "$_NOR_": ["A", "B"], "$_AOI3_": ["A", "B", "C"],
-              "$_OAI3_": ["A", "B", "C"], "$_XOR_": ["A", "B"]}
 
 
 def fail(message):
@@ -293,17 +292,15 @@ def cone(netlist, net):
     return cells, sorted(leaves)
 
 
+def leaf_pattern(index, count):
+    """Value of leaf index in every row of a truth table of count leaves, as an integer"""
+    return sum(1 << row for row in range(1 << count) if (row >> index) & 1)
+
+
 def truth_table(netlist, net, leaves):
     """Output of the cone for every assignment of its leaves, as an integer"""
-    count = len(leaves)
-    simulator = Simulator(netlist, 1 << count)
-    patterns = {}
-    for index, leaf in enumerate(leaves):
-        value = 0
-        for row in range(1 << count):
-            if (row >> index) & 1:
-                value |= 1 << row
-        patterns[leaf] = value
+    simulator = Simulator(netlist, 1 << len(leaves))
+    patterns = {leaf: leaf_pattern(index, len(leaves)) for index, leaf in enumerate(leaves)}
     return simulator.value(net, lambda leaf: patterns[leaf])
 
 
@@ -328,9 +325,9 @@ def map_function(table, count, work):
     leaf_bits = {module["ports"][f"x{index}"]["bits"][0]: index for index in range(count)}
     gates = []
     for cell in module["cells"].values():
-        if cell["type"] not in GATE_PORTS:
+        if cell["type"] not in SPARE_GATES:
             fail(f"ABC gave a {cell['type']}, which no spare kind builds")
-        inputs = [cell["connections"][port][0] for port in GATE_PORTS[cell["type"]]]
+        inputs = [cell["connections"][port][0] for port in SPARE_GATES[cell["type"]][1]]
         gates.append((cell["type"], inputs, cell["connections"]["Y"][0]))
     output = module["ports"]["y"]["bits"][0]
     if mapped_table(gates, output, leaf_bits, count) != table:
@@ -340,21 +337,17 @@ def map_function(table, count, work):
 
 def mapped_table(gates, output, leaf_bits, count):
     """Truth table of mapped gates"""
-    width = 1 << count
-    mask = (1 << width) - 1
+    mask = (1 << (1 << count)) - 1
     values = {"0": 0, "1": mask}
     for bit, index in leaf_bits.items():
-        values[bit] = sum(1 << row for row in range(width) if (row >> index) & 1)
-    operations = {"$_NOT_": lambda a: ~a[0], "$_NAND_": lambda a: ~(a[0] & a[1]), "$_NOR_": lambda a: ~(a[0] | a[1]),
-                  "$_AOI3_": lambda a: ~((a[0] & a[1]) | a[2]), "$_OAI3_": lambda a: ~((a[0] | a[1]) & a[2]),
-                  "$_XOR_": lambda a: a[0] ^ a[1]}
+        values[bit] = leaf_pattern(index, count)
     pending = list(gates)
     while pending:
         ready = [gate for gate in pending if all(bit in values for bit in gate[1])]
         if not ready:
             fail("the mapped cone has a loop or an undriven gate input")
         for kind, inputs, out in ready:
-            values[out] = mask & operations[kind]([values[bit] for bit in inputs])
+            values[out] = mask & SPARE_GATES[kind][3]([values[bit] for bit in inputs])
             pending.remove((kind, inputs, out))
     return values.get(output)
 
@@ -375,6 +368,14 @@ def find_instance(block, name):
 def centre(inst):
     box = inst.getBBox()
     return ((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2)
+
+
+def centroid(points):
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
 
 def leaf_net(block, leaf):
@@ -412,11 +413,7 @@ def copies(net):
 
 def net_distance(net, point):
     """Distance from a point to the nearest cell on a net, in database units"""
-    best = math.inf
-    for iterm in net.getITerms():
-        x, y = centre(iterm.getInst())
-        best = min(best, abs(x - point[0]) + abs(y - point[1]))
-    return best
+    return min((manhattan(centre(iterm.getInst()), point) for iterm in net.getITerms()), default=math.inf)
 
 
 def free_spares(block, prefix):
@@ -535,8 +532,8 @@ def main():
                     fail(f"{inst} has no pin {pin} in the release database")
                 pins.append(iterm)
             centres = [centre(iterm.getInst()) for iterm in pins]
-            target = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
-            spread = max(abs(x - target[0]) + abs(y - target[1]) for x, y in centres)
+            target = centroid(centres)
+            spread = max(manhattan(point, target) for point in centres)
             batches = [list(zip(points, pins))] if spread <= reach else [[entry] for entry in zip(points, pins)]
             gates, output, leaf_bits = map_function(table, len(leaves), work)
             report(f"table {table:#x} of {len(leaves)} leaves maps onto {len(gates)} gates "
@@ -555,8 +552,7 @@ def main():
 def build_cone(block, batch, leaves, table, gates, output, leaf_bits, leaf_copies, spares, reach, units, name,
                nets, lines):
     """Change-file lines that build one cone on spares and move its endpoints onto it"""
-    centres = [centre(iterm.getInst()) for _, iterm in batch]
-    target = (sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
+    target = centroid([centre(iterm.getInst()) for _, iterm in batch])
     driver = {gate[2]: gate for gate in gates}
 
     # Take an inverter of a leaf from an inverted copy of the leaf where the layout has one
@@ -577,8 +573,8 @@ def build_cone(block, batch, leaves, table, gates, output, leaf_bits, leaf_copie
         free = spares.get(kind, [])
         if not free:
             fail(f"no free {kind} spare is left")
-        spare = min(free, key=lambda inst: abs(centre(inst)[0] - point[0]) + abs(centre(inst)[1] - point[1]))
-        distance = abs(centre(spare)[0] - point[0]) + abs(centre(spare)[1] - point[1])
+        spare = min(free, key=lambda inst: manhattan(centre(inst), point))
+        distance = manhattan(centre(spare), point)
         if distance > reach:
             fail(f"the nearest free {kind} spare, {spare.getName()}, stands {distance / units:.1f} um from "
                  f"({point[0] / units:.1f}, {point[1] / units:.1f}), beyond the reach of {reach / units:g} um")
@@ -600,9 +596,9 @@ def build_cone(block, batch, leaves, table, gates, output, leaf_bits, leaf_copie
         if bit in leaf_bits or bit in inverted:
             index = leaf_bits[bit] if bit in leaf_bits else inverted[bit]
             polarity = 0 if bit in leaf_bits else 1
-            candidates = [net for net, sign in leaf_copies[index] if sign == polarity]
-            best = min(candidates, key=lambda net: net_distance(net, point))
-            return best.getName(), net_distance(best, point) / units
+            lengths = {net.getName(): net_distance(net, point) for net, sign in leaf_copies[index] if sign == polarity}
+            best = min(lengths, key=lengths.get)
+            return best, lengths[best] / units
         fail(f"the mapped cone drives a pin from the constant {bit}")
 
     # Write the cone and the moves of its endpoints
@@ -615,9 +611,8 @@ def build_cone(block, batch, leaves, table, gates, output, leaf_bits, leaf_copie
         lines.append(f"net {new_nets[bit]}")
     for bit, spare in places.items():
         kind, inputs, _ = driver[bit]
-        pins = SPARE_GATES[kind][1]
-        point = targets[bit]
-        distance = abs(centre(spare)[0] - point[0]) + abs(centre(spare)[1] - point[1])
+        pins = SPARE_GATES[kind][2]
+        distance = manhattan(centre(spare), targets[bit])
         sources = [source(input_bit, centre(spare)) for input_bit in inputs]
         lines.append(f"# {spare.getName()} stands {distance / units:.1f} um from its load, its inputs "
                      f"{', '.join(f'{net} {length:.1f} um' for net, length in sources)} away")
