@@ -27,7 +27,7 @@ def layer_digest(layout, top, number, threads):
         region.remove_properties()
         region.threads = threads
         polygons = sorted(db.Polygon.to_s(polygon) for polygon in region.merged().each())
-        texts = sorted(f"{text.x} {text.y} {text.string}" for text in db.Texts(top.begin_shapes_rec(index)).each())
+        texts = sorted(f"{x} {y} {string}" for string, x, y in base.text_keys(layout, top, number).elements())
     content = "".join(f"P {polygon}\n" for polygon in polygons) + "".join(f"T {text}\n" for text in texts)
     return len(polygons), len(texts), hashlib.sha256(content.encode()).hexdigest()
 

@@ -257,7 +257,7 @@ def deep_region(layout, top, number, store):
 
 
 def compare_layer(layouts, tops, number, label, store, dbu):
-    """XOR and texts of one layer in both layouts, printed; the differences, or None if it can't be computed"""
+    """XOR and texts of one layer in both layouts, printed; the differences, or None after a failure"""
     began = time.time()
     try:
         regions = {role: deep_region(layouts[role], tops[role], number, store) for role in layouts}
@@ -266,7 +266,8 @@ def compare_layer(layouts, tops, number, label, store, dbu):
         area = difference.area() * dbu * dbu
         empty = difference.is_empty()
         texts = {role: text_keys(layouts[role], tops[role], number) for role in layouts}
-    except (RuntimeError, MemoryError):
+    except (RuntimeError, MemoryError) as error:
+        fail(f"{label} {number[0]}/{number[1]}: XOR can't be computed: {error}")
         return None
     missing_texts = texts["reference"] - texts["candidate"]
     extra_texts = texts["candidate"] - texts["reference"]
@@ -323,10 +324,7 @@ def main():
     say(f"{'layer':20} {'gds':>7} {'reference':>10} {'candidate':>10}  result")
     differing = 0
     for number, (name, purpose) in base.items():
-        results = compare_layer(layouts, tops, number, f"{name} {purpose}", store, dbu)
-        if results is None:
-            fail(f"{name} {purpose} {number[0]}/{number[1]}: XOR can't be computed")
-        elif results:
+        if compare_layer(layouts, tops, number, f"{name} {purpose}", store, dbu):
             differing += 1
     if differing:
         fail(f"{differing} of {len(base)} base layers differ")
@@ -343,10 +341,7 @@ def main():
             label = stream_map[number]
         else:
             continue
-        results = compare_layer(layouts, tops, number, label, store, dbu)
-        if results is None:
-            fail(f"{label} {number[0]}/{number[1]}: XOR can't be computed")
-        elif results:
+        if compare_layer(layouts, tops, number, label, store, dbu):
             changed.append(f"{label} {number[0]}/{number[1]}")
     note(f"changed metal, via and flow layers: {', '.join(changed) or 'none'}")
     finish(args.report, started)
