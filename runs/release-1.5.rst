@@ -280,6 +280,20 @@ Before and after
      - 13, 16,704
      - 13, 16,704
 
+The stage table of the views (``cabourg_cre_stage_slack.txt``) moved by at
+most 0.3 ps::
+
+    stage endpoints   slack (ps)  used (ps)   used %  verdict
+    RD           21        187.6      654.1     77.7  ok
+    BIN         456         17.4      824.3     97.9  ok
+    MUL1        856         10.1      831.6     98.8  ok
+    COST        208         11.7      830.0     98.6  ok
+    MIN          56         10.2      831.5     98.8  ok
+
+The global route and its demand map are release 1.4's (runs/release-1.4.rst
+and runs/img/congestion.png), because the ECO stage routes only the touched
+nets again, incrementally.
+
 The worst setup paths at SS (``make worst-paths`` on this run's database)
 are release 1.4's, within 0.1 ps of launch time::
 

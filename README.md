@@ -53,9 +53,10 @@ argued rather than proved: that the other lanes, and lanes 6 and 7 in pass 0,
 give the same keys in both tops, which rests on the structure check
 (runs/formal-idle.rst). Later commits than 56bc454 change documents,
 records, the proofs, comments of the RTL and the floorplan picture's marking
-of a change's spares, and move the netlist reader of the change generator
-into the scan trace's own, which leaves the change file and the scan shift
-of release 1.5 as they were.
+of a change's spares, move the netlist reader of the change generator into
+the scan trace's own and tidy the generator and the base-layer scripts. The
+change file, the digest check and the scan shift of release 1.5 give the
+same results after them.
 
 **Release 1.4 is commit ca6181d** (local tag `release-1.4`), signed off by
 run release-1.4e at 51.90 mW. It designs the clock tree: buffers sized by
