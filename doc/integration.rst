@@ -28,8 +28,10 @@ Your encoder drives three streams into the block and takes one out of it.
      - What you send, in order
    * - Node stream
      - A PARAM packet for the tile, then for each CTU of the tile in raster
-       order a CTU packet followed by the nodes of that CTU. Send a new PARAM
-       packet ahead of the CTU packet whenever lambda or a limit changes.
+       order a CTU packet followed by the nodes of that CTU. A new PARAM
+       packet can go between any two packets and applies to the nodes behind
+       it. Change the picture size and the tile fields only ahead of the CTU
+       packet of a tile's first CTU.
    * - Luma modes
      - For each CTU, in the same order, its region beat and its 256 mode
        beats.
@@ -108,8 +110,9 @@ Reset and restart
 ``rst_n`` is synchronous and active low. Hold it low for at least two rising
 edges of ``clk``, as *Cabourg-CRE interface*, section *Reset*, requires.
 ``node_ready``, ``luma_ready``, ``depth_ready`` and ``result_valid`` fall at
-the first edge that samples ``rst_n`` low, and the ready outputs can rise in
-the cycle after the first edge that samples it high. While ``rst_n`` is low
+the first edge that samples ``rst_n`` low. ``node_ready`` and ``luma_ready``
+are high in the cycle after the first edge that samples it high, so you can
+start the node and luma streams in that cycle. While ``rst_n`` is low
 the block forces every clock gate open, so the reset reaches the registers
 behind the gates too.
 

@@ -295,10 +295,10 @@ PARAM packet
      - sps_cclm_enabled_flag
    * - ``[47:32]``
      - pic_width
-     - Picture width in luma samples
+     - Picture width in luma samples, at most 8,192
    * - ``[63:48]``
      - pic_height
-     - Picture height in luma samples
+     - Picture height in luma samples, at most 8,192
    * - ``[69:64]``
      - tile_x0
      - First CTU column of the tile that this instance codes
@@ -493,7 +493,10 @@ the following hold, whatever that packet's type turns out to be:
   been filled;
 - when the next node is the first node of its CTU and that CTU must wait for
   the depth return of the previous CTU, that return has been received;
-- the node buffer has room for two more beats.
+- the node buffer has room for two more beats. Under the sender rules the
+  buffer never fills, because it is read as fast as the stream writes it
+  except while a CTU packet is converted, when ``node_ready`` is already
+  low. This condition therefore never holds ``node_ready`` low.
 
 A CTU must wait for the return of the previous CTU unless it is the first CTU
 after reset, or it starts a row of a tile that is at least two CTUs wide
@@ -519,7 +522,9 @@ Luma banks
 The block has two luma banks, each holding one CTU. The k-th CTU after reset
 uses bank k mod 2 for both the luma stream and the node stream.
 ``luma_ready`` is high while the bank being filled is free. A bank becomes
-free when the last node of its CTU has read its luma word.
+free when the last node of its CTU has read its luma word, and ``luma_ready``
+rises for that bank in cycle a + 5, where a is the cycle in which beat 0 of
+that node is transferred.
 
 Depth return
 ~~~~~~~~~~~~
@@ -535,6 +540,9 @@ Sender rules
 - Do not hold the luma stream or the depth return behind the node stream. The
   block can wait for either before it takes the next node.
 - Send a PARAM packet and then a CTU packet before the first node after reset.
+- A PARAM packet can stand between any two packets. Change the picture size
+  and the tile fields only in a PARAM packet ahead of the CTU packet of a
+  tile's first CTU.
 - Send the CTUs of the tile in raster order inside the tile, starting at its
   first CTU (tile_x0, tile_y0).
 - Send every node of a CTU after that CTU's packet and before the next CTU's
@@ -589,8 +597,10 @@ rising edges.
   and the depth-return tracking. The probabilities, parameters, depth line and
   left-column register keep stale values, which no node reads before they are
   written again.
-- The ready outputs can rise in the first cycle after the edge at which
-  ``rst_n`` is sampled high, and a transfer in that cycle is accepted.
+- ``node_ready`` and ``luma_ready`` are high in the first cycle after the edge
+  at which ``rst_n`` is sampled high, and a PARAM beat or a luma region beat
+  offered in that cycle is accepted. ``depth_ready`` stays low until the last
+  node of the first CTU has read its neighbours.
 
 After a reset you must restart all three streams together at the first CTU
 of the tile: the node stream with a PARAM packet and then a CTU packet, the

@@ -368,11 +368,15 @@ another admission condition holds ``node_ready`` longer.
      - ``node_ready`` is high again by cycle
    * - The beat of a PARAM packet
      - b + 4
+   * - The beat of a reserved packet
+     - b + 1
    * - The last beat of a CTU packet
      - b + 30
    * - The sixth beat of a depth return, for the first node of the CTU that
        waits for it
      - b + 4
+   * - The 257th and last luma beat of a CTU, for the first node of that CTU
+     - b + 2
 
 Throughput
 ~~~~~~~~~~
@@ -522,15 +526,16 @@ a gate.
        gates, whose latches took the forced enable while the clock was low.
    * - 3 (``rst_n`` high)
      - The copy becomes inactive, and the control registers are cleared once
-       more. The ready outputs are loaded from the cleared state and can be
-       high in the next cycle.
+       more. ``node_ready`` and ``luma_ready`` are loaded high from the
+       cleared state, and ``depth_ready`` low.
    * - 4
-     - A transfer in the cycle before this edge is accepted.
+     - A PARAM beat or a luma region beat offered in the cycle before this
+       edge is accepted.
 
-The ready outputs are computed from the control state and can rise after the
-first edge that samples ``rst_n`` high. That state is clean only after edge
-2, so the first high edge must not come before edge 3, and ``rst_n`` must be
-low for at least two rising edges.
+The ready outputs are computed from the control state and rise at the first
+edge that samples ``rst_n`` high, as *Cabourg-CRE interface*, section *Reset*,
+states. That state is clean only after edge 2, so the first high edge must not
+come before edge 3, and ``rst_n`` must be low for at least two rising edges.
 
 .. list-table:: State after reset
    :header-rows: 1
@@ -1487,9 +1492,33 @@ needed. A parent that places the block times it with the hand-off views
 Ports
 ~~~~~
 
-Every port is registered next to its pin. The only other path from a pin is
-``rst_n`` to the four handshake registers (see *Reset*), which takes the
-``rst_n`` budget. Budgets count from the mean clock arrival at the registers,
+Every output comes from a register next to its pin, and every data input
+goes straight into a register next to its pin. The valid inputs, the packet
+type and ``rst_n`` pass through logic first, within their ports' budgets.
+
+.. list-table:: Inputs with logic before their first register
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Input
+     - Logic and registers reached
+   * - ``node_valid``
+     - The enable of the node port's clock gate, the node buffer's port
+       valid, and through the admission logic the packet beat counter, the
+       pending and first-node flags, the issue gap counter and ``node_ready``
+   * - ``node_data[191:190]``
+     - The admission logic, into the same registers as ``node_valid`` except
+       the gate and the port valid
+   * - ``luma_valid``
+     - The luma port valid, the bank flags, the bank being filled, and
+       ``luma_ready``
+   * - ``depth_valid``
+     - The return's beat counter, its port valid and end flag, and
+       ``depth_ready``
+   * - ``rst_n``
+     - The four handshake registers (see *Reset*)
+
+Budgets count from the mean clock arrival at the registers,
 because the encoder balances its own tree to the insertion delay that this
 block publishes, and a port register's clock can be off the mean by half the
 skew (40 ps). Every port is driven by BUFx2_ASAP7_75t_L, whose slow LVT view
