@@ -7,7 +7,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable left free
 # scan_en has no case analysis here, so that placement and hold repair see the shift paths beside the
-# function paths. The sign-off modes hold it at 0 and 1.
+# function paths. Function mode holds it at 0, and shift mode leaves it free as here.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -5,9 +5,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan enable
-# Hold scan_en high: in shift mode every scan flop captures SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable left free
+# No case analysis on scan_en: a constant 1 reaches the test enable of every ICG, and OpenSTA then passes
+# no clock edge through the gate, which leaves the registers behind it unclocked. Free, scan_en is timed
+# into the SE pins of the flops and the gates, and the D paths are timed at the shift period as well.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

@@ -1428,10 +1428,14 @@ SDFHx1 has only a QN output, so each flop inverts what it shifts, and a bit
 that passes a chain of L flops comes out inverted when L is odd. It has no
 asynchronous reset, which is one reason for the synchronous reset.
 
-``scan_en`` is held at 0 in function mode and at 1 in shift mode. Shift runs
-at 100 MHz, and every port has 4.0 ns in shift mode, 40% of the 10 ns period.
-Every clock gate is transparent in shift, because its test enable is
-``scan_en``, so every flop shifts in every cycle. The SRAM macros are not
+Shift runs at 100 MHz, and every port has 4.0 ns in shift mode, 40% of the
+10 ns period. Every clock gate is transparent in shift, because its test
+enable is ``scan_en``, so every flop shifts in every cycle. The function-mode
+constraints hold ``scan_en`` at 0. The shift-mode constraints leave it free,
+because a timer that takes ``scan_en`` as a constant 1 takes every gated clock
+for a constant too and leaves the registers behind the gates unclocked. Free,
+``scan_en`` is timed into the SE pins of the flops and of the gates, and the
+function paths are timed at the shift period as well. The SRAM macros are not
 scanned. Their enables see whatever the chains shift, so their contents are
 lost in shift mode.
 

@@ -270,7 +270,7 @@ VIEW_STEM = $(basename $(VIEW_DB))
 VIEW_CLONES ?= $(REPORTS)/4_2_clones.txt
 VIEW_ENV = $(STAGE_ENV) VIEW_DB=$(VIEW_DB) VIEWS=$(VIEWS)
 
-.PHONY: views test-views
+.PHONY: views test-views test-view-constraints
 views:
 	@for file in $(VIEW_DB) $(VIEW_STEM).v $(VIEW_STEM).spef $(VIEW_STEM).gds $(VIEW_CLONES) $(OBJECTS)/platform.tcl \
 		$(BACKEND_PLATFORM); do \
@@ -300,7 +300,7 @@ views:
 			$(VIEW_ENV) VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC=$(OBJECTS)/$(DESIGN)_$${mode}_views.sdc \
 				$(OPENROAD) $(FLOW_DIR)/scripts/7_timing_model.tcl > $$log 2>&1 \
 				|| { tail -20 $$log; echo "views: FAIL $$mode $$corner timing model"; exit 1; }; \
-			grep -E '^(Read |Mean clock|scan_en reaches|Wrote)' $$log; \
+			grep -E '^(Read |Mean clock|No unconstrained|scan_en reaches|Wrote)' $$log; \
 			if grep -E '^\[(WARNING|ERROR) (STA|ORD|ODB)-' $$log; then echo "views: FAIL warnings in $$log"; exit 1; fi; \
 			echo "== views: $$mode $$corner timing model took $$(( $$(date +%s) - begin )) s"; \
 		done; \
@@ -330,6 +330,36 @@ views:
 # a shift model without the arcs of a scan port or of scan_en, and a stage table without its RD row
 test-views:
 	$(PROJECT_DIR)/scripts/test_check_views.sh $(VIEWS)
+
+# The shift-mode timing model must stop on the SDC with scan_en held at 1, which unclocks every gated
+# register, and on one that holds it at 0, which leaves every SE pin untimed
+VIEW_TEST = $(BUILD)/views_constraints_test
+test-view-constraints:
+	@[ -f $(VIEWS)/$(DESIGN).spef ] || { echo "test-view-constraints: FAIL no views in $(VIEWS)"; exit 1; }
+	@rm -rf $(VIEW_TEST) && mkdir -p $(VIEW_TEST)
+	@ln -s $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEW_TEST)/
+	@status=0; \
+	for fault in held-scan-enable constant-scan-enable; do \
+		sdc=$(VIEW_TEST)/$$fault.sdc; \
+		grep -v -E '^\s*set_driving_cell\b' $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc > $$sdc; \
+		case $$fault in \
+			held-scan-enable) echo 'set_case_analysis 1 [get_ports scan_en]' >> $$sdc; \
+				expected='unconstrained endpoints in shift mode';; \
+			constant-scan-enable) echo 'set_case_analysis 0 [get_ports scan_en]' >> $$sdc; \
+				expected='scan_en reaches 0 gates and 0 flops';; \
+		esac; \
+		echo "== test-view-constraints: $$fault"; \
+		if $(VIEW_ENV) VIEWS=$(VIEW_TEST) VIEW_MODE=shift VIEW_CORNER=fast VIEW_SDC=$$sdc \
+			$(OPENROAD) $(FLOW_DIR)/scripts/7_timing_model.tcl > $(VIEW_TEST)/$$fault.log 2>&1; then \
+			echo "test-view-constraints: FAIL the $$fault SDC passed"; status=1; \
+		elif ! grep -q "$$expected" $(VIEW_TEST)/$$fault.log; then \
+			tail -5 $(VIEW_TEST)/$$fault.log; echo "test-view-constraints: FAIL the $$fault SDC failed for another reason"; status=1; \
+		else \
+			grep -E '^(Warning: There are|Error|\[ERROR)' $(VIEW_TEST)/$$fault.log | head -3; \
+			echo "test-view-constraints: the $$fault SDC fails as expected"; \
+		fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "test-view-constraints: PASS"; exit $$status
 
 # Metal-only ECO on a release's routed database
 # MECO names the change file in eco/. The release's results and the platform files default to this

@@ -36,23 +36,56 @@ read_spef $::env(VIEWS)/$design.spef
 # The copy has no set_driving_cell, which write_timing_model would count into every arc.
 set ::clock_tree_built 1
 read_constraints $::env(VIEW_SDC)
-
-# Time scan_en as a data input in shift mode
-# The SDC holds scan_en at 1, with which OpenSTA finds no rising clock arc through any ICG and the flops
-# behind the gates drop out of the model. Left free, every gate passes the clock as in function mode, and
-# scan_en gets setup and hold arcs from the SE pins of the chained flops and of the gates.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 set_propagated_clock [all_clocks]
 puts "Mean clock arrival in $mode mode at the $corner corner: [format %.1f [mean_clock_arrival clk]] ps"
 
-# Count the endpoints of scan_en
+# Check that every endpoint is constrained
+# A model leaves out the registers that no clock reaches.
+if {![check_setup -unconstrained_endpoints]} {
+  error "unconstrained endpoints in $mode mode at the $corner corner"
+}
+puts "No unconstrained endpoints in $mode mode at the $corner corner"
+
+# Check that scan_en is timed into every SE pin in shift mode
 if {$mode eq "shift"} {
-  set endpoints [get_fanout -from [get_ports scan_en] -endpoints_only -flat]
-  set masters [lmap pin $endpoints {get_property [get_cells -of_objects $pin] ref_name}]
-  set gates [llength [lsearch -all $masters ICG*]]
-  puts "scan_en reaches [llength $endpoints] endpoints, $gates of them on clock gates"
+  set untimed {}
+  foreach kind {gate flop} {
+    set count($kind) 0
+    foreach check {max min} {
+      set worst($kind,$check) 1e30
+      set worst_pin($kind,$check) ""
+    }
+  }
+  foreach pin [get_fanout -from [get_ports scan_en] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] ne "SE"} {
+      error "scan_en reaches [get_full_name $pin], which is no SE pin"
+    }
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set kind [expr {[string match ICG* $master] ? "gate" : "flop"}]
+    incr count($kind)
+    foreach check {max min} {
+      set slack [get_property $pin slack_$check]
+      if {![string is double -strict $slack] || abs($slack) >= 1e20} {
+        lappend untimed "[get_full_name $pin] $check"
+        continue
+      }
+      if {$slack < $worst($kind,$check)} {
+        set worst($kind,$check) $slack
+        set worst_pin($kind,$check) $pin
+      }
+    }
+  }
+  if {[llength $untimed] > 0 || $count(gate) == 0 || $count(flop) == 0} {
+    error "scan_en reaches $count(gate) gates and $count(flop) flops, untimed at: [lrange $untimed 0 9]"
+  }
+  foreach kind {gate flop} {
+    puts [format "scan_en reaches %d %s SE pins, worst setup slack %.1f ps, worst hold slack %.1f ps" \
+      $count($kind) $kind $worst($kind,max) $worst($kind,min)]
+  }
+
+  # Report the worst scan_en paths into a gate
+  report_checks -from [get_ports scan_en] -to $worst_pin(gate,max) -path_delay max -format full_clock -digits 1
+  report_checks -from [get_ports scan_en] -to $worst_pin(gate,min) -path_delay min -format full_clock -digits 1
 }
 
 # Write the model
