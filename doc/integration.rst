@@ -8,7 +8,9 @@ it and what you receive to integrate it. The ports and packets are described
 in *Cabourg-CRE interface*, and every limit is the specification's, in
 *Cabourg-CRE specification*. Release 1.5 is release 1.4 with a change made
 in the metal layers alone, and what changed is listed under *Changes since
-release 1.4*. Release 1.4 is commit ca6181d, and the figures below come from
+release 1.4*. Release 1.5.1 (commit ba41dad) is release 1.5's layout with
+shift-mode constraints that leave ``scan_en`` free (*Shift-mode timing
+models*). Release 1.4 is commit ca6181d, and the figures below come from
 release-1.4e, the run of ``make signoff`` on a clean checkout of that commit,
 unless they name release 1.5. In that run every sign-off target was met and
 every check of the project's own passed, so release 1.4 is signed off. What
@@ -562,27 +564,24 @@ from it. The arcs are taken at the block's pins and include its clock tree,
 as in function mode. The view check fails if either shift model lacks one of
 these arcs.
 
-The shift-mode constraints hold ``scan_en`` at 1, and the model sessions
-remove that case analysis, so ``scan_en`` is timed as a data input. Its
-endpoints are the SE pins of the 5,120 chained scan flops and the test
-enable (SE) of the 35 clock gates in use, 5,155 pins in all. The SE pins of
-the spare flops and gates are tied low and are not among them. At a clock
+The shift-mode constraints leave ``scan_en`` free, so OpenSTA passes the
+clock through every gate as in function mode and times ``scan_en`` as a data
+input. Its endpoints are the SE pins of the 5,120 chained scan flops and the
+test enable (SE) of the 35 clock gates in use, 5,155 pins in all. The SE pins
+of the spare flops and gates are tied low and are not among them. At a clock
 gate, ``scan_en`` is checked against the rising edge of the gate's clock
-input by the gate's own setup and hold.
+input by the gate's own setup and hold. Each model session stops if any
+endpoint is unconstrained, or if ``scan_en`` lacks a setup or a hold check at
+one of these pins.
 
-With ``scan_en`` free, OpenSTA passes the clock through every gate as in
-function mode, so the flops behind the gates stay timed. With ``scan_en``
-held at 1, OpenSTA takes the output of every gate for a constant, and on the
-release-1.4e database 7,294 endpoints are left unconstrained (``check_setup
--unconstrained_endpoints`` in a one-off session), against none with
-``scan_en`` free. If you time shift mode in OpenSTA
-from the netlist and the shift-mode SDC, remove the case analysis on
-``scan_en`` in the same way.
-Your own constraints must leave ``scan_en`` free wherever you time the
-switch, or your timer ignores the two arcs.
+Leave ``scan_en`` free in your own shift-mode constraints too. Held at 1 by
+case analysis, it reaches the test enable of every gate, OpenSTA takes each
+gate's output for a constant, and the registers behind the gates lose their
+clock (7,294 unconstrained endpoints at SS and FF on the layout of run
+shift-mode-1).
 
-.. list-table:: ``scan_en`` arcs from ``make views`` on the release-1.4e
-   database (ps, to the rising edge of ``clk``)
+.. list-table:: ``scan_en`` arcs from ``make views`` on the release 1.5
+   database (run shift-mode-1, ps, to the rising edge of ``clk``)
    :header-rows: 1
 
    * - Arc
@@ -591,11 +590,11 @@ switch, or your timer ignores the two arcs.
      - Fast
    * - Setup
      - rising (into shift)
-     - 129.1
-     - 107.6
+     - 129.0
+     - 107.5
    * - Setup
      - falling (into capture)
-     - 164.2
+     - 164.1
      - 140.8
    * - Hold
      - rising (into shift)
@@ -603,31 +602,45 @@ switch, or your timer ignores the two arcs.
      - 60.2
    * - Hold
      - falling (into capture)
-     - 100.8
-     - 60.2
+     - 100.6
+     - 60.0
 
 The arcs leave out the derates and the clock uncertainty of the
 constraints, because ``write_timing_model`` does not apply them. Apply your
-own derates and uncertainty at your level. An OpenSTA session on the
-release-1.4e views, in the model session's set-up with the derates and the
-uncertainty removed, gave the same eight values to within 0.1 ps as setup and
-hold margins from ``scan_en``. It was run once by hand and is not part of
-``make views``.
+own derates and uncertainty at your level. With them, and with the 4.0 ns
+input budget of the shift-mode constraints, the model sessions of run
+shift-mode-1 read the following worst slack at the SE pins.
 
-The larger setup arc, for the falling edge into capture, is set at both
-corners by the SE pin of ``g_group[0].g_lane[0].u_lane.distortion_multiply_1[12]``.
-At SS, ``scan_en`` reaches it in 308.7 ps through its port buffer and the
-scan-enable tree, and its clock arrives at 209.1 ps. The rising hold arc is
-set by the SE pin of luma bank 0's port gate, which ``scan_en`` reaches in
-65.5 ps at SS while the gate's clock arrives at 197.3 ps, and the falling
-hold arc by the SE pin of ``u_param.field_index[0]``.
+.. list-table:: Worst slack from ``scan_en`` in the model sessions of run
+   shift-mode-1 (ps)
+   :header-rows: 1
 
-Apart from ``scan_en``, the shift models of release-1.4e have the same arcs as
-the function-mode models in the table above, with values equal to within
-0.01 ps. The scan flop checks D and SI against the clock whatever SE holds,
-and every clock gate passes the clock in both modes, so the arcs are the
-same. The 10 ns period and the 4.0 ns port budgets of shift mode stand in the
-SDC, not in the models.
+   * - SE pins
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - 35 clock gates
+     - 5,617.6
+     - 79.4
+     - 5,750.2
+     - 54.8
+   * - 5,120 scan flops
+     - 5,540.4
+     - 76.5
+     - 5,662.1
+     - 50.3
+
+In the sign-off of run shift-mode-1 the worst shift-mode setup path at every
+corner runs from ``scan_en`` to the SE pin of
+``g_group[0].g_lane[0].u_lane.distortion_multiply_1[12]`` (+5.53 ns at SS).
+
+Apart from ``scan_en``, the shift models of run shift-mode-1 have the same
+arcs as the function-mode models, with values equal to within 0.001 ps. The
+scan flop checks D and SI against the clock whatever SE holds, and every
+clock gate passes the clock in both modes, so the arcs are the same. The
+10 ns period and the 4.0 ns port budgets of shift mode stand in the SDC, not
+in the models.
 
 Stage and clone tables
 ----------------------
@@ -783,13 +796,18 @@ lanes' BIN clock gates, and nine nets were routed again.
    * - Timing models
      - as released
      - every arc within 0.6 ps of release 1.4's
-   * - Clock tree, scan chains, SDC
+   * - Clock tree, scan chains, function-mode SDC
      - as released
      - unchanged
+   * - Shift-mode SDC
+     - ``scan_en`` held at 1
+     - ``scan_en`` free from release 1.5.1 on, so that the registers behind
+       the clock gates keep their clock in shift mode
 
-Replace the GDS, netlist, SPEF and timing models of release 1.4 with those of
-release 1.5. Your LEF, abutment, clock tree and scan patterns stay as they
-are, because the pins, the tree and the chains did not change.
+Replace the GDS, netlist, SPEF, timing models and shift-mode SDC of release
+1.4 with those of release 1.5.1. Your LEF, abutment, clock tree and scan
+patterns stay as they are, because the pins, the tree and the chains did not
+change.
 
 Changes since release 1.3
 -------------------------

@@ -506,10 +506,20 @@ parasitics at every corner.
      - 0
      - 0
      - 3 spares, 9 nets rerouted, masks M1 to M6 and V1 to V5 anew, base layers those of release 1.4; 50.81 mW (1.09 mW saved, 0.98 predicted); SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed, record 16 of 16); see `release-1.5 <release-1.5.rst>`_
+   * - shift-mode-1
+     - 557b39e
+     - make release at ba41dad (shift-mode SDC with scan_en free): release 1.4 rebuilt, digest, change file written again, make meco with views, --release
+     - +10.1
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0
+     - same layout as release-1.5; shift mode 0 unconstrained endpoints (7,294 with the earlier SDC), scan_en timed into 5,155 SE pins, setup +5.53 ns; SIGNOFF PASS (29 passed), --release SIGNOFF PASS (30 passed, record 16 of 16); see `shift-mode-1 <shift-mode-1.rst>`_
 
-runs/signoff.csv holds the main figures of the last full sign-off run, as the
-sign-off command wrote them with ``--record`` (``make signoff
-SIGNOFF_FLAGS=--record``). Later runs are held within 2% of it.
+runs/signoff.csv holds the main figures of the last sign-off run made with
+``--record``, as the sign-off command wrote them. It is now the sign-off of
+the metal-only change in run shift-mode-1 (``make release
+SIGNOFF_FLAGS="--record -v"``). Later runs are held within 2% of it.
 
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.

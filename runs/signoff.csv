@@ -19,11 +19,11 @@ cabourg_cre_meco,cell_area_um2,4950.29
 cabourg_cre_meco,core_area_um2,12745.5
 cabourg_cre_meco,die_area_um2,13756.9
 cabourg_cre_meco,excepted_endpoints,0
-cabourg_cre_meco,exceptions,2
+cabourg_cre_meco,exceptions,1
 cabourg_cre_meco,hold_slack_ns,0.002094
 cabourg_cre_meco,period_ns,0.8417
 cabourg_cre_meco,power_mw,50.8117
 cabourg_cre_meco,setup_slack_ns,0.010071
 cabourg_cre_meco,synth_cells,31841
-cabourg_cre_meco,timed_endpoints,21720
+cabourg_cre_meco,timed_endpoints,26875
 cabourg_cre_meco,wire_length_um,163635

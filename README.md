@@ -23,6 +23,17 @@ runs/img/congestion.png and the routed clock tree
 runs/img/release-1.4-clock-tree.png (`make clock-tree`). Release 1.5 keeps
 release 1.4's cells, tree and base layers.
 
+**Release 1.5.1 is commit ba41dad** (local tag `release-1.5.1`), **signed
+off**. It has release 1.5's layout, netlist and function-mode constraints,
+and shift-mode constraints that leave `scan_en` free, so that the clock
+passes every clock gate in shift mode and `scan_en` is timed into the SE
+pins of the flops and the gates. `make release` at ba41dad (run
+shift-mode-1, runs/shift-mode-1.rst) rebuilt release 1.5's layout and signed
+it off: `SIGNOFF PASS cabourg_cre_meco: 29 passed`, and the release run
+`SIGNOFF PASS cabourg_cre_meco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults` (record 16 of 16). Every own check passed, and the views of
+that run are the hand-off.
+
 **Release 1.5 is commit 56bc454** (local tag `release-1.5`), **signed off**.
 It is release 1.4 with one change of the RTL made in the metal layers
 alone: lanes 6 and 7, which carry no candidate in pass 1, no longer clock
@@ -84,9 +95,13 @@ runs/release-1.0.rst gives the corrected figures.
 
 ## Targets against measured results
 
-The figures come from run release-1.5, `make release` on commit 56bc454.
-Rows that name release-1.4e rest on cells or a tree that release 1.5 keeps
-unchanged and were not measured again.
+The figures come from run release-1.5, `make release` on commit 56bc454,
+and run shift-mode-1, `make release` on commit ba41dad, rebuilt the same
+layout and read the same figures in the sign-off and in the checks that
+`make release` runs, apart from shift mode. Rows that name
+shift-mode-1 give that run's shift-mode figures. Rows that name
+release-1.4e rest on cells or a tree that release 1.5 keeps unchanged and
+were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -94,8 +109,9 @@ unchanged and were not measured again.
 | Latency, first beat to result | at most 16, identical for every node | 13 in every run | all bench runs, release-1.5 |
 | Power, sustained workload at TT | at most 58.6 mW, and for release 1.5 below release 1.4's 51.90 mW | 50.81 mW, 34.0 mW of it in the SRAMs, an estimate; 1.09 mW saved against 0.98 mW predicted | release-1.5, `make power-causes` |
 | Clock-buffer power at TT | at most 4.3 mW (release 1.4) | 3.73 mW (3.80 mW in release 1.4) | release-1.5, `make power-causes` |
-| Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode | +10.1 ps at SS (func), +148.8 at TT, +213.3 at FF; +5.59 ns in shift; the new enable paths +311.8 ps at SS | release-1.5 |
-| Hold slack, func and shift, SS/TT/FF | at least 0 | +2.1 ps at FF, +5.4 at TT, +9.9 at SS | release-1.5 |
+| Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode | +10.1 ps at SS (func), +148.8 at TT, +213.3 at FF; +5.53 ns at SS in shift, from `scan_en`; the new enable paths +311.8 ps at SS | release-1.5, shift-mode-1 |
+| Hold slack, func and shift, SS/TT/FF | at least 0 | +2.1 ps at FF, +5.4 at TT, +9.9 at SS, the same in both modes | release-1.5, shift-mode-1 |
+| Unconstrained endpoints, func and shift | none at SS and FF | none in either mode; 7,294 in shift mode with `scan_en` held at 1, as up to release 1.5 | shift-mode-1, sign-off `constrained` and `make views` |
 | Port skew at SS (sign-off) | at most 42.085 ps | 23.5 ps over 477 port registers | release-1.5, sign-off `clocks` |
 | Data slew at SS, every pin | at most 288 ps (90% of the 320 ps limit) | 255.8 ps | release-1.5, sign-off `electrical` |
 | Stages RD to RES, routed | 60% to 100% of the period, none negative | RD 77.7%, HDR to RES 89.4% to 98.8% | release-1.5, `make views` |
@@ -109,8 +125,8 @@ unchanged and were not measured again.
 | Spare cells | 1.5% to 3% of the cell area, every cell within 15 um of a complete cluster, none in a chain or on the tree, none changed by a stage | 984 cells in 82 clusters, 135.1 um2 (2.69%), worst reach 14.39 um as placed; release 1.5 takes 3, and the reach to a free spare of every kind is then 15.26 um (not a target) | release-1.5, `make check-floorplan-final` |
 | Hold-repair area | at most release 1.3's 89.0 um2 | 681 cells, 69.5 um2 | release-1.5, `make hold-causes` |
 | Hold cells on input-port paths | at most 160 (release 1.4) | **312, missed** (323 in release 1.3) | release-1.5, `make hold-causes` |
-| `scan_en` arcs in the shift-mode models | setup and hold to `clk` in both, checked | present in both, `check_views` fails a model without them | release-1.5, `make views` |
-| Metal-only change of the RTL | SIGNOFF PASS of the ECO configuration and of its release run, base layers of release 1.4, own checks passing | SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed (record 16 of 16); base layers equal to release-1.4e's digest and to the rebuilt base; 3 spares taken, 9 nets routed again, masks M1 to M6 and V1 to V5 made anew | release-1.5, `make release` |
+| `scan_en` arcs in the shift-mode models | setup and hold to `clk` in both, checked | present in both, `check_views` fails a model without them; each model session times `scan_en` into all 5,155 SE pins | shift-mode-1, `make views` |
+| Metal-only change of the RTL | SIGNOFF PASS of the ECO configuration and of its release run, base layers of release 1.4, own checks passing | SIGNOFF PASS, 29 passed, and the release run SIGNOFF PASS, 30 passed (record 16 of 16), in both runs; base layers equal to release-1.4e's digest and to the rebuilt base; 3 spares taken, 9 nets routed again, masks M1 to M6 and V1 to V5 made anew | release-1.5, shift-mode-1, `make release` |
 | RTL change against release 1.4 | outputs proved equal from reset | `make formal-idle` passes in five parts (119 s); one step argued (runs/formal-idle.rst) | formal-idle on 11e15db |
 | Cells | about 50,000 | 31,841 synthesized, 34,653 placed, NUM_LANES = 8 | release-1.5 |
 | SLVT share | at most 25% of cells, and release 1.3's 14.3% for release 1.4 | 13.9% | release-1.5, `make vt-mix` |
@@ -140,10 +156,11 @@ its own), the netlist, the SPEF, the SDC of both modes, the per-stage slack
 table from RD to RES and the table of registers cloned after the clock tree.
 *Cabourg-CRE integration notes* describe them, with the pins by edge, the
 clock, reset, scan chains, supplies and what rests on estimates. The views of
-release 1.5 are those that `make release` writes with `make views` on the
+release 1.5.1 are those that `make release` writes with `make views` on the
 change's database, into `build/meco/meco-3/views`: the same set, with release
-1.4's LEF byte for byte and timing models within 0.6 ps of release 1.4's
-(*Changes since release 1.4* in the integration notes).
+1.4's LEF byte for byte, timing models within 0.6 ps of release 1.4's
+(*Changes since release 1.4* in the integration notes) and the shift-mode
+SDC with `scan_en` free.
 
 ## RTL freeze
 
@@ -278,7 +295,9 @@ Other targets: `make place`, `make report` (placed timing and the picture),
 `make test-formal` (each proof must fail on a broken copy),
 `make test-base-layer-check` (the base-layer check must fail a Vt swap and
 a moved cell), `make test-base-layer-digest` (the digest check must fail a
-moved cell and an added Active shape). Results land in `build/`, which is not committed.
+moved cell and an added Active shape), `make test-view-constraints VIEWS=...`
+(each timing-model session must stop on a shift-mode SDC that holds
+`scan_en` at 1 or at 0). Results land in `build/`, which is not committed.
 
 | Folder | Contents |
 |---|---|
