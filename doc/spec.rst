@@ -1496,9 +1496,10 @@ needed. A parent that places the block times it with the hand-off views
 Ports
 ~~~~~
 
-Every output comes from a register next to its pin, and every data input
-goes straight into a register next to its pin. The valid inputs, the packet
-type and ``rst_n`` pass through logic first, within their ports' budgets.
+Every function output comes from a register next to its pin, and every
+function data input goes straight into a register next to its pin. The valid
+inputs, the packet type and ``rst_n`` pass through logic first, within their
+ports' budgets. The scan ports reach the flops as *Test* describes.
 
 .. list-table:: Inputs with logic before their first register
    :header-rows: 1

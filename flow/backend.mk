@@ -335,13 +335,15 @@ test-views:
 # register, and on one that holds it at 0, which leaves every SE pin untimed
 VIEW_TEST = $(BUILD)/views_constraints_test
 test-view-constraints:
-	@[ -f $(VIEWS)/$(DESIGN).spef ] || { echo "test-view-constraints: FAIL no views in $(VIEWS)"; exit 1; }
+	@for file in $(VIEWS)/$(DESIGN).spef $(OBJECTS)/$(DESIGN)_shift_views.sdc; do \
+		[ -f $$file ] || { echo "test-view-constraints: FAIL $$file is missing, run make views first"; exit 1; }; \
+	done
 	@rm -rf $(VIEW_TEST) && mkdir -p $(VIEW_TEST)
 	@ln -s $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEW_TEST)/
 	@status=0; \
 	for fault in held-scan-enable constant-scan-enable; do \
 		sdc=$(VIEW_TEST)/$$fault.sdc; \
-		grep -v -E '^\s*set_driving_cell\b' $(PROJECT_DIR)/constraints/$(DESIGN)_shift.sdc > $$sdc; \
+		cp $(OBJECTS)/$(DESIGN)_shift_views.sdc $$sdc; \
 		case $$fault in \
 			held-scan-enable) echo 'set_case_analysis 1 [get_ports scan_en]' >> $$sdc; \
 				expected='unconstrained endpoints in shift mode';; \

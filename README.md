@@ -95,8 +95,8 @@ runs/release-1.0.rst gives the corrected figures.
 
 ## Targets against measured results
 
-The figures come from run release-1.5, `make release` on commit 56bc454,
-and run shift-mode-1, `make release` on commit ba41dad, rebuilt the same
+The figures come from run release-1.5, `make release` on commit 56bc454.
+Run shift-mode-1, `make release` on commit ba41dad, rebuilt the same
 layout and read the same figures in the sign-off and in the checks that
 `make release` runs, apart from shift mode. Rows that name
 shift-mode-1 give that run's shift-mode figures. Rows that name
