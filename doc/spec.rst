@@ -532,10 +532,11 @@ a gate.
      - A PARAM beat or a luma region beat offered in the cycle before this
        edge is accepted.
 
-The ready outputs are computed from the control state and rise at the first
-edge that samples ``rst_n`` high, as *Cabourg-CRE interface*, section *Reset*,
-states. That state is clean only after edge 2, so the first high edge must not
-come before edge 3, and ``rst_n`` must be low for at least two rising edges.
+``node_ready`` and ``luma_ready`` are computed from the control state and rise
+at the first edge that samples ``rst_n`` high, as *Cabourg-CRE interface*,
+section *Reset*, states. That state is clean only after edge 2, so the first
+high edge must not come before edge 3, and ``rst_n`` must be low for at least
+two rising edges.
 
 .. list-table:: State after reset
    :header-rows: 1

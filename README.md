@@ -111,7 +111,7 @@ were not measured again.
 | Clock-buffer power at TT | at most 4.3 mW (release 1.4) | 3.73 mW (3.80 mW in release 1.4) | release-1.5, `make power-causes` |
 | Setup slack, func and shift, SS/TT/FF | at least 0, and +10 ps at SS in function mode | +10.1 ps at SS (func), +148.8 at TT, +213.3 at FF; +5.53 ns at SS in shift, from `scan_en`; the new enable paths +311.8 ps at SS | release-1.5, shift-mode-1 |
 | Hold slack, func and shift, SS/TT/FF | at least 0 | +2.1 ps at FF, +5.4 at TT, +9.9 at SS, the same in both modes | release-1.5, shift-mode-1 |
-| Unconstrained endpoints, func and shift | none at SS and FF | none in either mode; 7,294 in shift mode with `scan_en` held at 1, as up to release 1.5 | shift-mode-1, sign-off `constrained` and `make views` |
+| Unconstrained endpoints, func and shift | none at SS and FF | none in either mode | shift-mode-1, sign-off `constrained` and `make views` |
 | Port skew at SS (sign-off) | at most 42.085 ps | 23.5 ps over 477 port registers | release-1.5, sign-off `clocks` |
 | Data slew at SS, every pin | at most 288 ps (90% of the 320 ps limit) | 255.8 ps | release-1.5, sign-off `electrical` |
 | Stages RD to RES, routed | 60% to 100% of the period, none negative | RD 77.7%, HDR to RES 89.4% to 98.8% | release-1.5, `make views` |
