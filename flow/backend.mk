@@ -335,11 +335,11 @@ test-views:
 # register, and on one that holds it at 0, which leaves every SE pin untimed
 VIEW_TEST = $(BUILD)/views_constraints_test
 test-view-constraints:
-	@for file in $(VIEWS)/$(DESIGN).spef $(OBJECTS)/$(DESIGN)_shift_views.sdc; do \
+	@for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(OBJECTS)/$(DESIGN)_shift_views.sdc; do \
 		[ -f $$file ] || { echo "test-view-constraints: FAIL $$file is missing, run make views first"; exit 1; }; \
 	done
 	@rm -rf $(VIEW_TEST) && mkdir -p $(VIEW_TEST)
-	@ln -s $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef $(VIEW_TEST)/
+	@ln -s $(abspath $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef) $(VIEW_TEST)/
 	@status=0; \
 	for fault in held-scan-enable constant-scan-enable; do \
 		sdc=$(VIEW_TEST)/$$fault.sdc; \
