@@ -520,6 +520,12 @@ runs/signoff.csv holds the main figures of the last sign-off run made with
 ``--record``, as the sign-off command wrote them. It is now the sign-off of
 the metal-only change in run shift-mode-1 (``make release
 SIGNOFF_FLAGS="--record -v"``). Later runs are held within 2% of it.
+The rows of the base configuration, ``cabourg_cre``, are still those of run
+release-1.4e, read with the shift-mode constraints that held ``scan_en`` at
+1 (21,720 timed endpoints, 2 exceptions). ``make flow-check`` at commit
+decf2b1 reads 26,730 timed endpoints and 1 exception for that configuration,
+so a ``make signoff`` without ``--record`` is expected to miss the record
+item (not run) until a run with ``--record`` renews those rows.
 
 For placement runs the hold column is the worst hold slack with an ideal
 clock, which says nothing about hold after the tree.

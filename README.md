@@ -182,6 +182,11 @@ the saving by stage was predicted before the change was made
 
 ## What is open
 
+- The base configuration's rows of `runs/signoff.csv` are release-1.4e's,
+  read with the shift-mode constraints that held `scan_en` at 1 (21,720
+  timed endpoints; `make flow-check` at decf2b1 reads 26,730), so `make
+  signoff` is expected to miss its record item (not run) until it is run
+  with `--record`. It was not run for release 1.5.1.
 - The input ports keep 312 hold cells against the target of 160 (309 in
   release-1.4b, the best of the attempts, and 323 in release 1.3). The node
   buffer's port registers have leaves of their own a level higher, and their
